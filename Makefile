@@ -1,0 +1,6 @@
+# Bharal-TLB build
+
+.PHONY: all
+all: place
+
+include mk/*.mk

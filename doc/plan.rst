@@ -1,0 +1,341 @@
+Bharal-TLB design specification
+===============================
+
+Bharal-TLB is the sparse volume texture translation unit of one shader engine.
+It takes trilinear footprints from the texture addressers and returns the
+physical pages of the 64 KB tiles that each footprint touches. The unit is
+eight identical translation slices in one column, each hardened as a partition
+with its nine SRAM macros, around a top level that holds the control port, the
+miss arbiter with the L2 read port, and the JTAG TAP with the memory BIST
+controller. It is built in ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C.
+
+Every port, register and result is given in the interface page (Bharal-TLB
+interface). This page gives the structure behind them, the clocking, the
+floorplan and the budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Planned size
+     - Macros
+   * - Slice
+     - ``tlb_slice``
+     - 8, ``u_slice0`` to ``u_slice7``
+     - 24,000 cells
+     - one ``fakeram7_64x256`` (descriptors), eight ``fakeram_256x64`` (banks)
+   * - Top
+     - ``bharal_tlb``
+     - 1
+     - 13,000 cells of its own
+     - none of its own
+
+Every SRAM, clock gate and synchronizer is used through a wrapper
+(``sram_desc``, ``sram_bank``, ``clock_gate``, ``sync_cell``). The replay queue
+depth ``REPLAY_DEPTH`` is a parameter of ``tlb_slice``. It may be set from 8 to
+24 and is 16 by default. Throughput does not depend on it, and miss tolerance
+does.
+
+Translation
+-----------
+
+A footprint is the 2x2x2 texel neighbourhood whose low corner is (x, y, z) at
+mip level m. Its eight corners, slots {dz, dy, dx}, fall in at most two tiles
+per axis, so at most eight tiles. Tiles are Morton-interleaved across eight
+banks: tile (tx, ty, tz) is held in bank {tz[0], ty[0], tx[0]}, and the distinct
+tiles of one footprint always fall in distinct banks. A slab is the aligned
+2x2x2 group of tiles (tx >> 1, ty >> 1, tz >> 1). One page-table line of 32
+bytes maps a whole slab, entry b of the line for the slab's tile in bank b, so
+a line fills one set in all eight banks at once.
+
+The page table holds each unpacked mip as a full Morton cube of slabs. Mip 0's
+cube edge is 2^L slabs, and each later mip halves it. The line of a slab at mip
+m therefore lies at the page-table base plus the sizes of the cubes of mips 0
+to m-1 plus the slab's Morton index. The sum of cube sizes is 8^L + 8^(L-1) +
+... + 8^(L-m+1), a pattern of m ones three bits apart, so no per-mip offset is
+stored and a volume 16,384 texels wide fits in one descriptor. Mips from the
+first packed mip on lie in the packed tail and take the tail pages that the
+descriptor gives, with no bank lookup and no miss.
+
+Each axis is clamped to the mip's extent before the tiles are derived, so a
+footprint at a volume's last texel repeats the edge tile for its outer
+corners. The descriptor holds mip 0's extents for this. Without the clamp, x+1
+at the right edge names a tile outside the volume, whose slab's Morton index
+reaches into the next mip's cube.
+
+Slice pipeline
+--------------
+
+The hit path is seven stages. A footprint accepted on edge 0 is loaded into
+the east output register on edge 7, one cycle inside the limit of 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work in the cycle that ends on this edge
+   * - 0
+     - ``in``
+     - west input register
+   * - 1
+     - ``desc``
+     - descriptor macro read, address from ``in`` through the BIST mux
+   * - 2
+     - ``dreg``
+     - descriptor fields registered, last texel of the mip
+   * - 3
+     - ``tile``
+     - clamp, tile coordinates, bank sets and tags, slab keys, tail redirect
+   * - 4
+     - ``bank``
+     - eight bank reads, merge compare of the slab keys against the tracker
+   * - 5
+     - ``hit``
+     - tag compare, residency, merge result, tracker allocation
+   * - 6
+     - ``order``
+     - direct result or replay queue entry, fill forwarding
+   * - 7
+     - ``out``
+     - bank-to-slot selection, east output register
+
+Data of a footprint is kept in bank order through the pipeline and the replay
+queue. Slot k = {dz, dy, dx} reads bank p ^ (k & c), where p holds the low
+bits of the first tile in each axis and c marks the axes in which the
+footprint crosses a tile. A fill's entry b therefore goes straight to bank
+slot b of every waiting footprint, and the only bank-to-slot multiplexer sits
+in front of the output register.
+
+Misses, fills and order
+-----------------------
+
+The miss tracker has eight entries, one for each outstanding slab. In ``bank``
+the footprint's slabs are compared with every valid entry and with the slabs
+that the footprint ahead is allocating in ``hit``, so a slab is never
+requested twice. Because a footprint has at most two slab coordinates per
+axis, the compare is made per axis and combined. New slabs are allocated in
+``hit`` while entries are free, and each new entry sends one request on the
+miss port. The miss port runs on credits, one for each entry of the slice's
+request buffer at the arbiter, so no ready signal crosses the column within a
+cycle.
+
+The replay queue holds footprints in request order. Each entry keeps the
+footprint and, for each bank slot, its page and resident bit, the tracker entry
+that it waits for, or a mark that its slab is not yet allocated. While the
+queue is empty an all-hit footprint goes straight to ``out``. While it is not
+empty every footprint enters it, and the head leaves when all its slots are
+known. Fills are forwarded into the queue and into ``hit`` and ``order`` in the
+same cycle, so a footprint that merged into an entry cannot miss that entry's
+fill. A freed tracker entry is not reallocated while a footprint in the
+pipeline can still refer to it.
+
+Re-injection is a standing condition. In any cycle in which the oldest queue
+entry with unallocated slots exists, a tracker entry is free, no copy of that
+footprint is in the pipeline and the ``in`` slot is not reserved, that
+footprint is sent again through ``in`` ahead of new input, and its lookup
+updates its own queue entry.
+
+``fp_ready`` is registered and follows a count of free queue entries that
+includes every footprint that a registered ``fp_ready`` may already have
+admitted, so the queue never overflows. It is also low while the queue holds
+entries none of which waits for a fill or a tracker entry. Without that rule,
+one miss at full rate would leave the queue holding about eight resolved
+entries for good, since input and output then run at the same rate, and every
+later hit would take about 14 cycles.
+
+A fill header reaches the slice four cycles ahead of its line. It reserves the
+one ``in`` slot whose bubble reaches ``bank`` in the cycle in which the line is
+written, and neither new input nor a re-injection may use that slot, so no
+macro sees a read and a write in one cycle.
+
+Control operations
+------------------
+
+Invalidation and commit act on all eight slices together. Each first stops
+input and waits until no footprint remains in any stage, in the replay queue
+or in the tracker, counted by the returned queue credits. Waiting only for the
+queue and tracker is not enough, because footprints already past ``in`` would
+still allocate entries from the old descriptor.
+
+* An invalidation then reads and rewrites every set of the eight banks,
+  clearing the entries of its volume, reports done and restarts input.
+* A commit is two broadcasts. The commit sweep drains and clears the volume's
+  entries as an invalidation does, reports done and keeps input stopped. Once
+  all slices have reported, the commit write carries the staged descriptor on
+  the data bus four cycles after its header. The slice writes it, reports done
+  and restarts input. Splitting the commit means no slice has to hold 256 bits
+  of descriptor while it drains, and sweeping the volume first means no bank
+  entry built from the old page table or tile shape survives the commit.
+
+Each operation carries a sequence bit, and a slice reports done by setting
+``bc_done`` to it. After reset, and after BIST mode ends, each slice writes all
+64 descriptor words invalid and clears all 256 bank sets before it raises
+``fp_ready``, because neither macro has a known state.
+
+Top level
+---------
+
+The control port is AXI4-Lite on ``ctl_clk``. It holds the 256-bit descriptor
+staging register and hands COMMIT and INVALIDATE to the operation sequencer.
+The sequencer runs on ``clk`` and is reset with the core, and holds the
+sequence bit and an operation-busy flag. A reset of the control port alone
+therefore cannot start a second operation while the slices are still busy with
+the first: the write channel stays not ready until the sequencer is idle. A
+core reset that cuts off an operation ends it with SLVERR.
+
+The miss arbiter holds a request buffer of four entries for each slice, takes
+one request a cycle in round-robin order, returns a credit to the slice and
+sends the request on the L2 port with the ID {slice, tracker entry}. L2
+responses may return in any order and are always accepted. The broadcast bus
+carries fills, commit sweeps, commit writes and invalidations: a header with a
+strobe for each slice, and 256 data bits four cycles later. Fills take
+priority over control operations. The bus runs north over the column on M7 and
+is registered in the channels where timing needs it, with header and data
+delayed alike.
+
+The TAP follows IEEE 1149.1 with IDCODE, BYPASS, TEST_CTRL, BIST_START and
+BIST_STATUS. The test control register selects functional, shift, capture or
+BIST mode. Its scan outputs are static, because the test program changes them
+only while ``clk`` is stopped. BIST runs with ``clk`` running, so BIST mode and
+the start request are synchronized into ``clk``. Each slice runs March C- on its
+nine macros in parallel, with a BIST multiplexer in front of each macro and a
+comparator and sticky fail flag behind it.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Notes
+   * - ``clk``
+     - 943 ps, 10 ns in shift and capture
+     - core clock of the top and all slices
+   * - ``ctl_clk``
+     - 1,886 ps, 10 ns in shift and capture
+     - ``clk`` divided by two outside the unit, rising edges aligned at the
+       pins, declared from ``clk`` and timed with it. Its tree is built to the
+       insertion delay of the south strip's ``clk`` registers.
+   * - ``tck``
+     - 40 ns
+     - asynchronous to both
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Test control
+     - Levels
+   * - ``func``
+     - ``clk``, ``ctl_clk``, ``tck``
+     - functional
+     - top, slice
+   * - ``bist``
+     - as ``func``
+     - BIST running
+     - top, slice
+   * - ``shift``
+     - ``clk`` and ``ctl_clk`` at 100 MHz, ``tck``
+     - scan enable 1
+     - top, slice
+   * - ``capture``
+     - as ``shift``
+     - scan enable 0
+     - top, slice
+   * - ``jtag``
+     - as ``func``
+     - test control outputs free
+     - top
+
+``rst_n`` is synchronized at the top and pipelined to each slice, where every
+functional flop takes it as a synchronous reset. Paths from the test control
+register and between ``tck`` and ``clk`` are crossings with a bounded delay,
+never timed as synchronous.
+
+Floorplan
+---------
+
+The slice is about 255 x 85 um (3:1). Its macros take 7,174 um2: eight banks
+of 16.72 x 42.0 um and one descriptor macro of 33.25 x 46.8 um. At the planned
+24,000 cells and about 0.19 um2 a cell with taps, the cells take about
+4,600 um2, so 54% utilization needs about 21,800 um2 of core, and a 3:1
+outline of that area is 256 x 85 um. The outline is fixed at RTL freeze from
+the measured cell area.
+
+Data flows west to east. The descriptor macro sits at the west end beside the
+input register. The eight banks form one row along the north edge, in four
+mirrored pairs whose pin edges face a shared channel, with the tile logic
+west of them and the result selection and east output register east of them.
+The tracker, replay queue, fill logic and BIST engine sit in the band along
+the south edge, next to the miss and broadcast pins. Each macro's pin channel
+leaves room for hold buffers on every input.
+
+The unit is the slice column, slice 0 at the south, with channels of 8 um
+between slices and between slice 0 and a south strip of about 30 um. Eight
+slices of 85 um, eight channels and the strip give 774 um, and the slice width
+plus strips of about 5 um on the west and east edges gives 265 um, so the unit
+is about 265 x 775 um. The south strip holds the arbiter, the control port, the
+TAP, the BIST controller, the reset synchronizers and the L2, control and test
+pins. The west and east strips hold a buffer for every footprint and result
+port. Slices route signals and power on M1 to M6, with power pins on their M6
+straps. The top routes signals on M1 to M7 and its power grid uses M7 straps
+down to the slices' M6 pins, and M8 and M9 straps.
+
+Power
+-----
+
+Supply comes from a bump array at 50 um pitch with VDD and VSS alternating.
+The static IR limit is 3% per rail at 1.25 times the heavier of the full-rate
+all-hit workload and BIST on all macros. Drop is linear in load, so this is
+2.4% at the workload's own power, shared as 0.6% inside a slice and 1.8% from
+bump to slice pin at the top. Each macro is taken at 2.5 mW when it reads every
+cycle, 180 mW for the 72 macros.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Cycle
+     - 943 ps less 30 ps setup uncertainty and the 5% derate leaves about
+       865 ps of logic and wire
+   * - Macro stage
+     - clock-to-output 218 ps plus the 10% derate of a typical-only view,
+       about 240 ps, then at most about 500 ps to the next register
+   * - Unit port delays
+     - footprint inputs 380 ps, ``fp_ready`` and results 425 ps, L2 510 ps
+       each way, control port 940 ps against ``ctl_clk``, test ports 40% of
+       their clock's period
+   * - Hit latency
+     - 7 cycles, 8 allowed
+   * - Throughput
+     - one footprint a cycle a slice with all hits, 64 tile translations a
+       cycle for the unit
+   * - Vt and hold
+     - SLVT at most 32% of cells, hold buffers under 8% of cell area, at each
+       level
+
+Test
+----
+
+Every functional flop is a scan flop. The TAP and the test control register
+are not scanned, because they hold the test configuration while the chains
+shift. Each slice has eight chains and the top has four, each ordered from
+placement and within 5% of the longest chain at its level. A slice chain runs
+from a top scan pin through top buffers into its slice and back out, with no
+top flop in between. A lockup latch is placed wherever a chain changes clock
+or crosses a partition boundary. Shift and capture run at 100 MHz. BIST is
+shown by simulation on the final netlists, with a run in which an injected
+macro fault is reported for that macro alone.

@@ -1,0 +1,41 @@
+# Continuous integration checks
+
+CI_OUT := build/ci
+CI_STEPS := ci-slice-function ci-top-function ci-slice-place ci-slice-early ci-top-early ci-floorplan ci-xcheck
+
+.PHONY: ci $(CI_STEPS)
+
+# Run every step, count the results and fail on any failure
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed+1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed+1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-slice-function:
+	signoff run signoff/tlb_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/slice_function
+
+ci-top-function:
+	signoff run signoff/bharal_tlb.toml --only lock,design,bench --out $(CI_OUT)/top_function
+
+ci-slice-place: place-slice
+
+ci-slice-early: place-slice
+	signoff run signoff/tlb_slice.toml --early build/tlb_slice/3_place.odb --out $(CI_OUT)/slice_early
+
+ci-top-early: synth-top
+	signoff run signoff/bharal_tlb.toml --early build/bharal_tlb/1_synth.v --out $(CI_OUT)/top_early
+
+ci-floorplan: place-slice
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+
+ci-xcheck:
+	$(MAKE) --no-print-directory xcheck xcheck-bad
