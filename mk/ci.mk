@@ -29,10 +29,10 @@ ci-top-function:
 ci-slice-place: place-slice
 
 ci-slice-early: place-slice
-	signoff run signoff/tlb_slice.toml --early build/tlb_slice/3_place.odb --out $(CI_OUT)/slice_early
+	signoff run signoff/tlb_slice.toml --early build/tlb_slice/dplace.odb --out $(CI_OUT)/slice_early
 
 ci-top-early: synth-top
-	signoff run signoff/bharal_tlb.toml --early build/bharal_tlb/1_synth.v --out $(CI_OUT)/top_early
+	signoff run signoff/bharal_tlb.toml --early build/bharal_tlb/synth.v --out $(CI_OUT)/top_early
 
 ci-floorplan: place-slice
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
