@@ -49,12 +49,14 @@ Each reset acts on its own domain only:
 * ``rst_n`` resets the slices, the miss arbiter, the broadcast bus, the
   operation sequencer and the BIST controller. The caches, tracker and replay
   queues are emptied. Footprints in flight and their results are lost, and
-  ``res_valid`` is low from the second ``clk`` edge after ``rst_n`` falls until
-  new footprints are accepted. The L2 fabric is reset with the core, so no L2
+  ``res_valid`` is low from the eighth ``clk`` edge after ``rst_n`` falls
+  until new footprints are accepted. The L2 fabric is reset with the core, so no L2
   response is outstanding when ``rst_n`` rises, and none arrives while it is
   low. Descriptors are lost: after ``rst_n`` rises the slices write every
   descriptor invalid and clear every bank set, which takes at most 300
-  ``clk`` cycles, and only then raise ``fp_ready``.
+  ``clk`` cycles from the first edge at which a slice's own ``rst_n`` is high,
+  and only then raise ``fp_ready``. The same clear follows the end of BIST
+  mode.
 * ``axil_aresetn`` resets the AXI4-Lite port and the descriptor staging
   register. An operation that the port had started goes on in the core to its
   end, and its write response is dropped. The port accepts no write until that
@@ -121,7 +123,8 @@ The sender may change or withdraw a footprint that has not been accepted.
 mode, while a control operation holds input stopped, in a cycle that a fill
 header reserves, in a cycle that a re-injection takes, while the replay queue
 has no free credit, and while the replay queue holds entries none of which
-waits for a fill (see Latency).
+waits for a fill or a tracker entry (see Latency). A footprint accepted on
+the edge that first samples a slice's ``rst_n`` low is lost with the rest.
 
 Result link
 -----------
@@ -243,8 +246,9 @@ Latency is counted in rising ``clk`` edges from the edge that accepts a
 footprint to the edge that loads its result into the output register, so
 ``res_valid`` is high in the cycle after that edge. A footprint whose slots all
 hit, or whose volume has an invalid descriptor, or whose mip is packed, has a
-latency of exactly 7 when no earlier footprint of the slice is waiting for a
-fill. A footprint behind a waiting footprint leaves after it, in order.
+latency of exactly 7 when every earlier footprint of the slice that missed has
+already left the slice. A footprint behind a missing footprint leaves after
+it, in order.
 
 While the replay queue holds entries and none of them still waits for a fill
 or a tracker entry, ``fp_ready`` stays low until the queue is empty. A stream
@@ -296,8 +300,10 @@ These ports exist only on ``tlb_slice``.
 
 ``mreq_addr`` and ``mreq_id`` are 0 while ``mreq_valid`` is low. The slice
 starts with 4 credits after reset, spends one for each request and
-sends a request only while it holds one. The arbiter returns a credit when it
-passes a request on to L2.
+sends a request only while it holds one. A credit returned on an edge may pay
+for the request loaded on that edge. The arbiter returns a credit when it
+passes a request on to L2. A tracker entry is requested again only after the
+edge that samples its fill's data.
 
 Broadcast bus (top to slice)
 ----------------------------
@@ -305,7 +311,8 @@ Broadcast bus (top to slice)
 These ports exist only on ``tlb_slice``. A header is one cycle with ``bc_valid``
 high. The 256 data bits of a fill or descriptor write follow on ``bc_data`` in
 the fourth cycle after the header: a header sampled on edge H has its data
-sampled on edge H+4. A header may come in every cycle.
+sampled on edge H+4. A header may come in every cycle. ``bc_op``, ``bc_id``, ``bc_vol`` and ``bc_seq``
+are ignored while ``bc_valid`` is low, and ``bc_data`` outside a data cycle.
 
 .. list-table::
    :header-rows: 1
@@ -360,9 +367,12 @@ sampled on edge H+4. A header may come in every cycle.
      - Writes ``bc_data`` into descriptor ``bc_vol``, sets ``bc_done`` to
        ``bc_seq`` and restarts input. Sent only after a commit sweep.
 
-The top sends a control operation to all eight slices in the same cycle, and
-sends the next one only when all eight ``bc_done`` equal its ``bc_seq``. It
-never sends a fill for an entry that has no request outstanding.
+Every header, fill or control, holds ``fp_ready`` low in the cycle after the
+header edge. The top sends a control operation to all eight slices in the same
+cycle, and sends the next one only when all eight ``bc_done`` equal its
+``bc_seq``. A slice ignores a control header that arrives while it is still
+busy with another operation or with its clear. The top never sends a fill for
+an entry that has no request outstanding.
 
 Control port
 ------------
@@ -456,8 +466,10 @@ SLVERR and has no effect (read data 0). A COMMIT or INVALIDATE that ``rst_n``
 cuts off completes with SLVERR once the core is out of reset, and the volume's
 state is then that after reset.
 
-Footprints accepted before the write response of a COMMIT or INVALIDATE may
-see the old or the new state. Every footprint accepted after the response
+Footprints accepted before the write response of a COMMIT see the old or the
+new descriptor, the same for all their slots. Footprints accepted before the
+write response of an INVALIDATE may take each slot from the old or the new
+page-table entry. Every footprint accepted after the response
 sees the new state, and no footprint sees a mixture. After a COMMIT the
 volume's old bank entries are gone, so no entry of the old page table is used.
 
@@ -547,7 +559,10 @@ captures ``0001``. There is no boundary register.
      - Input stopped, macros under the BIST engines
 
 The test program changes the test control register between functional, shift
-and capture only while ``clk`` and ``ctl_clk`` are stopped. BIST runs with
+and capture only while ``clk`` and ``ctl_clk`` are stopped. It selects BIST
+mode only while no footprint is outstanding and the control port is idle,
+because BIST takes the macros from the footprints in flight, and leaving BIST
+clears every slice. BIST runs with
 ``clk`` running. After BIST_START the slices run March C- on all nine macros of
 each slice at once. BIST_STATUS bit 0 is done, and bit ``1+9*s+m`` is the fail
 flag of macro ``m`` of slice ``s``, where macro 0 is the descriptor macro and
@@ -590,6 +605,10 @@ Slice test ports
    * - ``bist_fail[8:0]``
      - out
      - Sticky fail flag for each macro, cleared by ``bist_start``
+
+``bist_done`` and ``bist_fail`` are 0 after reset. Inside a slice the
+descriptor macro is instance ``u_desc`` and bank ``b`` is ``g_bank[b].u_bank``,
+the names that the BIST fault tests use.
 
 A slice also has ``clk`` and a synchronous active-low ``rst_n``, which the top
 drives from its synchronized core reset.
