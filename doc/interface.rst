@@ -368,8 +368,10 @@ are ignored while ``bc_valid`` is low, and ``bc_data`` outside a data cycle.
        ``bc_seq`` and restarts input. Sent only after a commit sweep.
 
 Every header, fill or control, holds ``fp_ready`` low in the cycle after the
-header edge. The top sends a control operation to all eight slices in the same
-cycle, and sends the next one only when all eight ``bc_done`` equal its
+header edge. The top sends a control operation to all eight slices at once.
+Channel registers delay the bus by up to three cycles on its way north, alike
+for header and data, so slices may see one operation in different cycles. The
+top sends the next operation only when all eight ``bc_done`` equal its
 ``bc_seq``. A slice ignores a control header that arrives while it is still
 busy with another operation or with its clear. The top never sends a fill for
 an entry that has no request outstanding.
