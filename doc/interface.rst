@@ -123,8 +123,8 @@ The sender may change or withdraw a footprint that has not been accepted.
 mode, while a control operation holds input stopped, in a cycle that a fill
 header reserves, in a cycle that a re-injection takes, while the replay queue
 has no free credit, and while the replay queue holds entries none of which
-waits for a fill or a tracker entry (see Latency). A footprint accepted on
-the edge that first samples a slice's ``rst_n`` low is lost with the rest.
+waits for a fill or a tracker entry (see Latency). ``fp_ready`` is high in every other cycle. A footprint accepted on the edge
+that first samples a slice's ``rst_n`` low is lost with the rest.
 
 Result link
 -----------
@@ -268,6 +268,12 @@ are given for verification.
   tracker full waits in the replay queue and is sent through the pipeline
   again (re-injected) once a tracker entry is free. A re-injection takes an
   input cycle, in which ``fp_ready`` is low.
+* Footprints that wait for a tracker entry are re-injected one at a time,
+  oldest first, so their slabs are requested in the order in which the
+  footprints were accepted.
+* A footprint that was never re-injected, whose last waiting slab is filled by
+  the header sampled on edge H, and that has no older footprint left in the
+  slice, loads its result on edge H+8.
 * The replay queue holds ``REPLAY_DEPTH`` footprints (16). While it is not
   empty, every new footprint enters it behind the others, so results keep
   request order.

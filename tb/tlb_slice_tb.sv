@@ -201,6 +201,7 @@ module tlb_slice_tb #(
   bit burst_open = 1'b0;
   int burst_size = 8;
   int burst_wait = 300;
+  int l2_extra [line_address_t];
 
   // Control operation state
   bit ctrl_pending = 1'b0;
@@ -253,6 +254,9 @@ module tlb_slice_tb #(
   int requests_mark = 0;
   longint recent_accepts [$];
   bit header_in_reset = 1'b0;
+  int accepted_since_reset = 0;
+  longint last_header_edge = -10;
+  int ready_checks = 0;
 
   // Report a mismatch and stop after too many
   function automatic void fail(string message);
@@ -606,6 +610,7 @@ module tlb_slice_tb #(
       pending_misses++;
     end
     pending.push_back(p);
+    accepted_since_reset++;
     recent_accepts.push_back(cycle);
     if (recent_accepts.size() > 64) begin
       void'(recent_accepts.pop_front());
@@ -658,6 +663,7 @@ module tlb_slice_tb #(
     if (bc_valid !== 1'b1) begin
       return;
     end
+    last_header_edge = cycle;
     if (bc_op == 2'd0) begin
       id = bc_id;
       reserved_at[cycle + 1] = 1'b1;
@@ -695,7 +701,37 @@ module tlb_slice_tb #(
     end
     head = relay.pop_front();
     credits++;
-    in_l2.push_back('{id: head.id, addr: head.addr, data: model.read_line(head.addr), due: cycle + urange(l2_min, l2_max)});
+    in_l2.push_back('{id: head.id, addr: head.addr, data: model.read_line(head.addr),
+                      due: cycle + urange(l2_min, l2_max) + (l2_extra.exists(head.addr) ? l2_extra[head.addr] : 0)});
+  endfunction
+
+  // The footprint link lists every reason for a low fp_ready, and a queue holding a miss that still waits for
+  // its fill is none of them. Checked only in latency phases, where single misses never fill the tracker, so
+  // no re-injection takes a cycle. A line arrives four edges after its header, so its miss waits that long.
+  function automatic void check_ready_while_waiting();
+    bit waiting;
+    if (!check_latency || clear_wait || op_active || input_hold || last_header_edge == cycle - 1) begin
+      return;
+    end
+    // Two queue entries short of full, so the queue still has credit
+    if (pending.size() == 0 || pending.size() > REPLAY_DEPTH - 2) begin
+      return;
+    end
+    waiting = 1'b0;
+    foreach (pending[i]) begin
+      for (int j = 0; j < pending[i].line_count; j++) begin
+        if (!usable_from.exists(pending[i].lines[j]) || usable_from[pending[i].lines[j]] >= cycle - 1) begin
+          waiting = 1'b1;
+        end
+      end
+    end
+    if (!waiting) begin
+      return;
+    end
+    ready_checks++;
+    if (fp_ready !== 1'b1) begin
+      fail($sformatf("fp_ready low while %0d footprints are outstanding and a miss still waits for its fill", pending.size()));
+    end
   endfunction
 
   function automatic void check_reserved();
@@ -752,6 +788,7 @@ module tlb_slice_tb #(
     input_hold = 1'b0;
     memory_window = 1'b0;
     drain_active = 1'b0;
+    accepted_since_reset = 0;
     model.clear_descriptors();
   endfunction
 
@@ -831,6 +868,7 @@ module tlb_slice_tb #(
       take_request();
       take_done();
       check_reserved();
+      check_ready_while_waiting();
       track_clear();
     end
     take_footprint(rst_sampled);
@@ -1253,6 +1291,36 @@ module tlb_slice_tb #(
     end_phase("16,384-wide volume at x = 16383", count, exact_before, requests_before, 1'b1);
   endtask
 
+  // Footprint at the shared corner of eight slabs of the wide volume, whose lowest slab is (sx, sy, sz)
+  function automatic void send_corner(int sx, int sy, int sz);
+    send(VOL_WIDE, 0, sx * 32 + 31, sy * 32 + 31, sz * 32 + 31);
+  endfunction
+
+  // Lowest slab of a 3 x 3 x 3 block of the wide volume that no footprint has used in this run
+  function automatic void pick_block(output int sx, output int sy, output int sz);
+    descriptor_t d;
+    bit used;
+    d = unpack_descriptor(model.descriptor[VOL_WIDE]);
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      sx = urange(0, 509);
+      sy = urange(0, 509);
+      sz = urange(0, 509);
+      used = 1'b0;
+      for (int k = 0; k < 27; k++) begin
+        used |= line_owner.exists(line_address(d, 0, sx + k % 3, sy + (k / 3) % 3, sz + k / 9));
+      end
+      if (!used) begin
+        return;
+      end
+    end
+    fail("no unused block left in the wide volume");
+  endfunction
+
+  // Slab t of a first corner footprint is slab s of a second one, on its neighbours in the block
+  function automatic void send_sharing(int sx, int sy, int sz, int s, int t);
+    send_corner(sx + 1 + t % 2 - s % 2, sy + 1 + (t / 2) % 2 - (s / 2) % 2, sz + 1 + t / 4 - s / 4);
+  endfunction
+
   // Test: misses
   task automatic test_misses();
     int requests_before;
@@ -1367,6 +1435,56 @@ module tlb_slice_tb #(
     end
     $display("[%0d] misses: high mips of the wide volume requested the expected lines", cycle);
 
+    // Every slab of a corner footprint shared with every slab of the one right behind it, which must wait for
+    // the request of the one ahead (Misses and order). With an empty tracker the first takes all eight
+    // entries, and the second waits for entries for its other slabs.
+    set_l2(10, 20);
+    requests_before = requests;
+    for (int shared = 0; shared < 64; shared++) begin
+      int sx;
+      int sy;
+      int sz;
+      wait_idle();
+      pick_block(sx, sy, sz);
+      send_corner(sx + 1, sy + 1, sz + 1);
+      send_sharing(sx, sy, sz, shared % 8, shared / 8);
+    end
+    wait_idle();
+    $display("[%0d] misses: 64 corner footprints, each sharing a slab with the one a cycle ahead, %0d miss requests",
+             cycle, requests - requests_before);
+
+    // The same pairs, the second sent while L2 holds back only the shared slab's line, so it must find that
+    // slab's tracker entry and not request the slab again
+    requests_before = requests;
+    for (int shared = 0; shared < 64; shared++) begin
+      int sx;
+      int sy;
+      int sz;
+      int first_requests;
+      longint start;
+      line_address_t held;
+      wait_idle();
+      pick_block(sx, sy, sz);
+      held = line_address(wide, 0, sx + 1 + (shared / 8) % 2, sy + 1 + (shared / 16) % 2, sz + 1 + shared / 32);
+      l2_extra[held] = 80;
+      first_requests = requests;
+      send_corner(sx + 1, sy + 1, sz + 1);
+      start = cycle;
+      while (requests - first_requests < 8 || tracker_count != 1) begin
+        if (cycle > start + 2000) begin
+          fail($sformatf("corner footprint: %0d of 8 slabs requested, %0d still outstanding after 2000 cycles",
+                         requests - first_requests, tracker_count));
+          break;
+        end
+        step();
+      end
+      send_sharing(sx, sy, sz, shared % 8, shared / 8);
+      wait_idle();
+      l2_extra.delete();
+    end
+    $display("[%0d] misses: 64 corner footprints, each sharing a slab with an outstanding tracker entry, %0d miss requests",
+             cycle, requests - requests_before);
+
     // Random traffic with out-of-order responses
     set_l2(5, 150);
     credit_max = 6;
@@ -1385,6 +1503,20 @@ module tlb_slice_tb #(
     credit_max = 4;
     $display("[%0d] misses: %0d random footprints, %0d miss requests", cycle, count, requests - requests_before);
   endtask
+
+  // Hit on a random slab of a warm list, often across a tile boundary inside the slab
+  function automatic void send_warm(footprint_word_t warm [$]);
+    int slab;
+    int sx;
+    int sy;
+    int sz;
+    slab = urange(0, warm.size() - 1);
+    sx = warm[slab][23:10] / 32;
+    sy = warm[slab][37:24] / 32;
+    sz = warm[slab][51:38] / 64;
+    send(VOL_BIG, 0, pick_coord(sx * 32, sx * 32 + 31, 16, 40), pick_coord(sy * 32, sy * 32 + 31, 16, 40),
+         pick_coord(sz * 64, sz * 64 + 63, 32, 40));
+  endfunction
 
   // Test: latency_after_miss
   task automatic test_latency_after_miss();
@@ -1420,9 +1552,6 @@ module tlb_slice_tb #(
       int pick;
       set_l2(round % 2 == 0 ? 12 : 200, round % 2 == 0 ? 24 : 210);
       for (int i = 0; i < 420; i++) begin
-        int sx;
-        int sy;
-        int sz;
         if (i == 120) begin
           pick = urange(0, cold.size() - 1);
           slab = cold[pick];
@@ -1430,13 +1559,7 @@ module tlb_slice_tb #(
           send(VOL_BIG, 0, (slab % 4) * 32 + urange(0, 30), ((slab / 4) % 4) * 32 + urange(0, 30), (slab / 16) * 64 + urange(0, 62),
                1'b0, 1'b1);
         end
-        slab = urange(0, 31);
-        slab = warm[slab][23:10] / 32 + 4 * (warm[slab][37:24] / 32) + 16 * (warm[slab][51:38] / 64);
-        sx = slab % 4;
-        sy = (slab / 4) % 4;
-        sz = slab / 16;
-        send(VOL_BIG, 0, pick_coord(sx * 32, sx * 32 + 31, 16, 40), pick_coord(sy * 32, sy * 32 + 31, 16, 40),
-             pick_coord(sz * 64, sz * 64 + 63, 32, 40));
+        send_warm(warm);
       end
       wait_idle();
     end
@@ -1456,6 +1579,47 @@ module tlb_slice_tb #(
     end
     $display("[%0d] latency_after_miss: %0d latency checks, %0d queued results drained one a cycle", cycle,
              exact_checks - exact_before, drain_checked - drains_before);
+
+    // Single-bank misses at every queue position, fp_ready checked while each waits. The queue takes its
+    // entries in turn from reset, one for each footprint, so hits ahead of a miss set its position, and four
+    // hits follow it into the queue.
+    begin
+      int spare [$];
+      int ready_before;
+      int slab;
+      ready_before = ready_checks;
+      for (slab = 0; slab < 256; slab++) begin
+        if (slab % 8 >= 4 || (slab / 8) % 8 >= 4) begin
+          spare.push_back(slab);
+        end
+      end
+      check_latency = 1'b1;
+      set_l2(12, 24);
+      for (int position = 0; position < REPLAY_DEPTH; position++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          int pick;
+          wait_idle();
+          while ((accepted_since_reset + stream.size()) % REPLAY_DEPTH != position) begin
+            send_warm(warm);
+          end
+          pick = urange(0, spare.size() - 1);
+          slab = spare[pick];
+          spare.delete(pick);
+          send(VOL_BIG, 0, (slab % 8) * 32 + (bank % 2) * 16 + urange(0, 14),
+               ((slab / 8) % 8) * 32 + ((bank / 2) % 2) * 16 + urange(0, 14), (slab / 64) * 64 + (bank / 4) * 32 + urange(0, 30));
+          for (int i = 0; i < 4; i++) begin
+            send_warm(warm);
+          end
+        end
+        $display("[%0d] latency_after_miss: single-bank misses at queue position %0d, fp_ready checked on %0d edges", cycle,
+                 position, ready_checks - ready_before);
+      end
+      wait_idle();
+      check_latency = 1'b0;
+      if (ready_checks - ready_before < 100 * REPLAY_DEPTH) begin
+        fail($sformatf("only %0d edges checked for fp_ready while a miss waited", ready_checks - ready_before));
+      end
+    end
   endtask
 
   // Alternate descriptor of the large volume, other tile shape and page-table base
