@@ -73,9 +73,8 @@ reason = "IEEE 1149.1 TAP reset. It clears the TAP registers directly and is rel
 # TAP to core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap*test_ctrl_q*"]
-to = ["u_bist_control*u_request_sync*"]
-reason = "BIST mode, decoded from the test control register, is synchronized into clk because BIST starts and ends with clk running"
+from = ["u_tap*bist_mode_q*"]
+reason = "BIST mode has its own flop beside the test control register and is synchronized into clk, because BIST starts and ends with clk running"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -49,6 +49,7 @@ module jtag_tap (
   logic [72:0] status_shift_q;
   logic        bypass_q;
   logic [1:0]  test_ctrl_q;
+  logic        bist_mode_q;
   logic        start_toggle_q;
   logic        tdo_q;
   logic        done_sync;
@@ -145,12 +146,15 @@ module jtag_tap (
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_ctrl_q <= 2'b00;
+      bist_mode_q <= 1'b0;
       start_toggle_q <= 1'b0;
     end else if (state_q == TEST_LOGIC_RESET) begin
       test_ctrl_q <= 2'b00;
+      bist_mode_q <= 1'b0;
     end else if (state_q == UPDATE_DR) begin
       if (ir_q == IR_TEST_CTRL) begin
         test_ctrl_q <= ctrl_shift_q;
+        bist_mode_q <= (ctrl_shift_q == MODE_BIST);
       end
       if (ir_q == IR_BIST_START && start_shift_q && test_ctrl_q == MODE_BIST) begin
         start_toggle_q <= !start_toggle_q;
@@ -184,7 +188,8 @@ module jtag_tap (
   assign tdo = tdo_q;
   assign test_mode = (test_ctrl_q == 2'b01) || (test_ctrl_q == 2'b10);
   assign scan_en = (test_ctrl_q == 2'b01);
-  assign bist_request = (test_ctrl_q == MODE_BIST);
+  // Take BIST mode from its own flop, so that one signal enters the synchronizer
+  assign bist_request = bist_mode_q;
   assign bist_start_toggle = start_toggle_q;
 
 endmodule
