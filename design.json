@@ -80,6 +80,7 @@
       "+test=misses",
       "+test=control",
       "+test=resets",
+      "+test=reset_ops",
       "+test=bist",
       "+test=bist_fault",
       "+test=bist_trst",
