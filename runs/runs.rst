@@ -1,0 +1,59 @@
+Runs
+====
+
+Every flow run that decided something has a record beside this page. Slack is
+setup and hold at SS after placement with ideal clocks, the constraints of
+``constraints/tlb_slice.sdc`` (30 ps uncertainty, 5% derates) and placement
+parasitics. Area is standard-cell area with taps, macros apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+     - Utilization
+   * - `slice-place-depth16 <slice-first-placement.rst>`_
+     - 9090925, ``REPLAY_DEPTH`` 16
+     - slice
+     - detailed placement
+     - -348.7
+     - -82.3
+     - 11.5
+     - 0
+     - not run
+     - 32,852
+     - 5,322
+     - 58.8%
+   * - `slice-place-depth12 <slice-replay-depth.rst>`_
+     - 9090925, ``REPLAY_DEPTH`` 12
+     - slice
+     - detailed placement
+     - -339.0
+     - -80.4
+     - 10.0
+     - 0
+     - not run
+     - 29,139
+     - 4,710
+     - 55.9%
+   * - `slice-place-depth8 <slice-replay-depth.rst>`_
+     - 9090925, ``REPLAY_DEPTH`` 8
+     - slice
+     - detailed placement
+     - -364.7
+     - -85.7
+     - 9.9
+     - 0
+     - not run
+     - 26,602
+     - 4,103
+     - 53.1%
