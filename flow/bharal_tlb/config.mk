@@ -1,0 +1,55 @@
+# Top build settings
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = bharal_tlb
+export DESIGN_NICKNAME = bharal_tlb
+
+LEVEL_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(LEVEL_DIR)/../..)
+SLICE_VIEWS  := $(PROJECT_ROOT)/build/tlb_slice/abstract
+
+# Sources. The slice is the black box of its abstract's Liberty cell: its RTL is left out because
+# the front end would keep the RTL's parameter on each instance, which the cell does not have.
+export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/bharal_tlb.sdc
+export ADDITIONAL_LEFS  = $(SLICE_VIEWS)/tlb_slice.lef
+export ADDITIONAL_LIBS  = $(SLICE_VIEWS)/tlb_slice_slow.lib
+
+# The SRAM wrappers in the common sources name the fakeram macros, so the front end needs their
+# cells even though only the slice uses them
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SYNTH_BLACKBOXES = tlb_slice
+
+# Synthesis
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ADDER_MAP_FILE          =
+export ABC_AREA                = 1
+export SYNTH_ARGS              = -noabc
+
+# Floorplan (microns)
+export DIE_WIDTH    = 265.0
+export DIE_HEIGHT   = 775.0
+export CORE_MARGIN  = 0.54
+export SOUTH_STRIP  = 30.0
+export SIDE_STRIP   = 5.0
+export CHANNEL      = 8.0
+export MACRO_HALO   = 1.0
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Scan: the top's flops share the slices' scan enable, and the TAP keeps its plain flops
+export SCAN_ENABLE  = u_slice0/scan_en
+export SCAN_EXCLUDE = u_tap/*
+export SCAN_CHAINS  = 4
+
+# Placement and reports
+export PLACE_DENSITY  = 0.60
+export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+export CONGESTION_ITERATIONS = 3

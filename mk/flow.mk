@@ -1,0 +1,90 @@
+# Physical flow, synthesis through placement
+
+FLOW_THREADS ?= 6
+FLOW_STAGE   := flow/common/stage.sh
+
+# The platform's own list is replaced on the command line, so it is repeated here with the
+# Q-output flops added: they have no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+SLICE_RTL ?= $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
+SLICE_SDC ?= constraints/tlb_slice.sdc
+TOP_RTL   ?= $(sort $(wildcard rtl/common/*.sv rtl/top/*.sv))
+TOP_SDC   ?= constraints/bharal_tlb.sdc
+
+# Set for a trial synthesis of the slice at another replay depth, e.g. REPLAY_DEPTH=8
+REPLAY_DEPTH ?=
+
+SLICE_VIEWS := build/tlb_slice/abstract/tlb_slice.lef build/tlb_slice/abstract/tlb_slice_slow.lib
+
+# Run one stage of a level: level, stage, previous stage, extra inputs
+define flow_stage
+	@FLOW_THREADS=$(FLOW_THREADS) \
+	FLOW_DONT_USE='$(FLOW_DONT_USE)' \
+	FLOW_RTL='$(abspath $($(2)_RTL))' \
+	FLOW_SDC='$(abspath $($(2)_SDC))' \
+	FLOW_TOP_PARAMS='$(if $(and $(filter SLICE,$(2)),$(REPLAY_DEPTH)),REPLAY_DEPTH $(REPLAY_DEPTH))' \
+	FLOW_SETTINGS='$($(2)_RTL) $($(2)_SDC) $(FLOW_DONT_USE) $(if $(filter SLICE,$(2)),$(REPLAY_DEPTH))' \
+	$(FLOW_STAGE) $(1) $(3) $(4) $(5)
+
+endef
+
+.PHONY: synth-slice floorplan-slice place-slice abstract-slice
+.PHONY: synth-top floorplan-top place-top place check-floorplan check-floorplan-bad
+
+synth-slice:
+	$(call flow_stage,tlb_slice,SLICE,synth,-,$(SLICE_RTL) $(SLICE_SDC))
+
+floorplan-slice: synth-slice
+	$(call flow_stage,tlb_slice,SLICE,floorplan,synth,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,macros,floorplan,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,pins,macros,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,pdn,pins,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,scan,pdn,$(SLICE_SDC))
+
+place-slice: floorplan-slice
+	$(call flow_stage,tlb_slice,SLICE,gplace,scan,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,dplace,gplace,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,report,dplace,$(SLICE_SDC))
+
+abstract-slice: place-slice
+	$(call flow_stage,tlb_slice,SLICE,abstract,dplace,$(SLICE_SDC) flow/tlb_slice/abstract_view.tcl)
+
+synth-top: abstract-slice
+	$(call flow_stage,bharal_tlb,TOP,synth,-,$(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS))
+
+floorplan-top: synth-top
+	$(call flow_stage,bharal_tlb,TOP,floorplan,synth,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,macros,floorplan,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,pins,macros,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,pdn,pins,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,scan,pdn,$(TOP_SDC) $(SLICE_VIEWS))
+
+place-top: floorplan-top
+	$(call flow_stage,bharal_tlb,TOP,gplace,scan,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,dplace,gplace,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,report,dplace,$(TOP_SDC) $(SLICE_VIEWS))
+
+place: place-slice place-top
+
+# Hold the placed slice to its floorplan targets
+FLOORPLAN_CHECK = openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
+
+check-floorplan: place-slice
+	CHECK_DB=build/tlb_slice/dplace.odb CHECK_CONFIG=flow/tlb_slice/config.mk $(FLOORPLAN_CHECK)
+
+# The bad case breaks every target once, so each check must report a failure
+check-floorplan-bad: place-slice
+	@mkdir -p build/check_floorplan
+	@if CHECK_DB=build/tlb_slice/dplace.odb \
+	    CHECK_CONFIG="flow/tlb_slice/config.mk tests/cases/floorplan_bad/config.mk" \
+	    CHECK_EDIT=tests/cases/floorplan_bad/edit.tcl \
+	    $(FLOORPLAN_CHECK) > build/check_floorplan/bad.log 2>&1; then \
+	  cat build/check_floorplan/bad.log; echo "check-floorplan-bad: the bad case passed"; exit 1; \
+	fi
+	@grep "^FAIL" build/check_floorplan/bad.log
+	@for check in utilization keep-out pin-side orientation layers scan; do \
+	  grep -q "^FAIL $$check:" build/check_floorplan/bad.log \
+	    || { echo "check-floorplan-bad: no failure reported for $$check"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: every planted fault was reported"
