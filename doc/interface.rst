@@ -308,7 +308,7 @@ These ports exist only on ``tlb_slice``.
 starts with 4 credits after reset, spends one for each request and
 sends a request only while it holds one. A credit returned on an edge may pay
 for the request loaded on that edge. The arbiter returns a credit when it
-passes a request on to L2. A tracker entry is requested again only after the
+takes a request out of the slice's request buffer. A tracker entry is requested again only after the
 edge that samples its fill's data.
 
 Broadcast bus (top to slice)

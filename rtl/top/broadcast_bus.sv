@@ -30,16 +30,35 @@ module broadcast_bus (
   logic [255:0] delay_q [4];
   logic [255:0] data_q;
 
+  logic         response_valid_q;
+  logic [5:0]   response_id_q;
+  logic [255:0] response_data_q;
+
   logic         control;
   logic [7:0]   fill_target;
 
+  // Register the L2 response at the pins, since its valid selects all 256 data bits
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid_q <= 1'b0;
+      response_id_q <= 6'd0;
+    end else begin
+      response_valid_q <= l2_rsp_valid;
+      response_id_q <= l2_rsp_id;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    response_data_q <= l2_rsp_data;
+  end
+
   // Give a fill the bus ahead of a control header
-  assign control = header_valid && !l2_rsp_valid;
+  assign control = header_valid && !response_valid_q;
   assign header_sent = control;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      fill_target[s] = l2_rsp_valid && (l2_rsp_id[5:3] == s[2:0]);
+      fill_target[s] = response_valid_q && (response_id_q[5:3] == s[2:0]);
     end
   end
 
@@ -54,7 +73,7 @@ module broadcast_bus (
     end else begin
       valid_q <= fill_target | {8{control}};
       op_q <= control ? header_op : 2'd0;
-      id_q <= l2_rsp_valid ? l2_rsp_id[2:0] : 3'd0;
+      id_q <= response_valid_q ? response_id_q[2:0] : 3'd0;
       volume_q <= control ? header_volume : 6'd0;
       seq_q <= control && header_seq;
     end
@@ -62,7 +81,7 @@ module broadcast_bus (
 
   // Delay the data so it leaves four cycles behind its header
   always_ff @(posedge clk) begin
-    delay_q[0] <= l2_rsp_valid ? l2_rsp_data : commit_data;
+    delay_q[0] <= response_valid_q ? response_data_q : commit_data;
     delay_q[1] <= delay_q[0];
     delay_q[2] <= delay_q[1];
     delay_q[3] <= delay_q[2];

@@ -25,7 +25,15 @@ module miss_arbiter (
   logic [34:0] req_addr_q;
   logic [5:0]  req_id_q;
 
+  logic        skid_valid_q;
+  logic [34:0] skid_addr_q;
+  logic [5:0]  skid_id_q;
+
   logic        load;
+  logic        new_valid;
+  logic [34:0] new_addr;
+  logic [5:0]  new_id;
+  logic        take;
   logic        found;
   logic [2:0]  winner;
   logic [2:0]  candidate;
@@ -59,29 +67,52 @@ module miss_arbiter (
     end
   end
 
-  // Load the request register when it is empty or L2 takes it
-  assign load = !req_valid_q || l2_req_ready;
+  // Pick a new request only while the skid register is free. l2_req_ready
+  // arrives late from the L2 fabric and must reach no arbitration logic.
+  assign load = !skid_valid_q;
 
   always_comb begin
     pop = 8'h00;
     pop[winner] = load && found;
   end
 
+  assign new_valid = load && found;
+  assign new_addr = head_addr[winner];
+  assign new_id = {winner, head_id[winner]};
+  assign take = req_valid_q && l2_req_ready;
+
+  // Move requests through the output and skid registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_valid_q <= 1'b0;
       req_addr_q <= 35'd0;
       req_id_q <= 6'd0;
+      skid_valid_q <= 1'b0;
+      skid_addr_q <= 35'd0;
+      skid_id_q <= 6'd0;
       last_q <= 3'd7;
-    end else if (load && found) begin
-      req_valid_q <= 1'b1;
-      req_addr_q <= head_addr[winner];
-      req_id_q <= {winner, head_id[winner]};
-      last_q <= winner;
-    end else if (load) begin
-      req_valid_q <= 1'b0;
-      req_addr_q <= 35'd0;
-      req_id_q <= 6'd0;
+    end else begin
+      if (new_valid) begin
+        last_q <= winner;
+      end
+      if (!req_valid_q || take) begin
+        if (skid_valid_q) begin
+          req_valid_q <= 1'b1;
+          req_addr_q <= skid_addr_q;
+          req_id_q <= skid_id_q;
+          skid_valid_q <= 1'b0;
+          skid_addr_q <= 35'd0;
+          skid_id_q <= 6'd0;
+        end else begin
+          req_valid_q <= new_valid;
+          req_addr_q <= new_valid ? new_addr : 35'd0;
+          req_id_q <= new_valid ? new_id : 6'd0;
+        end
+      end else if (new_valid) begin
+        skid_valid_q <= 1'b1;
+        skid_addr_q <= new_addr;
+        skid_id_q <= new_id;
+      end
     end
   end
 
