@@ -15,6 +15,10 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 
+# Size and buffer the setup paths, so that placed slack shows the logic and not a weak driver
+repair_timing -setup
+estimate_parasitics -placement
+
 # Measure utilization: cells with taps, plus macros, over the core
 set used [utilization]
 puts [format "flow: utilization %.1f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \

@@ -21,19 +21,18 @@ module miss_arbiter (
   logic [7:0]  pop;
   logic [7:0]  credit_q;
   logic [2:0]  last_q;
-  logic        req_valid_q;
-  logic [34:0] req_addr_q;
-  logic [5:0]  req_id_q;
-
-  logic        skid_valid_q;
-  logic [34:0] skid_addr_q;
-  logic [5:0]  skid_id_q;
+  logic [1:0]  slot_valid_q;
+  logic [34:0] slot_addr_q [2];
+  logic [5:0]  slot_id_q [2];
+  logic        read_slot_q;
+  logic        write_slot_q;
 
   logic        load;
   logic        new_valid;
-  logic [34:0] new_addr;
-  logic [5:0]  new_id;
   logic        take;
+  logic [1:0]  slot_valid_next;
+  logic        read_slot_next;
+  logic [1:0]  head_q;
   logic        found;
   logic [2:0]  winner;
   logic [2:0]  candidate;
@@ -67,9 +66,9 @@ module miss_arbiter (
     end
   end
 
-  // Pick a new request only while the skid register is free. l2_req_ready
-  // arrives late from the L2 fabric and must reach no arbitration logic.
-  assign load = !skid_valid_q;
+  // Queue requests in two output slots. l2_req_ready arrives late from the L2
+  // fabric, so it reaches only the slot valid bits and the read pointer.
+  assign load = !slot_valid_q[write_slot_q];
 
   always_comb begin
     pop = 8'h00;
@@ -77,44 +76,51 @@ module miss_arbiter (
   end
 
   assign new_valid = load && found;
-  assign new_addr = head_addr[winner];
-  assign new_id = {winner, head_id[winner]};
-  assign take = req_valid_q && l2_req_ready;
+  assign take = slot_valid_q[read_slot_q] && l2_req_ready;
 
-  // Move requests through the output and skid registers
+  always_comb begin
+    slot_valid_next = slot_valid_q;
+    read_slot_next = read_slot_q;
+    if (new_valid) begin
+      slot_valid_next[write_slot_q] = 1'b1;
+    end
+    if (take) begin
+      slot_valid_next[read_slot_q] = 1'b0;
+      read_slot_next = !read_slot_q;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      req_valid_q <= 1'b0;
-      req_addr_q <= 35'd0;
-      req_id_q <= 6'd0;
-      skid_valid_q <= 1'b0;
-      skid_addr_q <= 35'd0;
-      skid_id_q <= 6'd0;
+      slot_valid_q <= 2'b00;
+      read_slot_q <= 1'b0;
+      write_slot_q <= 1'b0;
+      head_q <= 2'b00;
       last_q <= 3'd7;
     end else begin
+      slot_valid_q <= slot_valid_next;
+      read_slot_q <= read_slot_next;
+      head_q[0] <= slot_valid_next[0] && !read_slot_next;
+      head_q[1] <= slot_valid_next[1] && read_slot_next;
       if (new_valid) begin
+        write_slot_q <= !write_slot_q;
         last_q <= winner;
-      end
-      if (!req_valid_q || take) begin
-        if (skid_valid_q) begin
-          req_valid_q <= 1'b1;
-          req_addr_q <= skid_addr_q;
-          req_id_q <= skid_id_q;
-          skid_valid_q <= 1'b0;
-          skid_addr_q <= 35'd0;
-          skid_id_q <= 6'd0;
-        end else begin
-          req_valid_q <= new_valid;
-          req_addr_q <= new_valid ? new_addr : 35'd0;
-          req_id_q <= new_valid ? new_id : 6'd0;
-        end
-      end else if (new_valid) begin
-        skid_valid_q <= 1'b1;
-        skid_addr_q <= new_addr;
-        skid_id_q <= new_id;
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (new_valid) begin
+      slot_addr_q[write_slot_q] <= head_addr[winner];
+      slot_id_q[write_slot_q] <= {winner, head_id[winner]};
+    end
+  end
+
+  // Drive the port from the head slot, 0 while it is empty. A one-hot head
+  // flag per slot keeps the output to one gate behind the registers.
+  assign l2_req_valid = |head_q;
+  assign l2_req_addr = ({35{head_q[0]}} & slot_addr_q[0]) | ({35{head_q[1]}} & slot_addr_q[1]);
+  assign l2_req_id = ({6{head_q[0]}} & slot_id_q[0]) | ({6{head_q[1]}} & slot_id_q[1]);
 
   // Return a credit when the request leaves its buffer
   always_ff @(posedge clk) begin
@@ -126,8 +132,5 @@ module miss_arbiter (
   end
 
   assign mreq_credit = credit_q;
-  assign l2_req_valid = req_valid_q;
-  assign l2_req_addr = req_addr_q;
-  assign l2_req_id = req_id_q;
 
 endmodule
