@@ -57,3 +57,15 @@ parasitics. Area is standard-cell area with taps, macros apart.
      - 26,602
      - 4,103
      - 53.1%
+   * - `top-place-5 repaired <top-first-placement.rst>`_
+     - b47380c, slice abstract of 9090925
+     - top
+     - detailed placement
+     - -32.4
+     - -0.08
+     - 10.9
+     - about 457,000 (see record)
+     - not run
+     - 13,301
+     - 3,322
+     - 86.5%
