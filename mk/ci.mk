@@ -1,6 +1,7 @@
 # Continuous integration checks
 
 CI_OUT := build/ci
+CI_CORES ?= 6
 CI_STEPS := ci-slice-function ci-top-function ci-slice-place ci-slice-early ci-top-early ci-floorplan ci-xcheck
 
 .PHONY: ci $(CI_STEPS)
@@ -21,18 +22,18 @@ ci:
 	test $$failed -eq 0
 
 ci-slice-function:
-	signoff run signoff/tlb_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/slice_function
+	signoff run signoff/tlb_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/slice_function
 
 ci-top-function:
-	signoff run signoff/bharal_tlb.toml --only lock,design,bench --out $(CI_OUT)/top_function
+	signoff run signoff/bharal_tlb.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(CI_OUT)/top_function
 
 ci-slice-place: place-slice
 
 ci-slice-early: place-slice
-	signoff run signoff/tlb_slice.toml --early build/tlb_slice/dplace.odb --out $(CI_OUT)/slice_early
+	signoff run signoff/tlb_slice.toml --early build/tlb_slice/dplace.odb -j $(CI_CORES) --out $(CI_OUT)/slice_early
 
 ci-top-early: synth-top
-	signoff run signoff/bharal_tlb.toml --early build/bharal_tlb/synth.v --out $(CI_OUT)/top_early
+	signoff run signoff/bharal_tlb.toml --early build/bharal_tlb/synth.v -j $(CI_CORES) --out $(CI_OUT)/top_early
 
 ci-floorplan: place-slice
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
