@@ -93,6 +93,42 @@ package tlb_pkg;
     return {volume, mip, coords};
   endfunction
 
+  // Match each slab of one footprint with each slab of another, axis by axis, slab s of the first in bits 8s to 8s+7
+  // A high slab is always the low one plus 1, so high against high repeats low against low.
+  function automatic logic [BANKS*BANKS-1:0] same_slabs(
+    input logic [VOL_BITS+MIP_BITS-1:0] own_volume,
+    input logic [COORD_BITS-1:0]        own_low,
+    input logic [COORD_BITS-1:0]        own_high,
+    input logic [VOL_BITS+MIP_BITS-1:0] other_volume,
+    input logic [COORD_BITS-1:0]        other_low,
+    input logic [COORD_BITS-1:0]        other_high
+  );
+    logic                   volume;
+    logic [3:0]             same_x;
+    logic [3:0]             same_y;
+    logic [3:0]             same_z;
+    logic [COORD_BITS-1:0]  own;
+    logic [COORD_BITS-1:0]  other;
+    logic [BANKS*BANKS-1:0] pairs;
+    volume = own_volume == other_volume;
+    for (int i = 0; i < 3; i++) begin
+      own = (i == 2) ? own_high : own_low;
+      other = (i == 1) ? other_high : other_low;
+      same_x[i] = own[KEY_X +: SLAB_BITS] == other[KEY_X +: SLAB_BITS];
+      same_y[i] = own[KEY_Y +: SLAB_BITS] == other[KEY_Y +: SLAB_BITS];
+      same_z[i] = own[KEY_Z +: SLAB_BITS] == other[KEY_Z +: SLAB_BITS];
+    end
+    same_x[3] = same_x[0];
+    same_y[3] = same_y[0];
+    same_z[3] = same_z[0];
+    for (int s = 0; s < BANKS; s++) begin
+      for (int t = 0; t < BANKS; t++) begin
+        pairs[BANKS * s + t] = volume & same_x[2 * (s % 2) + t % 2] & same_y[2 * ((s / 2) % 2) + (t / 2) % 2] & same_z[2 * (s / 4) + t / 4];
+      end
+    end
+    return pairs;
+  endfunction
+
   // Hash volume and mip into the low slab bits
   function automatic logic [SET_BITS-1:0] set_index(input logic [KEY_BITS-1:0] key);
     logic [SET_BITS-1:0] low;

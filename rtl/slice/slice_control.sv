@@ -18,7 +18,7 @@ module slice_control
   output logic                            fp_ready,
   input  logic                            leave,
   input  logic                            hold_input,
-  input  logic                            reinject_decide,
+  input  logic                            reinject_wanted,
   output logic                            reinject_allow,
   input  logic                            tracker_empty,
 
@@ -65,9 +65,6 @@ module slice_control
       walk <= '0;
       phase <= 1'b0;
       bc_done <= 1'b0;
-      op_invalidate <= 1'b0;
-      op_seq <= 1'b0;
-      op_vol <= '0;
     end else if (clear_request) begin
       state <= ST_CLEAR;
       walk <= '0;
@@ -83,12 +80,8 @@ module slice_control
         ST_RUN, ST_HOLD: begin
           if (control_header) begin
             state <= ST_DRAIN;
-            op_invalidate <= bc_op == OP_INVALIDATE;
-            op_seq <= bc_seq;
-            op_vol <= bc_vol;
           end else if (write_header) begin
             state <= ST_WRITE;
-            op_seq <= bc_seq;
           end
         end
         ST_DRAIN: begin
@@ -119,6 +112,25 @@ module slice_control
           walk <= '0;
         end
       endcase
+    end
+  end
+
+  // Take the fields of every header while input runs or holds
+  // Only a control or write header leaves those states, and the fields are read only after it, so the enable
+  // need not decode bc_op, which arrives late.
+  logic taking;
+
+  assign taking = bc_valid & ~clear_request & ((state == ST_RUN) | (state == ST_HOLD));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_invalidate <= 1'b0;
+      op_seq <= 1'b0;
+      op_vol <= '0;
+    end else if (taking) begin
+      op_invalidate <= bc_op == OP_INVALIDATE;
+      op_seq <= bc_seq;
+      op_vol <= bc_vol;
     end
   end
 
@@ -159,11 +171,13 @@ module slice_control
   assign running = (state == ST_RUN) & ~clear_request & ~bist_mode & ~bist_active;
   assign reinject_allow = ((state == ST_RUN) | (state == ST_DRAIN)) & ~clear_request & ~bist_mode & ~bist_active & ~(bc_valid & (bc_op == OP_FILL));
 
+  // Running with no header always allows a re-injection, so a wanted one alone takes the slot, and the late
+  // header bit meets only the last gate.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fp_ready <= 1'b0;
     end else begin
-      fp_ready <= running & ~bc_valid & ~reinject_decide & ~hold_input & credit;
+      fp_ready <= running & ~bc_valid & ~reinject_wanted & ~hold_input & credit;
     end
   end
 

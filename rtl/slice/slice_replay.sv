@@ -16,6 +16,8 @@ module slice_replay
   input  logic [2:0]                    write_parity,
   input  logic [2:0]                    write_cross,
   input  logic [BANKS*STATE_BITS-1:0]   write_state,
+  input  logic [BANKS-1:0]              write_assigned,
+  input  logic [BANKS*ID_BITS-1:0]      write_assigned_id,
 
   input  logic                          fill_now,
   input  logic [ID_BITS-1:0]            fill_id,
@@ -29,7 +31,7 @@ module slice_replay
 
   input  logic                          reinject_allow,
   input  logic                          tracker_has_free,
-  output logic                          reinject_decide,
+  output logic                          reinject_wanted,
   output logic                          reinject,
   output logic [ENTRY_BITS-1:0]         reinject_entry,
   output logic [FP_BITS-1:0]            reinject_footprint,
@@ -57,16 +59,26 @@ module slice_replay
   logic [DEPTH*BANKS-1:0]    unalloc_flat;
   logic [DEPTH*ROW_BITS-1:0] slot_flat;
 
-  // Write each slot column from one bus
+  // Write each slot column from one bus, giving an unallocated slot the entry that order found for its slab
   // A fill reaches the queue two cycles late, while its header's bubble passes the order stage, so it never meets an order stage write.
+  // The entry is the last signal of the order stage to settle, so the three sources meet in one and-or.
   logic [BANKS*STATE_BITS-1:0] column_state;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      column_state[STATE_BITS * b +: STATE_BITS] = write_state[STATE_BITS * b +: STATE_BITS];
-      if (fill_now) begin
-        column_state[STATE_BITS * b +: STATE_BITS] = {2'b10, fill_line[SLOT_BITS * b +: SLOT_BITS]};
-      end
+      logic [STATE_BITS-1:0] state;
+      logic                  take_fill;
+      logic                  take_entry;
+      logic                  take_state;
+      logic [STATE_BITS-1:0] filled;
+      logic [STATE_BITS-1:0] entry;
+      state = write_state[STATE_BITS * b +: STATE_BITS];
+      take_fill = fill_now;
+      take_entry = ~fill_now & ~state[ST_KNOWN] & state[ST_UNALLOC];
+      take_state = ~fill_now & ~take_entry;
+      filled = {2'b10, fill_line[SLOT_BITS * b +: SLOT_BITS]};
+      entry = {1'b0, ~write_assigned[b], (SLOT_BITS - ID_BITS)'(0), write_assigned_id[ID_BITS * b +: ID_BITS]};
+      column_state[STATE_BITS * b +: STATE_BITS] = ({STATE_BITS{take_fill}} & filled) | ({STATE_BITS{take_entry}} & entry) | ({STATE_BITS{take_state}} & state);
     end
   end
 
@@ -233,6 +245,7 @@ module slice_replay
   logic [DEPTH-1:0]      pending;
   logic [DEPTH-1:0]      pending_upper;
   logic [ENTRY_BITS-1:0] oldest;
+  logic                  reinject_decide;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
@@ -257,7 +270,8 @@ module slice_replay
     end
   end
 
-  assign reinject_decide = (|pending) & reinject_allow & tracker_has_free & ~copy_busy;
+  assign reinject_wanted = (|pending) & tracker_has_free & ~copy_busy;
+  assign reinject_decide = reinject_wanted & reinject_allow;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

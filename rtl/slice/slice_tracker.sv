@@ -13,8 +13,8 @@ module slice_tracker
   output logic [BANKS-1:0]            compare_match,
   output logic [BANKS*ID_BITS-1:0]    compare_id,
 
-  input  logic [BANKS-1:0]            alloc,
-  input  logic [BANKS*ID_BITS-1:0]    alloc_id,
+  input  logic [ENTRIES-1:0]          alloc,
+  input  logic [ENTRIES*3-1:0]        alloc_slab,
   input  logic [VOL_BITS-1:0]         alloc_volume,
   input  logic [MIP_BITS-1:0]         alloc_mip,
   input  logic [COORD_BITS-1:0]       alloc_low,
@@ -28,6 +28,7 @@ module slice_tracker
   output logic [KEY_BITS-1:0]         query_key,
 
   output logic [ENTRIES-1:0]          free,
+  output logic [ENTRIES-1:0]          freed,
   output logic                        empty,
 
   output logic                        mreq_valid,
@@ -42,7 +43,21 @@ module slice_tracker
   logic [CUBE_BITS-1:0]      cube [ENTRIES];
   logic [LINE_ADDR_BITS-1:0] base [ENTRIES];
 
-  assign free = ~valid;
+  // Offer order the free entries, holding back for one cycle an entry that a fill freed on the last edge
+  // The fill's line reaches the replay queue two edges after the bank write, so an entry granted in the cycle after
+  // the fill would hand the old line to its new waiting slots. The header's bubble passes order in the cycle after.
+  // The free entries have their own register to take a gate off the allocation path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free <= '1;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        free[e] <= ~alloc[e] & ~valid[e] & ~(fill_now & (fill_id == ID_BITS'(e)));
+      end
+    end
+  end
+
+  assign freed = ~valid & ~free;
   assign empty = ~|valid;
   assign query_key = key[query_id];
 
@@ -78,28 +93,12 @@ module slice_tracker
   end
 
   // Write each new entry with the slab that claimed it
-  logic [ENTRIES-1:0] write;
-  logic [2:0]         write_slab [ENTRIES];
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      write[e] = 1'b0;
-      write_slab[e] = '0;
-      for (int s = 0; s < BANKS; s++) begin
-        if (alloc[s] && alloc_id[ID_BITS * s +: ID_BITS] == ID_BITS'(e)) begin
-          write[e] = 1'b1;
-          write_slab[e] = write_slab[e] | 3'(s);
-        end
-      end
-    end
-  end
-
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic                      entry_clk;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (write[e]),
+      .enable      (alloc[e]),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)
     );
@@ -109,7 +108,7 @@ module slice_tracker
     logic [LINE_ADDR_BITS-1:0] base_q;
 
     always_ff @(posedge entry_clk) begin
-      key_q <= slab_key(alloc_volume, alloc_mip, alloc_low, alloc_high, write_slab[e]);
+      key_q <= slab_key(alloc_volume, alloc_mip, alloc_low, alloc_high, alloc_slab[3 * e +: 3]);
       cube_q <= alloc_cube;
       base_q <= alloc_base;
     end
@@ -145,7 +144,7 @@ module slice_tracker
       sent <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (write[e]) begin
+        if (alloc[e]) begin
           valid[e] <= 1'b1;
           sent[e] <= 1'b0;
         end else if (fill_now && fill_id == ID_BITS'(e)) begin

@@ -160,9 +160,11 @@ module tlb_slice
   logic [BANKS-1:0]             tracker_match;
   logic [BANKS*ID_BITS-1:0]     tracker_id;
   logic [ENTRIES-1:0]           tracker_free;
+  logic [ENTRIES-1:0]           tracker_freed;
+  logic                         free_left;
   logic                         tracker_empty;
-  logic [BANKS-1:0]             alloc;
-  logic [BANKS*ID_BITS-1:0]     alloc_id;
+  logic [ENTRIES-1:0]           alloc;
+  logic [ENTRIES*3-1:0]         alloc_slab;
   logic [VOL_BITS-1:0]          alloc_volume;
   logic [MIP_BITS-1:0]          alloc_mip;
   logic [COORD_BITS-1:0]        alloc_low;
@@ -197,7 +199,7 @@ module tlb_slice
     .compare_match  (tracker_match),
     .compare_id     (tracker_id),
     .alloc          (alloc),
-    .alloc_id       (alloc_id),
+    .alloc_slab     (alloc_slab),
     .alloc_volume   (alloc_volume),
     .alloc_mip      (alloc_mip),
     .alloc_low      (alloc_low),
@@ -209,6 +211,7 @@ module tlb_slice
     .query_id       (query_id),
     .query_key      (query_key),
     .free           (tracker_free),
+    .freed          (tracker_freed),
     .empty          (tracker_empty),
     .mreq_valid     (mreq_valid),
     .mreq_addr      (mreq_addr),
@@ -247,50 +250,56 @@ module tlb_slice
   logic [2:0]                   hit_parity;
   logic [2:0]                   hit_cross;
   logic [BANKS*STATE_BITS-1:0]  hit_state;
+  logic [BANKS-1:0]             order_assigned;
+  logic [BANKS*ID_BITS-1:0]     order_assigned_id;
 
   slice_lookup #(
     .ENTRY_BITS (ENTRY_BITS)
   ) u_lookup (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .tile_valid     (tile_valid),
-    .tile_copy      (tile_copy),
-    .tile_entry     (tile_entry),
-    .tile_footprint (tile_footprint),
-    .tile_lookup    (tile_lookup),
-    .tile_tail      (tile_tail),
-    .tile_parity    (tile_parity),
-    .tile_cross     (tile_cross),
-    .tile_split     (tile_split),
-    .tile_used      (tile_used),
-    .tile_read      (tile_read),
-    .tile_low       (tile_low),
-    .tile_high      (tile_high),
-    .tile_cube      (tile_cube),
-    .tile_base      (tile_base),
-    .tracker_match  (tracker_match),
-    .tracker_id     (tracker_id),
-    .tracker_free   (tracker_free),
-    .macros_owned   (bist_active),
-    .bank_rdata     (bank_rdata),
-    .fill_now       (fill_now),
-    .fill_id        (fill_id),
-    .fill_line      (fill_line),
-    .alloc          (alloc),
-    .alloc_id       (alloc_id),
-    .alloc_volume   (alloc_volume),
-    .alloc_mip      (alloc_mip),
-    .alloc_low      (alloc_low),
-    .alloc_high     (alloc_high),
-    .alloc_cube     (alloc_cube),
-    .alloc_base     (alloc_base),
-    .hit_valid      (hit_valid),
-    .hit_copy       (hit_copy),
-    .hit_entry      (hit_entry),
-    .hit_footprint  (hit_footprint),
-    .hit_parity     (hit_parity),
-    .hit_cross      (hit_cross),
-    .hit_state      (hit_state)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .tile_valid        (tile_valid),
+    .tile_copy         (tile_copy),
+    .tile_entry        (tile_entry),
+    .tile_footprint    (tile_footprint),
+    .tile_lookup       (tile_lookup),
+    .tile_tail         (tile_tail),
+    .tile_parity       (tile_parity),
+    .tile_cross        (tile_cross),
+    .tile_split        (tile_split),
+    .tile_used         (tile_used),
+    .tile_read         (tile_read),
+    .tile_low          (tile_low),
+    .tile_high         (tile_high),
+    .tile_cube         (tile_cube),
+    .tile_base         (tile_base),
+    .tracker_match     (tracker_match),
+    .tracker_id        (tracker_id),
+    .tracker_free      (tracker_free),
+    .tracker_freed     (tracker_freed),
+    .macros_owned      (bist_active),
+    .bank_rdata        (bank_rdata),
+    .fill_now          (fill_now),
+    .fill_id           (fill_id),
+    .fill_line         (fill_line),
+    .alloc             (alloc),
+    .alloc_slab        (alloc_slab),
+    .alloc_volume      (alloc_volume),
+    .alloc_mip         (alloc_mip),
+    .alloc_low         (alloc_low),
+    .alloc_high        (alloc_high),
+    .alloc_cube        (alloc_cube),
+    .alloc_base        (alloc_base),
+    .hit_valid         (hit_valid),
+    .hit_copy          (hit_copy),
+    .hit_entry         (hit_entry),
+    .hit_footprint     (hit_footprint),
+    .hit_parity        (hit_parity),
+    .hit_cross         (hit_cross),
+    .hit_state         (hit_state),
+    .order_assigned    (order_assigned),
+    .order_assigned_id (order_assigned_id),
+    .free_left         (free_left)
   );
 
   // Order, replay queue and output
@@ -307,7 +316,7 @@ module tlb_slice
   logic [2:0]                   head_cross;
   logic [BANKS*SLOT_BITS-1:0]   head_slots;
   logic                         reinject_allow;
-  logic                         reinject_decide;
+  logic                         reinject_wanted;
   logic                         hold_input;
 
   slice_result #(
@@ -355,6 +364,8 @@ module tlb_slice
     .write_parity       (write_parity),
     .write_cross        (write_cross),
     .write_state        (write_state),
+    .write_assigned     (order_assigned),
+    .write_assigned_id  (order_assigned_id),
     .fill_now           (queue_fill_now),
     .fill_id            (queue_fill_id),
     .fill_line          (queue_fill_line),
@@ -364,8 +375,8 @@ module tlb_slice
     .head_cross         (head_cross),
     .head_slots         (head_slots),
     .reinject_allow     (reinject_allow),
-    .tracker_has_free   (|tracker_free),
-    .reinject_decide    (reinject_decide),
+    .tracker_has_free   (free_left),
+    .reinject_wanted    (reinject_wanted),
     .reinject           (reinject),
     .reinject_entry     (reinject_entry),
     .reinject_footprint (reinject_footprint),
@@ -396,7 +407,7 @@ module tlb_slice
     .fp_ready        (fp_ready),
     .leave           (head_leave),
     .hold_input      (hold_input),
-    .reinject_decide (reinject_decide),
+    .reinject_wanted (reinject_wanted),
     .reinject_allow  (reinject_allow),
     .tracker_empty   (tracker_empty),
     .bist_mode       (bist_mode),
