@@ -38,7 +38,7 @@ Levels
 Every SRAM, clock gate and synchronizer is used through a wrapper
 (``sram_desc``, ``sram_bank``, ``clock_gate``, ``sync_cell``). The replay queue
 depth ``REPLAY_DEPTH`` is a parameter of ``tlb_slice``. It may be set from 8 to
-24 and is 16 by default. Throughput does not depend on it, and miss tolerance
+24 and was planned at 16. Throughput does not depend on it, and miss tolerance
 does.
 
 Translation
@@ -97,10 +97,12 @@ the east output register on edge 7, one cycle inside the limit of 8.
      - eight bank reads, merge compare of the slab keys against the tracker
    * - 5
      - ``hit``
-     - tag compare, residency, merge result, tracker allocation
+     - tag compare, residency, merge with the grants of the footprint ahead,
+       slabs that still need an entry
    * - 6
      - ``order``
-     - direct result or replay queue entry, fill forwarding
+     - tracker allocation, replay queue entry or pass-through to ``out``,
+       fill forwarding
    * - 7
      - ``out``
      - bank-to-slot selection, east output register
@@ -117,20 +119,24 @@ Misses, fills and order
 
 The miss tracker has eight entries, one for each outstanding slab. In ``bank``
 the footprint's slabs are compared with every valid entry and with the slabs
-that the footprint ahead is allocating in ``hit``, so a slab is never
-requested twice. Because a footprint has at most two slab coordinates per
-axis, the compare is made per axis and combined. New slabs are allocated in
-``hit`` while entries are free, and each new entry sends one request on the
-miss port. The miss port runs on credits, one for each entry of the slice's
+that the footprint two ahead is being granted in ``order``, and in ``hit`` with
+the grants of the footprint one ahead, so a slab is never requested twice.
+Because a footprint has at most two slab coordinates per axis, the compare is
+made per axis and combined. New slabs are allocated in ``order`` while entries
+are free, and each new entry sends one request on the miss port. Allocation
+sat in ``hit`` in the first RTL, where the merge, the grant and the tracker
+write took 1,233 ps behind the bank read. An entry freed by a fill is not
+granted in the next cycle, because the fill's line reaches the replay queue
+two cycles after the bank write. The miss port runs on credits, one for each entry of the slice's
 request buffer at the arbiter, so no ready signal crosses the column within a
 cycle.
 
 The replay queue holds footprints in request order. Each entry keeps the
 footprint and, for each bank slot, its page and resident bit, the tracker entry
 that it waits for, or a mark that its slab is not yet allocated. While the
-queue is empty an all-hit footprint goes straight to ``out``. While it is not
-empty every footprint enters it, and the head leaves when all its slots are
-known. Fills are forwarded into the queue and into ``hit`` and ``order`` in the
+queue is empty an all-hit footprint passes through it to ``out`` in the same
+cycle. While it is not empty every footprint waits behind the others, and the
+head leaves when all its slots are known. Fills are forwarded into the queue and into ``hit`` and ``order`` in the
 same cycle, so a footprint that merged into an entry cannot miss that entry's
 fill. A freed tracker entry is not reallocated while a footprint in the
 pipeline can still refer to it.
