@@ -22,7 +22,7 @@ close $views
 
 # Write each corner's Liberty in an OpenROAD run of its own, so that no view takes the other
 # corner's clock-to-output
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   set ::env(ABSTRACT_CORNER) $corner
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
     $::env(PROJECT_ROOT)/flow/tlb_slice/abstract_view.tcl >@ stdout 2>@ stderr

@@ -1,7 +1,7 @@
 # Slice timing view of one corner
 
 set corner $::env(ABSTRACT_CORNER)
-set libraries [dict get {slow WC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+set libraries [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
 foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $lib
 }
