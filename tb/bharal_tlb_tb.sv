@@ -537,6 +537,15 @@ module bharal_tlb_tb;
 
   invalidation_t invalidations [$];
 
+  // Watches on the response of one operation, set before it is issued. A quiet watch needs every slice to
+  // have stopped and restarted input before the response. A drain watch needs every footprint accepted
+  // before the operation answered and no L2 request outstanding, which holds when no footprint is offered
+  // after the operation is accepted.
+  bit quiet_watch_next = 1'b0;
+  int quiet_watch_index = -1;
+  longint ready_low_edge [SLICES];
+  int drain_watch_index = -1;
+
   initial begin
     for (int i = 0; i < 8; i++) begin
       staging[i] = '0;
@@ -683,6 +692,7 @@ module bharal_tlb_tb;
     end
 
     if (checking) begin
+      watch_ready();
       check_reset_entry();
       check_footprint_link();
       check_result_link();
@@ -701,6 +711,50 @@ module bharal_tlb_tb;
     end
     -> edge_done;
   end
+
+  // Last edge with fp_ready low in each slice while a quiet watch is open
+  function automatic void watch_ready();
+    if (quiet_watch_index < 0) begin
+      return;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (!fp_ready[s]) begin
+        ready_low_edge[s] = cycle;
+      end
+    end
+  endfunction
+
+  // Checks at the first edge of an operation's response
+  function automatic void check_watches(write_record_t record);
+    if (record.index == quiet_watch_index) begin
+      longint last;
+      last = -1;
+      for (int s = 0; s < SLICES; s++) begin
+        if (ready_low_edge[s] < record.accept_cycle) begin
+          fail($sformatf("slice %0d: fp_ready never fell between the acceptance of the write to %02h and its response", s, record.address));
+        end else if (!fp_ready[s]) begin
+          fail($sformatf("slice %0d: write to %02h answered while the slice still holds input stopped", s, record.address));
+        end
+        if (ready_low_edge[s] > last) begin
+          last = ready_low_edge[s];
+        end
+      end
+      note($sformatf("write to %02h answered %0d edges after the last slice restarted input", record.address, cycle - last - 1));
+      quiet_watch_index = -1;
+    end
+    if (record.index == drain_watch_index) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (pending[s].size() != 0) begin
+          fail($sformatf("slice %0d: write to %02h answered with %0d footprints from before it outstanding", s, record.address,
+                         pending[s].size()));
+        end
+      end
+      if (l2_outstanding.size() != 0) begin
+        fail($sformatf("write to %02h answered with %0d L2 requests outstanding", record.address, l2_outstanding.size()));
+      end
+      drain_watch_index = -1;
+    end
+  endfunction
 
   // Footprints in flight and footprints taken during the reset are lost
   function automatic void check_reset_entry();
@@ -999,6 +1053,13 @@ module bharal_tlb_tb;
     record.version = 0;
     record.expected = OKAY;
     record.core_serial = core_reset_serial;
+    if (quiet_watch_next && (record.address == ADDR_COMMIT || record.address == ADDR_INVALIDATE)) begin
+      quiet_watch_next = 1'b0;
+      quiet_watch_index = record.index;
+      for (int s = 0; s < SLICES; s++) begin
+        ready_low_edge[s] = -1;
+      end
+    end
     writes_accepted++;
     write_outcome[record.index] = 0;
     write_accept_cycle[record.index] = cycle;
@@ -1064,6 +1125,7 @@ module bharal_tlb_tb;
       b_first_seen = 1'b1;
       b_seen_response = axil_bresp;
       write_response_cycle[record.index] = cycle;
+      check_watches(record);
       if (record.core_serial != core_reset_serial) begin
         if (core_reset_edges > 0 && axil_bresp == SLVERR) begin
           fail($sformatf("SLVERR for the write to %02h that a core reset cut off came during the reset", record.address));
@@ -2153,6 +2215,114 @@ module bharal_tlb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Sequences that failed in the message model with one rule broken (Protocol models, Checks of the checks)
+
+  // A COMMIT accepted while every slice holds misses that L2 does not take: each slice has its eight tracker
+  // entries allocated and two more slabs waiting for entries. The requests that its credits paid for wait in
+  // the arbiter, sent before the sweep header, and the rest wait for credits. The COMMIT ends only after L2
+  // takes them all, and each slab is requested once (model cases 13, 15 and 17).
+  task automatic commit_over_stalled_misses();
+    int index;
+    bit [1:0] response;
+    bit answered;
+    longint since;
+    descriptor_t next;
+    footprint_t fps [$];
+    fps.push_back(slab_outer_corner(6, 0, 120, 1, 1));
+    fps.push_back(slab_inner_corner(6, 0, 124, 5, 5));
+    fps.push_back(slab_inner_corner(6, 0, 125, 5, 6));
+    l2_configure(10, 20, 0, 1'b0);
+    since = cycle;
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (fps[i]) begin
+        fps[i].x += 64 * s;
+        push_footprint(s, fps[i]);
+        fps[i].x -= 64 * s;
+      end
+    end
+    wait_cycles(40);
+    next = standard_volume(6);
+    stage_descriptor(pack_descriptor(next));
+    drain_watch_index = writes_accepted;
+    axil_write_issue(ADDR_COMMIT, 6, 4'hF, index);
+    wait_cycles(100);
+    if (write_response_cycle.exists(index)) begin
+      fail("COMMIT answered while L2 took no request");
+    end
+    l2_configure(10, 20, 100, 1'b0);
+    axil_write_finish(index, response, answered);
+    if (!answered || response != OKAY) begin
+      fail($sformatf("COMMIT over stalled misses answered %0d", response));
+    end
+    volume_shape[6] = next;
+    for (int s = 0; s < SLICES; s++) begin
+      if (count_slice_requests(s, since) != 10) begin
+        fail($sformatf("slice %0d: %0d L2 requests for 10 slabs behind a stalled L2", s, count_slice_requests(s, since)));
+      end
+    end
+
+    // The swept slabs miss again under the new descriptor
+    since = cycle;
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (fps[i]) begin
+        fps[i].x += 64 * s;
+        push_footprint(s, fps[i]);
+        fps[i].x -= 64 * s;
+      end
+    end
+    wait_idle("slabs after the COMMIT", 1000);
+    for (int s = 0; s < SLICES; s++) begin
+      if (count_slice_requests(s, since) != 10) begin
+        fail($sformatf("slice %0d: %0d L2 requests for 10 slabs after the COMMIT swept them", s, count_slice_requests(s, since)));
+      end
+    end
+  endtask
+
+  // An INVALIDATE accepted while every slice takes footprints on new slabs and L2 holds back every fill.
+  // Footprints from before the header fill the tracker and the queue, and most of their slabs are requested
+  // only after the fills come, long after the header. The INVALIDATE ends only after all of them (model
+  // case 14).
+  task automatic invalidate_over_held_fills();
+    int index;
+    bit [1:0] response;
+    bit answered;
+    l2_configure(10, 20, 100, 1'b0);
+    l2_hold = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 24; i++) begin
+        push_footprint(s, slab_inner_corner(6, 0, 200 + 24 * s + i, 6, 6));
+      end
+    end
+    wait_cycles(6);
+    drain_watch_index = writes_accepted;
+    axil_write_issue(ADDR_INVALIDATE, 6, 4'hF, index);
+
+    // Nothing is offered after the acceptance
+    hold_offers = 1'b1;
+    wait_cycles(2);
+    begin
+      string taken;
+      taken = "";
+      for (int s = 0; s < SLICES; s++) begin
+        taken = {taken, $sformatf(" %0d", pending[s].size())};
+        stimulus[s].delete();
+      end
+      note($sformatf("footprints taken before the INVALIDATE in slices 0 to 7:%s", taken));
+    end
+    hold_offers = 1'b0;
+    wait_cycles(150);
+    if (write_response_cycle.exists(index)) begin
+      fail("INVALIDATE answered while L2 held back every fill");
+    end
+    l2_hold = 1'b0;
+    axil_write_finish(index, response, answered);
+    if (!answered || response != OKAY) begin
+      fail($sformatf("INVALIDATE over held fills answered %0d", response));
+    end
+    wait_idle("INVALIDATE over held fills", 1000);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run: control
 
   task automatic run_control();
@@ -2254,6 +2424,11 @@ module bharal_tlb_tb;
       push_footprint(s, slab_inner_corner(2, 0, 3, 3, 1));
     end
     wait_idle("COMMIT behind waiting footprints", 2000);
+
+    note("phase: COMMIT while L2 takes no request");
+    commit_over_stalled_misses();
+    note("phase: INVALIDATE while L2 holds back every fill");
+    invalidate_over_held_fills();
   endtask
 
   // After an INVALIDATE's response, the next footprint on a cached slab of the volume must miss
@@ -2497,15 +2672,21 @@ module bharal_tlb_tb;
     end
   endfunction
 
+  // The unit is quiet, so the response must also come only after every slice has stopped and restarted input
+  // for the operation (model cases 10 and 11)
   task automatic measure_operation(bit commit, output int length);
     int index;
     bit [1:0] response;
     bit answered;
+    quiet_watch_next = 1'b1;
     axil_write_issue(commit ? ADDR_COMMIT : ADDR_INVALIDATE, 9, 4'hF, index);
     axil_write_finish(index, response, answered);
     length = int'(write_response_cycle[index] - write_accept_cycle[index]);
     note($sformatf("%s takes %0d cycles from acceptance to response", commit ? "COMMIT" : "INVALIDATE", length));
   endtask
+
+  // Edge on which L2 lets go of the fills that it held back
+  longint release_cycle = 0;
 
   task automatic run_reset_ops();
     int length;
@@ -2521,9 +2702,13 @@ module bharal_tlb_tb;
     stage_descriptor(pack_descriptor(d));
     l2_configure(20, 20, 100, 1'b0);
 
-    // Core reset during a COMMIT and an INVALIDATE
+    // Core reset during a COMMIT and an INVALIDATE. The INVALIDATE is measured as the first operation after
+    // the last core reset of the COMMIT's round.
     for (int kind = 0; kind < 2; kind++) begin
       measure_operation(kind == 0, length);
+      if (kind == 1) begin
+        commit_volumes('{6});
+      end
       sweep_offsets(length, 2, 1, offsets);
       slverr_count = 0;
       foreach (offsets[i]) begin
@@ -2567,7 +2752,9 @@ module bharal_tlb_tb;
         wait_idle($sformatf("core reset %0d cycles into the operation", offsets[i]), 400);
       end
       note($sformatf("core reset at %0d points of a %s, %0d answered SLVERR", offsets.size(), kind == 0 ? "COMMIT" : "INVALIDATE", slverr_count));
-      commit_volumes('{6});
+      if (kind == 1) begin
+        commit_volumes('{6});
+      end
     end
 
     // Control port reset during a COMMIT, counted in control cycles
@@ -2594,10 +2781,18 @@ module bharal_tlb_tb;
         end
         pulse_axil_reset(1'b0);
 
-        // The next operation must wait for the cut-off one, and its response must not come early
+        // The cut-off COMMIT writes the word staged when it was accepted, not the staging register that the
+        // reset cleared. Staging the next word waits for the operation's end, and footprints then show it
+        // (model case 16).
         next.base = random_word();
-        volume_shape[9] = next;
         stage_descriptor(pack_descriptor(next));
+        for (int s = 0; s < SLICES; s++) begin
+          push_footprint(s, slab_inner_corner(9, 0, 1, 1, 0));
+        end
+        wait_idle($sformatf("descriptor of a COMMIT cut off %0d control cycles in", offsets[i]), 400);
+
+        // The next operation must wait for the cut-off one, and its response must not come early
+        volume_shape[9] = next;
         write_expect(ADDR_COMMIT, 9, 4'hF, OKAY);
         for (int s = 0; s < SLICES; s++) begin
           push_footprint(s, slab_inner_corner(9, 0, 0, 0, 0));
@@ -2607,6 +2802,52 @@ module bharal_tlb_tb;
       end
       note($sformatf("control port reset at %0d points of a %s", offsets.size(), kind == 0 ? "COMMIT" : "INVALIDATE"));
     end
+
+    // An INVALIDATE accepted and broadcast, then a control port reset: a second INVALIDATE must not be taken
+    // before the first has ended in every slice. Each slice holds a miss whose fill L2 keeps back, so the
+    // first cannot end until the fills are let go (model case 9).
+    note("phase: INVALIDATE cut off by a control port reset while its drain waits for fills");
+    l2_hold = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      push_footprint(s, slab_inner_corner(6, 0, 100 + s, 5, 5));
+    end
+    while (l2_outstanding.size() != SLICES) begin
+      @(edge_done);
+    end
+    axil_write_issue(ADDR_INVALIDATE, 6, 4'hF, index);
+    begin
+      bit [7:0] stopped;
+      stopped = '0;
+      while (stopped != 8'hFF) begin
+        @(edge_done);
+        stopped |= ~fp_ready;
+      end
+    end
+    pulse_axil_reset(1'b0);
+    release_cycle = longint'(1) << 62;
+    helpers += 1;
+    fork
+      begin
+        int second;
+        bit [1:0] second_response;
+        bit second_answered;
+        axil_write_issue(ADDR_INVALIDATE, 6, 4'hF, second);
+        if (write_accept_cycle[second] <= release_cycle) begin
+          fail("second INVALIDATE accepted while the first still waited for its fills");
+        end
+        axil_write_finish(second, second_response, second_answered);
+        if (!second_answered || second_response != OKAY) begin
+          fail($sformatf("second INVALIDATE answered %0d", second_response));
+        end
+        note($sformatf("second INVALIDATE accepted %0d cycles after the fills were let go", write_accept_cycle[second] - release_cycle));
+        helpers--;
+      end
+    join_none
+    wait_cycles(200);
+    release_cycle = cycle;
+    l2_hold = 1'b0;
+    wait_helpers();
+    wait_idle("INVALIDATE cut off by a control port reset", 1200);
   endtask
 
   // ------------------------------------------------------------------

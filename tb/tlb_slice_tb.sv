@@ -135,6 +135,7 @@ module tlb_slice_tb #(
   typedef struct {
     footprint_word_t word;
     longint not_before;
+    longint planned;
     bit edge_x;
     bit probe;
   } offer_t;
@@ -152,6 +153,8 @@ module tlb_slice_tb #(
     bit probe;
     int line_count;
     line_address_t lines [8];
+    bit waiting [8];
+    longint last_fill_edge;
   } pending_t;
 
   offer_t stream [$];
@@ -203,6 +206,29 @@ module tlb_slice_tb #(
   int burst_wait = 300;
   int l2_extra [line_address_t];
 
+  // Directed fills: a header for the entry that holds a line, on a given edge or as soon as L2 has the line
+  typedef struct {
+    line_address_t addr;
+    longint on_edge;
+  } fill_order_t;
+
+  bit l2_directed = 1'b0;
+  fill_order_t fill_orders [$];
+  longint order_sent_edge = 0;
+
+  // Lines filled in a directed sequence stay resident. Requests are logged in order, with the edge of each
+  // acceptance and of the first fill header.
+  bit track_resident = 1'b0;
+  bit log_requests = 1'b0;
+  line_address_t request_log [$];
+  longint accept_log [footprint_word_t];
+  longint first_logged_fill = 0;
+
+  // Result edge after the fill that ends a footprint's wait (Misses and order)
+  bit check_fill_edge = 1'b0;
+  int fill_edge_checks = 0;
+  longint last_load_edge = 0;
+
   // Control operation state
   bit ctrl_pending = 1'b0;
   int ctrl_op = 0;
@@ -219,6 +245,7 @@ module tlb_slice_tb #(
   longint op_header_edge = 0;
   longint op_done_edge = 0;
   int ops_done = 0;
+  longint ctrl_edge = 0;
   bit input_hold = 1'b0;
 
   // Reset and BIST state
@@ -449,6 +476,24 @@ module tlb_slice_tb #(
     if (p.exact) begin
       exact_checks++;
     end
+
+    // A footprint whose last waiting line came with the header of edge H loads on edge H+8 once every older
+    // result is out by then (Misses and order)
+    if (check_fill_edge && p.last_fill_edge != 0 && last_load_edge <= p.last_fill_edge) begin
+      bit resolved;
+      resolved = 1'b1;
+      for (int i = 0; i < p.line_count; i++) begin
+        resolved &= !p.waiting[i];
+      end
+      if (resolved) begin
+        fill_edge_checks++;
+        if (load_edge != p.last_fill_edge + 8) begin
+          fail($sformatf("%s waited for the fill header of edge %0d and loaded its result on edge %0d, not %0d",
+                         footprint_text(p.word), p.last_fill_edge, load_edge, p.last_fill_edge + 8));
+        end
+      end
+    end
+    last_load_edge = load_edge;
     if (p.edge_x) begin
       for (int k = 0; k < SLOTS; k += 2) begin
         if (got[12+25*k +: 25] != got[12+25*(k+1) +: 25]) begin
@@ -516,8 +561,11 @@ module tlb_slice_tb #(
     if (!needed.exists(addr)) begin
       fail($sformatf("miss request for line %h, which no outstanding footprint needs", addr));
     end
-    if (check_latency && usable_from.exists(addr)) begin
+    if ((check_latency || track_resident) && usable_from.exists(addr)) begin
       fail($sformatf("miss request for line %h, which is resident in a conflict-free working set", addr));
+    end
+    if (log_requests) begin
+      request_log.push_back(addr);
     end
     foreach (expected_addr[i]) begin
       if (expected_addr[i] == addr) begin
@@ -572,7 +620,15 @@ module tlb_slice_tb #(
     line_address_t lines [$];
     int volume;
     volume = offer.word[5:0];
+    if (offer.planned != 0 && offer.planned != cycle) begin
+      fail($sformatf("directed footprint %s planned for edge %0d was accepted on edge %0d", footprint_text(offer.word),
+                     offer.planned, cycle));
+    end
     p.word = offer.word;
+    p.last_fill_edge = 0;
+    if (log_requests) begin
+      accept_log[offer.word] = cycle;
+    end
     p.desc = model.descriptor[volume];
     p.accept_edge = cycle;
     p.expect_new = model.translate_with(p.desc, p.word);
@@ -588,6 +644,7 @@ module tlb_slice_tb #(
     p.hit = 1'b1;
     foreach (lines[i]) begin
       p.lines[i] = lines[i];
+      p.waiting[i] = !usable_from.exists(lines[i]) || usable_from[lines[i]] > cycle;
       if (needed.exists(lines[i])) begin
         needed[lines[i]]++;
       end else begin
@@ -668,10 +725,23 @@ module tlb_slice_tb #(
       id = bc_id;
       reserved_at[cycle + 1] = 1'b1;
       free_at[cycle + 4] = id;
-      if (check_latency && !usable_from.exists(tracker_line[id])) begin
+      if ((check_latency || track_resident) && !usable_from.exists(tracker_line[id])) begin
         usable_from[tracker_line[id]] = cycle + 2;
       end
+      if (check_fill_edge) begin
+        foreach (pending[i]) begin
+          for (int j = 0; j < pending[i].line_count; j++) begin
+            if (pending[i].waiting[j] && pending[i].lines[j] == tracker_line[id]) begin
+              pending[i].waiting[j] = 1'b0;
+              pending[i].last_fill_edge = cycle;
+            end
+          end
+        end
+      end
       fill_headers++;
+      if (log_requests && first_logged_fill == 0) begin
+        first_logged_fill = cycle;
+      end
       if (last_fill_edge == cycle - 1) begin
         back_to_back_fills++;
       end
@@ -731,6 +801,16 @@ module tlb_slice_tb #(
     ready_checks++;
     if (fp_ready !== 1'b1) begin
       fail($sformatf("fp_ready low while %0d footprints are outstanding and a miss still waits for its fill", pending.size()));
+    end
+  endfunction
+
+  // A footprint holds a queue credit from its acceptance until it leaves the queue or passes from hit straight
+  // to order, so at most REPLAY_DEPTH of them and the one in order lie between acceptance and the output
+  // register (Protocol models, Rules that the models forced, rule 6)
+  function automatic void check_credits();
+    if (pending.size() > REPLAY_DEPTH + 1) begin
+      fail($sformatf("%0d footprints accepted and not yet loaded into the output register, more than the %0d queue credits and order",
+                     pending.size(), REPLAY_DEPTH));
     end
   endfunction
 
@@ -865,6 +945,7 @@ module tlb_slice_tb #(
     check_outputs();
     if (!in_reset_prev) begin
       take_result();
+      check_credits();
       take_request();
       take_done();
       check_reserved();
@@ -927,6 +1008,33 @@ module tlb_slice_tb #(
     return best;
   endfunction
 
+  // Take the next directed fill whose edge has come and whose line is at L2
+  function automatic int pick_ordered(longint next_edge);
+    fill_order_t order;
+    if (fill_orders.size() == 0) begin
+      return -1;
+    end
+    order = fill_orders[0];
+    if (order.on_edge > next_edge) begin
+      return -1;
+    end
+    foreach (in_l2[i]) begin
+      if (in_l2[i].addr == order.addr) begin
+        if (order.on_edge != 0 && order.on_edge != next_edge) begin
+          fail($sformatf("directed fill for line %h planned for edge %0d sent on edge %0d", order.addr, order.on_edge, next_edge));
+        end
+        void'(fill_orders.pop_front());
+        order_sent_edge = next_edge;
+        return i;
+      end
+    end
+    if (order.on_edge != 0) begin
+      fail($sformatf("directed fill for line %h on edge %0d: its request has not reached L2", order.addr, order.on_edge));
+      void'(fill_orders.pop_front());
+    end
+    return -1;
+  endfunction
+
   // Drive every input on the falling edge for the next rising edge
   function automatic void drive_inputs();
     longint next_edge;
@@ -965,14 +1073,21 @@ module tlb_slice_tb #(
     bc_vol = 6'(rnd());
     bc_seq = 1'(rnd());
     if (rst_drive || header_in_reset) begin
-      pick = rst_drive ? pick_fill(next_edge) : -1;
+      pick = -1;
+      if (rst_drive) begin
+        pick = l2_directed ? pick_ordered(next_edge) : pick_fill(next_edge);
+      end
       if (pick >= 0) begin
         bc_valid = 1'b1;
         bc_op = 2'd0;
         bc_id = 3'(in_l2[pick].id);
         bus_data_at[next_edge + 4] = in_l2[pick].data;
         in_l2.delete(pick);
-      end else if (ctrl_pending) begin
+      end else if (ctrl_pending && next_edge >= ctrl_edge) begin
+        if (ctrl_edge != 0 && next_edge != ctrl_edge) begin
+          fail($sformatf("directed control header planned for edge %0d sent on edge %0d", ctrl_edge, next_edge));
+        end
+        ctrl_edge = 0;
         bc_valid = 1'b1;
         bc_op = 2'(ctrl_op);
         bc_vol = 6'(ctrl_vol);
@@ -1005,7 +1120,7 @@ module tlb_slice_tb #(
 
   function automatic void send(int volume, int mip, int x, int y, int z, bit edge_x = 1'b0, bit probe = 1'b0,
                                longint not_before = 0);
-    stream.push_back('{word: make_footprint(volume, mip, x, y, z), not_before: not_before, edge_x: edge_x, probe: probe});
+    stream.push_back('{word: make_footprint(volume, mip, x, y, z), not_before: not_before, planned: 0, edge_x: edge_x, probe: probe});
   endfunction
 
   function automatic bit idle();
@@ -1046,8 +1161,10 @@ module tlb_slice_tb #(
     rst_drive = 1'b1;
   endtask
 
-  // Send one control operation and wait for its done, or for a reset that cuts it off
-  task automatic control(int op, int volume, descriptor_word_t data = '0, bit new_memory = 1'b0, bit wait_done = 1'b1);
+  // Send one control operation, on a given edge if one is planned, and wait for its done or for a reset that
+  // cuts it off
+  task automatic control(int op, int volume, descriptor_word_t data = '0, bit new_memory = 1'b0, bit wait_done = 1'b1,
+                         longint at_edge = 0);
     int done_before;
     int resets_before;
     longint start;
@@ -1060,6 +1177,7 @@ module tlb_slice_tb #(
     ctrl_vol = volume;
     ctrl_data = data;
     ctrl_new_memory = new_memory;
+    ctrl_edge = at_edge;
     ctrl_pending = 1'b1;
     if (!wait_done) begin
       return;
@@ -1206,7 +1324,7 @@ module tlb_slice_tb #(
     wait_idle();
     usable_from.delete();
     foreach (warm[i]) begin
-      stream.push_back('{word: warm[i], not_before: 0, edge_x: 1'b0, probe: 1'b0});
+      stream.push_back('{word: warm[i], not_before: 0, planned: 0, edge_x: 1'b0, probe: 1'b0});
     end
     wait_idle();
     mark_resident(warm);
@@ -1321,8 +1439,239 @@ module tlb_slice_tb #(
     send_corner(sx + 1 + t % 2 - s % 2, sy + 1 + (t / 2) % 2 - (s / 2) % 2, sz + 1 + t / 4 - s / 4);
   endfunction
 
+  // Model counterexamples
+  //
+  // Each rule that the protocol models needed was broken once on a copy of a model, and the failing sequence
+  // is replayed here. A model slab is a slab of the wide volume, whose tiles are 16 texels on every axis, so a
+  // slab spans 32 texels. The model's tracker holds two entries, so its first footprint (1, 2) fills it. Here
+  // a corner footprint of eight slabs c0 to c7 fills the tracker, c0 and c1 standing for the model's slabs 1
+  // and 2, and a fresh slab z beside c0 stands for the model's slab 0. The slabs come from an unused
+  // 3 x 3 x 3 block, so each lies in its own bank set.
+
+  typedef struct {
+    int x;
+    int y;
+    int z;
+  } block_t;
+
+  function automatic block_t fresh_block();
+    block_t b;
+    pick_block(b.x, b.y, b.z);
+    return b;
+  endfunction
+
+  // Slab s of the corner footprint: bit 0 steps x, bit 1 y and bit 2 z
+  function automatic line_address_t corner_line(block_t b, int s);
+    return line_address(unpack_descriptor(model.descriptor[VOL_WIDE]), 0, b.x + 1 + s % 2, b.y + 1 + (s / 2) % 2, b.z + 1 + s / 4);
+  endfunction
+
+  function automatic line_address_t fresh_line(block_t b);
+    return line_address(unpack_descriptor(model.descriptor[VOL_WIDE]), 0, b.x, b.y + 1, b.z + 1);
+  endfunction
+
+  // Footprint of the wide volume that must be accepted on a given edge
+  function automatic void send_at(longint edge_index, int x, int y, int z);
+    stream.push_back('{word: make_footprint(VOL_WIDE, 0, x, y, z), not_before: edge_index, planned: edge_index, edge_x: 1'b0,
+                       probe: 1'b0});
+  endfunction
+
+  // The corner of c0 to c7, a footprint on z and c0, and a footprint inside z, the last two moved by step texels
+  function automatic void send_eight(block_t b, longint edge_index);
+    send_at(edge_index, b.x * 32 + 63, b.y * 32 + 63, b.z * 32 + 63);
+  endfunction
+
+  function automatic void send_fresh_pair(block_t b, longint edge_index, int step);
+    send_at(edge_index, b.x * 32 + 31, b.y * 32 + 37 + step, b.z * 32 + 37 + step);
+  endfunction
+
+  function automatic void send_inside_fresh(block_t b, longint edge_index, int step);
+    send_at(edge_index, b.x * 32 + 5 + step, b.y * 32 + 37 + step, b.z * 32 + 37 + step);
+  endfunction
+
+  task automatic wait_at_l2(line_address_t addr);
+    longint start;
+    start = cycle;
+    forever begin
+      foreach (in_l2[i]) begin
+        if (in_l2[i].addr == addr) begin
+          return;
+        end
+      end
+      if (cycle > start + 500) begin
+        fail($sformatf("directed sequence: line %h never reached L2", addr));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  task automatic wait_orders();
+    longint start;
+    start = cycle;
+    while (fill_orders.size() != 0) begin
+      if (cycle > start + 2000) begin
+        fail($sformatf("directed sequence: %0d fills never sent", fill_orders.size()));
+        fill_orders.delete();
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // First edge of a sequence, on which fp_ready is high
+  task automatic sequence_start(output longint start);
+    wait_idle();
+    wait_ready();
+    start = cycle + 2;
+  endtask
+
+  // Model case 1: a control operation drains the footprints on their way to bank, not only the queue and the
+  // tracker. Two footprints on c0 and c1 are accepted on consecutive edges and the invalidate header comes on
+  // the second edge or up to three edges later. Their lines come 700 cycles after the requests, after a clear
+  // that started at once would have ended, so the done flag must wait for both results.
+  task automatic replay_drain_pipeline(int delay);
+    block_t b;
+    longint start;
+    b = fresh_block();
+    l2_extra[corner_line(b, 0)] = 700;
+    l2_extra[corner_line(b, 1)] = 700;
+    sequence_start(start);
+    send_at(start, b.x * 32 + 63, b.y * 32 + 37, b.z * 32 + 37);
+    send_at(start + 1, b.x * 32 + 63, b.y * 32 + 44, b.z * 32 + 44);
+    control(1, VOL_WIDE, '0, 1'b0, 1'b1, start + 1 + delay);
+    wait_idle();
+    l2_extra.delete();
+    $display("[%0d] %s: model case 1, invalidate header %0d edges after the second of two missing footprints, done at edge %0d after both results",
+             cycle, test_name, delay, op_done_edge);
+  endtask
+
+  // Model case 2: a re-injection may not take the input slot that a fill header reserves. The corner footprint
+  // fills the tracker, and the footprint on z behind it waits for an entry and is accepted on the edge of a
+  // commit sweep header, so it belongs to the drain. The fill of c0 frees an entry for it, and the fill of c1
+  // comes delay edges later, on the edges around the one on which the freed entry lets the footprint be
+  // re-injected. The sweep is for another volume, so afterwards every line that was written must be resident.
+  task automatic replay_reserved_slot(int delay);
+    block_t b;
+    longint start;
+    longint first;
+    footprint_word_t words [$];
+    b = fresh_block();
+    sequence_start(start);
+    l2_directed = 1'b1;
+    fill_orders.push_back('{addr: corner_line(b, 0), on_edge: 0});
+    send_eight(b, start);
+    send_inside_fresh(b, start + 1, 0);
+    words.push_back(stream[0].word);
+    words.push_back(stream[1].word);
+    control(2, VOL_TINY, '0, 1'b0, 1'b0, start + 1);
+    wait_orders();
+    first = order_sent_edge;
+    fill_orders.push_back('{addr: corner_line(b, 1), on_edge: first + delay});
+    wait_orders();
+    l2_directed = 1'b0;
+    while (op_active || ctrl_pending) begin
+      step();
+    end
+    control(3, VOL_TINY, desc_tiny);
+    wait_idle();
+
+    // Every filled line stays in its set
+    mark_resident(words);
+    track_resident = 1'b1;
+    foreach (words[i]) begin
+      footprint_t fp;
+      fp = unpack_footprint(words[i]);
+      send(VOL_WIDE, 0, fp.x, fp.y, fp.z);
+    end
+    wait_idle();
+    track_resident = 1'b0;
+    usable_from.delete();
+    $display("[%0d] %s: model case 2, second fill header %0d edges after the first during a commit sweep drain, all nine lines resident afterwards",
+             cycle, test_name, delay);
+  endtask
+
+  // Model case 3: fp_ready counts the queue credits of every footprint accepted, not only the free queue
+  // entries. The corner footprint fills the tracker, then footprints on c0 are offered on every edge and no
+  // fill comes, so every footprint waits. Input must stop after exactly REPLAY_DEPTH footprints.
+  task automatic replay_queue_credits();
+    block_t b;
+    longint start;
+    int taken;
+    b = fresh_block();
+    sequence_start(start);
+    l2_directed = 1'b1;
+    send_eight(b, start);
+    for (int i = 0; i < REPLAY_DEPTH + 8; i++) begin
+      send(VOL_WIDE, 0, b.x * 32 + 32 + urange(0, 30), b.y * 32 + 32 + urange(0, 30), b.z * 32 + 32 + urange(0, 30), 1'b0, 1'b0,
+           start + 1);
+    end
+    step(150);
+    taken = pending.size();
+    if (taken != REPLAY_DEPTH) begin
+      fail($sformatf("model case 3: %0d footprints taken with every one waiting for a fill, expected %0d", taken, REPLAY_DEPTH));
+    end
+    l2_directed = 1'b0;
+    wait_idle();
+    $display("[%0d] %s: model case 3, input stopped after %0d footprints that all waited for fills", cycle, test_name, taken);
+  endtask
+
+  // Model case 5: a fill is forwarded into the footprint entering hit. The corner footprint fills the tracker,
+  // and a footprint on z and c0 waits for c0's entry and for a free one. A second footprint on z and c0 is
+  // accepted offset edges from c0's fill header, so it enters hit around the edge on which the line is
+  // written. Missing that fill, it would take the line that reuses the entry.
+  task automatic replay_forward_into_hit(int offset);
+    block_t b;
+    longint start;
+    longint fill_edge;
+    b = fresh_block();
+    sequence_start(start);
+    l2_directed = 1'b1;
+    send_eight(b, start);
+    send_fresh_pair(b, start + 1, 0);
+    wait_at_l2(corner_line(b, 0));
+    fill_edge = cycle + 6;
+    fill_orders.push_back('{addr: corner_line(b, 0), on_edge: fill_edge});
+    send_fresh_pair(b, fill_edge + offset, 7);
+    wait_orders();
+    l2_directed = 1'b0;
+    wait_idle();
+    $display("[%0d] %s: model case 5, footprint on a filling entry accepted %0d edges from the fill header", cycle, test_name, offset);
+  endtask
+
+  // Model case 8 (DR-1): re-injection is a standing condition. The corner footprint fills the tracker and the
+  // footprint on z and c0 waits for an entry, then two footprints on z follow, the second on the edge of c0's
+  // fill header. The fills of c1 to c7 follow every gap edges and z's fill comes as soon as it is requested,
+  // so entries free while a re-injected copy is in flight. Input then stays idle, and every result must come.
+  task automatic replay_standing_reinjection(int gap);
+    block_t b;
+    longint start;
+    longint fill_edge;
+    b = fresh_block();
+    sequence_start(start);
+    l2_directed = 1'b1;
+    send_eight(b, start);
+    send_fresh_pair(b, start + 1, 0);
+    for (int s = 0; s < 8; s++) begin
+      wait_at_l2(corner_line(b, s));
+    end
+    fill_edge = cycle + 4;
+    send_inside_fresh(b, fill_edge - 1, 0);
+    send_inside_fresh(b, fill_edge, 9);
+    for (int s = 0; s < 8; s++) begin
+      fill_orders.push_back('{addr: corner_line(b, s), on_edge: fill_edge + gap * s});
+    end
+    fill_orders.push_back('{addr: fresh_line(b), on_edge: 0});
+    wait_orders();
+    l2_directed = 1'b0;
+    wait_idle();
+    $display("[%0d] %s: model case 8, fills %0d edges apart while copies were in flight, every result back", cycle, test_name, gap);
+  endtask
+
   // Test: misses
   task automatic test_misses();
+    line_address_t lines [$];
+    line_address_t waiting_lines [$];
+    footprint_word_t waiting_words [$];
     int requests_before;
     int fills_before;
     int pairs_before;
@@ -1378,11 +1727,51 @@ module tlb_slice_tb #(
       end else begin
         for (int i = 0; i < 12; i++) begin
           send_fresh(1, 1'b0);
+          waiting_words.push_back(stream[stream.size() - 1].word);
         end
+        request_log.delete();
+        accept_log.delete();
+        first_logged_fill = 0;
+        log_requests = 1'b1;
       end
       wait_idle(6000);
       $display("[%0d] misses: full tracker and %s behind it, all 13 results in order, %0d requests", cycle,
                variant == 0 ? "12 footprints on a ninth slab" : "12 footprints on 12 more slabs", requests - requests_before);
+    end
+
+    // Footprints that wait for a tracker entry are re-injected oldest first, so with credits to spare their
+    // slabs are requested in acceptance order (Misses and order). Those accepted before the first fill header
+    // found the tracker full. With a short queue the others are accepted later and may find an entry free.
+    log_requests = 1'b0;
+    begin
+      line_address_t requested [$];
+      bit same;
+      foreach (waiting_words[i]) begin
+        if (accept_log.exists(waiting_words[i]) && accept_log[waiting_words[i]] < first_logged_fill) begin
+          model.footprint_lines(model.descriptor[VOL_BIG], waiting_words[i], lines);
+          waiting_lines.push_back(lines[0]);
+        end
+      end
+      foreach (request_log[i]) begin
+        foreach (waiting_lines[j]) begin
+          if (request_log[i] == waiting_lines[j]) begin
+            requested.push_back(request_log[i]);
+          end
+        end
+      end
+      same = requested.size() == waiting_lines.size();
+      foreach (requested[i]) begin
+        same &= i < waiting_lines.size() && requested[i] == waiting_lines[i];
+      end
+      if (waiting_lines.size() < ((REPLAY_DEPTH - 1 < 12) ? REPLAY_DEPTH - 1 : 12)) begin
+        fail($sformatf("only %0d footprints accepted behind the full tracker before its first fill", waiting_lines.size()));
+      end
+      if (!same) begin
+        fail($sformatf("slabs of %0d footprints that waited for a tracker entry requested out of acceptance order: %p, accepted %p",
+                       waiting_lines.size(), requested, waiting_lines));
+      end
+      $display("[%0d] misses: %0d slabs of footprints that waited for a tracker entry requested in acceptance order", cycle,
+               requested.size());
     end
 
     // Full queue at full rate with a slow L2
@@ -1485,6 +1874,16 @@ module tlb_slice_tb #(
     $display("[%0d] misses: 64 corner footprints, each sharing a slab with an outstanding tracker entry, %0d miss requests",
              cycle, requests - requests_before);
 
+    // Sequences that failed in the pipeline model with one rule broken (Protocol models, Checks of the checks)
+    set_l2(10, 20);
+    replay_queue_credits();
+    for (int offset = -3; offset <= 0; offset++) begin
+      replay_forward_into_hit(offset);
+    end
+    for (int gap = 1; gap <= 2; gap++) begin
+      replay_standing_reinjection(gap);
+    end
+
     // Random traffic with out-of-order responses
     set_l2(5, 150);
     credit_max = 6;
@@ -1544,6 +1943,7 @@ module tlb_slice_tb #(
       end
     end
     begin_phase("hit stream with single misses", warm);
+    check_fill_edge = 1'b1;
     exact_before = exact_checks;
     probes_before = probe_checks.size();
     drains_before = drain_checked;
@@ -1620,6 +2020,12 @@ module tlb_slice_tb #(
         fail($sformatf("only %0d edges checked for fp_ready while a miss waited", ready_checks - ready_before));
       end
     end
+    check_fill_edge = 1'b0;
+    if (fill_edge_checks < 8 + 8 * REPLAY_DEPTH) begin
+      fail($sformatf("only %0d results checked for the edge after their fill", fill_edge_checks));
+    end
+    $display("[%0d] latency_after_miss: %0d missing footprints loaded their result 8 edges after the fill header that ended their wait",
+             cycle, fill_edge_checks);
   endtask
 
   // Alternate descriptor of the large volume, other tile shape and page-table base
@@ -1755,6 +2161,15 @@ module tlb_slice_tb #(
       wait_idle();
       $display("[%0d] control: commit sweep %0d cycles after two missing footprints, done after their results", cycle,
                sweep_edge - accepted_at);
+    end
+
+    // Sequences that failed in the pipeline model with one rule broken (Protocol models, Checks of the checks)
+    set_l2(10, 20);
+    for (int delay = 0; delay <= 3; delay++) begin
+      replay_drain_pipeline(delay);
+    end
+    for (int delay = 3; delay <= 7; delay++) begin
+      replay_reserved_slot(delay);
     end
   endtask
 
