@@ -274,7 +274,7 @@ are given for verification.
 * A footprint that was never re-injected, whose last waiting slab is filled by
   the header sampled on edge H, and that has no older footprint left in the
   slice, loads its result on edge H+8.
-* The replay queue holds ``REPLAY_DEPTH`` footprints (16). While it is not
+* The replay queue holds ``REPLAY_DEPTH`` footprints (8). While it is not
   empty, every new footprint enters it behind the others, so results keep
   request order.
 * A footprint whose slots all come from one fill sees that fill's line, never

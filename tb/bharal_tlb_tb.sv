@@ -6,7 +6,7 @@ module bharal_tlb_tb;
   import tlb_ref_pkg::*;
 
   localparam int SLICES = 8;
-  localparam int REPLAY_DEPTH = 16;
+  localparam int REPLAY_DEPTH = 8;
   localparam int HIT_LATENCY = 7;
   localparam int CLEAR_CYCLES = 300;
 

@@ -4,7 +4,7 @@
 `endif
 
 module tlb_slice_tb #(
-  parameter int REPLAY_DEPTH = 16
+  parameter int REPLAY_DEPTH = 8
 );
   timeunit 1ns;
   timeprecision 1ps;

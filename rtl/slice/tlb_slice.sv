@@ -2,7 +2,7 @@
 module tlb_slice
   import tlb_pkg::*;
 #(
-  parameter int REPLAY_DEPTH = 16
+  parameter int REPLAY_DEPTH = 8
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
