@@ -69,3 +69,39 @@ parasitics. Area is standard-cell area with taps, macros apart.
      - 13,301
      - 3,322
      - 86.5%
+   * - `slice-place-fixed <slice-timing-fix.rst>`_
+     - 5c40183, ``REPLAY_DEPTH`` 16
+     - slice
+     - detailed placement
+     - +28.9
+     - 0
+     - 9.9
+     - 0
+     - not run
+     - 33,106
+     - 4,607
+     - 59%
+   * - `slice-place-depth8-fixed <slice-timing-fix.rst>`_
+     - 6ed95db, ``REPLAY_DEPTH`` 8
+     - slice
+     - detailed placement
+     - +11.0
+     - 0
+     - 9.8
+     - 0
+     - not run
+     - 27,163
+     - 4,119
+     - 53.1%
+   * - `top-place-depth8 <top-first-placement.rst>`_
+     - 6ed95db, slice abstract at depth 8
+     - top
+     - detailed placement
+     - +6.9
+     - 0
+     - 11.7
+     - about 451,000 (see record)
+     - not run
+     - 13,943
+     - 3,281
+     - 86.5%

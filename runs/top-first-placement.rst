@@ -56,6 +56,9 @@ top-place-5 was weak drivers on long wires between the pin and those flops,
 which one more pass of ``repair_timing`` after legalization removed. That pass
 is now part of the detailed placement stage.
 
+With the slice abstract at ``REPLAY_DEPTH`` 8 (commit 6ed95db) the top placed
+at +6.9 ps WNS, TNS 0, hold +11.7 ps, 13,943 cells of its own.
+
 In every run the global router estimate reported overflow (about 450,000)
 because the slice abstract obstructs M6 over the whole slice and the router
 then takes M7 above it as blocked too. The bus is planned on M7 over the
