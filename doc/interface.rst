@@ -536,7 +536,7 @@ captures ``0001``. There is no boundary register.
      - 32-bit device ID ``0x1B71B001``, selected after reset
    * - 0010
      - TEST_CTRL
-     - 2-bit test control register
+     - 2-bit test control register, captures its value in force
    * - 0011
      - BIST_START
      - 1 bit. Update-DR with a 1 starts a March run when the mode is BIST.

@@ -1579,18 +1579,31 @@ module bharal_tlb_tb;
     end
   endtask
 
+  // Test control value last written, and the TAP reset it was written after
+  bit [1:0] test_ctrl_written = 2'b00;
+  int test_ctrl_serial = 0;
+
   task automatic set_test_mode(bit [1:0] mode);
     bit [79:0] captured;
     bit [3:0] ir;
     bit completed;
     int serial;
+    bit [1:0] expected;
     serial = tap_reset_serial;
+    expected = (test_ctrl_serial == serial) ? test_ctrl_written : 2'b00;
     tap_shift_ir(IR_TEST_CTRL, ir, serial);
     tap_shift_dr(2, {78'd0, mode}, captured, completed, serial);
     if (!completed) begin
       note("test control write cut off by trst_n");
       return;
     end
+
+    // Check that Capture-DR loaded the value in force
+    if (captured[1:0] != expected) begin
+      fail($sformatf("TEST_CTRL captured %02b, expected the value in force %02b", captured[1:0], expected));
+    end
+    test_ctrl_written = mode;
+    test_ctrl_serial = serial;
     test_mode_changes(mode, "leaving BIST mode", tap_update_cycle);
     note($sformatf("test control %02b", mode));
   endtask

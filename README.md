@@ -11,6 +11,8 @@ with memory BIST. It is built in ASAP7 for 943 ps (1.06 GHz) at SS.
 
 ![Placed slice](runs/slice-placed.png)
 
+The placed top, with the eight slices as blocks: `runs/top-placed.png`.
+
 The design is **not signed off**. The RTL, testbenches, models, constraints and
 the flow through detailed placement exist at both levels; clock trees, scan
 chain stitching, routing, GDS and the sign-off runs of the layout have not
@@ -18,7 +20,34 @@ been done yet.
 
 ## Targets and results
 
-FIGURE_TABLE
+Figures are from commit 6ed95db unless a row says otherwise. Placed slack is
+at SS with ideal clocks, placement parasitics, 30 ps uncertainty and 5%
+derates; it is not a sign-off figure.
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| Clock | 943 ps at SS; placed worst slack no worse than about -47 ps | slice +11.0 ps, top +6.9 ps, TNS 0 at both | `runs/runs.rst`, slice-place-depth8-fixed and top-place-depth8 |
+| Setup and hold, every mode, SS and FF | no negative slack at sign-off | not run: no clock tree or routing yet | |
+| Throughput | 64 tile translations a cycle | 64.00 | unit bench `workload`, sign-off bench check in CI |
+| Hit latency | at most 8 cycles | 7 | unit bench `workload` |
+| Slice size | about 24,000 cells | 27,163 after synthesis (`REPLAY_DEPTH` 8) | `make synth-slice`, `runs/slice-replay-depth.rst` |
+| Top size | about 13,000 cells of its own | 13,943 after synthesis | `make synth-top` |
+| Unit size | about 205,000 cells, 72 macros | 231,247 cells, 72 macros | 8 slices plus top |
+| Slice utilization | 54% | 53.1% after global placement | `make place-slice` |
+| SLVT share | at most 32% of cells at each level | slice 23.6%, top 27.1% after synthesis | `build/*/cells.txt` |
+| Hold buffers | under 8% of cell area | not measured: no hold repair yet | |
+| Static IR drop | 0.6% in a slice, 1.8% at the top | not run | |
+| Scan | 8 chains a slice, 4 at the top, within 5% | every functional flop swapped for a scan flop; chains not stitched | |
+| BIST | passes on the final netlist, injected fault reported alone | passes on the RTL (`bist`, `bist_fault`, `bist_trst`); no final netlist yet | unit bench |
+| Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top RUN_TOP_COVERAGE | CI run of commit 6ed95db |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20, top RUN_TOP_MUTANTS | CI run of commit 6ed95db |
+| Protocol models | ownership, data, order, deadlock | all properties hold | `make model`, `doc/models.rst` |
+| DRC, LVS, antennas, power grid | clean | not run | |
+
+The top's global-route estimate reports overflow over the slice column,
+because the slice abstract obstructs M6 over the whole slice and the router
+then treats M7 above it as blocked. The broadcast bus is planned on M7 over
+the column, so this must be settled before the top is routed.
 
 ## Documents
 
