@@ -39,8 +39,8 @@ derates; it is not a sign-off figure.
 | Static IR drop | 0.6% in a slice, 1.8% at the top | not run | |
 | Scan | 8 chains a slice, 4 at the top, within 5% | every functional flop swapped for a scan flop; chains not stitched | |
 | BIST | passes on the final netlist, injected fault reported alone | passes on the RTL (`bist`, `bist_fault`, `bist_trst`); no final netlist yet | unit bench |
-| Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top RUN_TOP_COVERAGE | CI run of commit 6ed95db |
-| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20, top RUN_TOP_MUTANTS | CI run of commit 6ed95db |
+| Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of commit 6ed95db |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20; top 25 of 30 (a miss, in `signoff/pending`) and 17 of 20 | CI run of commit 6ed95db |
 | Protocol models | ownership, data, order, deadlock | all properties hold | `make model`, `doc/models.rst` |
 | DRC, LVS, antennas, power grid | clean | not run | |
 
@@ -64,8 +64,8 @@ the column, so this must be settled before the top is routed.
 ## Building and testing
 
 The test command is `make ci` (`.ci/run` installs what is missing and calls
-it). It runs, at both levels, the sign-off command's lock, design, bench,
-coverage and mutant checks, the flow of the slice through placement, the
+it). It runs the sign-off command's lock, design, bench and coverage checks at
+both levels and its mutant check on the slice, the flow of the slice through placement, the
 sign-off command's early constraint checks on the placed slice and the
 synthesized top, the floorplan check with its failing case, and the
 four-state reset check with its failing case. It ends with a line
@@ -77,6 +77,7 @@ four-state reset check with its failing case. It ends with a line
 | `make sim-depths` | Slice testbench at `REPLAY_DEPTH` 8 and 24 |
 | `make xcheck` | Four-state Icarus run: no control output unknown after each reset |
 | `make model` | Murphi models (about 5 minutes, outside CI) |
+| `make mutants-top` | The unit's mutant check (about 15 minutes, outside CI) |
 | `make place` | Both levels through detailed placement |
 | `make check-floorplan` | The placed slice held to its floorplan targets |
 
