@@ -29,16 +29,17 @@ property or runs past 300 s. It is not part of CI.
    * - ``messages.m``
      - 1,926,304
      - 14,150,216
-     - 131 s
+     - 125 s
      - no error
    * - ``pipeline.m``
-     - 1,928,090
-     - 4,616,886
-     - 133 s
-     - no error, DR-1 state reached 2,884 times
+     - 3,106,971
+     - 6,976,578
+     - 252 s
+     - no error, DR-1 state reached 2,070 times
 
 The times include rumur's liveness pass, which takes longer than the search
-itself.
+itself. The pipeline model's search takes about 55 s of its time, and three
+runs took 243 to 252 s in all.
 
 A liveness property in rumur requires that from every reachable state some
 path reaches a state in which the property holds. That rules out a state from
@@ -46,8 +47,10 @@ which the unit can never drain, but not a cycle that a hostile schedule of
 fills could repeat for ever. The pipeline model therefore also counts the
 cycles in which footprints are in flight, no result leaves and no tracker entry
 is still waiting for its fill header. The count holds while L2 owes a fill and
-clears when a result leaves. It reaches at most 12 cycles at the model's
-sizes, and the model fails if it would pass 12.
+clears when a result leaves. It reaches at most 14 cycles at the model's
+sizes, and the model fails if it would pass 14. The bound was 12 while
+entries were allocated in ``hit`` and fills reached the replay queue on the
+bank write.
 
 Message model
 -------------
@@ -123,12 +126,42 @@ On each edge the model samples ``fp_valid`` against the registered
 ``fp_ready`` and at most one broadcast header. A fill header may arrive for any
 entry whose request is out, one edge after the allocation at the earliest. The
 model carries out the stalls and bypasses below, in this order within an edge:
-fill write and forwarding, the ``hit`` stage with allocation, the ``bank`` stage
-with its bank read and merge compare, the ``order`` decision, the result, the
-front stages and the new input. Invalidate and commit sweep drain the slice and
-clear the banks in two cycles. The commit write writes the descriptor macro
-with its data. Descriptor state is abstract: every line, bank entry and
-footprint that was read before an operation ended is marked stale.
+the fill line that reaches the replay queue, the fill write with its
+forwarding into ``hit`` and ``order``, the grants of ``order``, the ``hit``
+stage with its merge, the ``bank`` stage with its bank read and merge compare,
+the ``order`` decision, the result, the front stages and the new input. The
+compares and grants see the tracker as it was before the edge, as the RTL's
+registers do. Invalidate and commit sweep drain the slice and clear the banks
+in two cycles. The commit write writes the descriptor macro with its data.
+Descriptor state is abstract: every line, bank entry and footprint that was
+read before an operation ended is marked stale.
+
+.. list-table:: Work on the edge on which a footprint enters a stage
+   :header-rows: 1
+
+   * - Stage
+     - RTL registers loaded
+     - Work
+   * - ``bank``
+     - ``bank_*``
+     - bank read and tag compare, merge compare with the tracker and with the
+       slabs granted on the same edge to the footprint two ahead
+   * - ``hit``
+     - ``hit_*``
+     - fill forwarding, merge of a slab that matched nothing with the slabs
+       granted on the same edge to the footprint one ahead; a slab that still
+       matches nothing stays missing
+   * - ``order``
+     - replay queue, tracker
+     - fill forwarding, grants and tracker write, queue write or direct result
+   * - ``out``
+     - ``res_*``
+     - result of the queue head
+
+A fill line reaches the replay queue two edges after its bank write. A tracker
+entry is free, held back, requested or waiting for its data after the header.
+A fill frees its entry into held back, and the entry is offered to ``order``
+again one edge later.
 
 .. list-table:: Properties of the pipeline model
    :header-rows: 1
@@ -149,20 +182,26 @@ footprint that was read before an operation ended is marked stale.
        the descriptor read against a commit write
      - held
    * - Every slot takes its page from its own slab
-     - A bank hit and a forwarded fill must both hold the slot's slab, read
-       under the footprint's own descriptor state
+     - A bank hit and a forwarded fill, in ``hit``, in ``order`` or in the
+       replay queue two edges after the bank write, must hold the slot's slab,
+       read under the footprint's own descriptor state
+     - held
+   * - The replay queue takes one write an edge
+     - Assertion that no footprint leaves ``order`` on the edge on which a fill
+       line reaches the queue, since that line drives every slot column
      - held
    * - No tracker entry is reallocated while a footprint refers to it
-     - Assertion on every allocation against the queue and the ``bank`` and
-       ``hit`` stages, invariants of one entry for each outstanding slab and
-       one re-injected copy at a time
+     - Assertion on every grant against the queue, the footprints in ``hit``
+       and ``order`` and the fill lines still on their way to the queue,
+       invariants of one entry for each outstanding slab and one re-injected
+       copy at a time
      - held
    * - No deadlock
      - Liveness "every accepted footprint leaves", and the wait count above
      - held
    * - DR-1 is reached
      - Cover: tracker full and two queued footprints waiting for a third slab
-     - reached 2,884 times
+     - reached 2,070 times
 
 What the models leave out
 -------------------------
@@ -179,13 +218,18 @@ The pipeline model has no miss port, credits to the arbiter or L2, so a request
 counts as sent when its entry is allocated. It has no reset or BIST, one volume,
 two slots instead of eight, no footprint with an invalid descriptor or a packed
 mip (these pass like hits), a two-cycle clear instead of 256 sets, and
-allocation of the lowest free entry first.
+allocation of the lowest free entry first. It decides a re-injection from the
+replay queue and the copies after the edge, where the RTL reads its registers
+before it, so a footprint that joins the queue, or a copy that writes back, may
+be re-injected one edge earlier than in the RTL. The tracker part of the
+condition is exact. A copy of the model with the RTL's timing also holds every
+property (3,286,151 states), but takes 260 to 286 s, too close to the budget.
 
 The DR-1 deadlock of an event-triggered re-injection does not occur with a queue
 of three at these sizes, because the queue cannot hold enough waiting
 footprints. With a queue of four it does (case 8 below). A queue of four with
 the standing condition passed the invariants and the wait count when run by
-hand (22,318,477 states in 391 s, liveness not checked). That is over the
+hand (33,651,984 states in 667 s, liveness not checked). That is over the
 five-minute budget, so ``make model`` keeps a queue of three.
 
 Rules that the models forced
@@ -199,21 +243,30 @@ Slice pipeline:
 1. A fill header sampled on edge H holds ``fp_ready`` low for the cycle after H
    and keeps a re-injection out of the ``in`` slot of edge H+1. The line is
    written into the banks on edge H+5. On that edge the tracker entry is freed,
-   and the line is forwarded into the footprint entering ``hit``, the footprint
-   leaving ``hit`` and every queue entry. The freed entry may be allocated again
-   on that same edge.
-2. The footprint entering ``bank`` on edge t compares its slabs with the
-   entries that are valid after edge t, which include those allocated on edge t
-   by the footprint entering ``hit``.
+   and the line is forwarded into the footprints entering ``hit`` and
+   ``order``. The line reaches the replay queue on edge H+7, when the empty
+   slot of edge H+1 enters ``order``, so no footprint is written into the
+   queue on that edge. The freed entry is held back on edge H+6 and may be
+   granted again from edge H+7 on.
+2. Entries are granted in ``order``. On edge t the footprint entering ``order``
+   gives each slab that still needs an entry the lowest entry free before edge
+   t, and the tracker is written on edge t. A slab left without one is marked
+   unallocated in the queue entry. The footprint entering ``bank`` on edge t
+   compares its slabs with the entries valid before edge t and with the slabs
+   granted on edge t to the footprint two ahead. The footprint entering
+   ``hit`` on edge t takes, for a slab that missed and matched neither, the
+   entry granted on edge t to the footprint one ahead for that slab.
 3. Re-injection is decided on edge t for the ``in`` slot of edge t+1, and
    ``fp_ready`` is low in that cycle. It needs a queue entry with an
-   unallocated slot (the oldest such entry is taken), a free tracker entry after
-   edge t, no copy between ``in`` and ``hit``, and no fill header on edge t. It
-   goes on while a control operation holds input stopped, because the drain
-   needs the queue to empty.
+   unallocated slot (the oldest such entry is taken), a tracker entry that is
+   free after the grants of edge t (an entry freed on edge t-1 counts, one
+   freed on edge t does not), no copy between ``in`` and ``hit``, and no fill
+   header on edge t. It goes on while a control operation holds input stopped,
+   because the drain needs the queue to empty.
 4. A re-injected copy looks up only the slots that were unallocated when it
-   was injected and writes its result into its own queue entry on the edge on
-   which it leaves ``hit``. It takes no credit and produces no result.
+   was injected. On the edge on which it enters ``order`` it is granted entries
+   like any footprint and writes its result into its own queue entry. It takes
+   no credit and produces no result.
 5. A footprint leaving ``hit`` goes straight to ``order`` only when the queue
    was empty before that edge and all its slots are known. Otherwise it joins
    the queue. The queue head leaves on an edge only if all its slots were
@@ -226,9 +279,10 @@ Slice pipeline:
 7. An entry "waits" in the ``fp_ready`` rule when it has a slot that waits for
    a fill or has no tracker entry yet.
 8. A control operation starts its clear only on an edge at which stages ``in``
-   to ``order``, the replay queue and the tracker are empty, every credit is
-   back and no re-injection is pending. A footprint accepted on the edge of the
-   operation's header belongs to the drain.
+   to ``order``, the replay queue and the tracker are empty (an entry held
+   back counts as empty), every credit is back and no re-injection is pending.
+   A footprint accepted on the edge of the operation's header belongs to the
+   drain.
 9. A commit write sampled on edge H writes the descriptor macro on edge H+5,
    sets ``bc_done`` and restarts input on that edge, so the first new
    footprint is accepted on edge H+6 or later.
@@ -262,7 +316,8 @@ Messages and control:
 Checks of the checks
 --------------------
 
-Each property was shown to fail on a copy of a model with one rule broken.
+Each property was shown to fail on a copy of a model with one rule broken,
+except case 5, which the later timing of the replay queue made harmless.
 These copies were run by hand and are not part of ``make model``. The failing
 sequences are bench cases for the RTL. Edges count from the first edge of the
 sequence, and footprints are given by the slabs of their two slots.
@@ -283,9 +338,9 @@ sequence, and footprints are given by the slabs of their two slots.
    * - 2
      - Re-injection may use a slot that a fill header reserves
      - Footprint (1, 2) on edge 1, footprint (0, 0) and a commit sweep on
-       edge 2, fill headers for entry 0 on edge 7 and entry 1 on edge 12. The
-       copy of the second footprint enters on edge 13 and reads the banks on
-       edge 17 as the line of entry 1 is written.
+       edge 2, fill headers for entry 0 on edge 8 and entry 1 on edge 14. The
+       copy of the second footprint enters on edge 15 and reads the banks on
+       edge 19 as the line of entry 1 is written.
      - Bank read and write on one edge
    * - 3
      - ``fp_ready`` counts free queue entries only
@@ -293,21 +348,22 @@ sequence, and footprints are given by the slabs of their two slots.
        All four wait on the queue of three.
      - Replay queue overflow
    * - 4
-     - Merge compare ignores the footprint ahead in ``hit``
+     - ``hit`` ignores the grants of the footprint one ahead in ``order``
      - Footprint (0, 0) on edges 1 and 2, both missing. Slab 0 is requested
        twice.
      - One tracker entry for each outstanding slab
    * - 5
      - No forwarding into the footprint entering ``hit``
-     - Footprint (1, 2) on edge 1, (0, 1) on edge 2, a fill header for entry 0
-       (slab 1) and footprint (0, 1) on edge 7. The last footprint merges with
-       entry 0, misses the fill on edge 12 and takes entry 0 again for slab 0.
-     - Tracker entry reallocated while a footprint waits for it
+     - None. The footprint joins the queue one edge after the bank write and
+       takes the line there, two edges after the write. Without the forwarding
+       into ``order`` too, every property still holds.
+     - None (tracker entry reallocated while a footprint waits for it, while
+       the queue took the line on the bank write)
    * - 6
      - A fill header does not lower ``fp_ready``
      - Footprint (0, 1) on edge 1, (1, 2) on edge 2, a fill header for entry 0
-       on edge 7 and footprint (0, 0) on edge 8, which reads the banks on edge
-       12 as the line is written.
+       on edge 8 and footprint (0, 0) on edge 9, which reads the banks on edge
+       13 as the line is written.
      - Bank read and write on one edge
    * - 7
      - Commit write restarts input on its header
@@ -315,12 +371,14 @@ sequence, and footprints are given by the slabs of their two slots.
        which reads the descriptor on edge 10 as it is written.
      - Descriptor read and write on one edge
    * - 8
-     - Re-injection only on an edge that frees an entry (queue of four)
-     - Footprint (1, 2) on edge 1, (0, 1) on edge 2, (0, 0) on edge 6, (0, 0)
-       and a fill header for entry 0 on edge 7, a fill header for entry 1 on
-       edge 8 and for entry 0 on edge 14, then no input. Entry 0 frees on
-       edge 19 while the copy of the second footprint is still in flight, and
-       the third footprint is never injected again (DR-1).
+     - Re-injection only on an edge that offers a freed entry again (queue of
+       four)
+     - Footprint (0, 0) on edge 1, (1, 2) on edge 7, (2, 2) and a fill header
+       for entry 0 on edge 8, (2, 2) on edge 12, fill headers for entry 1 on
+       edge 14 and for entry 0 on edge 19, then no input. Entry 1 is offered
+       on edge 20 and the second footprint is re-injected. Entry 0 is offered
+       on edge 25 while that copy is in flight, and the third footprint is
+       never injected again (DR-1).
      - Wait count, no deadlock
    * - 9
      - The sequencer is reset with the control port
@@ -366,3 +424,133 @@ sequence, and footprints are given by the slabs of their two slots.
      - COMMIT, and a miss sent by slice 0 just before it takes the sweep
        header. Slice 0 can never drain.
      - Deadlock
+   * - 18
+     - ``bank`` ignores the grants of the footprint two ahead in ``order``
+     - Footprint (0, 0) on edges 1, 2 and 3, all missing. The third reads the
+       banks on edge 7 as the first is granted entry 0, and is granted entry 1
+       for slab 0 on edge 9.
+     - One tracker entry for each outstanding slab
+   * - 19
+     - An entry freed by a fill may be granted on the next edge
+     - Footprint (1, 2) on edge 1, footprint (0, 0) and a fill header for
+       entry 0 (slab 1) on edge 8. Entry 0 is freed on edge 13 and granted for
+       slab 0 on edge 14, while the first footprint's queue entry still waits
+       for the line of slab 1, which reaches the queue on edge 15.
+     - Tracker entry reallocated while a queue entry waits for it
+   * - 20
+     - The fill line reaches the replay queue one edge after the bank write
+     - Footprint (0, 1) on edge 1, footprint (0, 0) and a fill header for
+       entry 0 on edge 8. The line reaches the queue on edge 14 as the second
+       footprint is written into it.
+     - Replay queue write and fill line on one edge
+
+Counterexamples as tests
+------------------------
+
+Every failing sequence of cases 1 to 17 is replayed on the RTL by a bench run,
+which must pass on the correct design and fails if the RTL breaks the same
+rule. The replays were written before allocation moved to ``order``. Cases 18
+to 20, found on the current pipeline model, have no bench replay yet, the
+slice bench still replays case 8 with its old sequence, and case 5 no longer
+fails in the model. These are open. Run
+``make sim-slice`` for the slice bench and ``make sim`` for the unit bench.
+
+The slice bench maps the pipeline model onto the wide volume, whose tiles are
+16 texels a side. A corner footprint of eight fresh slabs fills the tracker in
+place of the model's footprint (1, 2), two of its slabs stand for the model's
+slabs 1 and 2, and a fresh slab beside them stands for slab 0. The fills that a
+sequence names are sent on planned edges, and a run fails if a footprint of the
+sequence is not accepted on its planned edge. Where the RTL's timing may differ
+from the model by an edge or two, the run repeats the sequence over the nearby
+edges. The unit bench replays the message model's sequences through the unit's
+ports, holding back L2 where a sequence needs a miss to stay outstanding.
+
+.. list-table:: Counterexamples and the bench runs that replay them
+   :header-rows: 1
+
+   * - Case
+     - Counterexample
+     - Bench run
+   * - 1
+     - Two footprints on slabs 0 and 1 are accepted on consecutive edges with an
+       invalidate header on the second, and the clear must wait while both are
+       on their way to ``bank``.
+     - Slice ``control``, model case 1, header 0 to 3 edges after the second
+       footprint and lines 700 cycles late
+   * - 2
+     - The first footprint fills the tracker, the second waits for an entry in a
+       commit sweep's drain, and a fill header on the edge that frees an entry
+       must keep the re-injection out of the slot it reserves.
+     - Slice ``control``, model case 2, second fill header 3 to 7 edges after
+       the first
+   * - 3
+     - Four footprints wait for a fill that does not come, and input must stop
+       when the queue credits run out, counting footprints not yet in the queue.
+     - Slice ``misses``, model case 3, and the credit check of every slice run
+   * - 4
+     - Two footprints on one missing slab on consecutive edges send one request.
+     - Slice ``misses``, merging and shared-slab phases
+   * - 5
+     - A footprint that merged with an entry enters ``hit`` as that entry's line
+       is written, and it must take the line before the entry is reused.
+     - Slice ``misses``, model case 5, footprint 3 to 0 edges before the fill
+       header
+   * - 6
+     - A footprint offered on the edge after a fill header must not be taken.
+     - Every slice run checks ``fp_ready`` after each fill header; ``misses``
+       offers footprints on those edges
+   * - 7
+     - A footprint offered after a commit write header must not be taken before
+       the write.
+     - Slice ``control``, commits in a flowing stream
+   * - 8
+     - With the tracker full, entries free while a re-injected copy is in
+       flight, and every waiting footprint must still be re-injected (DR-1).
+     - Slice ``misses``, model case 8, fills 1 and 2 edges apart
+   * - 9
+     - An INVALIDATE is accepted and broadcast, the control port is reset, and
+       a second INVALIDATE must wait until the first has ended in every slice.
+     - Unit ``reset_ops``, INVALIDATE cut off while its drain waits for fills
+   * - 10
+     - The first INVALIDATE after ``rst_n`` must be answered only after the
+       slices have done it.
+     - Unit ``reset_ops``, the measured INVALIDATE, the first operation after
+       a core reset, answered only after every slice has restarted input
+   * - 11
+     - A COMMIT must be answered only after every slice has done its write.
+     - Unit ``reset_ops``, the measured COMMIT answered only after every slice
+       has restarted input
+   * - 12
+     - A miss during a commit sweep's drain must take its fill into the right
+       entry.
+     - Unit ``control`` and slice ``control``, COMMIT while footprints wait for
+       re-injection
+   * - 13
+     - A COMMIT is accepted while every slice has misses allocated, some not
+       yet sent.
+     - Unit ``control``, COMMIT while L2 takes no request
+   * - 14
+     - A footprint from before an INVALIDATE header sends its miss after the
+       header, and the clear must wait for its fill.
+     - Unit ``control``, INVALIDATE while L2 holds back every fill
+   * - 15
+     - Each slab is requested once and the credits stay right over many misses,
+       also while L2 takes no request.
+     - Unit ``misses``, eight slices miss in one cycle; unit ``control``,
+       COMMIT while L2 takes no request
+   * - 16
+     - A COMMIT cut off by ``axil_aresetn`` during its sweep must write the word
+       staged when it was accepted.
+     - Unit ``reset_ops``, control port reset during a COMMIT
+   * - 17
+     - A miss sent by slice 0 just before it takes the sweep header must reach
+       L2, so the COMMIT ends.
+     - Unit ``control``, COMMIT while L2 takes no request; unit ``reset_ops``,
+       slow misses ahead of each operation
+
+The slice bench also checks two rules that the interface specification states
+under Misses and order. In ``misses``, the slabs of footprints that waited for a
+tracker entry behind a full tracker must be requested in acceptance order. In
+``latency_after_miss``, every missing footprint with no older footprint left
+must load its result on the eighth edge after the fill header that ended its
+wait.

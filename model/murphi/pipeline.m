@@ -8,7 +8,9 @@ const
 
   -- Edges from a fill header to the bank write of its line
   FILL_DELAY: 5;
-  WAIT_LIMIT: 12;
+  -- Edges from the bank write to the replay queue write of the line
+  QUEUE_DELAY: 2;
+  WAIT_LIMIT: 14;
 
 type
   entry_t: 0..ENTRIES-1;
@@ -18,12 +20,13 @@ type
   qidx_t: 0..DEPTH-1;
   qcount_t: 0..DEPTH;
   age_t: 1..FILL_DELAY;
+  late_t: 1..QUEUE_DELAY;
   stage_t: enum { IN, DESC, DREG, TILE, BANK, HIT, ORDER };
 
   -- Rank of a footprint among those not yet out, 0 for the oldest
   rank_t: 0..DEPTH;
 
-  -- LOOK and SKIP before bank, MISS only in bank
+  -- LOOK and SKIP before bank, MISS in bank and hit for a slab that needs an entry
   slot_state_t: enum { LOOK, SKIP, MISS, KNOWN, WAITING, UNALLOC };
 
   slot_rec: record
@@ -41,7 +44,8 @@ type
     slot: array[slot_t] of slot_rec;
   end;
 
-  track_state_t: enum { FREE, REQUESTED, HEADER };
+  -- HELD: freed by a fill on the last edge, not yet offered to order
+  track_state_t: enum { FREE, HELD, REQUESTED, HEADER };
 
   track_rec: record
     state: track_state_t;
@@ -51,6 +55,14 @@ type
 
   bank_rec: record
     valid: boolean;
+    slab: slab_t;
+    stale: boolean;
+  end;
+
+  -- Fill line on its way to the replay queue
+  line_rec: record
+    valid: boolean;
+    entry: entry_t;
     slab: slab_t;
     stale: boolean;
   end;
@@ -78,6 +90,7 @@ var
   tracker: array[entry_t] of track_rec;
   bank: array[set_t] of bank_rec;
   bus: array[age_t] of bus_rec;
+  late: array[late_t] of line_rec;
   fp_ready: boolean;
   reinject: boolean;
   credits: qcount_t;
@@ -90,6 +103,11 @@ var
 function set_of(s: slab_t): set_t;
 begin
   return s % 2;
+end;
+
+function outstanding(t: track_rec): boolean;
+begin
+  return t.state = REQUESTED | t.state = HEADER;
 end;
 
 function all_known(f: fp_rec): boolean;
@@ -131,14 +149,14 @@ begin
   f.valid := false;
 end;
 
--- Take the fill of entry e into every slot that waits for it
-procedure forward(var f: fp_rec; e: entry_t);
+-- Take a fill line into every slot that waits for its entry
+procedure forward(var f: fp_rec; l: line_rec);
 begin
   if f.valid then
     for k: slot_t do
-      if f.slot[k].state = WAITING & f.slot[k].entry = e then
-        assert tracker[e].slab = f.slab[k] "fill line is not the slot's slab";
-        assert tracker[e].stale = f.stale "fill line read under another descriptor state";
+      if f.slot[k].state = WAITING & f.slot[k].entry = l.entry then
+        assert l.slab = f.slab[k] "fill line is not the slot's slab";
+        assert l.stale = f.stale "fill line read under another descriptor state";
         f.slot[k].state := KNOWN;
         undefine f.slot[k].entry;
       end;
@@ -169,8 +187,13 @@ begin
     end;
   end;
   for e: entry_t do
-    if tracker[e].state != FREE then
+    if outstanding(tracker[e]) then
       tracker[e].stale := true;
+    end;
+  end;
+  for l: late_t do
+    if late[l].valid then
+      late[l].stale := true;
     end;
   end;
   for i: set_t do
@@ -199,6 +222,10 @@ begin
     undefine bus[a];
     bus[a].valid := false;
   end;
+  for l: late_t do
+    undefine late[l];
+    late[l].valid := false;
+  end;
   fp_ready := true;
   reinject := false;
   credits := DEPTH;
@@ -222,6 +249,10 @@ var
   take: boolean;
   fill_header: boolean;
   act: bus_rec;
+  before: array[entry_t] of track_rec;
+  line: line_rec;
+  grant: array[slot_t] of boolean;
+  grant_entry: array[slot_t] of entry_t;
   nxt: array[stage_t] of fp_rec;
   moved: fp_rec;
   head_ready: boolean;
@@ -238,29 +269,48 @@ begin
   take := input != NO_INPUT;
   fill_header := header = FILL_0 | header = FILL_1;
   act := bus[FILL_DELAY];
+  before := tracker;
   bank_write := false;
   desc_write := false;
   left := false;
   returned := 0;
   head_ready := count > 0 & all_known(queue[0]);
   drained := (forall s: stage_t do !pipe[s].valid end) & count = 0 & credits = DEPTH & !reinject &
-             (forall e: entry_t do tracker[e].state = FREE end);
+             (forall e: entry_t do !outstanding(tracker[e]) end);
 
-  -- Forward the fill and write its line
-  if act.valid & act.op = FILL then
-    assert tracker[act.entry].state = HEADER "fill data for an entry without a header";
+  -- Queue: the line of the bank write two edges ago reaches the waiting slots
+  if late[QUEUE_DELAY].valid then
+    assert !pipe[HIT].valid "replay queue write and fill line on one edge";
     for i: qidx_t do
       if i < count then
-        forward(queue[i], act.entry);
+        forward(queue[i], late[QUEUE_DELAY]);
       end;
     end;
-    forward(pipe[HIT], act.entry);
-    forward(pipe[BANK], act.entry);
-    bank[set_of(tracker[act.entry].slab)].valid := true;
-    bank[set_of(tracker[act.entry].slab)].slab := tracker[act.entry].slab;
-    bank[set_of(tracker[act.entry].slab)].stale := tracker[act.entry].stale;
+  end;
+
+  -- Offer order the entries held back on the last edge
+  for e: entry_t do
+    if tracker[e].state = HELD then
+      tracker[e].state := FREE;
+    end;
+  end;
+
+  -- Fill: write the line, forward it into hit and order, hold the entry back
+  undefine line;
+  line.valid := false;
+  if act.valid & act.op = FILL then
+    assert tracker[act.entry].state = HEADER "fill data for an entry without a header";
+    line.valid := true;
+    line.entry := act.entry;
+    line.slab := tracker[act.entry].slab;
+    line.stale := tracker[act.entry].stale;
+    forward(pipe[HIT], line);
+    forward(pipe[BANK], line);
+    bank[set_of(line.slab)].valid := true;
+    bank[set_of(line.slab)].slab := line.slab;
+    bank[set_of(line.slab)].stale := line.stale;
     undefine tracker[act.entry];
-    tracker[act.entry].state := FREE;
+    tracker[act.entry].state := HELD;
     bank_write := true;
   end;
 
@@ -269,39 +319,61 @@ begin
     desc_write := true;
   end;
 
-  -- Hit: tag compare, merge result and tracker allocation
-  nxt[HIT] := pipe[BANK];
-  if nxt[HIT].valid then
+  -- Order: each slab without an entry takes the lowest entry free before the edge
+  moved := pipe[HIT];
+  for k: slot_t do
+    grant[k] := false;
+  end;
+  if moved.valid then
     for k: slot_t do
-      if nxt[HIT].slot[k].state = MISS then
-        if k = 1 & nxt[HIT].slab[0] = nxt[HIT].slab[1] & pipe[BANK].slot[0].state = MISS then
-          nxt[HIT].slot[1] := nxt[HIT].slot[0];
+      if moved.slot[k].state = MISS then
+        if k = 1 & moved.slab[0] = moved.slab[1] & pipe[HIT].slot[0].state = MISS then
+          moved.slot[1] := moved.slot[0];
         else
           found := false;
           for e: entry_t do
-            if !found & tracker[e].state = FREE then
+            if !found & before[e].state = FREE & tracker[e].state = FREE then
               found := true;
               assert !(exists i: qidx_t do i < count & holds(queue[i], e) end)
                 "tracker entry reallocated while a queue entry waits for it";
-              assert !holds(pipe[HIT], e) & !holds(nxt[HIT], e)
+              assert !holds(pipe[BANK], e) & !holds(moved, e)
                 "tracker entry reallocated while a footprint in the pipeline waits for it";
+              assert !(exists l: late_t do late[l].valid & late[l].entry = e end)
+                "tracker entry reallocated before its line reached the replay queue";
               tracker[e].state := REQUESTED;
-              tracker[e].slab := nxt[HIT].slab[k];
-              tracker[e].stale := nxt[HIT].stale;
-              nxt[HIT].slot[k].state := WAITING;
-              nxt[HIT].slot[k].entry := e;
+              tracker[e].slab := moved.slab[k];
+              tracker[e].stale := moved.stale;
+              moved.slot[k].state := WAITING;
+              moved.slot[k].entry := e;
+              grant[k] := true;
+              grant_entry[k] := e;
             end;
           end;
           if !found then
-            nxt[HIT].slot[k].state := UNALLOC;
-            undefine nxt[HIT].slot[k].entry;
+            moved.slot[k].state := UNALLOC;
+            undefine moved.slot[k].entry;
           end;
         end;
       end;
     end;
   end;
 
-  -- Bank: bank read and merge compare
+  -- Hit: a slab that matched nothing takes the grant of the footprint one ahead
+  nxt[HIT] := pipe[BANK];
+  if nxt[HIT].valid then
+    for k: slot_t do
+      if nxt[HIT].slot[k].state = MISS then
+        for j: slot_t do
+          if grant[j] & moved.slab[j] = nxt[HIT].slab[k] then
+            nxt[HIT].slot[k].state := WAITING;
+            nxt[HIT].slot[k].entry := grant_entry[j];
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- Bank: bank read, merge compare with the tracker and the grants of the footprint two ahead
   nxt[BANK] := pipe[TILE];
   if nxt[BANK].valid then
     assert !bank_write & ctl != CLEARING "bank read and write on one edge";
@@ -309,15 +381,24 @@ begin
       if nxt[BANK].slot[k].state = LOOK then
         if bank[set_of(nxt[BANK].slab[k])].valid & bank[set_of(nxt[BANK].slab[k])].slab = nxt[BANK].slab[k] then
           assert bank[set_of(nxt[BANK].slab[k])].stale = nxt[BANK].stale "bank entry read under another descriptor state";
-          assert !(exists e: entry_t do tracker[e].state != FREE & tracker[e].slab = nxt[BANK].slab[k] end)
+          assert !(exists e: entry_t do outstanding(before[e]) & before[e].slab = nxt[BANK].slab[k] end) &
+                 !(exists j: slot_t do grant[j] & moved.slab[j] = nxt[BANK].slab[k] end)
             "slab both resident and outstanding";
           nxt[BANK].slot[k].state := KNOWN;
         else
           nxt[BANK].slot[k].state := MISS;
           for e: entry_t do
-            if tracker[e].state != FREE & tracker[e].slab = nxt[BANK].slab[k] then
+            if outstanding(before[e]) & before[e].slab = nxt[BANK].slab[k] then
               nxt[BANK].slot[k].state := WAITING;
               nxt[BANK].slot[k].entry := e;
+            end;
+          end;
+          if nxt[BANK].slot[k].state = MISS then
+            for j: slot_t do
+              if grant[j] & moved.slab[j] = nxt[BANK].slab[k] then
+                nxt[BANK].slot[k].state := WAITING;
+                nxt[BANK].slot[k].entry := grant_entry[j];
+              end;
             end;
           end;
         end;
@@ -326,7 +407,6 @@ begin
   end;
 
   -- Order: direct result, queue entry or re-injection result
-  moved := pipe[HIT];
   empty(nxt[ORDER]);
   if moved.valid then
     if moved.copy then
@@ -465,6 +545,14 @@ begin
     age_state();
   end;
 
+  -- Carry the fill line toward the replay queue
+  for l: late_t do
+    if l > 1 then
+      late[QUEUE_DELAY + 2 - l] := late[QUEUE_DELAY + 1 - l];
+    end;
+  end;
+  late[1] := line;
+
   -- Take this edge's header
   for i: age_t do
     if i > 1 then
@@ -487,7 +575,7 @@ begin
     sweep := header = OP_SWEEP;
   end;
 
-  -- Re-inject while the oldest unallocated entry can get a tracker entry
+  -- Re-inject while the oldest unallocated entry can get a tracker entry left free by this edge's grants
   reinject := (ctl = RUN | ctl = DRAIN) &
               !fill_header &
               (exists i: qidx_t do i < count & unallocated(queue[i]) end) &
@@ -526,7 +614,7 @@ invariant "at most one re-injected copy in flight"
 
 invariant "every outstanding slab is held by one tracker entry"
   forall e: entry_t do forall f: entry_t do
-    (e != f & tracker[e].state != FREE & tracker[f].state != FREE) -> tracker[e].slab != tracker[f].slab
+    (e != f & outstanding(tracker[e]) & outstanding(tracker[f])) -> tracker[e].slab != tracker[f].slab
   end end;
 
 liveness "every accepted footprint leaves"
