@@ -22,7 +22,8 @@ been done yet.
 
 Figures are from commit 6ed95db unless a row says otherwise. Placed slack is
 at SS with ideal clocks, placement parasitics, 30 ps uncertainty and 5%
-derates; it is not a sign-off figure.
+derates; it is not a sign-off figure. The macros have a typical view only, so
+every slack through them is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -48,6 +49,20 @@ The top's global-route estimate reports overflow over the slice column,
 because the slice abstract obstructs M6 over the whole slice and the router
 then treats M7 above it as blocked. The broadcast bus is planned on M7 over
 the column, so this must be settled before the top is routed.
+
+## Open items
+
+- The unit's mutant check catches 25 of 30 general mutants against a bar of
+  26 (`signoff/pending`). It runs outside CI (`make mutants-top`), because the
+  tool's proof time-outs move the count by one between runs and a pending row
+  with nothing under it fails.
+- The top's global-route estimate shows overflow over the slice column (see
+  the note above the documents table).
+- Scan chains are not stitched, so the floorplan check does not judge chain
+  counts yet.
+- Model cases 18 to 20 of `doc/models.rst` have no bench replay yet.
+- Clock trees, routing, GDS, the sign-off runs of the layout, flat timing,
+  IR drop and BIST on the final netlist have not been run.
 
 ## Documents
 
