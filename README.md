@@ -57,7 +57,7 @@ the column, so this must be settled before the top is routed.
   tool's proof time-outs move the count by one between runs and a pending row
   with nothing under it fails.
 - The top's global-route estimate shows overflow over the slice column (see
-  the note above the documents table).
+  the note under the table of targets).
 - Scan chains are not stitched, so the floorplan check does not judge chain
   counts yet.
 - Model cases 18 to 20 of `doc/models.rst` have no bench replay yet.
