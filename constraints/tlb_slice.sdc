@@ -5,8 +5,8 @@ set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set sdc_mode $::env(SIGNOFF_MODE)
 }
-if {$sdc_mode ni {func bist shift capture}} {
-  error "tlb_slice.sdc: unknown mode '$sdc_mode', expected func, bist, shift or capture"
+if {$sdc_mode ni {func bist shift capture flow}} {
+  error "tlb_slice.sdc: unknown mode '$sdc_mode', expected func, bist, shift, capture or flow"
 }
 set scan_mode [expr {$sdc_mode in {shift capture}}]
 
@@ -24,17 +24,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
+# The flow's own mode, flow, leaves every test control free at the functional
+# clock, so that layout repairs the paths of all modes at once (scan shift hold
+# in particular) and the timing views keep the scan arcs.
+if {$sdc_mode ne "flow"} {
 
-# test_mode is static and high only in shift and capture.
-set_case_analysis $scan_mode [get_ports test_mode]
+  # test_mode is static and high only in shift and capture.
+  set_case_analysis $scan_mode [get_ports test_mode]
 
-# scan_en is static and high only while the chains shift.
-set_case_analysis [expr {$sdc_mode eq "shift"}] [get_ports scan_en]
+  # scan_en is static and high only while the chains shift.
+  set_case_analysis [expr {$sdc_mode eq "shift"}] [get_ports scan_en]
 
-# bist_mode is low outside BIST. In bist mode it is left free, because it is a
-# synchronized clk input that rises and falls with the clock running.
-if {$sdc_mode ne "bist"} {
-  set_case_analysis 0 [get_ports bist_mode]
+  # bist_mode is low outside BIST. In bist mode it is left free, because it is a
+  # synchronized clk input that rises and falls with the clock running.
+  if {$sdc_mode ne "bist"} {
+    set_case_analysis 0 [get_ports bist_mode]
+  }
 }
 
 # On-chip variation

@@ -39,8 +39,11 @@ ci-slice-place: place-slice
 ci-slice-early: place-slice
 	signoff run signoff/tlb_slice.toml --early build/tlb_slice/dplace.odb -j $(CI_CORES) --out $(CI_OUT)/slice_early
 
-ci-top-early: synth-top
-	signoff run signoff/bharal_tlb.toml --early build/bharal_tlb/synth.v -j $(CI_CORES) --out $(CI_OUT)/top_early
+# The top's early run reads the placed slice's views, since CI does not route the slice
+ci-top-early:
+	$(MAKE) --no-print-directory synth-top SLICE_VIEW_STAGE=abstract_placed
+	signoff run signoff/bharal_tlb.toml --early build/bharal_tlb/synth.v -D slice_views=build/tlb_slice/abstract_placed \
+	  -j $(CI_CORES) --out $(CI_OUT)/top_early
 
 ci-floorplan: place-slice
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad

@@ -15,22 +15,26 @@ TOP_SDC   ?= constraints/bharal_tlb.sdc
 # Set for a trial synthesis of the slice at another replay depth, e.g. REPLAY_DEPTH=8
 REPLAY_DEPTH ?=
 
-SLICE_VIEWS := build/tlb_slice/abstract/tlb_slice.lef build/tlb_slice/abstract/tlb_slice_slow.lib
+# The top reads the routed slice's views, or those of the placed slice for an early run
+# (SLICE_VIEW_STAGE=abstract_placed)
+SLICE_VIEW_STAGE ?= abstract
+SLICE_VIEWS := $(foreach view,tlb_slice.lef tlb_slice_slow.lib tlb_slice_fast.lib,build/tlb_slice/$(SLICE_VIEW_STAGE)/$(view))
 
 # Run one stage of a level: level, stage, previous stage, extra inputs
 define flow_stage
 	@FLOW_THREADS=$(FLOW_THREADS) \
+	SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) \
 	FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	FLOW_RTL='$(abspath $($(2)_RTL))' \
 	FLOW_SDC='$(abspath $($(2)_SDC))' \
 	FLOW_TOP_PARAMS='$(if $(and $(filter SLICE,$(2)),$(REPLAY_DEPTH)),REPLAY_DEPTH $(REPLAY_DEPTH))' \
-	FLOW_SETTINGS='$($(2)_RTL) $($(2)_SDC) $(FLOW_DONT_USE) $(if $(filter SLICE,$(2)),$(REPLAY_DEPTH))' \
+	FLOW_SETTINGS='$($(2)_RTL) $($(2)_SDC) $(FLOW_DONT_USE) $(if $(filter SLICE,$(2)),$(REPLAY_DEPTH),$(SLICE_VIEW_STAGE))' \
 	$(FLOW_STAGE) $(1) $(3) $(4) $(5)
 
 endef
 
-.PHONY: synth-slice floorplan-slice place-slice abstract-slice
-.PHONY: synth-top floorplan-top place-top place check-floorplan check-floorplan-bad
+.PHONY: synth-slice floorplan-slice place-slice route-slice abstract-slice abstract-slice-placed
+.PHONY: synth-top floorplan-top place-top route-top place route check-floorplan check-floorplan-bad
 
 synth-slice:
 	$(call flow_stage,tlb_slice,SLICE,synth,-,$(SLICE_RTL) $(SLICE_SDC))
@@ -47,10 +51,22 @@ place-slice: floorplan-slice
 	$(call flow_stage,tlb_slice,SLICE,dplace,gplace,$(SLICE_SDC))
 	$(call flow_stage,tlb_slice,SLICE,report,dplace,$(SLICE_SDC))
 
-abstract-slice: place-slice
-	$(call flow_stage,tlb_slice,SLICE,abstract,dplace,$(SLICE_SDC) flow/tlb_slice/abstract_view.tcl)
+route-slice: place-slice
+	$(call flow_stage,tlb_slice,SLICE,cts,dplace,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,stitch,cts,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,repair,stitch,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,groute,repair,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,droute,groute,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,final,droute,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,gds,final,$(SLICE_SDC))
 
-synth-top: abstract-slice
+abstract-slice: route-slice
+	$(call flow_stage,tlb_slice,SLICE,abstract,final,$(SLICE_SDC) flow/tlb_slice/abstract_view.tcl)
+
+abstract-slice-placed: place-slice
+	$(call flow_stage,tlb_slice,SLICE,abstract_placed,dplace,$(SLICE_SDC) flow/tlb_slice/abstract.tcl flow/tlb_slice/abstract_view.tcl)
+
+synth-top: $(if $(filter abstract_placed,$(SLICE_VIEW_STAGE)),abstract-slice-placed,abstract-slice)
 	$(call flow_stage,bharal_tlb,TOP,synth,-,$(TOP_RTL) $(TOP_SDC) $(SLICE_VIEWS))
 
 floorplan-top: synth-top
@@ -65,7 +81,18 @@ place-top: floorplan-top
 	$(call flow_stage,bharal_tlb,TOP,dplace,gplace,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,report,dplace,$(TOP_SDC) $(SLICE_VIEWS))
 
+route-top: place-top
+	$(call flow_stage,bharal_tlb,TOP,cts,dplace,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,stitch,cts,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,repair,stitch,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,groute,repair,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,droute,groute,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,final,droute,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,gds,final,$(TOP_SDC) $(SLICE_VIEWS) build/tlb_slice/final.gds)
+
 place: place-slice place-top
+
+route: route-slice route-top
 
 # Hold the placed slice to its floorplan targets
 FLOORPLAN_CHECK = openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl

@@ -97,6 +97,12 @@ scheme = "static"
 from = ["u_tap*test_ctrl_q*"]
 reason = "test_mode and scan_en come from the test control register, which the test program changes only while clk and ctl_clk are stopped"
 
+# Lockup latches where a chain changes clock
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "A top chain that passes from clk to ctl_clk registers goes through a lockup latch that opens on the launching clock's low phase, so that the skew between the trees cannot break hold in shift"
+
 # Scan
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

@@ -6,7 +6,8 @@ export DESIGN_NICKNAME = bharal_tlb
 
 LEVEL_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(LEVEL_DIR)/../..)
-SLICE_VIEWS  := $(PROJECT_ROOT)/build/tlb_slice/abstract
+SLICE_VIEW_STAGE ?= abstract
+SLICE_VIEWS  := $(PROJECT_ROOT)/build/tlb_slice/$(SLICE_VIEW_STAGE)
 
 # Sources. The slice is the black box of its abstract's Liberty cell: its RTL is left out because
 # the front end would keep the RTL's parameter on each instance, which the cell does not have.
@@ -18,7 +19,14 @@ export ADDITIONAL_LIBS  = $(SLICE_VIEWS)/tlb_slice_slow.lib
 # The SRAM wrappers in the common sources name the fakeram macros, so the front end needs their
 # cells even though only the slice uses them
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LIBS_FAST = $(SLICE_VIEWS)/tlb_slice_fast.lib \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SYNTH_BLACKBOXES = tlb_slice
+export ADDITIONAL_GDS   = $(PROJECT_ROOT)/build/tlb_slice/final.gds
+export GDS_ALLOW_EMPTY  = fakeram.*
+
+# Constraints mode of every layout stage: jtag leaves the test control register free
+export SIGNOFF_MODE = jtag
 
 # Synthesis
 export SYNTH_HDL_FRONTEND      = slang
@@ -48,8 +56,28 @@ export MAX_ROUTING_LAYER     = M7
 export SCAN_ENABLE  = u_slice0/scan_en
 export SCAN_EXCLUDE = u_tap/*
 export SCAN_CHAINS  = 4
+export SCAN_FIRST_CHAIN   = 64
+export SCAN_SYNC_FIRST    = *stage1_q*
+export SCAN_LOCKUP_RISE   = DLLx1_ASAP7_75t_L
+export SCAN_LOCKUP_FALL   = DHLx1_ASAP7_75t_L
+export SCAN_LOCKUP_AT_END = 0
 
 # Placement and reports
 export PLACE_DENSITY  = 0.60
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 export CONGESTION_ITERATIONS = 3
+
+# Clock tree. The slices stay on the tree, which allows for their insertion delay from the views.
+export CTS_DETACHED_MACROS =
+export CTS_MACRO_CLOCK_PIN = clk
+export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER     = BUFx12_ASAP7_75t_L
+
+# Repair margins (ps)
+export SETUP_MARGIN_PS = 10
+export HOLD_MARGIN_PS  = 8
+
+# Routing. The stock global router leaves M7 over the slices unused and overflows M3 there,
+# while the CUGR router takes the column's through wires to M7.
+export ROUTING_ADJUSTMENT = 0.25
+export GRT_USE_CUGR       = 1

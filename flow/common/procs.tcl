@@ -1,11 +1,24 @@
 # Stage procedures
 
-proc open_stage {} {
+proc open_stage {{corners slow} {tree 0}} {
   source $::env(PLATFORM_TCL)
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+  if {$corners eq "slow"} {
+    foreach lib $::env(LIB_FILES) {
+      read_liberty $lib
+    }
+  } else {
+    define_corners slow fast
+    foreach lib [concat $::env(WC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+      read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS_FAST)] {
+      read_liberty -corner fast $lib
+    }
   }
   read_db $::env(STAGE_IN)
+
+  # Port budgets follow the clock tree's mean arrival once it is built
+  set ::clock_tree_built $tree
   read_sdc $::env(SDC_FILE)
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_dont_use $::env(PLACE_DONT_USE)

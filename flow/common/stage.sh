@@ -21,7 +21,7 @@ for candidate in flow/$level/$stage.tcl flow/common/$stage.tcl; do
     break
   fi
 done
-if [ "$stage" != synth ] && [ -z "$script" ]; then
+if [ "$stage" != synth ] && [ "$stage" != gds ] && [ -z "$script" ]; then
   echo "$level $stage: no script for this stage" >&2
   exit 1
 fi
@@ -31,6 +31,8 @@ fi
 # lays the tree anew.
 if [ "$stage" = synth ]; then
   inputs=(flow/$level/config.mk flow/common/stage.sh flow/common/cell_count.py "$@")
+elif [ "$stage" = gds ]; then
+  inputs=(flow/$level/config.mk flow/common/stage.sh "$@")
 else
   inputs=(flow/$level/config.mk flow/common/procs.tcl "$script" "$@")
 fi
@@ -60,7 +62,10 @@ hash=$(
 )
 
 stamp=$build/$stage.stamp
-if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ] && [ -e "$build/$stage.odb" -o -d "$build/$stage" ]; then
+output=$build/$stage.odb
+[ -d "$build/$stage" ] && output=$build/$stage
+[ "$stage" = gds ] && output=$build/final.gds
+if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ] && [ -e "$output" ]; then
   echo "$level $stage: up to date"
   exit 0
 fi
@@ -99,8 +104,17 @@ if [ "$stage" = synth ]; then
     echo "$level synth: cell count failed" >&2
     exit 1
   fi
+elif [ "$stage" = gds ]; then
+  rm -f "$results/6_final.gds" "$results/6_1_merged.gds" "$build/final.gds"
+  if ! "${orfs[@]}" do-gds > "$log" 2>&1; then
+    tail -30 "$log"
+    echo "$level gds: failed, see $log" >&2
+    exit 1
+  fi
+  cp "$results/6_final.gds" "$build/final.gds"
 else
-  STAGE_IN=$build/$previous.odb STAGE_OUT=$build/$stage.odb BUILD_DIR=$build PROJECT_ROOT=$root \
+  mkdir -p "$results"
+  STAGE_IN=$build/$previous.odb RESULTS_DEF=$results/6_final.def STAGE_OUT=$build/$stage.odb BUILD_DIR=$build PROJECT_ROOT=$root \
     "${orfs[@]}" RUN_SCRIPT="$root/$script" RUN_LOG_NAME_STEM="$stage" run > "$log" 2>&1 \
     || { tail -30 "$log"; echo "$level $stage: failed, see $log" >&2; exit 1; }
   grep "^flow: " "$log" || true

@@ -1,9 +1,9 @@
 # Slice abstract
 
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
-open_stage
+open_stage slow 1
 
-set out $::env(BUILD_DIR)/abstract
+set out [file rootname $::env(STAGE_OUT)]
 file mkdir $out
 write_abstract_lef -bloat_occupied_layers $out/tlb_slice.lef
 
@@ -22,6 +22,7 @@ close $views
 
 # Write each corner's Liberty in an OpenROAD run of its own, so that no view takes the other
 # corner's clock-to-output
+set ::env(ABSTRACT_DIR) $out
 foreach corner {slow typical fast} {
   set ::env(ABSTRACT_CORNER) $corner
   exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \

@@ -12,6 +12,11 @@ export VERILOG_FILES   = $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv $(PRO
 export SDC_FILE        = $(PROJECT_ROOT)/constraints/tlb_slice.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LIBS_FAST = $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Constraints mode of every layout stage: test controls free, functional clock
+export SIGNOFF_MODE = flow
 
 # Synthesis
 export SYNTH_HDL_FRONTEND      = slang
@@ -47,8 +52,27 @@ export POWER_PIN_LAYER       = M6
 export SCAN_ENABLE  = scan_en
 export SCAN_EXCLUDE =
 export SCAN_CHAINS  = 8
+export SCAN_FIRST_CHAIN   = 0
+export SCAN_SYNC_FIRST    = *stage1_q*
+export SCAN_LOCKUP_RISE   = DLLx1_ASAP7_75t_L
+export SCAN_LOCKUP_FALL   = DHLx1_ASAP7_75t_L
+export SCAN_LOCKUP_AT_END = 0
 
 # Placement and reports
 export PLACE_DENSITY  = 0.60
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 export CONGESTION_ITERATIONS = 10
+
+# Clock tree
+export CTS_DETACHED_MACROS =
+export CTS_MACRO_CLOCK_PIN = clk
+export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER     = BUFx12_ASAP7_75t_L
+
+# Repair margins (ps). Hold inside a partition reads a few ps worse in flat timing.
+export SETUP_MARGIN_PS = 10
+export HOLD_MARGIN_PS  = 8
+
+# Routing
+export ROUTING_ADJUSTMENT = 0.25
+export GRT_USE_CUGR       = 0

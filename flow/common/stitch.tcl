@@ -1,0 +1,297 @@
+# Scan chain stitching
+
+source $::env(PROJECT_ROOT)/flow/common/procs.tcl
+open_stage slow 1
+
+set block [ord::get_db_block]
+set chain_count $::env(SCAN_CHAINS)
+set first_chain $::env(SCAN_FIRST_CHAIN)
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Trace a clock pin back to its port through buffers, inverters and clock gates. The domain is
+# the port and the edge that the register sees.
+proc clock_domain {inst} {
+  set master [[$inst getMaster] getName]
+  set inverted [regexp {^(SDFL|DHL)} $master]
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net == "NULL"} {
+      error "[$inst getName]: clock pin not connected"
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return [list [$bterm getName] [expr {$inverted ? "fall" : "rise"}]]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver == "NULL"} {
+      error "[$inst getName]: clock net [$net getName] has no driver"
+    }
+    set cell [$driver getInst]
+    set name [[$cell getMaster] getName]
+    if {[string match ICG* $name]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|CKINV|INV)} $name]} {
+      if {[string match *INV* $name]} {
+        set inverted [expr {!$inverted}]
+      }
+      set net [[$cell findITerm A] getNet]
+    } else {
+      error "[$inst getName]: clock passes $name ([$cell getName])"
+    }
+  }
+  error "[$inst getName]: clock path too deep"
+}
+
+proc excluded {name} {
+  foreach pattern $::env(SCAN_EXCLUDE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Collect the scan flops with their domain, leaf clock net and place
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set across_x [expr {$core_width >= $core_height}]
+set band [expr {($across_x ? $core_width : $core_height) / (2.0 * $chain_count)}]
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [excluded [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set key [list [join [clock_domain $inst] /] [[[$inst findITerm CLK] getNet] getName]]
+  dict lappend groups $key [list $x $y [$inst getName] $inst]
+}
+
+# Order by bands across the long side of the core, snaking along each band
+proc band_place {x y} {
+  upvar core core across_x across_x band band
+  if {$across_x} {
+    set index [expr {int(($x - [um [$core xMin]]) / $band)}]
+    set along $y
+  } else {
+    set index [expr {int(($y - [um [$core yMin]]) / $band)}]
+    set along $x
+  }
+  if {$index % 2} {
+    set along [expr {-$along}]
+  }
+  return [list $index $along]
+}
+
+# Keep the flops of one leaf clock net together, so that most links join registers of one leaf
+# and need no hold buffer. Groups follow the bands by their centre.
+set ordered_groups {}
+dict for {key members} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 0]}]
+    set sum_y [expr {$sum_y + [lindex $member 1]}]
+  }
+  set count [llength $members]
+  lappend ordered_groups [list [lindex $key 0] {*}[band_place [expr {$sum_x / $count}] [expr {$sum_y / $count}]] $key]
+}
+set ordered_groups [lsort -real -index 2 $ordered_groups]
+set ordered_groups [lsort -integer -index 1 $ordered_groups]
+set ordered_groups [lsort -index 0 $ordered_groups]
+set flops {}
+foreach group $ordered_groups {
+  set key [lindex $group 3]
+  set members {}
+  foreach member [dict get $groups $key] {
+    lassign $member x y name inst
+    lappend members [list [lindex $key 0] {*}[band_place $x $y] $name $inst]
+  }
+  set members [lsort -real -index 2 $members]
+  lappend flops {*}[lsort -integer -index 1 $members]
+}
+set total [llength $flops]
+if {$total < $chain_count} {
+  error "only $total scan flops for $chain_count chains"
+}
+set domains [lsort -unique [lmap flop $flops {lindex $flop 0}]]
+puts "flow: $total scan flops in domains [join $domains {, }], [dict size $groups] leaf clock nets"
+
+# Cut the ordered list into chains whose lengths differ by one at most
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set start [expr {$chain * $total / $chain_count}]
+  set end [expr {($chain + 1) * $total / $chain_count - 1}]
+  set members [lrange $flops $start $end]
+
+  # Keep a synchronizer's first stage off the end of a chain, since its output may be metastable
+  set last [lindex $members end]
+  if {[string match $::env(SCAN_SYNC_FIRST) [lindex $last 3]]} {
+    set members [lreplace $members end-1 end $last [lindex $members end-1]]
+  }
+  lappend chains $members
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net == "NULL"} {
+    error "net $name exists already"
+  }
+  return $net
+}
+
+# Add a lockup latch after a flop, in the launching flop's clock. It opens on the clock's
+# second phase, so the next register sees the data half a cycle later.
+proc add_lockup {flop name} {
+  set master_name [expr {[string match SDFL* [[$flop getMaster] getName]] ? $::env(SCAN_LOCKUP_FALL) : $::env(SCAN_LOCKUP_RISE)}]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master == "NULL"} {
+    error "no lockup latch $master_name"
+  }
+  set latch [odb::dbInst_create [ord::get_db_block] $master $name]
+  $latch setLocation {*}[$flop getLocation]
+  $latch setOrient [$flop getOrient]
+  $latch setPlacementStatus PLACED
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  return $latch
+}
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm == "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    set net [new_net $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Stitch each chain from its input port through its flops to its output port
+set report [open $::env(BUILD_DIR)/scan_chains.txt w]
+puts $report "# chain scan_in scan_out flops lockups"
+set lockups_total 0
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port_index [expr {$first_chain + $chain}]
+  set in_name "scan_in\[$port_index\]"
+  set out_name "scan_out\[$port_index\]"
+  set members [lindex $chains $chain]
+
+  # Drive the first scan input from the port, or from its input buffer
+  set net [port_net $in_name]
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+      break
+    }
+  }
+
+  set lockups 0
+  set previous ""
+  set previous_domain ""
+  foreach member $members {
+    lassign $member domain - - name flop
+    if {$previous ne "" && $domain ne $previous_domain} {
+      set latch [add_lockup $previous lockup_${port_index}_$lockups]
+      [$latch findITerm D] connect $net
+      set net [new_net lockup_${port_index}_${lockups}_q]
+      [$latch findITerm Q] connect $net
+      incr lockups
+    }
+    set scan_input [$flop findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    set net [[$flop findITerm QN] getNet]
+    if {$net == "NULL"} {
+      set net [new_net ${name}_scan_qn]
+      [$flop findITerm QN] connect $net
+    }
+    set previous $flop
+    set previous_domain $domain
+  }
+
+  # Close a chain that leaves the partition with a lockup latch
+  if {$::env(SCAN_LOCKUP_AT_END)} {
+    set latch [add_lockup $previous lockup_${port_index}_$lockups]
+    [$latch findITerm D] connect $net
+    set net [new_net lockup_${port_index}_${lockups}_q]
+    [$latch findITerm Q] connect $net
+    incr lockups
+  }
+
+  # Hand the output port's load from the tie cell, or from the output buffer's input, to the chain
+  set out_net [port_net $out_name]
+  set driver [driver_of $out_net]
+  if {$driver == "NULL"} {
+    error "$out_name has no driver"
+  }
+  set driver_cell [[$driver getInst] getMaster]
+  if {[string match BUF* [$driver_cell getName]]} {
+    set buffer_input [[$driver getInst] findITerm A]
+    $buffer_input disconnect
+    $buffer_input connect $net
+  } elseif {[string match TIE* [$driver_cell getName]]} {
+    $driver disconnect
+    set out_port [$block findBTerm $out_name]
+    $out_port disconnect
+    $out_port connect $net
+    if {[llength [$out_net getITerms]] == 0} {
+      odb::dbNet_destroy $out_net
+    }
+  } else {
+    error "$out_name is driven by [$driver_cell getName]"
+  }
+
+  puts $report "$port_index $in_name $out_name [llength $members] $lockups"
+  lappend lengths [llength $members]
+  incr lockups_total $lockups
+}
+close $report
+
+# Remove tie cells left without a load
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net != "NULL"} {
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      if {$loads == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $inst
+  }
+}
+
+# Legalize the latches and hold the chains to the balance target
+detailed_placement
+check_placement -verbose
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+puts [format "flow: %d chains of %d to %d flops, %d lockup latches" \
+  $chain_count $shortest $longest $lockups_total]
+if {$shortest < 0.95 * $longest} {
+  error "chains differ by more than 5%"
+}
+
+write_verilog $::env(BUILD_DIR)/stitch.v
+save_stage
