@@ -10,14 +10,38 @@ package tlb_fault_pkg;
   // Bumped by the bench after each change, so models look again
   int fault_serial = 0;
 
+  // Drop escapes and map '/' to '.', so that a flattened netlist's escaped instance name such as
+  // \g_bank[5].u_bank/u_macro matches the same fragment as the RTL hierarchy
+  function automatic string plain_path(string path);
+    string plain;
+    plain = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] == "/") begin
+        plain = {plain, "."};
+      end else if (path[i] != "\\" && path[i] != " ") begin
+        plain = {plain, path.substr(i, i)};
+      end
+    end
+    return plain;
+  endfunction
+
   function automatic bit is_faulty(string path);
+    string wanted;
+    string plain;
     int span;
-    span = fault_macro.len();
-    if (span == 0) begin
+    wanted = fault_macro;
+    if (wanted.len() == 0) begin
       return 1'b0;
     end
-    for (int start = 0; start + span <= path.len(); start++) begin
-      if (path.substr(start, start + span - 1) == fault_macro) begin
+
+    // Move the fault to another macro than the bench expects, for the BIST check's bad case
+    void'($value$plusargs("fault_macro=%s", wanted));
+
+    wanted = plain_path(wanted);
+    plain = plain_path(path);
+    span = wanted.len();
+    for (int start = 0; start + span <= plain.len(); start++) begin
+      if (plain.substr(start, start + span - 1) == wanted) begin
         return 1'b1;
       end
     end
