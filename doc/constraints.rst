@@ -5,8 +5,9 @@ Each level is timed from one constraints file, ``constraints/tlb_slice.sdc``
 for the slice and ``constraints/bharal_tlb.sdc`` for the top. Times are in ps
 and capacitances in fF. The file picks its mode from the environment variable
 ``SIGNOFF_MODE``, which sign-off sets for each mode. When the variable is
-unset the file gives ``func``, so the flow reads the same file. Any other value
-stops the read with an error.
+unset the file gives ``func``. The layout stages set it themselves: the slice's
+stages use a mode of their own, ``flow``, and the top's use ``jtag``. Any other
+value stops the read with an error.
 
 Clocks
 ------
@@ -98,10 +99,12 @@ At the slice the three controls are ports, held by case analysis. In the slice's
 ``clk`` running and its own paths must be timed. Both values of every BIST
 multiplexer are then timed at 943 ps.
 
-The flow reads the file in ``func`` mode, where ``scan_en`` is held low, so
-the scan inputs of the flops see no hold check. Hold does not depend on the
-period, so you repair the shift paths by reading the file again with
-``SIGNOFF_MODE=shift`` before a second hold repair.
+The slice's ``flow`` mode is ``func`` with ``test_mode``, ``scan_en`` and
+``bist_mode`` left free. Repair then sees the scan inputs' hold checks and the
+BIST paths at 943 ps in one pass, because hold does not depend on the period,
+and the slice's timing views keep the arcs of ``scan_in``, ``scan_en`` and the
+BIST ports for every mode of the top. At the top, ``jtag`` mode leaves the test
+control register free and serves the flow in the same way.
 
 At the top the two bits of the test control register (``test_ctrl_q`` in
 ``jtag_tap``) are held at their output pins. The file finds them among the
@@ -223,10 +226,11 @@ port, so the slice closes hold at its own pins and the top's buffers only add
 margin. Every slice input is driven by ``BUFx4_ASAP7_75t_R`` and every output
 has 5 fF, as at the top. The same budgets stand in the slice's sign-off
 configuration. ``test_mode`` and ``scan_en`` have no budget because every slice
-mode holds them.
+mode holds them. In the ``flow`` mode they are free without a budget, so the
+views time them from the pin with the input driver alone.
 
-The slice's timing views for the top are written from a copy of the file
-without ``set_driving_cell``, because the timing model would otherwise add the
+The slice's timing views for the top are written in ``flow`` mode from a copy
+of the file without ``set_driving_cell``, because the timing model would otherwise add the
 clock driver's delay to every arc. Keep that command on a line of its own.
 
 Exceptions

@@ -3,10 +3,10 @@ Physical flow
 
 The slice ``tlb_slice`` and the top ``bharal_tlb`` are built by the same chain of stages.
 OpenROAD-flow-scripts (ORFS) synthesizes each level, and the project's own Tcl stages then run
-in OpenROAD from the floorplan to detailed placement. The slice is built first. Its placed
-database gives an abstract (a LEF and one Liberty file per corner), and the top places its eight
-copies ``u_slice0`` to ``u_slice7`` from that abstract as macros. Clock tree synthesis, routing
-and the scan chain stitching follow in later stages that are not part of this flow yet.
+in OpenROAD from the floorplan to the GDS. The slice is built first. Its routed database gives
+an abstract (a LEF and one Liberty file per corner), and the top places its eight copies
+``u_slice0`` to ``u_slice7`` from that abstract as macros and streams the slice's GDS into its
+own.
 
 Running the flow
 ----------------
@@ -25,12 +25,16 @@ inputs have changed.
      - Slice floorplan, macros, pins, power grid and scan flops
    * - ``make place-slice``
      - Placed slice and its reports
+   * - ``make route-slice``
+     - Slice clock tree, scan chains, repair, routing, fill and GDS
    * - ``make abstract-slice``
-     - Slice LEF and the slow and fast Liberty views
-   * - ``make synth-top``, ``make floorplan-top``, ``make place-top``
+     - Slice LEF and the slow, typical and fast Liberty views of the routed slice
+   * - ``make abstract-slice-placed``
+     - The same views of the placed slice, for an early top run
+   * - ``make synth-top``, ``make floorplan-top``, ``make place-top``, ``make route-top``
      - The same stages for the top
-   * - ``make place``
-     - Both levels through placement
+   * - ``make place``, ``make route``
+     - Both levels through placement or to the GDS
    * - ``make check-floorplan``
      - The floorplan check on the placed slice
    * - ``make check-floorplan-bad``
@@ -56,6 +60,10 @@ inputs have changed.
    * - ``SLICE_SDC``, ``TOP_SDC``
      - ``constraints/tlb_slice.sdc``, ``constraints/bharal_tlb.sdc``
      - Constraints, in ps and fF
+   * - ``SLICE_VIEW_STAGE``
+     - ``abstract``
+     - The slice views that the top reads: ``abstract`` (routed slice) or ``abstract_placed``
+       (placed slice, ideal clock), which CI uses because it does not route the slice
 
 The top's list leaves out ``rtl/slice``. The slice is a black box there, taken from the Liberty
 cell of its abstract, and the front end would otherwise keep the RTL's ``REPLAY_DEPTH`` parameter
@@ -102,9 +110,30 @@ Stages
    * - report
      - ``report/``
      - Timing at SS, utilization, congestion estimate and a picture
+   * - cts
+     - ``cts.odb``
+     - Clock trees, constraints read again with the tree built
+   * - stitch
+     - ``stitch.odb``, ``stitch.v``, ``scan_chains.txt``
+     - Scan chains ordered by leaf clock net and place, lockup latches at clock changes
+   * - repair
+     - ``repair.odb``
+     - Slew, setup and hold repair at both corners
+   * - groute
+     - ``groute.odb``
+     - Global routing, repair on routed parasitics
+   * - droute
+     - ``droute.odb``
+     - Detailed routing
+   * - final
+     - ``final.odb``, ``final.v``
+     - Fill cells, supply connections, the DEF for the GDS
+   * - gds
+     - ``final.gds``
+     - The GDS, streamed by ORFS's KLayout script with the cells' and the slice's GDS
    * - abstract (slice)
      - ``abstract/``
-     - ``tlb_slice.lef``, ``tlb_slice_slow.lib``, ``tlb_slice_fast.lib``
+     - ``tlb_slice.lef`` and ``tlb_slice_{slow,typical,fast}.lib``
 
 A stage is run again only when the hash of its inputs has changed. The hash covers the stage's
 script, the common stage procedures, the level's ``config.mk``, the constraints, the stamp of
@@ -296,23 +325,85 @@ placement, and writes ``timing.rpt``, ``utilization.rpt``, ``congestion.rpt`` an
 ``CONGESTION_ITERATIONS`` rounds of rip-up (10 at the slice, 3 at the top, where each round takes
 about a minute).
 
-Note that the global router treats M7 above a slice as blocked, because the abstract obstructs M6
-over the whole slice. With M6 left out of the obstructions, the router finds 4.98 million M7
-resources at the top instead of 0.77 million. The top's estimate therefore routes every net that
-crosses the column through the side strips and channels, and its overflow is far larger than a
-detailed router would see on M7. Read the top's congestion figures as an upper bound until the
-routing stage settles how the top crosses the slices.
+Every layout stage reads the constraints in a mode of its own. The slice's ``flow`` mode leaves
+``test_mode``, ``scan_en`` and ``bist_mode`` free at the functional clock, and the top's stages
+use its ``jtag`` mode, which leaves the test control register free. Repair then sees the shift
+paths and the BIST paths as well as the functional ones, and the timing views keep the scan arcs.
+
+Clock trees
+-----------
+
+The tree builder estimates clock wires on M5 (``set_wire_rc -clock -layer M5``), where they are
+routed, in place of the platform's mean of 51 ohm/um. Its buffers are LVT ``BUFx4``, ``BUFx8`` and
+``BUFx12``, with ``BUFx12`` at the root, and leaf clusters of 20 sinks at most within 40 um. The
+builder puts the clock gates on a tree of their own, which it balances against the registers by
+their subtrees' insertion delay, and the fakeram clocks stay on the tree
+(``CTS_DETACHED_MACROS`` empty). At the top, the slices stay on the tree too, and the builder
+allows for the insertion delay that their views give.
+
+At the top, ``ctl_clk`` is balanced against ``clk`` after the tree is built, because the
+constraints time the paths between them as one clock. The stage measures the mean latency of each
+clock's registers at SS, with the slices left out, and puts ``BUFx4`` delay buffers between the
+earlier clock's port and its tree until the means lie within ``CTS_BALANCE_TOLERANCE_PS`` (10 ps).
+
+Note that the constraints must be read again once the tree is built. The port budgets count from
+the registers' mean clock arrival, which is 0 with ideal clocks, and a repair that keeps the old
+budgets sees every input path short by the whole insertion delay. On the slice that took 10,525
+hold buffers.
+
+Scan chains
+-----------
+
+The stitching stage runs after the tree, so that it can order each chain by leaf clock net. It
+groups the scan flops by clock domain (port and edge) and leaf net, orders the groups along bands
+across the long side of the core (snaking along each band) by their centres, and the flops within
+a group the same way. The ordered list is cut into ``SCAN_CHAINS`` chains whose lengths differ by
+one flop at most. Most links then join two flops of one leaf, which need no hold buffer. A chain
+never ends on a synchronizer's first stage (``SCAN_SYNC_FIRST``).
+
+A lockup latch (``DLLx1``, open while the launching clock is low) is put wherever a chain passes
+from one clock domain to another, clocked by the launching flop's clock. No chain joins registers
+of two partitions: each slice chain runs from a top ``scan_in`` port to a top ``scan_out`` port,
+and the top's chains hold only top registers. The slice chains therefore end on their last flop.
+A lockup latch there would launch ``scan_out`` on the falling edge, about 471 ps into the cycle,
+and the output budget of the scan ports in the functional modes (40% of the period at the top,
+so 566 ps after the mean clock arrival) leaves no room for that.
+
+The stage writes ``scan_chains.txt`` (one line per chain: index, ports, flops and lockup
+latches), which the scan shift simulation reads, and ``stitch.v``.
+
+Repair and routing
+------------------
+
+Repair runs at both corners in one session (``define_corners slow fast``): ``repair_design``,
+setup repair with a margin of 10 ps, hold repair with a margin of 8 ps (hold inside a partition
+reads a few ps worse in flat timing), then setup repair again on legal places. Global routing
+uses a layer adjustment of 0.25 on M2 to M6 (M7 at the top), repairs again on routed parasitics
+and reroutes what moved.
+
+The top routes globally with CUGR (``GRT_USE_CUGR = 1``). The stock router left M7 over the
+slices unused (0.06% of its demand) and put the column's through wires on M3, which the slice
+abstract blocks, for an overflow of about 433,000. CUGR took those wires to M7 and finished in
+15 s instead of 100 s.
+
+Detailed routing runs 64 iterations at most and fails on any unrouted net. The final stage places
+the platform's filler and decap cells, connects every supply pin, and writes ``final.odb``, the
+DEF from which the GDS is streamed, and ``final.v`` without fill and taps. The gds stage runs
+ORFS's ``do-gds``, which streams the DEF with the cells' GDS (and, at the top, the slice's
+``final.gds``). The fakeram macros have no GDS in the kit and stay empty cells
+(``GDS_ALLOW_EMPTY = fakeram.*``).
 
 Slice abstract
 --------------
 
-``write_abstract_lef`` writes the LEF from the placed slice. Each Liberty view is written by
-``write_timing_model`` in an OpenROAD run of its own that loads only that corner's libraries,
-because a run with both corners loaded gives the fast view the slow clock-to-output. The views
-are timed with the slice's SDC less its ``set_driving_cell`` lines, because the driver on the clock
-port would otherwise be counted into every arc and hide hold at the top. The clock is ideal at
-this stage, so the views carry no insertion delay. Figures that rest on them, and on the
-fakeram's single typical view, are estimates.
+``write_abstract_lef -bloat_occupied_layers`` writes the LEF from the routed slice, with M1 to
+M6 obstructed over the whole slice. Each Liberty view is written by ``write_timing_model`` in an
+OpenROAD run of its own that loads only that corner's libraries, because a run with both corners
+loaded gives the fast view the slow clock-to-output. The views are timed on parasitics extracted
+from the routed slice, with propagated clocks, and with the slice's SDC less its
+``set_driving_cell`` lines, because the driver on the clock port would otherwise be counted into
+every arc and hide hold at the top. The placed views (``abstract_placed``) use placement
+estimates and ideal clocks. Figures that rest on the fakeram's single typical view are estimates.
 
 Floorplan check
 ---------------

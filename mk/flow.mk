@@ -82,7 +82,7 @@ place-top: floorplan-top
 	$(call flow_stage,bharal_tlb,TOP,report,dplace,$(TOP_SDC) $(SLICE_VIEWS))
 
 route-top: place-top
-	$(call flow_stage,bharal_tlb,TOP,cts,dplace,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,cts,dplace,$(TOP_SDC) $(SLICE_VIEWS) flow/common/cts.tcl)
 	$(call flow_stage,bharal_tlb,TOP,stitch,cts,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,repair,stitch,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,groute,repair,$(TOP_SDC) $(SLICE_VIEWS))

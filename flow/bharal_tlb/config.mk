@@ -72,6 +72,9 @@ export CTS_DETACHED_MACROS =
 export CTS_MACRO_CLOCK_PIN = clk
 export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER     = BUFx12_ASAP7_75t_L
+export CTS_BALANCE_CLOCKS  = clk ctl_clk
+export CTS_BALANCE_TOLERANCE_PS = 10
+export CTS_DELAY_BUFFER    = BUFx4_ASAP7_75t_L
 
 # Repair margins (ps)
 export SETUP_MARGIN_PS = 10

@@ -10,5 +10,5 @@ check_placement -verbose
 
 # Write the database, the DEF that the GDS is streamed from, and the netlist
 save_stage
-write_def $::env(RESULTS_DEF)
+write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] $::env(BUILD_DIR)/final.v

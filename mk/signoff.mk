@@ -1,0 +1,34 @@
+# Sign-off of both levels and the project's own checks
+
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT   := build/signoff_summary
+SIGNOFF_ARGS  ?=
+
+# Each step runs even after an earlier failure, and the summary counts them. The slice's run comes
+# first, because the top's 'levels' check needs it.
+SIGNOFF_STEPS := signoff-slice signoff-top check-flat check-cell-mix check-utilization \
+                 scan-shift-slice scan-shift-top bist-gate xcheck check-floorplan
+
+.PHONY: signoff signoff-slice signoff-top $(addprefix signoff-step-,$(SIGNOFF_STEPS))
+
+signoff: route abstract-slice
+	@mkdir -p $(SIGNOFF_OUT)
+	@passed=0; failed=0; : > $(SIGNOFF_OUT)/steps.txt; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed+1)); echo "pass $$step" >> $(SIGNOFF_OUT)/steps.txt; echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed+1)); echo "FAIL $$step" >> $(SIGNOFF_OUT)/steps.txt; echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	cat $(SIGNOFF_OUT)/steps.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Every check of each level, every mode at every corner. SIGNOFF OPEN (all misses pending) exits 0.
+signoff-slice: route-slice
+	signoff run signoff/tlb_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff-top: route-top
+	signoff run signoff/bharal_tlb.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
