@@ -80,3 +80,12 @@ if {$scan_mode} {
 }
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -min 0 $data_outputs
+
+# The flow's mode times the test controls like the other south inputs. The
+# top's jtag mode bounds the test control register's paths to them by one
+# period, so the slice's own scan enable tree must fit in its share.
+if {$sdc_mode eq "flow"} {
+  set test_inputs [get_ports {test_mode scan_en}]
+  set_input_delay {*}$outside -max 500 $test_inputs
+  set_input_delay {*}$outside -min 0 $test_inputs
+}

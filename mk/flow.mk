@@ -18,7 +18,7 @@ REPLAY_DEPTH ?=
 # The top reads the routed slice's views, or those of the placed slice for an early run
 # (SLICE_VIEW_STAGE=abstract_placed)
 SLICE_VIEW_STAGE ?= abstract
-SLICE_VIEWS := $(foreach view,tlb_slice.lef tlb_slice_slow.lib tlb_slice_fast.lib,build/tlb_slice/$(SLICE_VIEW_STAGE)/$(view))
+SLICE_VIEWS := $(foreach view,tlb_slice.lef tlb_slice_slow.lib tlb_slice_fast.lib tlb_slice_latency.txt,build/tlb_slice/$(SLICE_VIEW_STAGE)/$(view))
 
 # Run one stage of a level: level, stage, previous stage, extra inputs
 define flow_stage
@@ -82,7 +82,7 @@ place-top: floorplan-top
 	$(call flow_stage,bharal_tlb,TOP,report,dplace,$(TOP_SDC) $(SLICE_VIEWS))
 
 route-top: place-top
-	$(call flow_stage,bharal_tlb,TOP,cts,dplace,$(TOP_SDC) $(SLICE_VIEWS) flow/common/cts.tcl)
+	$(call flow_stage,bharal_tlb,TOP,cts,dplace,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,stitch,cts,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,repair,stitch,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,groute,repair,$(TOP_SDC) $(SLICE_VIEWS))

@@ -65,12 +65,6 @@ modes = ["func", "bist", "shift", "capture"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
-# Lockup latches at the chains' ends
-[[allow]]
-what = "latch"
-names = ["lockup_*"]
-reason = "Each scan chain leaves the slice through a lockup latch that opens on the clock's low phase, so that the next partition's first flop has half a cycle of hold in shift"
-
 # Scan
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

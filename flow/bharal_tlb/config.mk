@@ -67,14 +67,15 @@ export PLACE_DENSITY  = 0.60
 export PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
 export CONGESTION_ITERATIONS = 3
 
-# Clock tree. The slices stay on the tree, which allows for their insertion delay from the views.
+# Clock tree: a trunk up the column, a root for each channel and each slice, balanced with
+# delay buffers. The slices' registers lag their pin by the latency that the slice measured.
 export CTS_DETACHED_MACROS =
 export CTS_MACRO_CLOCK_PIN = clk
 export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER     = BUFx12_ASAP7_75t_L
-export CTS_BALANCE_CLOCKS  = clk ctl_clk
-export CTS_BALANCE_TOLERANCE_PS = 10
+export CTS_BALANCE_TOLERANCE_PS = 14
 export CTS_DELAY_BUFFER    = BUFx4_ASAP7_75t_L
+export CTS_SLICE_LATENCY_FILE = $(SLICE_VIEWS)/tlb_slice_latency.txt
 
 # Repair margins (ps)
 export SETUP_MARGIN_PS = 10

@@ -1,64 +1,291 @@
-# Top clock trees, with ctl_clk balanced against clk
+# Top clock trees
 
-source $::env(PROJECT_ROOT)/flow/common/cts.tcl
+source $::env(PROJECT_ROOT)/flow/common/procs.tcl
+open_stage both
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_wire_rc -clock -layer M5
 
-# Mean latency of each clock's registers at the slow corner, in ps. The slices are left out, as
-# the port budgets leave them out.
-proc clock_means {} {
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc new_buffer {name master_name x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_y]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+proc output_net {buffer} {
+  return [[$buffer findITerm Y] getNet]
+}
+
+# Collect the clock's sinks behind the port, and remove the buffers that placement put on it
+set port_net [[$block findBTerm clk] getNet]
+set sinks {}
+set pending [list $port_net]
+set removed 0
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$master isBlock] && [regexp {^BUF} [$master getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      lappend pending $next
+      continue
+    }
+    lappend sinks $iterm
+  }
+  if {$net ne $port_net} {
+    set driver [driver_of $net]
+    set buffer [$driver getInst]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $buffer
+    incr removed
+  }
+}
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+}
+puts "flow: clk has [llength $sinks] sinks, $removed placement buffers removed"
+
+# Find the channels: one below each slice, one above the last, and the south strip
+set slices [macros_of tlb_slice]
+set lines {}
+foreach slice $slices {
+  set box [$slice getBBox]
+  lappend lines [expr {[$box yMin] - int($::env(CHANNEL) * 1000 / 2)}]
+}
+set last_box [[lindex $slices end] getBBox]
+set core [$block getCoreArea]
+lappend lines [expr {([$last_box yMax] + [$core yMax]) / 2}]
+set south [expr {[$core yMin] + int($::env(SOUTH_STRIP) * 1000 / 2)}]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+
+# Sort the sinks into regions: the south strip (region 0) and the channels (1 on), each register
+# to the nearest. Slice clock pins go apart.
+set region_sinks [dict create]
+set slice_pins {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend slice_pins $iterm
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set region 0
+  set best [expr {abs($y - $south)}]
+  if {$y > [$core yMin] + int($::env(SOUTH_STRIP) * 1000)} {
+    set best 1e12
+  }
+  set index 1
+  foreach line $lines {
+    if {abs($y - $line) < $best} {
+      set best [expr {abs($y - $line)}]
+      set region $index
+    }
+    incr index
+  }
+  dict lappend region_sinks $region $iterm
+}
+
+# Build the trunk: a buffer in each channel, from the south strip up the middle of the column
+set trunk_y [concat [list $south] $lines]
+set trunk {}
+set previous $port_net
+set index 0
+foreach y $trunk_y {
+  set buffer [new_buffer clock_trunk_$index $::env(CTS_ROOT_BUFFER) $middle $y]
+  [$buffer findITerm A] connect $previous
+  set previous [output_net $buffer]
+  lappend trunk $buffer
+  incr index
+}
+
+# Give each region a root buffer fed from its trunk buffer, and each slice a buffer of its own
+# fed from the trunk buffer of the channel below it
+set region_roots [dict create]
+dict for {region members} $region_sinks {
+  set trunk_buffer [lindex $trunk $region]
+  lassign [$trunk_buffer getLocation] x y
+  set root [new_buffer clock_region_$region $::env(CTS_ROOT_BUFFER) $x $y]
+  [$root findITerm A] connect [output_net $trunk_buffer]
+  foreach iterm $members {
+    $iterm connect [output_net $root]
+  }
+  dict set region_roots $region $root
+  puts "flow: clock region $region has [llength $members] sinks"
+}
+set slice_buffers [dict create]
+foreach iterm $slice_pins {
+  set slice [$iterm getInst]
+  set index [lsearch $slices $slice]
+  set trunk_buffer [lindex $trunk [expr {$index + 1}]]
+  lassign [$iterm getAvgXY] - x y
+  set buffer [new_buffer clock_slice_$index $::env(CTS_ROOT_BUFFER) $x [lindex [$trunk_buffer getLocation] 1]]
+  [$buffer findITerm A] connect [output_net $trunk_buffer]
+  $iterm connect [output_net $buffer]
+  dict set slice_buffers $index $buffer
+}
+detailed_placement
+
+# Build local trees under the region roots, the gated clocks and the other clocks
+set tree_nets [lmap root [dict values $region_roots] {[output_net $root] getName}]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated != "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+foreach port {ctl_clk tck} {
+  lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets
+
+# Time with the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+detailed_placement
+write_db $::env(BUILD_DIR)/cts_tree.odb
+
+# Latency of every register and slice clock pin at the slow corner in ps, by pin and by clock
+proc pin_latencies {} {
   estimate_parasitics -placement
-  set means {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    set total 0.0
-    set count 0
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
-      set total [expr {$total + [dict get $corners slow]}]
+      dict set times [get_full_name $pin] [list $clock [expr {1e12 * [dict get $corners slow]}]]
+    }
+  }
+  return $times
+}
+
+proc mean_of {times names} {
+  set total 0.0
+  set count 0
+  foreach name $names {
+    if {[dict exists $times $name]} {
+      set total [expr {$total + [lindex [dict get $times $name] 1]}]
       incr count
     }
-    dict set means $clock [expr {1e12 * $total / $count}]
   }
-  return $means
+  return [expr {$count ? $total / $count : ""}]
 }
 
-# Put a buffer between a clock port and its tree
-proc delay_root {port_name serial} {
+# Put a delay buffer ahead of a buffer, or between a port and its loads
+proc delay_input {buffer serial} {
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  lassign [$buffer getLocation] x y
+  set delay [new_buffer clock_delay_[$buffer getName]_$serial $::env(CTS_DELAY_BUFFER) $x $y]
+  [$delay findITerm A] connect $net
+  $input disconnect
+  $input connect [output_net $delay]
+}
+
+proc delay_port {port_name serial} {
   set block [ord::get_db_block]
-  set root [[$block findBTerm $port_name] getNet]
-  set loads [$root getITerms]
-  set first [[lindex $loads 0] getInst]
-  set master [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)]
-  set buffer [odb::dbInst_create $block $master clock_delay_${port_name}_$serial]
-  set net [odb::dbNet_create $block clock_delay_${port_name}_${serial}_y]
-  $net setSigType CLOCK
+  set net [[$block findBTerm $port_name] getNet]
+  set loads [$net getITerms]
+  lassign [[[lindex $loads 0] getInst] getLocation] x y
+  set delay [new_buffer clock_delay_${port_name}_$serial $::env(CTS_DELAY_BUFFER) $x $y]
   foreach load $loads {
     $load disconnect
-    $load connect $net
+    $load connect [output_net $delay]
   }
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation {*}[$first getLocation]
-  $buffer setPlacementStatus PLACED
+  [$delay findITerm A] connect $net
 }
 
-# Delay the earlier tree's root until the means of clk and ctl_clk lie within the tolerance.
-# Paths between them are timed as one clock, ctl_clk being clk divided by two outside.
-set reference [lindex $::env(CTS_BALANCE_CLOCKS) 0]
-foreach clock [lrange $::env(CTS_BALANCE_CLOCKS) 1 end] {
-  for {set round 0} {$round < 40} {incr round} {
-    set means [clock_means]
-    set gap [expr {[dict get $means $reference] - [dict get $means $clock]}]
-    puts [format "flow: mean latency %s %.1f ps, %s %.1f ps" $reference [dict get $means $reference] \
-      $clock [dict get $means $clock]]
-    if {abs($gap) <= $::env(CTS_BALANCE_TOLERANCE_PS)} {
-      break
+# Name each region's register clock pins
+set groups [dict create]
+dict for {region members} $region_sinks {
+  dict set groups $region [lmap iterm $members {
+    format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+}
+
+# Pad every region, every slice and ctl_clk to the latest. A slice's registers see its pin's
+# clock plus the insertion delay that its view gives. A group is padded while it lies more than
+# the tolerance, about half a delay buffer, below the target.
+set source [open $::env(CTS_SLICE_LATENCY_FILE)]
+set insertion [string trim [read $source]]
+close $source
+set tolerance $::env(CTS_BALANCE_TOLERANCE_PS)
+for {set round 0} {$round < 60} {incr round} {
+  set times [pin_latencies]
+  set late {}
+  dict for {region names} $groups {
+    dict set late region_$region [mean_of $times $names]
+  }
+  dict for {index buffer} $slice_buffers {
+    set pin [format "%s/%s" [[lindex $slices $index] getName] $::env(CTS_MACRO_CLOCK_PIN)]
+    dict set late slice_$index [expr {[lindex [dict get $times $pin] 1] + $insertion}]
+  }
+  set control_names [dict keys [dict filter $times script {name value} {expr {[lindex $value 0] eq "ctl_clk"}}]]
+  dict set late ctl_clk [mean_of $times $control_names]
+  if {$round == 0} {
+    puts "flow: [dict size $times] clock pins timed, for example [lrange [dict keys $times] 0 2]"
+    puts "flow: region pins for example [lrange [dict get $groups 0] 0 2]"
+  }
+  set late [dict filter $late script {group mean} {
+    if {$mean eq ""} {
+      puts "flow: no timed clock pin in $group"
     }
-    delay_root [expr {$gap > 0 ? $clock : $reference}] $round
+    expr {$mean ne ""}
+  }]
+  # Keep the first round's latest group as the target, so that an overshoot cannot raise it
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $late]]
   }
-  if {abs($gap) > $::env(CTS_BALANCE_TOLERANCE_PS)} {
-    error "could not balance $clock against $reference"
-  }
-  puts "flow: $clock balanced against $reference with $round delay buffers"
-}
+  puts [format "flow: round %d, target %.1f ps, %s" $round $target \
+    [join [lmap {group mean} $late {format "%s %.0f" $group $mean}] ", "]]
 
+  set changed 0
+  dict for {group mean} $late {
+    if {$target - $mean <= $tolerance} {
+      continue
+    }
+    set changed 1
+    if {$group eq "ctl_clk"} {
+      delay_port ctl_clk $round
+    } elseif {[string match slice_* $group]} {
+      delay_input [dict get $slice_buffers [string range $group 6 end]] $round
+    } else {
+      delay_input [dict get $region_roots [string range $group 7 end]] $round
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+if {$changed} {
+  error "the clock groups could not be balanced"
+}
 detailed_placement
 check_placement -verbose
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner slow
+report_clock_skew -hold -corner fast
 save_stage

@@ -25,7 +25,7 @@ puts "flow: [llength $macro_clocks] macro clock pins taken off the tree"
 
 # Build the tree
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -balance_levels
 
 # Hang each macro on the nearest leaf buffer of its own clock, so that its clock arrives with the

@@ -24,11 +24,13 @@ global_route {*}$cugr -congestion_iterations 50 -congestion_report_file $::env(B
 
 # Repair on routed parasitics, rerouting what the repairs move
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 reroute $cugr congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
+# Slack from global routes read up to 10 ps better than sign-off's extraction of the routed slice,
+# so setup is repaired here with that much more margin
+repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN_PS) + 10}] -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 reroute $cugr congestion_timing.rpt
 check_placement -verbose

@@ -5,7 +5,7 @@ open_stage both 1
 
 # Repair slew and setup, then hold at both corners, then setup again on legal places
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
 detailed_placement

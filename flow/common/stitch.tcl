@@ -167,6 +167,20 @@ proc add_lockup {flop name} {
   return $latch
 }
 
+# Add a buffer at a port, placed at the pin and legalized later
+proc add_port_buffer {port_name name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set buffer [odb::dbInst_create $block $master $name]
+  set box [[$block findBTerm $port_name] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 proc port_net {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm == "NULL"} {
@@ -191,13 +205,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set out_name "scan_out\[$port_index\]"
   set members [lindex $chains $chain]
 
-  # Drive the first scan input from the port, or from its input buffer
+  # Drive the first scan input from the port's buffer, adding one where placement had no load
+  # to buffer
   set net [port_net $in_name]
+  set buffered 0
   foreach iterm [$net getITerms] {
     if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set net [[[$iterm getInst] findITerm Y] getNet]
+      set buffered 1
       break
     }
+  }
+  if {!$buffered} {
+    set buffer [add_port_buffer $in_name scan_input_$port_index]
+    [$buffer findITerm A] connect $net
+    set net [new_net scan_input_${port_index}_y]
+    [$buffer findITerm Y] connect $net
   }
 
   set lockups 0
@@ -246,12 +269,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $buffer_input connect $net
   } elseif {[string match TIE* [$driver_cell getName]]} {
     $driver disconnect
-    set out_port [$block findBTerm $out_name]
-    $out_port disconnect
-    $out_port connect $net
-    if {[llength [$out_net getITerms]] == 0} {
-      odb::dbNet_destroy $out_net
-    }
+    set buffer [add_port_buffer $out_name scan_output_$port_index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
   } else {
     error "$out_name is driven by [$driver_cell getName]"
   }

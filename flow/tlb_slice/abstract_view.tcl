@@ -25,5 +25,22 @@ if {$routed} {
   estimate_parasitics -placement
 }
 
+# Record the registers' mean clock latency at the slow corner, which the top's tree allows for
+if {$corner eq "slow"} {
+  set total 0.0
+  set count 0
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set total [expr {$total + [lindex [dict values $corners] 0]}]
+      incr count
+    }
+  }
+  set latency [expr {$count ? 1e12 * $total / $count : 0.0}]
+  set file [open $out/tlb_slice_latency.txt w]
+  puts $file [format "%.1f" $latency]
+  close $file
+  puts [format "flow: mean register clock latency %.1f ps over %d registers" $latency $count]
+}
+
 write_timing_model -library_name tlb_slice_$corner -cell_name tlb_slice $out/tlb_slice_$corner.lib
 puts "flow: wrote the $corner view ([expr {$routed ? {routed, extracted} : {placed, estimated}}])"
