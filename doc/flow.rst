@@ -335,16 +335,24 @@ Clock trees
 
 The tree builder estimates clock wires on M5 (``set_wire_rc -clock -layer M5``), where they are
 routed, in place of the platform's mean of 51 ohm/um. Its buffers are LVT ``BUFx4``, ``BUFx8`` and
-``BUFx12``, with ``BUFx12`` at the root, and leaf clusters of 20 sinks at most within 40 um. The
-builder puts the clock gates on a tree of their own, which it balances against the registers by
-their subtrees' insertion delay, and the fakeram clocks stay on the tree
-(``CTS_DETACHED_MACROS`` empty). At the top, the slices stay on the tree too, and the builder
-allows for the insertion delay that their views give.
+``BUFx12``, with ``BUFx12`` at the root, and leaf clusters of 12 sinks at most within 30 um. At
+the slice, the builder puts the clock gates on a tree of their own, which it balances against
+the registers by their subtrees' insertion delay, and the fakeram clocks stay on the tree
+(``CTS_DETACHED_MACROS`` empty).
 
-At the top, ``ctl_clk`` is balanced against ``clk`` after the tree is built, because the
-constraints time the paths between them as one clock. The stage measures the mean latency of each
-clock's registers at SS, with the slices left out, and puts ``BUFx4`` delay buffers between the
-earlier clock's port and its tree until the means lie within ``CTS_BALANCE_TOLERANCE_PS`` (10 ps).
+The top builds its clock ``clk`` in two tiers, because one H-tree over the column clocked
+neighbouring registers 200 ps apart (``runs/top-clock-and-routing.rst``). A trunk of ``BUFx12``
+buffers runs up the column's axis, one in the south strip and one in each channel. Each channel
+and the south strip get a root buffer for the registers and clock gates nearest to them, and
+each slice a buffer of its own, all fed from the trunk. The tree builder then builds local trees
+under the roots, under every clock gate and for ``ctl_clk`` and ``tck``
+(``clock_tree_synthesis -clk_nets``). Last, the stage measures the mean latency of each group at
+SS and pads every group with ``BUFx4`` delay buffers until it lies within
+``CTS_BALANCE_TOLERANCE_PS`` (14 ps, about half a delay buffer) of the latest. A slice counts at
+its pin's arrival plus the mean register latency that the slice's abstract stage measured on the
+routed slice (``tlb_slice_latency.txt``, 203.2 ps at SS), so that flat skew between top and slice
+registers stays small. ``ctl_clk`` is one of the groups, because the constraints time the paths
+between it and ``clk`` as one clock.
 
 Note that the constraints must be read again once the tree is built. The port budgets count from
 the registers' mean clock arrival, which is 0 with ideal clocks, and a repair that keeps the old
@@ -381,7 +389,9 @@ reads a few ps worse in flat timing), then setup repair again on legal places. G
 uses a layer adjustment of 0.25 on M2 to M6 (M7 at the top), repairs again on routed parasitics
 and reroutes what moved.
 
-The top routes globally with CUGR (``GRT_USE_CUGR = 1``). The stock router left M7 over the
+The top routes globally with CUGR (``GRT_USE_CUGR = 1``) and repairs nothing after it, because
+every repair after a CUGR route stopped with ``GRT-0076``. Its repairs end in the repair stage.
+The stock router left M7 over the
 slices unused (0.06% of its demand) and put the column's through wires on M3, which the slice
 abstract blocks, for an overflow of about 433,000. CUGR took those wires to M7 and finished in
 15 s instead of 100 s.

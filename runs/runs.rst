@@ -1,10 +1,13 @@
 Runs
 ====
 
-Every flow run that decided something has a record beside this page. Slack is
-setup and hold at SS after placement with ideal clocks, the constraints of
-``constraints/tlb_slice.sdc`` (30 ps uncertainty, 5% derates) and placement
-parasitics. Area is standard-cell area with taps, macros apart.
+Every flow run that decided something has a record beside this page. Up to
+top-place-depth8, slack is setup and hold at SS after placement with ideal
+clocks, the constraints of ``constraints/tlb_slice.sdc`` (30 ps uncertainty, 5%
+derates) and placement parasitics. Later rows give the stage and the source of
+each figure: the flow's own report (worst of SS and FF in one session) or the
+sign-off command's run on the routed layout. Area is standard-cell area with
+taps, macros apart.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +108,75 @@ parasitics. Area is standard-cell area with taps, macros apart.
      - 13,943
      - 3,281
      - 86.5%
+   * - `slice-cts-1 <slice-clock-tree.rst>`_
+     - 2e3de3a plus the new stages (uncommitted)
+     - slice
+     - clock tree and repair (failed, RSZ-0060)
+     - -156.7 (flow, worst corner)
+     - -12.3
+     - -16.8
+     - not run
+     - not run
+     - 10,525 hold buffers
+     - not measured
+     - not measured
+   * - `slice-cts-2 <slice-clock-tree.rst>`_
+     - b82dba5
+     - slice
+     - global route
+     - +9.4 (flow)
+     - 0
+     - +6.6
+     - 0
+     - not run
+     - 1,551 hold buffers
+     - not measured
+     - not measured
+   * - `slice-signoff-1 <slice-signoff.rst>`_
+     - b82dba5 layout, run at 963d46e
+     - slice
+     - GDS, sign-off run
+     - -1.2 (sign-off, func SS)
+     - -0.001
+     - +0.2 (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 27,163 after synthesis
+     - 4,345
+     - 54%
+   * - `slice-signoff-2 <slice-signoff.rst>`_
+     - f1a2220
+     - slice
+     - GDS, sign-off run (SIGNOFF OPEN)
+     - +11.4 (sign-off)
+     - 0
+     - +6.1 (sign-off)
+     - 0
+     - 0 router markers, DRC pass
+     - 1,915 hold cells
+     - 4,386
+     - 54.9%
+   * - `top-route-1 <top-clock-and-routing.rst>`_
+     - 963d46e
+     - top
+     - repair (stock clock tree), failed at RSZ-0060
+     - -2,853 (flow)
+     - -388
+     - -380 (flow)
+     - not run
+     - not run
+     - 14,358 hold buffers
+     - not measured
+     - not measured
+   * - `top-route-2 <top-clock-and-routing.rst>`_
+     - f1a2220 and later
+     - top
+     - global route (CUGR); detailed route see record
+     - -285.5 (flow)
+     - -3.1
+     - -86.1 (flow)
+     - 23,031 (CUGR wire overflow)
+     - see record
+     - 4,920 hold buffers (allowance reached)
+     - see record
+     - see record

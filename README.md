@@ -9,60 +9,94 @@ bank macros) in one column around a top level (`bharal_tlb`) that holds the
 AXI4-Lite control port, the miss arbiter with its L2 read port, and a JTAG TAP
 with memory BIST. It is built in ASAP7 for 943 ps (1.06 GHz) at SS.
 
-![Placed slice](runs/slice-placed.png)
+![Routed slice](runs/slice-routed.png)
 
-The placed top, with the eight slices as blocks: `runs/top-placed.png`.
+The routed slice above; the placed top, with the eight slices as blocks, is
+`runs/top-placed.png`.
 
-The design is **not signed off**. The RTL, testbenches, models, constraints and
-the flow through detailed placement exist at both levels; clock trees, scan
-chain stitching, routing, GDS and the sign-off runs of the layout have not
-been done yet.
+The design is **not signed off**. The slice is routed to GDS with scan chains
+and a clock tree, and its sign-off run in every mode at SS, TT and FF gives
+SIGNOFF OPEN: 25 checks pass and three misses stand in `signoff/pending`. The
+top has scan chains, its own clock trunk and a global route, but its detailed
+routing did not finish in the session, so the top has no GDS and no sign-off
+run of a layout yet.
+
+## RTL freeze
+
+The RTL is frozen at commit f1a2220. A later RTL change needs a reason from a
+report, a review finding or a failing test.
+
+| Level | Standard cells | Macros | Outline now | Outline at 54% |
+|---|---|---|---|---|
+| Slice | 4,386 um2 (4,484 um2 with taps), 27,163 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um, core 253.92 x 83.70 um | die 255 x 86.13 um, core 253.92 x 85.05 um (315 rows) |
+| Top | 3,926 um2 with taps, after repair; 13,943 cells after synthesis | eight slices, 173,400 um2 | die 265 x 775 um | die 265 x 790 um |
+
+Slice figures are from the sign-off run of f1a2220's layout and the own
+checks on the same database (54.9% utilization, cells with taps and macros
+over the core). The top's are from its repair stage at the same commit. The
+unit outline follows from the slice's: the column is a 30 um south strip, an
+8 um channel below each slice and 6.9 um above the last, so 38 + 7 x 94.13 +
+86.13 + 6.9 = 790 um.
 
 ## Targets and results
 
-Figures are from commit 6ed95db unless a row says otherwise. Placed slack is
-at SS with ideal clocks, placement parasitics, 30 ps uncertainty and 5%
-derates; it is not a sign-off figure. The macros have a typical view only, so
-every slack through them is an estimate.
+The run of each figure is named in the last column; records are in `runs/`.
+Slack through the fakeram macros rests on their typical-only views and is an
+estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 943 ps at SS; placed worst slack no worse than about -47 ps | slice +11.0 ps, top +6.9 ps, TNS 0 at both | `runs/runs.rst`, slice-place-depth8-fixed and top-place-depth8 |
-| Setup and hold, every mode, SS and FF | no negative slack at sign-off | not run: no clock tree or routing yet | |
-| Throughput | 64 tile translations a cycle | 64.00 | unit bench `workload`, sign-off bench check in CI |
+| Clock | 943 ps at SS, every mode, SS and FF | slice: setup +11.4 ps, hold +6.1 ps at sign-off; top: setup -285.5 ps, hold -86.1 ps in the flow's own report after repair (placement parasitics) | slice-signoff-2, top-route-2 |
+| Throughput | 64 tile translations a cycle | 64.00 | unit bench `workload`, sign-off bench check |
 | Hit latency | at most 8 cycles | 7 | unit bench `workload` |
-| Slice size | about 24,000 cells | 27,163 after synthesis (`REPLAY_DEPTH` 8) | `make synth-slice`, `runs/slice-replay-depth.rst` |
+| Slice size | about 24,000 cells | 27,163 after synthesis (`REPLAY_DEPTH` 8) | `runs/slice-replay-depth.rst` |
 | Top size | about 13,000 cells of its own | 13,943 after synthesis | `make synth-top` |
-| Unit size | about 205,000 cells, 72 macros | 231,247 cells, 72 macros | 8 slices plus top |
-| Slice utilization | 54% | 53.1% after global placement | `make place-slice` |
-| SLVT share | at most 32% of cells at each level | slice 23.6%, top 27.1% after synthesis | `build/*/cells.txt` |
-| Hold buffers | under 8% of cell area | not measured: no hold repair yet | |
-| Static IR drop | 0.6% in a slice, 1.8% at the top | not run | |
-| Scan | 8 chains a slice, 4 at the top, within 5% | every functional flop swapped for a scan flop; chains not stitched | |
-| BIST | passes on the final netlist, injected fault reported alone | passes on the RTL (`bist`, `bist_fault`, `bist_trst`); no final netlist yet | unit bench |
-| Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of commit 6ed95db |
-| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20; top 25 of 30 (a miss, in `signoff/pending`) and 17 of 20 | CI run of commit 6ed95db |
+| Slice utilization | 54% | 54.9% routed (with fill left out) | own check, slice-signoff-2 |
+| SLVT share | at most 32% of cells at each level | slice 18.4% (14.4% of area), top 14.9% (12.0%) | own check on the final slice and the repaired top |
+| Hold buffers | under 8% of cell area | slice 3.2% (1,915 cells); top 10.1% (4,920 cells, allowance reached), a miss | own check |
+| Static IR drop | 0.6% in a slice, 1.8% at the top | slice VDD 0.67%, VSS within 0.6% (pending); top not run | slice-signoff-2 |
+| Power | | slice 59.8 mW on the workload (estimate) | slice-signoff-2 |
+| Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,216 and 1,217 flops, one lockup latch (`clk` to `ctl_clk`); shift simulation passes on the final slice netlist | `build/*/scan_chains.txt`, `make scan-shift-slice` |
+| BIST | passes on the final netlist, injected fault reported alone | passes on the RTL; on netlists see the open items | unit bench, `make bist-gate` |
+| Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220); top 25 of 30 (pending) and 17 of 20 | |
+| DRC, LVS, routing | clean | slice: DRC and LVS pass, no router marker; top not routed | slice-signoff-2 |
 | Protocol models | ownership, data, order, deadlock | all properties hold | `make model`, `doc/models.rst` |
-| DRC, LVS, antennas, power grid | clean | not run | |
 
-The top's global-route estimate reports overflow over the slice column,
-because the slice abstract obstructs M6 over the whole slice and the router
-then treats M7 above it as blocked. The broadcast bus is planned on M7 over
-the column, so this must be settled before the top is routed.
+Lockup latches: no chain joins registers of two partitions, since every slice
+chain runs from a top `scan_in` port to a top `scan_out` port. A latch at a
+slice chain's end would launch `scan_out` on the falling edge, which the
+output budget of the scan ports in the functional modes (40% of the period at
+the top) cannot hold, so the slice chains end on their last flop. The top's
+one latch sits where chain 67 passes from `clk` to `ctl_clk` registers.
+
+The constraints set no clock-path slew limit, so no clock-slew script of the
+project's own stands beside the sign-off command's check of clock-pin slew.
 
 ## Open items
 
-- The unit's mutant check catches 25 of 30 general mutants against a bar of
-  26 (`signoff/pending`). It runs outside CI (`make mutants-top`), because the
-  tool's proof time-outs move the count by one between runs and a pending row
-  with nothing under it fails.
-- The top's global-route estimate shows overflow over the slice column (see
-  the note under the table of targets).
-- Scan chains are not stitched, so the floorplan check does not judge chain
-  counts yet.
+- Slice (`signoff/pending`): VDD drop 0.67% against 0.6% in the north row of
+  the channel between banks 6 and 7; clock-pin slew at TT up to 66.4 ps on five
+  pins under the replay entries' clock gates (limit 60 ps); data slew at SS up
+  to 0.339 ns on four pins (limit 0.32 ns). Each needs a new slice layout or an
+  ECO, which changes the views that the top is built from.
+- Top: detailed routing was started on the layout of f1a2220 and had not
+  finished when the session ended; there is no top GDS, no top sign-off run of
+  a layout, no flat timing of the unit and no top IR analysis. Its early
+  sign-off run on the repaired database is in `runs/top-clock-and-routing.rst`.
+- Top timing after repair: the scan outputs of slices 6 and 7 miss their 40%
+  budget by up to 249 ps, because their pins sit on the south edge 700 um away;
+  one scan link from `clk` into the control port's `ctl_clk` registers misses
+  in jtag mode, which times the scan enable free at the functional clock; hold
+  repair stopped at its allowance of 15% with misses up to 86 ps.
+- The top's global route with CUGR leaves 23,000 of wire overflow in the
+  channels, and every repair after a CUGR route stops with `GRT-0076`.
+- The unit's mutant check catches 25 of 30 general mutants against a bar of 26
+  (`signoff/pending`), and runs outside CI (`make mutants-top`).
+- Gate-level BIST and the 68-chain shift simulation have run only on the
+  slice's final netlist and the top's stitched netlist (see the open items'
+  figures in `runs/top-clock-and-routing.rst`), not on a final top netlist.
 - Model cases 18 to 20 of `doc/models.rst` have no bench replay yet.
-- Clock trees, routing, GDS, the sign-off runs of the layout, flat timing,
-  IR drop and BIST on the final netlist have not been run.
 
 ## Documents
 
@@ -93,8 +127,11 @@ four-state reset check with its failing case. It ends with a line
 | `make xcheck` | Four-state Icarus run: no control output unknown after each reset |
 | `make model` | Murphi models (about 5 minutes, outside CI) |
 | `make mutants-top` | The unit's mutant check (about 15 minutes, outside CI) |
-| `make place` | Both levels through detailed placement |
+| `make place`, `make route` | Both levels through detailed placement, or to the GDS |
 | `make check-floorplan` | The placed slice held to its floorplan targets |
+| `make signoff` | Both levels to GDS, the sign-off command at both levels, then flat timing, cell mix, utilization, scan shift, BIST on the netlists, the four-state check and the floorplan check; ends with `N passed, M failed` |
+| `make checks`, `make checks-bad` | The own checks (flat timing in sta, SLVT share and hold cells, utilization), and their failing cases |
+| `make scan-shift-slice`, `make scan-shift-top`, `make bist-gate` | Gate-level scan shift of every chain and BIST runs on the netlists; each has a `-bad` case that must fail |
 
 Tools: the machine's `signoff` command (the project's sign-off, configured in
 `signoff/`), OpenROAD-flow-scripts with Yosys and OpenROAD, Verilator 5,
