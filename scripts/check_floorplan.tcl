@@ -41,7 +41,7 @@ puts "reading $::env(CHECK_DB)"
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
-if {[info exists ::env(CHECK_EDIT)]} {
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
   puts "applying $::env(CHECK_EDIT)"
   source $::env(CHECK_EDIT)
 }
