@@ -73,29 +73,35 @@ reason = "IEEE 1149.1 TAP reset. It clears the TAP registers directly and is rel
 # TAP to core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap*bist_mode_q*"]
+from = ["u_tap.bist_request"]
 reason = "BIST mode has its own flop beside the test control register and is synchronized into clk, because BIST starts and ends with clk running"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap*start_toggle_q*"]
+from = ["u_tap.bist_start_toggle"]
 reason = "BIST start is a toggle in tck, synchronized into clk and turned into a pulse there"
 
 # Core to TAP
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_control*done_q*"]
+from = ["u_bist_control.bist_done"]
 reason = "BIST done is synchronized into tck"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist_control*fail_q*"]
+from = ["u_bist_control.bist_fail"]
 reason = "The fail flags are sticky and settle before done rises, and the TAP captures them only through the synchronized done"
 
 [[crossing]]
 scheme = "static"
 from = ["u_tap*test_ctrl_q*"]
 reason = "test_mode and scan_en come from the test control register, which the test program changes only while clk and ctl_clk are stopped"
+
+# Response codes
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "The control port answers OKAY or SLVERR only, so bit 0 of both response codes is always 0"
 
 # Lockup latches where a chain changes clock
 [[allow]]
