@@ -17,9 +17,11 @@ The routed slice above; the placed top, with the eight slices as blocks, is
 The design is **not signed off**. The slice is routed to GDS with scan chains
 and a clock tree, and its sign-off run in every mode at SS, TT and FF gives
 SIGNOFF OPEN: 25 checks pass and three misses stand in `signoff/pending`. The
-top has scan chains, its own clock trunk and a global route, but its detailed
-routing did not finish in the session, so the top has no GDS and no sign-off
-run of a layout yet.
+top is routed to GDS as well (detailed routing ended with no violation), with
+scan chains and its own clock trunk, and its first sign-off run on that layout
+fails on timing, slew, crossings, gate-level simulation and the IR setup; each
+miss stands in `signoff/pending` with its figure. Its routing, LVS, power,
+placement, grid, design, bench, coverage and equivalence checks pass.
 
 ## RTL freeze
 
@@ -80,10 +82,12 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   pins under the replay entries' clock gates (limit 60 ps); data slew at SS up
   to 0.339 ns on four pins (limit 0.32 ns). Each needs a new slice layout or an
   ECO, which changes the views that the top is built from.
-- Top: detailed routing was started on the layout of f1a2220 and had not
-  finished when the session ended; there is no top GDS, no top sign-off run of
-  a layout, no flat timing of the unit and no top IR analysis. Its early
-  sign-off run on the repaired database is in `runs/top-clock-and-routing.rst`.
+- Top: the first sign-off run of the routed top (see `signoff/pending`): setup
+  -1.83 ns on the broadcast bus into slice 7, hold -74 ps, slew up to 3.8 ns,
+  75 crossings under names that the entries missed (renamed, not run again),
+  gate-level runs failing on the slice replay's occupancy assertion, and IR not
+  computed because the bump points miss the M9 straps. Flat timing of the unit
+  (`make check-flat`) has not been run on the sign-off outputs.
 - Top timing after repair: the scan outputs of slices 6 and 7 miss their 40%
   budget by up to 249 ps, because their pins sit on the south edge 700 um away;
   one scan link from `clk` into the control port's `ctl_clk` registers misses
@@ -93,9 +97,9 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   channels, and every repair after a CUGR route stops with `GRT-0076`.
 - The unit's mutant check catches 25 of 30 general mutants against a bar of 26
   (`signoff/pending`), and runs outside CI (`make mutants-top`).
-- Gate-level BIST and the 68-chain shift simulation have run only on the
-  slice's final netlist and the top's stitched netlist (see the open items'
-  figures in `runs/top-clock-and-routing.rst`), not on a final top netlist.
+- The 68-chain shift simulation (`make scan-shift-top`, 84,932 bits, pass) and
+  the BIST runs (`make bist-gate`: bist, bist_fault, bist_trst, pass) ran on the
+  slice's final netlist with the top's stitched netlist, not the top's final one.
 - Model cases 18 to 20 of `doc/models.rst` have no bench replay yet.
 
 ## Documents
