@@ -171,12 +171,12 @@ taps, macros apart.
    * - `top-route-2 <top-clock-and-routing.rst>`_
      - f1a2220 and later
      - top
-     - global route (CUGR); detailed route see record
+     - GDS, first sign-off run (FAIL)
      - -285.5 (flow)
      - -3.1
      - -86.1 (flow)
      - 23,031 (CUGR wire overflow)
-     - see record
+     - 0 router markers
      - 4,920 hold buffers (allowance reached)
      - see record
      - see record

@@ -51,5 +51,8 @@ setup -285.5 ps and hold -86.1 ps. Hold repair stopped at its allowance of 15% (
 (``scan_out[60]`` to ``scan_out[63]``, up to -249 ps), whose pins sit on the south edge 700 um
 from the slices against a budget of 40% of the period, and one scan link from a ``clk`` register
 into the control port's ``ctl_clk`` registers, which jtag mode times at the functional clock
-because it leaves the scan enable free. Detailed routing of this database was started; its
-outcome is in the table of runs if it finished.
+because it leaves the scan enable free. Detailed routing of this database ended with no
+violation, and the GDS was written. The first sign-off run on it (its misses are in
+``signoff/pending``) gave setup -1.83 ns from ``u_bus_stage3`` into ``u_slice7/bc_data`` and
+slew up to 3.8 ns on the broadcast bus, which no repair after the CUGR route reached, and
+hold -74 ps.
