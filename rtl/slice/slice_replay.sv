@@ -285,7 +285,19 @@ module slice_replay
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on. Before it the registers hold their power-up
+  // values, and the top's reset synchronizers may read high for the first cycles.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Occupancy never exceeds the queue depth
-  occupancy_bound: assert property (@(posedge clk) disable iff (!rst_n) count <= COUNT_BITS'(DEPTH));
+  occupancy_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) count <= COUNT_BITS'(DEPTH));
+`endif
 
 endmodule

@@ -500,7 +500,19 @@ module tlb_slice
     );
   end
 
+`ifndef SYNTHESIS
+  // The checks hold from the first reset on. Before it the registers hold their power-up
+  // values, and the top's reset synchronizers may read high for the first cycles.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No macro sees a functional read and write on one edge
-  port_conflict: assert property (@(posedge clk) disable iff (!rst_n) (read_request & write_request) == '0);
+  port_conflict: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) (read_request & write_request) == '0);
+`endif
 
 endmodule
