@@ -1637,6 +1637,29 @@ module bharal_tlb_tb;
     trst_n = 1'b1;
   endtask
 
+  // Test-Logic-Reset by TMS alone. From Run-Test/Idle the third rising edge reaches it, and the test control
+  // register falls back to functional mode on the falling edge after that.
+  task automatic tap_logic_reset(string why);
+    longint update_cycle;
+    int serial;
+    serial = tap_reset_serial;
+    tap_to_idle(serial);
+    update_cycle = cycle;
+    for (int i = 0; i < 5; i++) begin
+      @(negedge tck);
+      if (i == 3) begin
+        update_cycle = cycle;
+      end
+      tms = 1'b1;
+      @(posedge tck);
+    end
+    tap_idle = 1'b0;
+    test_ctrl_written = MODE_FUNCTIONAL;
+    test_ctrl_serial = serial;
+    test_mode_changes(MODE_FUNCTIONAL, why, update_cycle);
+    note("TAP in Test-Logic-Reset by TMS");
+  endtask
+
   // ------------------------------------------------------------------
   // Resets at their minimum lengths, asserted at a random point of the clk cycle
 
@@ -2215,6 +2238,14 @@ module bharal_tlb_tb;
     end
     wait_idle("last texel", 1000);
 
+    // Merges, fills in flight and re-injection
+    note("phase: corner footprints one and two edges apart on fresh slabs");
+    merge_pairs();
+    note("phase: fills landing on a second footprint of the same slab");
+    fill_forwarding();
+    note("phase: re-injection order behind a full tracker");
+    reinjection_order();
+
     // Out-of-order responses and L2 back-pressure
     note("phase: out-of-order L2 responses and back-pressure");
     l2_configure(1, 150, 40, 1'b1);
@@ -2225,6 +2256,295 @@ module bharal_tlb_tb;
     wait_cycles(800);
     stop_traffic("out-of-order L2", 6000);
     shuffle_offers = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Merges, fill forwarding and re-injection order on fresh slabs of the wide volume
+  //
+  // Every slice gets the same footprints, because each slice has its own merge, forwarding and replay
+  // logic. A group goes only where none of its lines has been requested in this run, so that every slab misses.
+
+  bit used_lines [line_address_t];
+  int block_cursor = 0;
+
+  function automatic void note_requested_lines();
+    foreach (l2_log[i]) begin
+      used_lines[l2_log[i].address] = 1'b1;
+    end
+  endfunction
+
+  // Last texel of a tile
+  function automatic footprint_t tile_corner(int unsigned volume, int unsigned mip, int tx, int ty, int tz);
+    descriptor_t d;
+    d = volume_shape[volume];
+    return footprint(volume, mip, ((tx + 1) << d.tile_w) - 1, ((ty + 1) << d.tile_h) - 1, ((tz + 1) << d.tile_d) - 1);
+  endfunction
+
+  // Fresh and unclamped groups only
+  function automatic bit claim_group(footprint_t group [$]);
+    line_address_t lines [$];
+    line_address_t claimed [$];
+    foreach (group[i]) begin
+      descriptor_t d;
+      d = volume_shape[group[i].volume];
+      if (group[i].x + 1 >= mip_extent(d.last_x, group[i].mip) || group[i].y + 1 >= mip_extent(d.last_y, group[i].mip)
+          || group[i].z + 1 >= mip_extent(d.last_z, group[i].mip)) begin
+        return 1'b0;
+      end
+      model.footprint_lines(model.descriptor[group[i].volume], pack_footprint(group[i]), lines);
+      if (lines.size() == 0) begin
+        return 1'b0;
+      end
+      foreach (lines[j]) begin
+        if (used_lines.exists(lines[j])) begin
+          return 1'b0;
+        end
+        claimed.push_back(lines[j]);
+      end
+    end
+    foreach (claimed[j]) begin
+      used_lines[claimed[j]] = 1'b1;
+    end
+    return 1'b1;
+  endfunction
+
+  // Block corners in turn
+  function automatic void next_block(output int sx, output int sy, output int sz);
+    sx = 1 + (block_cursor / 25) % 508;
+    sy = 1 + (block_cursor / 5) % 5;
+    sz = 1 + block_cursor % 5;
+    block_cursor++;
+  endfunction
+
+  function automatic bit lines_in_order(line_address_t got [$], line_address_t wanted [$]);
+    foreach (got[i]) begin
+      if (i >= wanted.size() || got[i] != wanted[i]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic push_everywhere(footprint_t footprints [$]);
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (footprints[i]) begin
+        push_footprint(s, footprints[i]);
+      end
+    end
+  endtask
+
+  // Group taken on consecutive edges
+  task automatic check_back_to_back(int count, string what);
+    while (outstanding_total() != 0) begin
+      bit offered_all;
+      offered_all = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        offered_all &= (stimulus[s].size() == 0);
+      end
+      if (offered_all) begin
+        break;
+      end
+      @(edge_done);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (pending[s].size() != count) begin
+        fail($sformatf("slice %0d: %0d of %0d footprints outstanding right after %s", s, pending[s].size(), count, what));
+      end else if (pending[s][count - 1].accept_cycle - pending[s][0].accept_cycle != count - 1) begin
+        fail($sformatf("slice %0d: %s taken over %0d edges, expected %0d", s, what,
+                       pending[s][count - 1].accept_cycle - pending[s][0].accept_cycle + 1, count));
+      end
+    end
+  endtask
+
+  // A corner footprint on eight fresh slabs takes all eight tracker entries at once, and a second corner
+  // footprint follows one or two edges later. A shared slab must be requested once, and a slab that differs
+  // in one axis or in the mip alone must not take the first footprint's line.
+  typedef struct {
+    int x;
+    int y;
+    int z;
+    int mip;
+  } slab_offset_t;
+
+  task automatic merge_pairs();
+    slab_offset_t offsets [$];
+    int placed;
+    l2_configure(10, 10, 100, 1'b0);
+    note_requested_lines();
+
+    // Shared slabs
+    for (int ox = -1; ox <= 1; ox++) begin
+      for (int oy = -1; oy <= 1; oy++) begin
+        for (int oz = -1; oz <= 1; oz++) begin
+          offsets.push_back('{ox, oy, oz, 0});
+        end
+      end
+    end
+
+    // Apart in one axis
+    for (int axis = 0; axis < 3; axis++) begin
+      for (int a = -1; a <= 1; a++) begin
+        for (int b = -1; b <= 1; b++) begin
+          case (axis)
+            0: offsets.push_back('{2, a, b, 0});
+            1: offsets.push_back('{b, 2, a, 0});
+            default: offsets.push_back('{a, b, 2, 0});
+          endcase
+        end
+      end
+    end
+
+    // Apart in the mip alone
+    offsets.push_back('{0, 0, 0, 1});
+    offsets.push_back('{-1, 1, 0, 1});
+
+    placed = 0;
+    for (int spaced = 0; spaced < 2; spaced++) begin
+      foreach (offsets[i]) begin
+        footprint_t group [$];
+        int sx;
+        int sy;
+        int sz;
+        for (int attempt = 0; attempt < 20000; attempt++) begin
+          next_block(sx, sy, sz);
+          group.delete();
+          group.push_back(tile_corner(6, 0, 2 * sx + 1, 2 * sy + 1, 2 * sz + 1));
+          group.push_back(tile_corner(6, offsets[i].mip, 2 * (sx + offsets[i].x) + 1, 2 * (sy + offsets[i].y) + 1,
+                                      2 * (sz + offsets[i].z) + 1));
+          if (claim_group(group)) begin
+            break;
+          end
+          group.delete();
+        end
+        if (group.size() == 0) begin
+          fail($sformatf("no fresh block left for slab offset %0d %0d %0d", offsets[i].x, offsets[i].y, offsets[i].z));
+          continue;
+        end
+
+        // Uncommitted volume as spacer
+        if (spaced != 0) begin
+          group.insert(1, footprint(40, 0, 0, 0, 0));
+        end
+        push_everywhere(group);
+        check_back_to_back(group.size(), "a merge pair");
+        wait_idle($sformatf("slab offset %0d %0d %0d at mip %0d, %s", offsets[i].x, offsets[i].y, offsets[i].z, offsets[i].mip,
+                            spaced != 0 ? "two edges behind" : "one edge behind"), 1000);
+        placed++;
+      end
+    end
+    note($sformatf("%0d corner pairs merged or kept apart in every slice", placed));
+  endtask
+
+  // A footprint on a slab that misses, and the same footprint again gap edges later. Over the sweep the fill
+  // lands while the second is in bank, hit, order or the queue, in every slice whatever its channel delay.
+  task automatic fill_forwarding();
+    l2_configure(1, 1, 100, 1'b0);
+    for (int gap = 1; gap <= 40; gap++) begin
+      footprint_t group [$];
+      int sx;
+      int sy;
+      int sz;
+      for (int attempt = 0; attempt < 20000; attempt++) begin
+        next_block(sx, sy, sz);
+        group.delete();
+        group.push_back(tile_corner(6, 0, 2 * sx, 2 * sy, 2 * sz));
+        group.push_back(group[0]);
+        if (claim_group(group)) begin
+          break;
+        end
+        group.delete();
+      end
+      if (group.size() == 0) begin
+        fail("no fresh slab left for fill forwarding");
+        break;
+      end
+
+      // Second one gap edges later
+      for (int s = 0; s < SLICES; s++) begin
+        push_footprint(s, group[0]);
+      end
+      check_back_to_back(1, "the first footprint");
+      wait_cycles(gap - 1);
+      for (int s = 0; s < SLICES; s++) begin
+        push_footprint(s, group[1]);
+      end
+      wait_idle($sformatf("second footprint %0d edges behind on the same slab", gap), 1000);
+    end
+  endtask
+
+  // A corner footprint takes all eight tracker entries, and seven footprints behind it each share one of its
+  // slabs and add a fresh one. Their fresh slabs must be requested in acceptance order, and a spacer ahead of
+  // each later round moves the queue's head by one entry.
+  task automatic reinjection_order();
+    l2_configure(30, 30, 100, 1'b0);
+    for (int round = 0; round < REPLAY_DEPTH; round++) begin
+      footprint_t group [$];
+      line_address_t expected [$];
+      line_address_t requested [$];
+      longint since;
+      int sx;
+      int sy;
+      int sz;
+
+      // Corner and seven followers
+      for (int attempt = 0; attempt < 20000; attempt++) begin
+        next_block(sx, sy, sz);
+        group.delete();
+        group.push_back(tile_corner(6, 0, 2 * sx + 1, 2 * sy + 1, 2 * sz + 1));
+        for (int k = 0; k < 7; k++) begin
+          int j;
+          j = k / 3;
+          case (k % 3)
+            0: group.push_back(tile_corner(6, 0, 2 * sx + 3, 2 * (sy + j % 2), 2 * (sz + j / 2)));
+            1: group.push_back(tile_corner(6, 0, 2 * (sx + j % 2), 2 * sy + 3, 2 * (sz + j / 2)));
+            default: group.push_back(tile_corner(6, 0, 2 * (sx + j % 2), 2 * (sy + j / 2), 2 * sz + 3));
+          endcase
+        end
+        if (claim_group(group)) begin
+          break;
+        end
+        group.delete();
+      end
+      if (group.size() == 0) begin
+        fail("no fresh block left for re-injection order");
+        break;
+      end
+
+      // Fresh slab of each follower
+      for (int k = 1; k < group.size(); k++) begin
+        line_address_t own [$];
+        line_address_t lines [$];
+        model.footprint_lines(model.descriptor[6], pack_footprint(group[0]), own);
+        model.footprint_lines(model.descriptor[6], pack_footprint(group[k]), lines);
+        foreach (lines[i]) begin
+          if (!lines_contain(own, lines[i])) begin
+            expected.push_back(lines[i]);
+          end
+        end
+      end
+
+      if (round != 0) begin
+        group.insert(0, footprint(40, 0, 0, 0, 0));
+      end
+      since = cycle;
+      push_everywhere(group);
+      wait_idle($sformatf("seven footprints behind a full tracker, round %0d", round), 2000);
+
+      // Request order per slice
+      for (int s = 0; s < SLICES; s++) begin
+        requested.delete();
+        foreach (l2_log[i]) begin
+          if (l2_log[i].cycle >= since && l2_log[i].slice == s && lines_contain(expected, l2_log[i].address)) begin
+            requested.push_back(l2_log[i].address);
+          end
+        end
+        if (requested.size() != expected.size() || !lines_in_order(requested, expected)) begin
+          fail($sformatf("slice %0d: slabs of footprints that waited for a tracker entry requested as %p, accepted as %p", s,
+                         requested, expected));
+        end
+      end
+      note($sformatf("round %0d: %0d waiting slabs requested in acceptance order in every slice", round, expected.size()));
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -2910,6 +3230,60 @@ module bharal_tlb_tb;
     check_dropped(volumes, why);
   endtask
 
+  // Capture-DR acts on the third rising tck edge of the DR scan, so the TAP first idles long enough for
+  // rst_n to fall before_ns ahead of that edge.
+  task automatic bist_status_in_reset(real before_ns, int cycles, int length, output bit [STATUS_BITS-1:0] status);
+    bit [79:0] captured;
+    bit [3:0] ir;
+    bit completed;
+    bit bit_out;
+    int idle_steps;
+    tap_shift_ir(IR_BIST_STATUS, ir);
+    idle_steps = (before_ns > 90.0) ? int'($ceil((before_ns - 90.0) / 40.0)) : 0;
+
+    // Timed core reset
+    helpers += 1;
+    fork
+      begin
+        real capture_ns;
+        @(negedge tck);
+        capture_ns = $realtime + 40.0 * idle_steps + 100.0;
+        #(capture_ns - before_ns - 0.05 - $realtime);
+        pulse_core_reset(1'b0, cycles);
+        helpers--;
+      end
+    join_none
+    repeat (idle_steps) begin
+      tap_step(tap_reset_serial, 1'b0, 1'b0, bit_out);
+    end
+    tap_shift_dr(length, '0, captured, completed);
+    status = captured[STATUS_BITS-1:0];
+    wait_helpers();
+    wait_ready(CLEAR_CYCLES + 2 * READY_SLACK);
+  endtask
+
+  // No flag beyond the faulty one
+  function automatic void check_flags_in_reset(bit [STATUS_BITS-1:0] status, int faulty, string when);
+    if (status[0]) begin
+      for (int flag = 1; flag < STATUS_BITS; flag++) begin
+        if (status[flag] && flag != faulty) begin
+          fail($sformatf("BIST status %h %s shows fail flag %0d", status, when, flag));
+        end
+      end
+    end
+    note($sformatf("BIST status %h %s", status, when));
+  endfunction
+
+  task automatic check_status_cleared(string when);
+    bit [STATUS_BITS-1:0] status;
+    bist_status(status);
+    if (status != '0) begin
+      fail($sformatf("BIST status %h %s", status, when));
+    end else begin
+      note($sformatf("BIST status clear %s", when));
+    end
+  endtask
+
   task automatic run_bist();
     bit [STATUS_BITS-1:0] status;
     bit [79:0] captured;
@@ -2953,6 +3327,19 @@ module bharal_tlb_tb;
     // Descriptors are committed again and traffic flows
     commit_volumes(used);
     traffic_check("traffic after BIST", 300, used);
+
+    // Done is still set from the run. Leaving reset, the BIST controller runs one cycle ahead of the return
+    // registers of slices 2 to 7, so the capture lands in the two cycles after it leaves reset.
+    note("phase: BIST status across core resets");
+    bist_status_in_reset(12.5 * period_ns, CORE_RESET_CYCLES, STATUS_BITS, status);
+    check_flags_in_reset(status, -1, "captured as the core left reset");
+
+    // Done cleared in a long reset
+    bist_status_in_reset(150.0, 180, 1, status);
+    if (status[0]) begin
+      fail("BIST done captured while a core reset held the BIST controller");
+    end
+    check_status_cleared("after core resets");
   endtask
 
   task automatic run_bist_fault();
@@ -2978,6 +3365,12 @@ module bharal_tlb_tb;
     leave_bist("after BIST with faults", '{1});
     commit_volumes('{1});
     traffic_check("traffic after BIST", 300, '{1});
+
+    // Status within a core reset
+    note("phase: BIST status within a core reset");
+    bist_status_in_reset(10.0 * period_ns, 20, STATUS_BITS, status);
+    check_flags_in_reset(status, flags[0], "captured within a core reset");
+    check_status_cleared("after the core reset");
   endtask
 
   task automatic run_bist_trst();
@@ -3014,6 +3407,15 @@ module bharal_tlb_tb;
     jtag_idcode_after_reset("after trst_n during the mode write");
     wait_ready(CLEAR_CYCLES + 2 * READY_SLACK + BIST_STOP_SLACK);
     check_no_unknown("after the mode write was cut off");
+
+    // Test-Logic-Reset by TMS
+    note("phase: Test-Logic-Reset by TMS in BIST mode");
+    enter_bist();
+    tap_logic_reset("Test-Logic-Reset by TMS in BIST mode");
+    wait_ready(CLEAR_CYCLES + 2 * READY_SLACK + BIST_STOP_SLACK);
+    jtag_idcode_after_reset("after Test-Logic-Reset by TMS");
+    set_test_mode(MODE_FUNCTIONAL);
+    check_dropped(used, "after Test-Logic-Reset in BIST");
 
     commit_volumes(used);
     traffic_check("traffic after BIST and TAP resets", 400, used);
