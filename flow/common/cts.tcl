@@ -59,6 +59,13 @@ foreach item $macro_clocks {
   puts [format "flow: %s clock on %s, %.1f um away" [$macro getName] [$best getName] [um $best_distance]]
 }
 
+# Route every clock net at twice the width and spacing on the clock layers. On the slice of
+# f1a2220 the leaves of the gated replay trees reached 66 ps of slew at TT on their far sinks, from
+# 16 ps at the buffer: the wire's resistance, not the buffer, set it.
+create_ndr -name clock_2w2s \
+  -width {M4 0.048 M5 0.048 M6 0.064} -spacing {M4 0.048 M5 0.048 M6 0.064}
+assign_ndr -ndr clock_2w2s -all_clocks
+
 # Time with the tree from here on. The constraints are read again, since the port budgets
 # count from the registers' mean clock arrival.
 set ::clock_tree_built 1

@@ -32,6 +32,10 @@ estimate_parasitics -global_routing
 # so setup is repaired here with that much more margin
 repair_timing -setup -setup_margin [expr {$::env(SETUP_MARGIN_PS) + 10}] -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 40
+# The timing repairs come after the slew repair and change the nets' loads. On the slice of
+# f1a2220 sign-off read up to 0.339 ns of slew at SS on four pins (limit 0.32), so slew is
+# repaired once more, with more margin
+repair_design -slew_margin 30 -cap_margin 10
 reroute $cugr congestion_timing.rpt
 check_placement -verbose
 save_stage

@@ -54,6 +54,7 @@ export SCAN_EXCLUDE =
 export SCAN_CHAINS  = 8
 export SCAN_FIRST_CHAIN   = 0
 export SCAN_SYNC_FIRST    = *stage1_q*
+export SCAN_SYNC_PAIR     = stage1_q stage2_q
 export SCAN_LOCKUP_RISE   = DLLx1_ASAP7_75t_L
 export SCAN_LOCKUP_FALL   = DHLx1_ASAP7_75t_L
 export SCAN_LOCKUP_AT_END = 0
