@@ -73,7 +73,7 @@ floorplan-top: synth-top
 	$(call flow_stage,bharal_tlb,TOP,floorplan,synth,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,macros,floorplan,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,pins,macros,$(TOP_SDC) $(SLICE_VIEWS))
-	$(call flow_stage,bharal_tlb,TOP,pdn,pins,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,pdn,pins,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/pdn_grid.tcl)
 	$(call flow_stage,bharal_tlb,TOP,scan,pdn,$(TOP_SDC) $(SLICE_VIEWS))
 
 place-top: floorplan-top
@@ -86,7 +86,8 @@ route-top: place-top
 	$(call flow_stage,bharal_tlb,TOP,stitch,cts,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,repair,stitch,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,groute,repair,$(TOP_SDC) $(SLICE_VIEWS))
-	$(call flow_stage,bharal_tlb,TOP,droute,groute,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,reroute,groute,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/pdn_grid.tcl)
+	$(call flow_stage,bharal_tlb,TOP,droute,reroute,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,final,droute,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,gds,final,$(TOP_SDC) $(SLICE_VIEWS) build/tlb_slice/final.gds)
 

@@ -40,11 +40,11 @@ export SYNTH_ARGS              = -noabc
 
 # Floorplan (microns)
 export DIE_WIDTH    = 265.0
-export DIE_HEIGHT   = 775.0
+export DIE_HEIGHT   = 807.0
 export CORE_MARGIN  = 0.54
 export SOUTH_STRIP  = 30.0
 export SIDE_STRIP   = 5.0
-export CHANNEL      = 8.0
+export CHANNEL      = 12.0
 export MACRO_HALO   = 1.0
 
 # Routing layers
@@ -58,6 +58,8 @@ export SCAN_EXCLUDE = u_tap/*
 export SCAN_CHAINS  = 4
 export SCAN_FIRST_CHAIN   = 64
 export SCAN_SYNC_FIRST    = *stage1_q*
+# Synthesis names a synchronizer's second stage after the cell's output
+export SCAN_SYNC_PAIR     = stage1_q q
 export SCAN_LOCKUP_RISE   = DLLx1_ASAP7_75t_L
 export SCAN_LOCKUP_FALL   = DHLx1_ASAP7_75t_L
 export SCAN_LOCKUP_AT_END = 0

@@ -67,7 +67,8 @@ foreach iterm [$port_net getITerms] {
 }
 puts "flow: clk has [llength $sinks] sinks, $removed placement buffers removed"
 
-# Find the channels: one below each slice, one above the last, and the south strip
+# Find the channels: one below each slice, one above the last where the core leaves room for
+# one, and the south strip
 set slices [macros_of tlb_slice]
 set lines {}
 foreach slice $slices {
@@ -76,7 +77,9 @@ foreach slice $slices {
 }
 set last_box [[lindex $slices end] getBBox]
 set core [$block getCoreArea]
-lappend lines [expr {([$last_box yMax] + [$core yMax]) / 2}]
+if {[$core yMax] - [$last_box yMax] >= int($::env(CHANNEL) * 1000)} {
+  lappend lines [expr {([$last_box yMax] + [$core yMax]) / 2}]
+}
 set south [expr {[$core yMin] + int($::env(SOUTH_STRIP) * 1000 / 2)}]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 
@@ -218,11 +221,13 @@ proc delay_port {port_name serial} {
   [$delay findITerm A] connect $net
 }
 
-# Name each region's register clock pins
+# Name each region's register clock pins as the timer does. The database escapes the brackets of
+# bus bits and the timer's names have none: with them kept, the f1a2220 top timed no pin of region
+# 8, whose registers all have bus names, and left it unpadded, 260 ps before the rest at SS.
 set groups [dict create]
 dict for {region members} $region_sinks {
   dict set groups $region [lmap iterm $members {
-    format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    string map {\\ {}} [format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
   }]
 }
 
@@ -247,14 +252,16 @@ for {set round 0} {$round < 60} {incr round} {
   dict set late ctl_clk [mean_of $times $control_names]
   if {$round == 0} {
     puts "flow: [dict size $times] clock pins timed, for example [lrange [dict keys $times] 0 2]"
-    puts "flow: region pins for example [lrange [dict get $groups 0] 0 2]"
-  }
-  set late [dict filter $late script {group mean} {
-    if {$mean eq ""} {
-      puts "flow: no timed clock pin in $group"
+    dict for {region names} $groups {
+      set found [llength [lmap name $names {expr {[dict exists $times $name] ? 1 : [continue]}}]]
+      puts "flow: region $region, $found of [llength $names] sinks timed as registers"
     }
-    expr {$mean ne ""}
-  }]
+  }
+  dict for {group mean} $late {
+    if {$mean eq ""} {
+      error "no timed clock pin in $group"
+    }
+  }
   # Keep the first round's latest group as the target, so that an overshoot cannot raise it
   if {$round == 0} {
     set target [tcl::mathfunc::max {*}[dict values $late]]

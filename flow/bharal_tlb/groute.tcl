@@ -1,19 +1,25 @@
-# Global routing of the top
+# Global routing and repair of the top
 
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
 open_stage both 1
 set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
 
-# Route with CUGR, and repair nothing here. Every repair after a CUGR route stopped with GRT-0076
-# on a clock delay net that CUGR left without routes, so the top's repairs end at the repair stage.
+# Route with CUGR, which takes the column's through wires to M7
 global_route -use_cugr -verbose -allow_congestion
+
+# Repair slew and capacitance on routed parasitics. A second CUGR route in the same session
+# overflowed by 27,416 and stopped with GRT-0076, so the next stage routes again.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+check_placement -verbose
 save_stage
 
-# Report the worst of both corners on placement parasitics
-estimate_parasitics -placement
+# Report the worst of both corners
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -violators

@@ -58,6 +58,8 @@ foreach slice [macros_of tlb_slice] {
 
 # Put every footprint pin west and every result pin east at the height of the slice pin that
 # it drives or is driven by, so that each port runs straight through its buffer in the strip.
+# A slice's scan ports go west at the height of its scan pins: from the south edge, the upper
+# slices' scan outputs missed their budget by up to 0.86 ns on the f1a2220 top.
 # A port behind top logic goes to its own slice's stretch of the edge.
 set aligned 0
 set pin_height [um [$edge_layer getWidth]]
@@ -69,10 +71,16 @@ foreach bterm [$block getBTerms] {
   } elseif {[string match res_* $name]} {
     set x $width
     set side right
+  } elseif {[string match scan_* $name]} {
+    set x 0
+    set side left
   } else {
     continue
   }
   set slice_pin [slice_pin_near [$bterm getNet] 2]
+  if {$slice_pin == "NULL" && [string match scan_* $name]} {
+    continue
+  }
   if {$slice_pin != "NULL"} {
     set box [$slice_pin getBBox]
     set y [um [on_track [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -90,7 +98,7 @@ foreach bterm [$block getBTerms] {
   }
   lappend behind_logic($side,$index) $name
 }
-puts "flow: aligned $aligned footprint and result pins with their slices"
+puts "flow: aligned $aligned footprint, result and slice scan pins with their slices"
 foreach key [lsort [array names behind_logic]] {
   lassign [split $key ,] side index
   set box $slice_box($index)
@@ -116,7 +124,12 @@ proc ordered_ports {pattern} {
   }
   return [lsort -dictionary $names]
 }
-set test_ports [concat [ordered_ports {tck tms tdi tdo trst_n}] [ordered_ports scan_*]]
+set test_ports [ordered_ports {tck tms tdi tdo trst_n}]
+foreach name [ordered_ports scan_*] {
+  if {[[$block findBTerm $name] getFirstPinPlacementStatus] eq "NONE"} {
+    lappend test_ports $name
+  }
+}
 set_io_pin_constraint -region [format "bottom:1-%.1f" [expr {$middle - 60}]] -pin_names $test_ports
 set_io_pin_constraint -region [format "bottom:%.1f-%.1f" [expr {$middle - 58}] [expr {$middle - 5}]] \
   -pin_names [ordered_ports l2_*]

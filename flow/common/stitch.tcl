@@ -121,6 +121,39 @@ foreach group $ordered_groups {
   set members [lsort -real -index 2 $members]
   lappend flops {*}[lsort -integer -index 1 $members]
 }
+
+# Follow each synchronizer's first stage by its own second stage. The first stage then feeds one
+# register only, through its data and its scan input, in the modes that leave the scan enable free.
+set sync_map [list {*}$::env(SCAN_SYNC_PAIR)]
+set paired {}
+foreach flop $flops {
+  set name [lindex $flop 3]
+  if {[string match $::env(SCAN_SYNC_FIRST) $name]} {
+    set second [string map $sync_map $name]
+    set index [lsearch -exact -index 3 $flops $second]
+    if {$second eq $name || $index < 0} {
+      error "$name: no scan flop $second to follow it"
+    }
+    dict set paired $second $name
+  }
+}
+set ordered {}
+foreach flop $flops {
+  set name [lindex $flop 3]
+  if {[dict exists $paired $name]} {
+    continue
+  }
+  lappend ordered $flop
+  if {[string match $::env(SCAN_SYNC_FIRST) $name]} {
+    lappend ordered [lindex $flops [lsearch -exact -index 3 $flops [string map $sync_map $name]]]
+  }
+}
+if {[llength $ordered] != [llength $flops]} {
+  error "pairing the synchronizers changed the flop count"
+}
+set flops $ordered
+puts "flow: [dict size $paired] synchronizer first stages followed by their second stage"
+
 set total [llength $flops]
 if {$total < $chain_count} {
   error "only $total scan flops for $chain_count chains"
@@ -128,19 +161,20 @@ if {$total < $chain_count} {
 set domains [lsort -unique [lmap flop $flops {lindex $flop 0}]]
 puts "flow: $total scan flops in domains [join $domains {, }], [dict size $groups] leaf clock nets"
 
-# Cut the ordered list into chains whose lengths differ by one at most
+# Cut the ordered list into chains whose lengths differ by two at most. A cut never falls between
+# a synchronizer's two stages, so no chain ends on a first stage, whose output may be metastable.
 set chains {}
+set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set start [expr {$chain * $total / $chain_count}]
   set end [expr {($chain + 1) * $total / $chain_count - 1}]
-  set members [lrange $flops $start $end]
-
-  # Keep a synchronizer's first stage off the end of a chain, since its output may be metastable
-  set last [lindex $members end]
-  if {[string match $::env(SCAN_SYNC_FIRST) [lindex $last 3]]} {
-    set members [lreplace $members end-1 end $last [lindex $members end-1]]
+  if {$end < $start} {
+    set end $start
   }
-  lappend chains $members
+  if {$chain < $chain_count - 1 && [string match $::env(SCAN_SYNC_FIRST) [lindex $flops $end 3]]} {
+    incr end
+  }
+  lappend chains [lrange $flops $start $end]
+  set start [expr {$end + 1}]
 }
 
 proc new_net {name} {
