@@ -97,7 +97,7 @@ Stages
      - Pin placement
    * - pdn
      - ``pdn.odb``
-     - Power grid
+     - Power grid (at the top, the rails only)
    * - scan
      - ``scan.odb``
      - Every functional flop replaced by its scan twin
@@ -122,6 +122,9 @@ Stages
    * - groute
      - ``groute.odb``
      - Global routing, repair on routed parasitics
+   * - reroute (top)
+     - ``reroute.odb``
+     - Global routing in a session of its own, then the power straps
    * - droute
      - ``droute.odb``
      - Detailed routing
@@ -256,18 +259,25 @@ The slice routes signals on M2 to M6 (clocks on M4 to M6) and keeps its supply w
 Top floorplan
 -------------
 
-The top is 265 x 775 um. The slices stand in one column, slice 0 at the south, at a pitch of
-85 + 8 um. Below slice 0 are an 8 um channel and the 30 um south strip, so slice 7 ends at
-30 + 8 + 8 x 93 - 8 = 774 um. A strip of 5 um on the west and east sides holds one buffer for
+The top is 265 x 807 um. The slices stand in one column, slice 0 at the south, at a pitch of
+85 + 12 um. Below slice 0 are a 12 um channel and the 30 um south strip, so slice 7 ends at
+30 + 12 + 8 x 97 - 12 = 806 um. A strip of 5 um on the west and east sides holds one buffer for
 every footprint and result port. ``place_macro`` snaps each slice onto the routing tracks, so
-the slices stand at x = 5.04 um and the channels are 8.0 +/- 0.02 um wide. The top's halo round
-each slice is 1.0 um, which leaves 6 um of rows (22 rows) in each channel and 3.5 um in the side
+the slices stand at x = 5.04 um and the channels are 12.0 +/- 0.02 um wide. The top's halo round
+each slice is 1.0 um, which leaves 10 um of rows (37 rows) in each channel and 3.5 um in the side
 strips. The 1,704 result buffers (BUFx2, 0.073 um2) then take 5% of the east strip.
 
+The channels were 8 um wide in the plan. With them, the global route of the f1a2220 top left a
+wire overflow of 23,031 in the channels and sent 1,176 nets more than 20 um outside the box of
+their pins, and the bus stages met the slices with up to 3.8 ns of slew. At 12 um, with the
+clock groups balanced (``runs/top-channels-and-grid.rst``), the overflow fell to 731.
+
 Each footprint and result pin is placed on the track nearest to the slice pin that it feeds, so
-that each port runs straight through its buffer in the strip, in slice order. The clocks and
-resets sit in the middle of the south edge, with the JTAG and scan pins west of them, the L2
-port just west of the middle and the control port east of it. The top routes signals on M2 to M7,
+that each port runs straight through its buffer in the strip, in slice order. Each slice's scan
+ports go on the west edge at the height of the slice's scan pins, because from the south edge the
+upper slices' scan outputs missed their 40% budget by up to 0.86 ns. The clocks and
+resets sit in the middle of the south edge, with the JTAG pins and the top's four scan chains
+west of them, the L2 port just west of the middle and the control port east of it. The top routes signals on M2 to M7,
 and the broadcast bus crosses the column on M7, the only signal layer above the slices.
 
 Power grid
@@ -283,23 +293,34 @@ Power grid
      - Rails, 0.54 um pitch
      - Rails in the strips and channels
    * - M5
-     - 0.12 um straps, 5.4 um pitch, joined to the macros' M4 supply bars
-     - As the slice, outside the slices
+     - 0.12 um straps, 1.8 um pitch, joined to the macros' M4 supply bars
+     - 0.12 um straps, 5.4 um pitch, outside the slices
    * - M6
-     - 0.288 um straps, 5.4 um pitch, the slice's power pins
-     - As the slice, outside the slices
+     - 0.288 um straps, 5.48 um pitch, the slice's power pins
+     - 0.288 um straps, 5.4 um pitch, outside the slices
    * - M7
      -
      - 0.544 um straps, 10.8 um pitch, joined to every slice's M6 pins
-   * - M8, M9
+   * - M8
      -
      - 1.6 um straps, 25 um pitch
+   * - M9
+     -
+     - 1.6 um straps, 25 um pitch, VDD centred 4 um west of each bump column and VSS 4 um east
 
-The M8 and M9 pitch puts two straps of each net under every 50 um of the bump array, and the M7
-pitch gives each slice's M6 strap a via pair every 10.8 um. The V6 and V8 cuts are placed at
-0.078 um and 0.114 um pitch because pdngen's default arrays break the via spacing rules of the
-kit. Static drop is not analysed in this flow. The platform gives M8 and M9 no resistance, so an
-analysis at the top needs ``set_layer_rc`` for them first.
+The slice's rails reach its M5 straps through single-cut stacks, and those stacks set most of its
+drop. The M5 pitch of 1.8 um and an M6 pitch that puts the last pair under the top row keep the
+drop near a third of the slice's 0.6% (``runs/slice-grid-and-clocks.rst``). At the top, the bumps
+of the 50 um array stand at x = 32.5 um and every 50 um on, so every bump has a strap of its own
+net under it, and sign-off feeds the grid at three points on that strap. The M7 pitch gives each
+slice's M6 strap a via pair every 10.8 um. The V6 and V8 cuts are placed at 0.078 um and
+0.114 um pitch because pdngen's default arrays break the via spacing rules of the kit.
+
+The top's power stage builds the rails only. The straps follow the last global route (the
+``reroute`` stage) in the same grid definition (``flow/bharal_tlb/pdn_grid.tcl``), because with them in place CUGR routed no net
+over the slices on M7 and sent the through wires round the column's edges. Detailed routing then
+routes round the straps. Static drop is not analysed in this flow. The platform gives M8 and M9
+no resistance, so an analysis at the top needs ``set_layer_rc`` for them first.
 
 Scan flops
 ----------
@@ -338,7 +359,10 @@ routed, in place of the platform's mean of 51 ohm/um. Its buffers are LVT ``BUFx
 ``BUFx12``, with ``BUFx12`` at the root, and leaf clusters of 12 sinks at most within 30 um. At
 the slice, the builder puts the clock gates on a tree of their own, which it balances against
 the registers by their subtrees' insertion delay, and the fakeram clocks stay on the tree
-(``CTS_DETACHED_MACROS`` empty).
+(``CTS_DETACHED_MACROS`` empty). Every slice clock net is then routed at twice the width and
+spacing on M4 to M6 (``clock_2w2s``). The builder ends the small trees under the clock gates with
+buffers that drive about nine registers over some 30 um, and on such a leaf the wire alone took
+the slew from 16 ps at the buffer to 63 ps at TT at the farthest register.
 
 The top builds its clock ``clk`` in two tiers, because one H-tree over the column clocked
 neighbouring registers 200 ps apart (``runs/top-clock-and-routing.rst``). A trunk of ``BUFx12``
@@ -348,7 +372,8 @@ each slice a buffer of its own, all fed from the trunk. The tree builder then bu
 under the roots, under every clock gate and for ``ctl_clk`` and ``tck``
 (``clock_tree_synthesis -clk_nets``). Last, the stage measures the mean latency of each group at
 SS and pads every group with ``BUFx4`` delay buffers until it lies within
-``CTS_BALANCE_TOLERANCE_PS`` (14 ps, about half a delay buffer) of the latest. A slice counts at
+``CTS_BALANCE_TOLERANCE_PS`` (14 ps, about half a delay buffer) of the latest. A group in which
+no register is timed stops the stage. A slice counts at
 its pin's arrival plus the mean register latency that the slice's abstract stage measured on the
 routed slice (``tlb_slice_latency.txt``, 203.2 ps at SS), so that flat skew between top and slice
 registers stays small. ``ctl_clk`` is one of the groups, because the constraints time the paths
@@ -365,9 +390,12 @@ Scan chains
 The stitching stage runs after the tree, so that it can order each chain by leaf clock net. It
 groups the scan flops by clock domain (port and edge) and leaf net, orders the groups along bands
 across the long side of the core (snaking along each band) by their centres, and the flops within
-a group the same way. The ordered list is cut into ``SCAN_CHAINS`` chains whose lengths differ by
-one flop at most. Most links then join two flops of one leaf, which need no hold buffer. A chain
-never ends on a synchronizer's first stage (``SCAN_SYNC_FIRST``).
+a group the same way. Each synchronizer's first stage (``SCAN_SYNC_FIRST``) is then followed by
+its own second stage (``SCAN_SYNC_PAIR`` maps the one name onto the other), so that the first
+stage feeds one register only, through its data and its scan input, also in the modes that leave
+the scan enable free. The ordered list is cut into ``SCAN_CHAINS`` chains whose lengths differ by
+two flops at most, and a cut never falls between the two stages, so no chain ends on a first
+stage. Most links join two flops of one leaf, which need no hold buffer.
 
 A lockup latch (``DLLx1``, open while the launching clock is low) is put wherever a chain passes
 from one clock domain to another, clocked by the launching flop's clock. No chain joins registers
@@ -386,15 +414,19 @@ Repair and routing
 Repair runs at both corners in one session (``define_corners slow fast``): ``repair_design``,
 setup repair with a margin of 10 ps, hold repair with a margin of 8 ps (hold inside a partition
 reads a few ps worse in flat timing), then setup repair again on legal places. Global routing
-uses a layer adjustment of 0.25 on M2 to M6 (M7 at the top), repairs again on routed parasitics
-and reroutes what moved.
+uses a layer adjustment of 0.25 on M2 to M6 (M7 at the top). At the slice it repairs slew, setup
+and hold again on routed parasitics, repairs slew once more with a margin of 30% (the timing
+repairs change the loads), and reroutes what moved. At the top, hold repair in the repair stage
+may use the kit's delay cells (``HB*xp67``), which the platform's list bars elsewhere.
 
-The top routes globally with CUGR (``GRT_USE_CUGR = 1``) and repairs nothing after it, because
-every repair after a CUGR route stopped with ``GRT-0076``. Its repairs end in the repair stage.
-The stock router left M7 over the
-slices unused (0.06% of its demand) and put the column's through wires on M3, which the slice
-abstract blocks, for an overflow of about 433,000. CUGR took those wires to M7 and finished in
-15 s instead of 100 s.
+The top routes globally with CUGR (``GRT_USE_CUGR = 1``), on the rails alone, and repairs slew
+and capacitance on the routed parasitics. A second CUGR route in the same session overflowed and
+stopped with ``GRT-0076``, so the ``reroute`` stage routes again in a session of its own and then
+builds the straps. The stock router left M7 over the slices unused (0.06% of its demand) and put
+the column's through wires on M3, which the slice abstract blocks, for an overflow of about
+433,000. CUGR took those wires to M7 and finished in 15 s instead of 100 s. A repair after a CUGR
+route rebuilds the routes of changed nets from their guides and warns (``GRT-0304``) where a new
+buffer has none.
 
 Detailed routing runs 64 iterations at most and fails on any unrouted net. The final stage places
 the platform's filler and decap cells, connects every supply pin, and writes ``final.odb``, the

@@ -33,10 +33,10 @@ FLAT_TOP_SPEF_FAST   ?=
 else
 FLAT_SLICE_NETLIST   ?= $(FLAT_SIGNOFF)/tlb_slice/layout/final.v
 FLAT_TOP_NETLIST     ?= $(FLAT_SIGNOFF)/bharal_tlb/layout/final.v
-FLAT_SLICE_SPEF_SLOW ?= $(FLAT_SIGNOFF)/tlb_slice/parasitics/slow.spef
-FLAT_SLICE_SPEF_FAST ?= $(FLAT_SIGNOFF)/tlb_slice/parasitics/fast.spef
-FLAT_TOP_SPEF_SLOW   ?= $(FLAT_SIGNOFF)/bharal_tlb/parasitics/slow.spef
-FLAT_TOP_SPEF_FAST   ?= $(FLAT_SIGNOFF)/bharal_tlb/parasitics/fast.spef
+FLAT_SLICE_SPEF_SLOW ?= $(FLAT_SIGNOFF)/tlb_slice/parasitics/SS.spef
+FLAT_SLICE_SPEF_FAST ?= $(FLAT_SIGNOFF)/tlb_slice/parasitics/FF.spef
+FLAT_TOP_SPEF_SLOW   ?= $(FLAT_SIGNOFF)/bharal_tlb/parasitics/SS.spef
+FLAT_TOP_SPEF_FAST   ?= $(FLAT_SIGNOFF)/bharal_tlb/parasitics/FF.spef
 endif
 FLAT_LIBS_SLOW ?= $(call check_corner_libs,SS) $(CHECK_MACRO_LIBS)
 FLAT_LIBS_FAST ?= $(call check_corner_libs,FF) $(CHECK_MACRO_LIBS)

@@ -180,3 +180,39 @@ taps, macros apart.
      - 4,920 hold buffers (allowance reached)
      - see record
      - see record
+   * - `slice-route-3 <slice-grid-and-clocks.rst>`_
+     - b4167ff
+     - slice
+     - detailed routing, not finished when the session ended
+     - -10.5 (flow, global route; scan-enable pins in the flow mode)
+     - -0.05
+     - +2.2 (flow)
+     - 0
+     - 592 router markers after the sixth pass (19,363 after the first)
+     - not measured
+     - not measured
+     - not measured
+   * - `top-grt-trials <top-channels-and-grid.rst>`_
+     - 7c12518 to 250cef9, slice views of f1a2220
+     - top
+     - global route, trials
+     - see record
+     - see record
+     - see record
+     - 23,031 down to 58 (CUGR wire overflow)
+     - not run
+     - not measured
+     - not measured
+     - not measured
+   * - `top-route-3 <top-channels-and-grid.rst>`_
+     - 250cef9, slice views of f1a2220
+     - top
+     - detailed routing, not finished when the session ended
+     - -472.3 (flow, global route)
+     - -24.0
+     - -37.9 (flow)
+     - 107 (CUGR wire overflow)
+     - 107,034 router markers after the first pass
+     - 3,549 hold cells (9.5% of cell area)
+     - 4,185.5
+     - 83.5%

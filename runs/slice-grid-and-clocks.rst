@@ -78,3 +78,14 @@ synchronizer and pipeline, which read high for the first edges, and the assertio
 queue's random count before any reset. Both slice assertions now hold only after the first reset
 (``reset_seen``, left out of synthesis by ``ifndef SYNTHESIS``). The change is in simulation code
 only, but it changes the slice RTL's content, so the slice was laid out again.
+
+Layout of b4167ff
+-----------------
+
+The slice was laid out again with these changes. Global routing ended without overflow, at
+-10.5 ps of setup in the flow's report (scan-enable pins, which the flow mode times at the
+functional clock) and +2.2 ps of hold. Detailed routing with the wider clock wires converged
+slowly: 19,363 router markers after the first pass, 3,987 after the second, 1,176 after the
+fourth and 592 after the sixth, about 10 to 40 minutes a pass on 8 threads. It had not finished
+when the session ended, so the new grid, the clock slew and the data slew are not yet judged on
+a routed slice.

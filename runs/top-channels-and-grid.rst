@@ -123,8 +123,37 @@ The scan ports of the slice chains stood on the south edge, up to 700 um from sl
 and missed the 40% output budget in the functional modes by up to 0.86 ns. Each slice's scan
 ports now stand on the west edge at the height of its scan pins.
 
-Not yet judged
---------------
+Layout of 250cef9
+-----------------
 
-These trials ended at global route. The routed result with the new slice, the straps after
-routing and the repair after routing is recorded with the sign-off run that follows.
+The top of 250cef9 was built on the slice views of f1a2220, through global routing with the rails
+alone, slew repair on routed parasitics, a second CUGR route in a stage of its own and the straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (a8d7f00's flow)
+     - 250cef9
+   * - CUGR wire overflow
+     - 23,031
+     - 107
+   * - Nets detoured by more than 20 um
+     - 1,176
+     - 154
+   * - Hold cells after repair
+     - 4,920 (allowance reached)
+     - 3,549, 9.5% of cell area
+   * - Setup at global route, flow's report
+     - not reported (no repair after routing)
+     - -472 ps into ``u_slice7/bc_data[87]``
+   * - Hold at global route, flow's report
+     - not reported
+     - -38 ps on slice 7's footprint pins
+
+The worst setup paths now start at ``u_bus_stage3``, which the placer put in the channel below
+slice 5, two slices below the pair that it feeds, and some of their nets still go round the west
+strip on M3. The next step is to keep each bus stage in the channel below its pair. Detailed
+routing of this database began with 107,034 router markers after its first pass, against the
+straps that were built after the guides, and had not finished when the session ended. Nothing of
+this layout has been judged by sign-off.

@@ -14,14 +14,16 @@ with memory BIST. It is built in ASAP7 for 943 ps (1.06 GHz) at SS.
 The routed slice above; the placed top, with the eight slices as blocks, is
 `runs/top-placed.png`.
 
-The design is **not signed off**. The slice is routed to GDS with scan chains
-and a clock tree, and its sign-off run in every mode at SS, TT and FF gives
-SIGNOFF OPEN: 25 checks pass and three misses stand in `signoff/pending`. The
-top is routed to GDS as well (detailed routing ended with no violation), with
-scan chains and its own clock trunk, and its first sign-off run on that layout
-fails on timing, slew, crossings, gate-level simulation and the IR setup; each
-miss stands in `signoff/pending` with its figure. Its routing, LVS, power,
-placement, grid, design, bench, coverage and equivalence checks pass.
+The design is **not signed off**. The slice of f1a2220 is routed to GDS with
+scan chains and a clock tree, and its sign-off run in every mode at SS, TT and
+FF gives SIGNOFF OPEN: 25 checks pass and three misses stand in
+`signoff/pending`. The slice flow of b4167ff, which aims at those three misses,
+was in detailed routing when the session ended and is not judged. The top of
+a8d7f00's flow was routed to GDS and failed its first sign-off run on timing,
+slew, crossings, gate-level simulation and the IR setup. The causes are traced
+in `runs/top-channels-and-grid.rst`, and the top flow of 250cef9 carries the
+fixes; its layout was in detailed routing when the session ended. Each miss
+stands in `signoff/pending` with its figure and what has changed since.
 
 ## RTL freeze
 
@@ -31,14 +33,16 @@ report, a review finding or a failing test.
 | Level | Standard cells | Macros | Outline now | Outline at 54% |
 |---|---|---|---|---|
 | Slice | 4,386 um2 (4,484 um2 with taps), 27,163 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um, core 253.92 x 83.70 um | die 255 x 86.13 um, core 253.92 x 85.05 um (315 rows) |
-| Top | 3,926 um2 with taps, after repair; 13,943 cells after synthesis | eight slices, 173,400 um2 | die 265 x 775 um | die 265 x 790 um |
+| Top | 3,926 um2 with taps, after repair; 13,943 cells after synthesis | eight slices, 173,400 um2 | die 265 x 807 um (12 um channels) | die 265 x 815 um |
 
 Slice figures are from the sign-off run of f1a2220's layout and the own
 checks on the same database (54.9% utilization, cells with taps and macros
 over the core). The top's are from its repair stage at the same commit. The
-unit outline follows from the slice's: the column is a 30 um south strip, an
-8 um channel below each slice and 6.9 um above the last, so 38 + 7 x 94.13 +
-86.13 + 6.9 = 790 um.
+channels between the slices are 12 um since 250cef9 (8 um in the plan), because
+at 8 um global routing left 23,031 of wire overflow in them
+(`runs/top-channels-and-grid.rst`). The unit outline follows from the slice's:
+a 30 um south strip, a 12 um channel below each slice, and the core margin
+above the last, so 42 + 7 x 98.13 + 86.13 + 0.46 = 815 um.
 
 ## Targets and results
 
@@ -48,21 +52,21 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 943 ps at SS, every mode, SS and FF | slice: setup +11.4 ps, hold +6.1 ps at sign-off; top: setup -285.5 ps, hold -86.1 ps in the flow's own report after repair (placement parasitics) | slice-signoff-2, top-route-2 |
+| Clock | 943 ps at SS, every mode, SS and FF | slice: setup +11.4 ps, hold +6.1 ps at sign-off; top of 250cef9: setup -472 ps (into slice 7's bus pins), hold -40 ps in the flow's own report at global route (worst of SS and FF, jtag mode) | slice-signoff-2, top-route-3 |
 | Throughput | 64 tile translations a cycle | 64.00 | unit bench `workload`, sign-off bench check |
 | Hit latency | at most 8 cycles | 7 | unit bench `workload` |
 | Slice size | about 24,000 cells | 27,163 after synthesis (`REPLAY_DEPTH` 8) | `runs/slice-replay-depth.rst` |
 | Top size | about 13,000 cells of its own | 13,943 after synthesis | `make synth-top` |
 | Slice utilization | 54% | 54.9% routed (with fill left out) | own check, slice-signoff-2 |
-| SLVT share | at most 32% of cells at each level | slice 18.4% (14.4% of area), top 14.9% (12.0%) | own check on the final slice and the repaired top |
-| Hold buffers | under 8% of cell area | slice 3.2% (1,915 cells); top 10.1% (4,920 cells, allowance reached), a miss | own check |
-| Static IR drop | 0.6% in a slice, 1.8% at the top | slice VDD 0.67%, VSS within 0.6% (pending); top not run | slice-signoff-2 |
+| SLVT share | at most 32% of cells at each level | slice 18.4% (14.4% of area), top of 250cef9 14.5% (9.7%) | own check on the final slice and the top's global-route database |
+| Hold buffers | under 8% of cell area | slice 3.2% (1,915 cells); top of 250cef9 9.5% (3,549 cells, mostly HB delay cells), a miss | own check on the final slice and the top's global-route database |
+| Static IR drop | 0.6% in a slice, 1.8% at the top | slice VDD 0.67%, VSS within 0.6% (pending); the grid of b4167ff read 0.27% on the same placement; top not computed | slice-signoff-2, `runs/slice-grid-and-clocks.rst` |
 | Power | | slice 59.8 mW on the workload (estimate) | slice-signoff-2 |
 | Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,216 and 1,217 flops, one lockup latch (`clk` to `ctl_clk`); shift simulation passes on the final slice netlist | `build/*/scan_chains.txt`, `make scan-shift-slice` |
 | BIST | passes on the final netlist, injected fault reported alone | passes on the RTL; on netlists see the open items | unit bench, `make bist-gate` |
 | Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI |
-| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220); top 25 of 30 (pending) and 17 of 20 | |
-| DRC, LVS, routing | clean | slice: DRC and LVS pass, no router marker; top not routed | slice-signoff-2 |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220); top 28 of 30 and 19 of 20 on the default draw, 24 of 30 on `--seed 2` | sign-off's mutants check alone, bench of da03193 |
+| DRC, LVS, routing | clean | slice: DRC and LVS pass, no router marker; top of a8d7f00's flow: LVS and routing pass, DRC not seen | slice-signoff-2, top-route-2 |
 | Protocol models | ownership, data, order, deadlock | all properties hold | `make model`, `doc/models.rst` |
 
 Lockup latches: no chain joins registers of two partitions, since every slice
@@ -77,26 +81,27 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 
 ## Open items
 
-- Slice (`signoff/pending`): VDD drop 0.67% against 0.6% in the north row of
-  the channel between banks 6 and 7; clock-pin slew at TT up to 66.4 ps on five
-  pins under the replay entries' clock gates (limit 60 ps); data slew at SS up
-  to 0.339 ns on four pins (limit 0.32 ns). Each needs a new slice layout or an
-  ECO, which changes the views that the top is built from.
-- Top: the first sign-off run of the routed top (see `signoff/pending`): setup
-  -1.83 ns on the broadcast bus into slice 7, hold -74 ps, slew up to 3.8 ns,
-  75 crossings under names that the entries missed (renamed, not run again),
-  gate-level runs failing on the slice replay's occupancy assertion, and IR not
-  computed because the bump points miss the M9 straps. Flat timing of the unit
-  (`make check-flat`) has not been run on the sign-off outputs.
-- Top timing after repair: the scan outputs of slices 6 and 7 miss their 40%
-  budget by up to 249 ps, because their pins sit on the south edge 700 um away;
-  one scan link from `clk` into the control port's `ctl_clk` registers misses
-  in jtag mode, which times the scan enable free at the functional clock; hold
-  repair stopped at its allowance of 15% with misses up to 86 ps.
-- The top's global route with CUGR leaves 23,000 of wire overflow in the
-  channels, and every repair after a CUGR route stops with `GRT-0076`.
-- The unit's mutant check catches 25 of 30 general mutants against a bar of 26
-  (`signoff/pending`), and runs outside CI (`make mutants-top`).
+- Slice (`signoff/pending`): VDD drop 0.67% against 0.6%, clock-pin slew at TT
+  up to 66.4 ps on five pins (limit 60 ps) and data slew at SS up to 0.339 ns on
+  four pins (limit 0.32 ns), all on the layout of f1a2220. The flow of b4167ff
+  addresses each (denser M5 straps, clock nets at double width and spacing,
+  slew repair after the timing repairs). Its detailed routing converged slowly
+  with the wider clock wires (19,363 violations after the first pass, 592 after
+  the sixth) and had not finished when the session ended.
+- Top (`signoff/pending`): the first sign-off run failed on setup (-1.83 ns),
+  hold (-74 ps), slew (3.8 ns), 75 unlisted crossings, gate-level runs and the
+  IR setup. The fixes are committed but not judged: balanced clock groups,
+  12 um channels, straps built after global routing, slew repair on routed
+  parasitics, hold repair with delay cells, slice scan ports beside their
+  slices, paired synchronizer stages on the chains, M9 straps under the bumps
+  and the assertion guard in the slice RTL. The new top was built on the slice
+  views of f1a2220 and was in detailed routing (107,034 violations after the
+  first pass) when the session ended.
+- At the new top's global route 154 nets still detour round the column. Bus
+  stage 3 was placed two slices below the pair it feeds, and its nets to slice 7
+  read -472 ps. The stages need placing in the channel below their pair.
+- Flat timing of the unit (`make check-flat`) has not been run on sign-off
+  outputs of a routed top.
 - The 68-chain shift simulation (`make scan-shift-top`, 84,932 bits, pass) and
   the BIST runs (`make bist-gate`: bist, bist_fault, bist_trst, pass) ran on the
   slice's final netlist with the top's stitched netlist, not the top's final one.
