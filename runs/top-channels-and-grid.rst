@@ -153,7 +153,16 @@ alone, slew repair on routed parasitics, a second CUGR route in a stage of its o
 
 The worst setup paths now start at ``u_bus_stage3``, which the placer put in the channel below
 slice 5, two slices below the pair that it feeds, and some of their nets still go round the west
-strip on M3. The next step is to keep each bus stage in the channel below its pair. Detailed
+strip on M3. The next step is to keep each bus stage in the channel below its pair. A first try
+put each bus and return stage (800 to 1,045 cells) in an inclusive placement region over that
+channel, ahead of global placement. The timing-driven global placement then diverged:
+
+.. code-block:: text
+
+   [INFO GPL-1013] Total timing-driven delta area: 589.65 (+18.51%)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The regions were taken out again, and the stages still go where the placer puts them. Detailed
 routing of this database began with 107,034 router markers after its first pass, against the
 straps that were built after the guides, and had not finished when the session ended. Nothing of
 this layout has been judged by sign-off.
