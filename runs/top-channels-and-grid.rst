@@ -162,7 +162,20 @@ channel, ahead of global placement. The timing-driven global placement then dive
    [INFO GPL-1013] Total timing-driven delta area: 589.65 (+18.51%)
    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
 
-The regions were taken out again, and the stages still go where the placer puts them. Detailed
+With each region reaching 40 um into the slices on both sides, global placement converged
+(-392 ps at global placement, ideal clocks), but detailed placement then failed on 1,912 cells,
+mostly buffers of the arbiter and of repair, that the placer had left inside the regions without
+belonging to them:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 1912 instances:
+   [INFO DPL-0035]  u_arbiter/place9791
+
+The regions were taken out again, and the stages still go where the placer puts them. A region
+per stage leaves the other cells no room in three of the eight channels, so the next try should
+place the stage registers by script after global placement, or give the repair buffers their
+stage's group. Detailed
 routing of this database began with 107,034 router markers after its first pass, against the
 straps that were built after the guides, and had not finished when the session ended. Nothing of
 this layout has been judged by sign-off.
