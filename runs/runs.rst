@@ -188,7 +188,7 @@ taps, macros apart.
      - -0.05
      - +2.2 (flow)
      - 0
-     - 592 router markers after the sixth pass (19,363 after the first)
+     - 399 router markers after the twelfth pass (19,363 after the first)
      - not measured
      - not measured
      - not measured

@@ -86,6 +86,8 @@ The slice was laid out again with these changes. Global routing ended without ov
 -10.5 ps of setup in the flow's report (scan-enable pins, which the flow mode times at the
 functional clock) and +2.2 ps of hold. Detailed routing with the wider clock wires converged
 slowly: 19,363 router markers after the first pass, 3,987 after the second, 1,176 after the
-fourth and 592 after the sixth, about 10 to 40 minutes a pass on 8 threads. It had not finished
-when the session ended, so the new grid, the clock slew and the data slew are not yet judged on
-a routed slice.
+fourth, 592 after the sixth and 399 after the twelfth, about 10 to 40 minutes a pass on 8
+threads (the f1a2220 slice routed clean in 55 minutes). It had not finished when the session
+ended, so the new grid, the clock slew and the data slew are not yet judged on a routed slice.
+The slow convergence points at the double-width rule on every clock net. The next try should
+give the rule only to the leaf nets under the clock gates, where the slew was missed.

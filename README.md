@@ -86,8 +86,9 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   four pins (limit 0.32 ns), all on the layout of f1a2220. The flow of b4167ff
   addresses each (denser M5 straps, clock nets at double width and spacing,
   slew repair after the timing repairs). Its detailed routing converged slowly
-  with the wider clock wires (19,363 violations after the first pass, 592 after
-  the sixth) and had not finished when the session ended.
+  with the wider clock wires (19,363 violations after the first pass, 399 after
+  the twelfth) and had not finished when the session ended. The double-width
+  rule should probably go only to the leaf nets under the clock gates.
 - Top (`signoff/pending`): the first sign-off run failed on setup (-1.83 ns),
   hold (-74 ps), slew (3.8 ns), 75 unlisted crossings, gate-level runs and the
   IR setup. The fixes are committed but not judged: balanced clock groups,
