@@ -216,3 +216,27 @@ taps, macros apart.
      - 3,549 hold cells (9.5% of cell area)
      - 4,185.5
      - 83.5%
+   * - `top-fences-1 <top-channels-and-grid.rst>`_
+     - 1a0affb plus channel regions for the bus stages (not kept), slice views of f1a2220
+     - top
+     - global placement, failed (GPL-0305)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not measured
+     - not measured
+     - not measured
+   * - `top-fences-2 <top-channels-and-grid.rst>`_
+     - b4ee4a2 plus regions reaching 40 um into the slices (not kept), slice views of f1a2220
+     - top
+     - detailed placement, failed on 1,912 cells (DPL-0034)
+     - -392 (flow, global placement, ideal clocks)
+     - not read
+     - not reached
+     - not run
+     - not run
+     - not measured
+     - 3,470.2
+     - 83.2%

@@ -100,7 +100,8 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   first pass) when the session ended.
 - At the new top's global route 154 nets still detour round the column. Bus
   stage 3 was placed two slices below the pair it feeds, and its nets to slice 7
-  read -472 ps. The stages need placing in the channel below their pair.
+  read -472 ps. The stages need placing in the channel below their pair; two
+  tries with placement regions failed in placement and were not kept.
 - Flat timing of the unit (`make check-flat`) has not been run on sign-off
   outputs of a routed top.
 - The 68-chain shift simulation (`make scan-shift-top`, 84,932 bits, pass) and
