@@ -24,9 +24,19 @@ module bus_stage #(
   output logic              bist_start_out
 );
 
+  // The stage's own reset register. It sits in the stage's channel, so that the column-wide
+  // reset net has one load for each stage instead of one for each of its registers: in the
+  // placed top of 250cef9's flow with stage registers in their channels, that net's buffer tree
+  // missed setup by 177 ps (run top-stages-1). Every stage leaves reset one cycle later than before.
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
   // Register the header and strobes
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       bc_valid_out <= '0;
       bc_op_out <= 2'd0;
       bc_id_out <= 3'd0;

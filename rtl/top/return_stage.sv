@@ -20,9 +20,19 @@ module return_stage #(
   output logic [9*SLICES-1:0]  bist_fail_out
 );
 
+  // The stage's own reset register. It sits in the stage's channel, so that the column-wide
+  // reset net has one load for each stage instead of one for each of its registers: in the
+  // placed top of 250cef9's flow with stage registers in their channels, that net's buffer tree
+  // missed setup by 177 ps (run top-stages-1). Every stage leaves reset one cycle later than before.
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
   // Register the flags
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_q) begin
       mreq_valid_out <= '0;
       bc_done_out <= '0;
       fp_ready_out <= '0;
