@@ -60,6 +60,8 @@ export SCAN_FIRST_CHAIN   = 64
 export SCAN_SYNC_FIRST    = *stage1_q*
 # Synthesis names a synchronizer's second stage after the cell's output
 export SCAN_SYNC_PAIR     = stage1_q q
+# Chains that change clock go from the half-rate ctl_clk into clk
+export SCAN_DOMAIN_ORDER  = ctl_clk/rise clk/rise
 export SCAN_LOCKUP_RISE   = DLLx1_ASAP7_75t_L
 export SCAN_LOCKUP_FALL   = DHLx1_ASAP7_75t_L
 export SCAN_LOCKUP_AT_END = 0

@@ -109,7 +109,18 @@ dict for {key members} $groups {
 }
 set ordered_groups [lsort -real -index 2 $ordered_groups]
 set ordered_groups [lsort -integer -index 1 $ordered_groups]
+# Domains in the order that SCAN_DOMAIN_ORDER gives, the rest after them by name. A chain that
+# changes clock should go from the slower clock to the faster: its lockup latch then opens half a
+# slow cycle before the next fast edge. Going the other way, from clk into the half-rate ctl_clk,
+# the latch had half a clk cycle, and the top's placement trial top-stages-1 read -1.13 ns there.
+set domain_order [expr {[info exists ::env(SCAN_DOMAIN_ORDER)] ? $::env(SCAN_DOMAIN_ORDER) : {}}]
 set ordered_groups [lsort -index 0 $ordered_groups]
+set ranked {}
+foreach group $ordered_groups {
+  set rank [lsearch -exact $domain_order [lindex $group 0]]
+  lappend ranked [list [expr {$rank < 0 ? [llength $domain_order] : $rank}] $group]
+}
+set ordered_groups [lmap item [lsort -integer -index 0 $ranked] {lindex $item 1}]
 set flops {}
 foreach group $ordered_groups {
   set key [lindex $group 3]
