@@ -25,7 +25,7 @@ puts "flow: [llength $macro_clocks] macro clock pins taken off the tree"
 
 # Build the tree
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
   -repair_clock_nets -balance_levels
 
 # Hang each macro on the nearest leaf buffer of its own clock, so that its clock arrives with the
@@ -59,12 +59,13 @@ foreach item $macro_clocks {
   puts [format "flow: %s clock on %s, %.1f um away" [$macro getName] [$best getName] [um $best_distance]]
 }
 
-# Route every clock net at twice the width and spacing on the clock layers. On the slice of
-# f1a2220 the leaves of the gated replay trees reached 66 ps of slew at TT on their far sinks, from
-# 16 ps at the buffer: the wire's resistance, not the buffer, set it.
-create_ndr -name clock_2w2s \
-  -width {M4 0.048 M5 0.048 M6 0.064} -spacing {M4 0.048 M5 0.048 M6 0.064}
-assign_ndr -ndr clock_2w2s -all_clocks
+# Leaf clusters span 20 um at most: on the slice of f1a2220 the leaves of the gated replay trees
+# (30 um clusters) reached 66 ps of slew at TT on their far sinks, from 16 ps at the buffer, so the
+# wire's resistance, not the buffer, set it. Clock nets keep twice the spacing on M4 to M6, at the
+# default width: at double width the slice of b4167ff kept 396 rectangle-only markers on M4 and M5
+# after twelve detailed-route passes.
+create_ndr -name clock_2s -spacing {M4 0.048 M5 0.048 M6 0.064}
+assign_ndr -ndr clock_2s -all_clocks
 
 # Time with the tree from here on. The constraints are read again, since the port budgets
 # count from the registers' mean clock arrival.
