@@ -89,3 +89,5 @@ export HOLD_MARGIN_PS  = 8
 # while the CUGR router takes the column's through wires to M7.
 export ROUTING_ADJUSTMENT = 0.25
 export GRT_USE_CUGR       = 1
+# Detailed-route passes at most: the layout goes on to sign-off with what is left after them
+export DROUTE_END_ITER    = 12

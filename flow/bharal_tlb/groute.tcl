@@ -12,6 +12,17 @@ global_route -use_cugr -verbose -allow_congestion
 # overflowed by 27,416 and stopped with GRT-0076, so the next stage routes again.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
+
+# Repair setup and hold again on routed parasitics. In trial top-stages-2 the routed clock trunk
+# and the column's nets moved hold from -42 ps after the placement-based repair to -218 ps, and
+# setup from -157 to -236 ps.
+repair_timing -setup -setup_margin 0 -skip_pin_swap
+unset_dont_use [get_lib_cells */HB*xp67*]
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
+  puts "flow: hold repair stopped: $message"
+}
+set_dont_use [get_lib_cells */HB*xp67*]
+repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement
 check_placement -verbose
 save_stage

@@ -16,13 +16,14 @@ proc driver_of {net} {
   return NULL
 }
 
-# Trace a clock pin back to its port through buffers, inverters and clock gates. The domain is
+# Trace a clock pin back to its port through buffers, inverters and clock gates (the top's
+# balancing chains put more than 32 on ctl_clk's path). The domain is
 # the port and the edge that the register sees.
 proc clock_domain {inst} {
   set master [[$inst getMaster] getName]
   set inverted [regexp {^(SDFL|DHL)} $master]
   set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 256} {incr depth} {
     if {$net == "NULL"} {
       error "[$inst getName]: clock pin not connected"
     }
