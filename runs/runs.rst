@@ -240,3 +240,63 @@ taps, macros apart.
      - not measured
      - 3,470.2
      - 83.2%
+   * - slice-route-4 (record in the commit message of e079383)
+     - b4167ff and later, clock nets at double width and spacing
+     - slice
+     - detailed routing, stopped by hand after the twelfth pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 396 router markers after the twelfth pass, all on clock nets
+     - not measured
+     - not measured
+     - not measured
+   * - `top-stages-1 <top-stage-placement.rst>`_
+     - 967e55b in a separate work tree, slice views of f1a2220
+     - top
+     - global route
+     - -1,001 (flow, global route)
+     - -11.2
+     - not read
+     - 82 (CUGR wire overflow)
+     - not run
+     - not measured
+     - not measured
+     - not measured
+   * - `top-stages-2 <top-stage-placement.rst>`_
+     - 0d219ee and 385a74b in a separate work tree, slice views of f1a2220
+     - top
+     - global route
+     - -236 (flow, global route)
+     - -54.9
+     - -218 (flow)
+     - 232 (CUGR wire overflow)
+     - not run
+     - 2,601 hold buffers at the repair stage
+     - not measured
+     - not measured
+   * - `top-stages-3 <top-stage-placement.rst>`_
+     - cc1e00c in a separate work tree, views of the placed slice of cc1e00c
+     - top
+     - detailed routing, ended with the machine in the first pass
+     - -689 (flow, global route; placed-slice views, not comparable)
+     - -59.7
+     - -139 (flow)
+     - 2,823 (CUGR wire overflow)
+     - 57,403 router markers at 70% of the first pass
+     - not measured
+     - not measured
+     - not measured
+   * - slice-route-5
+     - cc1e00c (clock nets at double spacing only, spread south pins)
+     - slice
+     - detailed routing, ended with the machine in the second pass
+     - -9.7 (flow, global route)
+     - -0.04
+     - -5.7 (flow)
+     - 0
+     - 15,009 router markers after the first pass
+     - not measured
+     - not measured
+     - not measured

@@ -89,7 +89,8 @@ Routing figures:
 * The CUGR wire overflow rose to 2,823. OpenSTA does not report where; FastRoute's congestion
   report on the same placement put its overflow over the slices with zero vertical capacity,
   although only 288 to 466 nets cross any one slice against some 3,900 M7 tracks.
-* Detailed routing: see the runs table.
+* Detailed routing had reached 57,403 router markers at 70% of its first pass when the machine
+  was shut down, which ended the run.
 
 Also in this record
 -------------------
