@@ -428,7 +428,14 @@ the column's through wires on M3, which the slice abstract blocks, for an overfl
 route rebuilds the routes of changed nets from their guides and warns (``GRT-0304``) where a new
 buffer has none.
 
-Detailed routing runs 64 iterations at most and fails on any unrouted net. The final stage places
+At the top, the global-route stage repairs setup, then hold with the HB delay cells (up to 20%
+more cells, with the hold margin of the repair stage), then setup again, on the routed parasitics,
+and legalizes. Trial top-stages-2 showed why: the routed clock trunk and the column's detours
+moved hold from -42 ps after the placement-based repair to -218 ps.
+
+Detailed routing runs 64 iterations at most (``DROUTE_END_ITER`` in a level's settings lowers
+that; the top uses 3, so that a layout that does not route clean still reaches sign-off, which
+counts what is left) and fails on any unrouted net. The final stage places
 the platform's filler and decap cells, connects every supply pin, and writes ``final.odb``, the
 DEF from which the GDS is streamed, and ``final.v`` without fill and taps. The gds stage runs
 ORFS's ``do-gds``, which streams the DEF with the cells' GDS (and, at the top, the slice's

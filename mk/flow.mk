@@ -116,3 +116,12 @@ check-floorplan-bad: place-slice
 	    || { echo "check-floorplan-bad: no failure reported for $$check"; exit 1; }; \
 	done
 	@echo "check-floorplan-bad: every planted fault was reported"
+
+# Pictures of the routed layouts for runs/ (committed; made by scripts/layout_picture.tcl)
+.PHONY: pictures
+pictures:
+	@for pair in tlb_slice:slice bharal_tlb:top; do \
+	  level=$${pair%%:*}; name=$${pair##*:}; \
+	  PICTURE_DB=build/$$level/final.odb PICTURE_OUT=runs/$$name-routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_splash scripts/layout_picture.tcl || exit 1; \
+	done

@@ -89,5 +89,7 @@ export HOLD_MARGIN_PS  = 8
 # while the CUGR router takes the column's through wires to M7.
 export ROUTING_ADJUSTMENT = 0.25
 export GRT_USE_CUGR       = 1
-# Detailed-route passes at most: the layout goes on to sign-off with what is left after them
-export DROUTE_END_ITER    = 12
+# Detailed-route passes at most: the layout goes on to sign-off with what is left after them.
+# The first pass of top-stages-3 and of the top trial on the placed slice of cd61f39 left some
+# 50,000 to 60,000 markers after an hour, so three passes are what a session can give the top.
+export DROUTE_END_ITER    = 3
