@@ -120,8 +120,9 @@ check-floorplan-bad: place-slice
 # Pictures of the routed layouts for runs/ (committed; made by scripts/layout_picture.tcl)
 .PHONY: pictures
 pictures:
-	@for pair in tlb_slice:slice bharal_tlb:top; do \
-	  level=$${pair%%:*}; name=$${pair##*:}; \
-	  PICTURE_DB=build/$$level/final.odb PICTURE_OUT=runs/$$name-routed.png QT_QPA_PLATFORM=offscreen \
+	@for entry in tlb_slice:slice:700 bharal_tlb:top:260; do \
+	  level=$${entry%%:*}; rest=$${entry#*:}; name=$${rest%%:*}; width=$${rest#*:}; \
+	  PICTURE_DB=build/$$level/final.odb PICTURE_OUT=runs/$$name-routed.png PICTURE_WIDTH=$$width \
+	  QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash scripts/layout_picture.tcl || exit 1; \
 	done

@@ -300,3 +300,39 @@ taps, macros apart.
      - not measured
      - not measured
      - not measured
+   * - `slice-route-6 <slice-route-6.rst>`_, slice-signoff-3
+     - cd61f39
+     - slice
+     - GDS and views, sign-off in every mode (FAIL)
+     - -5.9 (sign-off, SS)
+     - -0.015
+     - +2.2 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 2,195 hold cells (3.6% of cell area)
+     - 4,419.6
+     - 55.0%
+   * - `top-stages-4 <top-route-4.rst>`_
+     - cd61f39 in a separate work tree, views of the placed slice of cd61f39
+     - top
+     - detailed routing, stopped by hand in the first pass once the routed slice's views were ready
+     - not read (placed-slice views, not comparable)
+     - not read
+     - not read
+     - not read
+     - 53,382 router markers at 70% of the first pass
+     - not measured
+     - not measured
+     - not measured
+   * - `top-route-4 <top-route-4.rst>`_, top-signoff-4
+     - cd61f39, views of slice-route-6
+     - top
+     - GDS, sign-off in every mode (FAIL)
+     - -1,371 (sign-off, output res_data[40] at SS; register paths met)
+     - not read
+     - -68.1 (sign-off, input scan_in[64] at SS)
+     - 164 (CUGR wire overflow, reroute)
+     - 725 router markers after three passes; 27 shorts in the LVS trace
+     - 3,932 hold cells (11.2% of cell area)
+     - 3,577.9 (3,963.5 with taps)
+     - 83.4%

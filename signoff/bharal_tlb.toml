@@ -116,85 +116,87 @@ hold = { "SDF*/SE" = 0 }
 stage = "layout"
 reason = "Scan flops are swapped in and the chains stitched after placement, so functional comparison holds every scan enable low"
 
-# Supply bumps at 50 um pitch, VDD and VSS alternating. Each bump feeds its own net's
-# M9 strap under the pad, 4 um off the bump's centre, at three points 6 um apart.
+# Supply bumps at 50 um pitch (x = 32.5 um and every 50 um on), VDD and VSS alternating. Each
+# bump feeds its own net's M9 strap under its 16 um pad, at three points 6 um apart. The top's
+# grid puts the VDD strap 3.2 um east of each bump column (x = 35.7 um) and the VSS strap 4.8 um
+# west (x = 27.7 um), as read from the routed top of top-route-4.
 [power]
 sources.VDD = [
-  ["M9", 28.5, 31.5], ["M9", 28.5, 37.5], ["M9", 28.5, 43.5],
-  ["M9", 28.5, 131.5], ["M9", 28.5, 137.5], ["M9", 28.5, 143.5],
-  ["M9", 28.5, 231.5], ["M9", 28.5, 237.5], ["M9", 28.5, 243.5],
-  ["M9", 28.5, 331.5], ["M9", 28.5, 337.5], ["M9", 28.5, 343.5],
-  ["M9", 28.5, 431.5], ["M9", 28.5, 437.5], ["M9", 28.5, 443.5],
-  ["M9", 28.5, 531.5], ["M9", 28.5, 537.5], ["M9", 28.5, 543.5],
-  ["M9", 28.5, 631.5], ["M9", 28.5, 637.5], ["M9", 28.5, 643.5],
-  ["M9", 28.5, 731.5], ["M9", 28.5, 737.5], ["M9", 28.5, 743.5],
-  ["M9", 78.5, 81.5], ["M9", 78.5, 87.5], ["M9", 78.5, 93.5],
-  ["M9", 78.5, 181.5], ["M9", 78.5, 187.5], ["M9", 78.5, 193.5],
-  ["M9", 78.5, 281.5], ["M9", 78.5, 287.5], ["M9", 78.5, 293.5],
-  ["M9", 78.5, 381.5], ["M9", 78.5, 387.5], ["M9", 78.5, 393.5],
-  ["M9", 78.5, 481.5], ["M9", 78.5, 487.5], ["M9", 78.5, 493.5],
-  ["M9", 78.5, 581.5], ["M9", 78.5, 587.5], ["M9", 78.5, 593.5],
-  ["M9", 78.5, 681.5], ["M9", 78.5, 687.5], ["M9", 78.5, 693.5],
-  ["M9", 128.5, 31.5], ["M9", 128.5, 37.5], ["M9", 128.5, 43.5],
-  ["M9", 128.5, 131.5], ["M9", 128.5, 137.5], ["M9", 128.5, 143.5],
-  ["M9", 128.5, 231.5], ["M9", 128.5, 237.5], ["M9", 128.5, 243.5],
-  ["M9", 128.5, 331.5], ["M9", 128.5, 337.5], ["M9", 128.5, 343.5],
-  ["M9", 128.5, 431.5], ["M9", 128.5, 437.5], ["M9", 128.5, 443.5],
-  ["M9", 128.5, 531.5], ["M9", 128.5, 537.5], ["M9", 128.5, 543.5],
-  ["M9", 128.5, 631.5], ["M9", 128.5, 637.5], ["M9", 128.5, 643.5],
-  ["M9", 128.5, 731.5], ["M9", 128.5, 737.5], ["M9", 128.5, 743.5],
-  ["M9", 178.5, 81.5], ["M9", 178.5, 87.5], ["M9", 178.5, 93.5],
-  ["M9", 178.5, 181.5], ["M9", 178.5, 187.5], ["M9", 178.5, 193.5],
-  ["M9", 178.5, 281.5], ["M9", 178.5, 287.5], ["M9", 178.5, 293.5],
-  ["M9", 178.5, 381.5], ["M9", 178.5, 387.5], ["M9", 178.5, 393.5],
-  ["M9", 178.5, 481.5], ["M9", 178.5, 487.5], ["M9", 178.5, 493.5],
-  ["M9", 178.5, 581.5], ["M9", 178.5, 587.5], ["M9", 178.5, 593.5],
-  ["M9", 178.5, 681.5], ["M9", 178.5, 687.5], ["M9", 178.5, 693.5],
-  ["M9", 228.5, 31.5], ["M9", 228.5, 37.5], ["M9", 228.5, 43.5],
-  ["M9", 228.5, 131.5], ["M9", 228.5, 137.5], ["M9", 228.5, 143.5],
-  ["M9", 228.5, 231.5], ["M9", 228.5, 237.5], ["M9", 228.5, 243.5],
-  ["M9", 228.5, 331.5], ["M9", 228.5, 337.5], ["M9", 228.5, 343.5],
-  ["M9", 228.5, 431.5], ["M9", 228.5, 437.5], ["M9", 228.5, 443.5],
-  ["M9", 228.5, 531.5], ["M9", 228.5, 537.5], ["M9", 228.5, 543.5],
-  ["M9", 228.5, 631.5], ["M9", 228.5, 637.5], ["M9", 228.5, 643.5],
-  ["M9", 228.5, 731.5], ["M9", 228.5, 737.5], ["M9", 228.5, 743.5]
+  ["M9", 35.7, 31.5], ["M9", 35.7, 37.5], ["M9", 35.7, 43.5],
+  ["M9", 35.7, 131.5], ["M9", 35.7, 137.5], ["M9", 35.7, 143.5],
+  ["M9", 35.7, 231.5], ["M9", 35.7, 237.5], ["M9", 35.7, 243.5],
+  ["M9", 35.7, 331.5], ["M9", 35.7, 337.5], ["M9", 35.7, 343.5],
+  ["M9", 35.7, 431.5], ["M9", 35.7, 437.5], ["M9", 35.7, 443.5],
+  ["M9", 35.7, 531.5], ["M9", 35.7, 537.5], ["M9", 35.7, 543.5],
+  ["M9", 35.7, 631.5], ["M9", 35.7, 637.5], ["M9", 35.7, 643.5],
+  ["M9", 35.7, 731.5], ["M9", 35.7, 737.5], ["M9", 35.7, 743.5],
+  ["M9", 85.7, 81.5], ["M9", 85.7, 87.5], ["M9", 85.7, 93.5],
+  ["M9", 85.7, 181.5], ["M9", 85.7, 187.5], ["M9", 85.7, 193.5],
+  ["M9", 85.7, 281.5], ["M9", 85.7, 287.5], ["M9", 85.7, 293.5],
+  ["M9", 85.7, 381.5], ["M9", 85.7, 387.5], ["M9", 85.7, 393.5],
+  ["M9", 85.7, 481.5], ["M9", 85.7, 487.5], ["M9", 85.7, 493.5],
+  ["M9", 85.7, 581.5], ["M9", 85.7, 587.5], ["M9", 85.7, 593.5],
+  ["M9", 85.7, 681.5], ["M9", 85.7, 687.5], ["M9", 85.7, 693.5],
+  ["M9", 135.7, 31.5], ["M9", 135.7, 37.5], ["M9", 135.7, 43.5],
+  ["M9", 135.7, 131.5], ["M9", 135.7, 137.5], ["M9", 135.7, 143.5],
+  ["M9", 135.7, 231.5], ["M9", 135.7, 237.5], ["M9", 135.7, 243.5],
+  ["M9", 135.7, 331.5], ["M9", 135.7, 337.5], ["M9", 135.7, 343.5],
+  ["M9", 135.7, 431.5], ["M9", 135.7, 437.5], ["M9", 135.7, 443.5],
+  ["M9", 135.7, 531.5], ["M9", 135.7, 537.5], ["M9", 135.7, 543.5],
+  ["M9", 135.7, 631.5], ["M9", 135.7, 637.5], ["M9", 135.7, 643.5],
+  ["M9", 135.7, 731.5], ["M9", 135.7, 737.5], ["M9", 135.7, 743.5],
+  ["M9", 185.7, 81.5], ["M9", 185.7, 87.5], ["M9", 185.7, 93.5],
+  ["M9", 185.7, 181.5], ["M9", 185.7, 187.5], ["M9", 185.7, 193.5],
+  ["M9", 185.7, 281.5], ["M9", 185.7, 287.5], ["M9", 185.7, 293.5],
+  ["M9", 185.7, 381.5], ["M9", 185.7, 387.5], ["M9", 185.7, 393.5],
+  ["M9", 185.7, 481.5], ["M9", 185.7, 487.5], ["M9", 185.7, 493.5],
+  ["M9", 185.7, 581.5], ["M9", 185.7, 587.5], ["M9", 185.7, 593.5],
+  ["M9", 185.7, 681.5], ["M9", 185.7, 687.5], ["M9", 185.7, 693.5],
+  ["M9", 235.7, 31.5], ["M9", 235.7, 37.5], ["M9", 235.7, 43.5],
+  ["M9", 235.7, 131.5], ["M9", 235.7, 137.5], ["M9", 235.7, 143.5],
+  ["M9", 235.7, 231.5], ["M9", 235.7, 237.5], ["M9", 235.7, 243.5],
+  ["M9", 235.7, 331.5], ["M9", 235.7, 337.5], ["M9", 235.7, 343.5],
+  ["M9", 235.7, 431.5], ["M9", 235.7, 437.5], ["M9", 235.7, 443.5],
+  ["M9", 235.7, 531.5], ["M9", 235.7, 537.5], ["M9", 235.7, 543.5],
+  ["M9", 235.7, 631.5], ["M9", 235.7, 637.5], ["M9", 235.7, 643.5],
+  ["M9", 235.7, 731.5], ["M9", 235.7, 737.5], ["M9", 235.7, 743.5]
 ]
 sources.VSS = [
-  ["M9", 36.5, 81.5], ["M9", 36.5, 87.5], ["M9", 36.5, 93.5],
-  ["M9", 36.5, 181.5], ["M9", 36.5, 187.5], ["M9", 36.5, 193.5],
-  ["M9", 36.5, 281.5], ["M9", 36.5, 287.5], ["M9", 36.5, 293.5],
-  ["M9", 36.5, 381.5], ["M9", 36.5, 387.5], ["M9", 36.5, 393.5],
-  ["M9", 36.5, 481.5], ["M9", 36.5, 487.5], ["M9", 36.5, 493.5],
-  ["M9", 36.5, 581.5], ["M9", 36.5, 587.5], ["M9", 36.5, 593.5],
-  ["M9", 36.5, 681.5], ["M9", 36.5, 687.5], ["M9", 36.5, 693.5],
-  ["M9", 86.5, 31.5], ["M9", 86.5, 37.5], ["M9", 86.5, 43.5],
-  ["M9", 86.5, 131.5], ["M9", 86.5, 137.5], ["M9", 86.5, 143.5],
-  ["M9", 86.5, 231.5], ["M9", 86.5, 237.5], ["M9", 86.5, 243.5],
-  ["M9", 86.5, 331.5], ["M9", 86.5, 337.5], ["M9", 86.5, 343.5],
-  ["M9", 86.5, 431.5], ["M9", 86.5, 437.5], ["M9", 86.5, 443.5],
-  ["M9", 86.5, 531.5], ["M9", 86.5, 537.5], ["M9", 86.5, 543.5],
-  ["M9", 86.5, 631.5], ["M9", 86.5, 637.5], ["M9", 86.5, 643.5],
-  ["M9", 86.5, 731.5], ["M9", 86.5, 737.5], ["M9", 86.5, 743.5],
-  ["M9", 136.5, 81.5], ["M9", 136.5, 87.5], ["M9", 136.5, 93.5],
-  ["M9", 136.5, 181.5], ["M9", 136.5, 187.5], ["M9", 136.5, 193.5],
-  ["M9", 136.5, 281.5], ["M9", 136.5, 287.5], ["M9", 136.5, 293.5],
-  ["M9", 136.5, 381.5], ["M9", 136.5, 387.5], ["M9", 136.5, 393.5],
-  ["M9", 136.5, 481.5], ["M9", 136.5, 487.5], ["M9", 136.5, 493.5],
-  ["M9", 136.5, 581.5], ["M9", 136.5, 587.5], ["M9", 136.5, 593.5],
-  ["M9", 136.5, 681.5], ["M9", 136.5, 687.5], ["M9", 136.5, 693.5],
-  ["M9", 186.5, 31.5], ["M9", 186.5, 37.5], ["M9", 186.5, 43.5],
-  ["M9", 186.5, 131.5], ["M9", 186.5, 137.5], ["M9", 186.5, 143.5],
-  ["M9", 186.5, 231.5], ["M9", 186.5, 237.5], ["M9", 186.5, 243.5],
-  ["M9", 186.5, 331.5], ["M9", 186.5, 337.5], ["M9", 186.5, 343.5],
-  ["M9", 186.5, 431.5], ["M9", 186.5, 437.5], ["M9", 186.5, 443.5],
-  ["M9", 186.5, 531.5], ["M9", 186.5, 537.5], ["M9", 186.5, 543.5],
-  ["M9", 186.5, 631.5], ["M9", 186.5, 637.5], ["M9", 186.5, 643.5],
-  ["M9", 186.5, 731.5], ["M9", 186.5, 737.5], ["M9", 186.5, 743.5],
-  ["M9", 236.5, 81.5], ["M9", 236.5, 87.5], ["M9", 236.5, 93.5],
-  ["M9", 236.5, 181.5], ["M9", 236.5, 187.5], ["M9", 236.5, 193.5],
-  ["M9", 236.5, 281.5], ["M9", 236.5, 287.5], ["M9", 236.5, 293.5],
-  ["M9", 236.5, 381.5], ["M9", 236.5, 387.5], ["M9", 236.5, 393.5],
-  ["M9", 236.5, 481.5], ["M9", 236.5, 487.5], ["M9", 236.5, 493.5],
-  ["M9", 236.5, 581.5], ["M9", 236.5, 587.5], ["M9", 236.5, 593.5],
-  ["M9", 236.5, 681.5], ["M9", 236.5, 687.5], ["M9", 236.5, 693.5]
+  ["M9", 27.7, 81.5], ["M9", 27.7, 87.5], ["M9", 27.7, 93.5],
+  ["M9", 27.7, 181.5], ["M9", 27.7, 187.5], ["M9", 27.7, 193.5],
+  ["M9", 27.7, 281.5], ["M9", 27.7, 287.5], ["M9", 27.7, 293.5],
+  ["M9", 27.7, 381.5], ["M9", 27.7, 387.5], ["M9", 27.7, 393.5],
+  ["M9", 27.7, 481.5], ["M9", 27.7, 487.5], ["M9", 27.7, 493.5],
+  ["M9", 27.7, 581.5], ["M9", 27.7, 587.5], ["M9", 27.7, 593.5],
+  ["M9", 27.7, 681.5], ["M9", 27.7, 687.5], ["M9", 27.7, 693.5],
+  ["M9", 77.7, 31.5], ["M9", 77.7, 37.5], ["M9", 77.7, 43.5],
+  ["M9", 77.7, 131.5], ["M9", 77.7, 137.5], ["M9", 77.7, 143.5],
+  ["M9", 77.7, 231.5], ["M9", 77.7, 237.5], ["M9", 77.7, 243.5],
+  ["M9", 77.7, 331.5], ["M9", 77.7, 337.5], ["M9", 77.7, 343.5],
+  ["M9", 77.7, 431.5], ["M9", 77.7, 437.5], ["M9", 77.7, 443.5],
+  ["M9", 77.7, 531.5], ["M9", 77.7, 537.5], ["M9", 77.7, 543.5],
+  ["M9", 77.7, 631.5], ["M9", 77.7, 637.5], ["M9", 77.7, 643.5],
+  ["M9", 77.7, 731.5], ["M9", 77.7, 737.5], ["M9", 77.7, 743.5],
+  ["M9", 127.7, 81.5], ["M9", 127.7, 87.5], ["M9", 127.7, 93.5],
+  ["M9", 127.7, 181.5], ["M9", 127.7, 187.5], ["M9", 127.7, 193.5],
+  ["M9", 127.7, 281.5], ["M9", 127.7, 287.5], ["M9", 127.7, 293.5],
+  ["M9", 127.7, 381.5], ["M9", 127.7, 387.5], ["M9", 127.7, 393.5],
+  ["M9", 127.7, 481.5], ["M9", 127.7, 487.5], ["M9", 127.7, 493.5],
+  ["M9", 127.7, 581.5], ["M9", 127.7, 587.5], ["M9", 127.7, 593.5],
+  ["M9", 127.7, 681.5], ["M9", 127.7, 687.5], ["M9", 127.7, 693.5],
+  ["M9", 177.7, 31.5], ["M9", 177.7, 37.5], ["M9", 177.7, 43.5],
+  ["M9", 177.7, 131.5], ["M9", 177.7, 137.5], ["M9", 177.7, 143.5],
+  ["M9", 177.7, 231.5], ["M9", 177.7, 237.5], ["M9", 177.7, 243.5],
+  ["M9", 177.7, 331.5], ["M9", 177.7, 337.5], ["M9", 177.7, 343.5],
+  ["M9", 177.7, 431.5], ["M9", 177.7, 437.5], ["M9", 177.7, 443.5],
+  ["M9", 177.7, 531.5], ["M9", 177.7, 537.5], ["M9", 177.7, 543.5],
+  ["M9", 177.7, 631.5], ["M9", 177.7, 637.5], ["M9", 177.7, 643.5],
+  ["M9", 177.7, 731.5], ["M9", 177.7, 737.5], ["M9", 177.7, 743.5],
+  ["M9", 227.7, 81.5], ["M9", 227.7, 87.5], ["M9", 227.7, 93.5],
+  ["M9", 227.7, 181.5], ["M9", 227.7, 187.5], ["M9", 227.7, 193.5],
+  ["M9", 227.7, 281.5], ["M9", 227.7, 287.5], ["M9", 227.7, 293.5],
+  ["M9", 227.7, 381.5], ["M9", 227.7, 387.5], ["M9", 227.7, 393.5],
+  ["M9", 227.7, 481.5], ["M9", 227.7, 487.5], ["M9", 227.7, 493.5],
+  ["M9", 227.7, 581.5], ["M9", 227.7, 587.5], ["M9", 227.7, 593.5],
+  ["M9", 227.7, 681.5], ["M9", 227.7, 687.5], ["M9", 227.7, 693.5]
 ]

@@ -17,9 +17,10 @@ if {$pdn_straps} {
   add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
   add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 25.0 -offset 5.0
 
-  # The M9 straps lie under the bumps, each net's 4 um off the bump's centre: bumps of the 50 um
-  # array stand at x = 32.5 um and every 50 um on, so VDD straps are centred at 28.5 um and VSS
-  # straps at 36.5 um, and every 25 um on. signoff/bharal_tlb.toml feeds them there.
+  # The M9 straps lie under the bumps of the 50 um array (x = 32.5 um and every 50 um on).
+  # pdngen lays VSS first, so with this offset the VSS straps are centred at 27.7 um and the VDD
+  # straps at 35.7 um, and every 25 um on (read from the routed top of top-route-4), both under
+  # a bump's 16 um pad. signoff/bharal_tlb.toml feeds them there.
   add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.4 -pitch 25.0 -offset 2.16
   add_pdn_connect -grid top -layers {M2 M5}
   add_pdn_connect -grid top -layers {M5 M6}

@@ -52,8 +52,10 @@ def units(header, path):
     for key in ("*C_UNIT", "*R_UNIT", "*DIVIDER", "*DELIMITER"):
         if key not in found:
             fail(f"{path} has no {key}")
-    if found["*DIVIDER"] != "/" or found["*DELIMITER"] != ":":
-        fail(f"{path} uses divider {found['*DIVIDER']} and delimiter {found['*DELIMITER']}, expected / and :")
+    # The sign-off command's extraction writes divider | where names keep their hierarchy as a
+    # literal /; an older one wrote /
+    if found["*DIVIDER"] not in ("/", "|") or found["*DELIMITER"] != ":":
+        fail(f"{path} uses divider {found['*DIVIDER']} and delimiter {found['*DELIMITER']}, expected / or | and :")
     return found
 
 
@@ -119,9 +121,10 @@ def main():
     slice_header, slice_names, slice_words = read_spef(arguments.slice)
     top_units = units(top_header, arguments.top)
     slice_units = units(slice_header, arguments.slice)
-    for key in ("*C_UNIT", "*R_UNIT"):
+    for key in ("*C_UNIT", "*R_UNIT", "*DIVIDER"):
         if top_units[key] != slice_units[key]:
             fail(f"{key} differs: {top_units[key]} in the top, {slice_units[key]} in the slice")
+    divider = top_units["*DIVIDER"]
     _, slice_nets = split_nets(slice_words, slice_names, arguments.slice)
     top_ports, top_nets = split_nets(top_words, top_names, arguments.top)
     print(f"stitch: {len(top_nets)} top nets, {len(slice_nets)} slice nets")
@@ -172,6 +175,8 @@ def main():
                     owner, _, terminal = word.rpartition(":")
                     if not owner:
                         fail(f"slice net {inner['name']}: cannot place node {word}")
+                    if divider == "|":
+                        return f"{instance}|{owner}:{terminal}"
                     return f"{instance}/{escape_divider(owner)}:{terminal}"
 
                 for entry in inner["conn"]:

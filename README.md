@@ -11,38 +11,43 @@ with memory BIST. It is built in ASAP7 for 943 ps (1.06 GHz) at SS.
 
 ![Routed slice](runs/slice-routed.png)
 
-The routed slice above; the placed top, with the eight slices as blocks, is
-`runs/top-placed.png`.
+The routed slice above; the routed top, with the eight slices as blocks, is
+`runs/top-routed.png`.
 
-The design is **not signed off**. The slice of f1a2220 is routed to GDS with
-scan chains and a clock tree, and its sign-off run in every mode at SS, TT and
-FF gives SIGNOFF OPEN: 25 checks pass and three misses stand in
-`signoff/pending`. The slice flow of b4167ff, which aims at those three misses,
-was in detailed routing when the session ended and is not judged. The top of
-a8d7f00's flow was routed to GDS and failed its first sign-off run on timing,
-slew, crossings, gate-level simulation and the IR setup. The causes are traced
-in `runs/top-channels-and-grid.rst`, and the top flow of 250cef9 carries the
-fixes; its layout was in detailed routing when the session ended. Each miss
-stands in `signoff/pending` with its figure and what has changed since.
+The design is **not signed off**. Both levels of cd61f39 are routed to GDS with
+scan chains and clock trees, and the sign-off command has run on each in every
+mode at SS, TT and FF. The slice (slice-route-6, slice-signoff-3) gives SIGNOFF
+FAIL on two misses: setup -5.9 ps on four clock-gate enables from `rst_n`, and
+clock-pin slew at TT of 76.7 ps on 18 pins against 60 ps. The top
+(top-route-4, top-signoff-4) was routed with three detailed-route passes and
+left 725 router markers, 27 shorts in the trace and port-timing misses; its
+static IR drop is 7.7% on VDD and 13.4% on VSS against 1.8%. Register-to-register
+timing meets in every mode and corner at both levels, and the BIST runs and the
+68-chain scan shift pass on the final netlists of both levels. Each miss stands
+in `signoff/pending` with its figure; the records are `runs/slice-route-6.rst`
+and `runs/top-route-4.rst`.
 
 ## RTL freeze
 
-The RTL is frozen at commit f1a2220. A later RTL change needs a reason from a
-report, a review finding or a failing test.
+The RTL is frozen at commit f1a2220. One change came after it, with its reason
+from a report: each channel stage registers its own reset (0d219ee), because
+the column reset's buffer tree missed setup by 177 ps in placement trial
+top-stages-1 (`runs/top-stage-placement.rst`). A later RTL change needs a
+reason from a report, a review finding or a failing test.
 
 | Level | Standard cells | Macros | Outline now | Outline at 54% |
 |---|---|---|---|---|
-| Slice | 4,386 um2 (4,484 um2 with taps), 27,163 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um, core 253.92 x 83.70 um | die 255 x 86.13 um, core 253.92 x 85.05 um (315 rows) |
-| Top | 3,926 um2 with taps, after repair; 13,943 cells after synthesis | eight slices, 173,400 um2 | die 265 x 807 um (12 um channels) | die 265 x 815 um |
+| Slice | 4,419.6 um2 (4,517.1 um2 with taps), 27,163 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um, core 253.92 x 83.70 um | die 255 x 86.62 um, core 253.92 x 85.32 um (316 rows) |
+| Top | 3,577.9 um2 (3,963.5 um2 with taps), 24,567 cells routed; 14,124 cells after synthesis | eight slices, 173,400 um2 | die 265 x 807 um (12 um channels) | die 265 x 819.5 um |
 
-Slice figures are from the sign-off run of f1a2220's layout and the own
-checks on the same database (54.9% utilization, cells with taps and macros
-over the core). The top's are from its repair stage at the same commit. The
-channels between the slices are 12 um since 250cef9 (8 um in the plan), because
+Slice figures are from the sign-off run slice-signoff-3 and the own checks on
+the same database (55.0% utilization, cells with taps and macros over the
+core). The top's are from the own checks on the final database of top-route-4
+(83.4%). The channels between the slices are 12 um (8 um in the plan), because
 at 8 um global routing left 23,031 of wire overflow in them
 (`runs/top-channels-and-grid.rst`). The unit outline follows from the slice's:
 a 30 um south strip, a 12 um channel below each slice, and the core margin
-above the last, so 42 + 7 x 98.13 + 86.13 + 0.46 = 815 um.
+above the last, so 42 + 7 x 98.62 + 86.62 + 0.46 = 819.5 um.
 
 ## Targets and results
 
@@ -52,21 +57,21 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 943 ps at SS, every mode, SS and FF | slice: setup +11.4 ps, hold +6.1 ps at sign-off; top of 250cef9: setup -472 ps (into slice 7's bus pins), hold -40 ps in the flow's own report at global route (worst of SS and FF, jtag mode) | slice-signoff-2, top-route-3 |
+| Clock | 943 ps at SS, every mode, SS and FF | slice: setup -5.9 ps (4 clock-gate enables from `rst_n`), hold +2.2 ps; top: register-to-register setup and hold met, output setup -1.37 ns on `res_data[40]` (a detoured net) and up to -92 ps on 136 other `res_data` outputs, input hold up to -68 ps | slice-signoff-3, top-signoff-4 |
 | Throughput | 64 tile translations a cycle | 64.00 | unit bench `workload`, sign-off bench check |
 | Hit latency | at most 8 cycles | 7 | unit bench `workload` |
 | Slice size | about 24,000 cells | 27,163 after synthesis (`REPLAY_DEPTH` 8) | `runs/slice-replay-depth.rst` |
-| Top size | about 13,000 cells of its own | 13,943 after synthesis | `make synth-top` |
-| Slice utilization | 54% | 54.9% routed (with fill left out) | own check, slice-signoff-2 |
-| SLVT share | at most 32% of cells at each level | slice 18.4% (14.4% of area), top of 250cef9 14.5% (9.7%) | own check on the final slice and the top's global-route database |
-| Hold buffers | under 8% of cell area | slice 3.2% (1,915 cells); top of 250cef9 9.5% (3,549 cells, mostly HB delay cells), a miss | own check on the final slice and the top's global-route database |
-| Static IR drop | 0.6% in a slice, 1.8% at the top | slice VDD 0.67%, VSS within 0.6% (pending); the grid of b4167ff read 0.27% on the same placement; top not computed | slice-signoff-2, `runs/slice-grid-and-clocks.rst` |
-| Power | | slice 59.8 mW on the workload (estimate) | slice-signoff-2 |
-| Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,216 and 1,217 flops, one lockup latch (`clk` to `ctl_clk`); shift simulation passes on the final slice netlist | `build/*/scan_chains.txt`, `make scan-shift-slice` |
-| BIST | passes on the final netlist, injected fault reported alone | passes on the RTL; on netlists see the open items | unit bench, `make bist-gate` |
-| Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI |
-| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220); top 28 of 30 and 19 of 20 on the default draw, 24 of 30 on `--seed 2` | sign-off's mutants check alone, bench of da03193 |
-| DRC, LVS, routing | clean | slice: DRC and LVS pass, no router marker; top of a8d7f00's flow: LVS and routing pass, DRC not seen | slice-signoff-2, top-route-2 |
+| Top size | about 13,000 cells of its own | 14,124 after synthesis | `make synth-top`, top-route-4 |
+| Slice utilization | 54% | 55.0% routed (cells with taps and macros over the core) | own check on slice-route-6 |
+| SLVT share | at most 32% of cells at each level | slice 18.1% (14.1% of area), top 14.9% (10.6%) | own check on the final databases of slice-route-6 and top-route-4 |
+| Hold buffers | under 8% of cell area | slice 3.6% (2,195 cells); top 11.2% (3,932 cells, 3,844 of them HB delay cells), a miss | own check on the same databases |
+| Static IR drop | 0.6% in a slice, 1.8% at the top | slice 0.27% on VDD and VSS; top 7.7% on VDD and 13.4% on VSS, a miss | slice-signoff-3, top-ir-4 |
+| Power | | slice 59.9 mW on the workload (estimate) | slice-signoff-3 |
+| Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice`, `make scan-shift-top` on top-route-4 |
+| BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the final netlists of both levels | `make bist-gate` on top-route-4 |
+| Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI (passed again in slice-signoff-3 and top-signoff-4) |
+| Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220; passed again in slice-signoff-3); top passed in top-signoff-4 | sign-off's mutants check |
+| DRC, LVS, routing | clean | slice: DRC and LVS pass, no router marker; top: 725 router markers after three passes, 27 shorts in the LVS trace | slice-signoff-3, top-signoff-4 |
 | Protocol models | ownership, data, order, deadlock | all properties hold | `make model`, `doc/models.rst` |
 
 Lockup latches: no chain joins registers of two partitions, since every slice
@@ -74,39 +79,40 @@ chain runs from a top `scan_in` port to a top `scan_out` port. A latch at a
 slice chain's end would launch `scan_out` on the falling edge, which the
 output budget of the scan ports in the functional modes (40% of the period at
 the top) cannot hold, so the slice chains end on their last flop. The top's
-one latch sits where chain 67 passes from `clk` to `ctl_clk` registers.
+one latch sits on chain 64, where it passes from `ctl_clk` into `clk`
+registers (chains that change clock go from the half-rate `ctl_clk` into `clk`,
+`runs/top-stage-placement.rst`).
 
 The constraints set no clock-path slew limit, so no clock-slew script of the
 project's own stands beside the sign-off command's check of clock-pin slew.
 
 ## Open items
 
-- Slice (`signoff/pending`): VDD drop 0.67% against 0.6%, clock-pin slew at TT
-  up to 66.4 ps on five pins (limit 60 ps) and data slew at SS up to 0.339 ns on
-  four pins (limit 0.32 ns), all on the layout of f1a2220. The flow of b4167ff
-  addresses each (denser M5 straps, clock nets at double width and spacing,
-  slew repair after the timing repairs). Its detailed routing converged slowly
-  with the wider clock wires (19,363 violations after the first pass, 399 after
-  the twelfth) and had not finished when the session ended. The double-width
-  rule should probably go only to the leaf nets under the clock gates.
-- Top (`signoff/pending`): the first sign-off run failed on setup (-1.83 ns),
-  hold (-74 ps), slew (3.8 ns), 75 unlisted crossings, gate-level runs and the
-  IR setup. The fixes are committed but not judged: balanced clock groups,
-  12 um channels, straps built after global routing, slew repair on routed
-  parasitics, hold repair with delay cells, slice scan ports beside their
-  slices, paired synchronizer stages on the chains, M9 straps under the bumps
-  and the assertion guard in the slice RTL. The new top was built on the slice
-  views of f1a2220 and was in detailed routing (107,034 violations after the
-  first pass) when the session ended.
-- At the new top's global route 154 nets still detour round the column. Bus
-  stage 3 was placed two slices below the pair it feeds, and its nets to slice 7
-  read -472 ps. The stages need placing in the channel below their pair; two
-  tries with placement regions failed in placement and were not kept.
-- Flat timing of the unit (`make check-flat`) has not been run on sign-off
-  outputs of a routed top.
-- The 68-chain shift simulation (`make scan-shift-top`, 84,932 bits, pass) and
-  the BIST runs (`make bist-gate`: bist, bist_fault, bist_trst, pass) ran on the
-  slice's final netlist with the top's stitched netlist, not the top's final one.
+- Slice (`signoff/pending`, slice-signoff-3): setup -5.9 ps at SS on four
+  replay-slot clock-gate enables from `rst_n` (the input budget counts from the
+  registers' clock latency, and the gates' own clock is 123 ps earlier), and
+  clock-pin slew at TT of 76.7 ps on 18 leaves of the gated replay-entry trees
+  (limit 60 ps). Both need an ECO on the routed slice, which changes the views
+  that the top was built from, so they wait for the next layout pass.
+- Top detailed routing was capped at three passes to fit the session: 70,419
+  router markers after the first pass, 4,973 after the second, 725 at the end,
+  and the LVS trace found 27 shorts, one of them VDD to VSS. A repair run of the
+  router on the routed database (a stage tried and not kept) began with 1,124
+  markers and took 26 minutes a pass on 10 threads, as long as a late pass of
+  the first route; the next pass should give detailed routing more passes.
+- Top timing at the ports: `res_data[40]` misses output setup by 1.37 ns
+  because the second global route sent its net round the column (2.1 ns of
+  slew at `hold13211/A`); 136 other `res_data` outputs miss by up to 92 ps, and
+  input hold misses by up to 68 ps (`scan_in[64]`, `l2_rsp_id`, `l2_rsp_valid`,
+  `fp_valid`, `l2_rsp_data`, `fp_data`).
+- Top clocks: `tck` clock-pin slew at TT of 94.2 ps on 62 pins (limit 60 ps),
+  and port-register skew of 96 ps at SS on three registers of bus stage 3
+  (limit 47 ps).
+- Top static IR drop is 7.7% on VDD and 13.4% on VSS against 1.8% (top-ir-4);
+  the worst points lie in the slices, whose own drop is 0.27%, so the top's
+  path from the M9 straps to the slices' M6 pins needs a denser mesh.
+- Top hold cells are 11.2% of its standard-cell area against 8%.
+- Flat timing of the unit (`make check-flat`): see `runs/top-route-4.rst`.
 - Model cases 18 to 20 of `doc/models.rst` have no bench replay yet.
 
 ## Documents
