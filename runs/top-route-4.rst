@@ -7,6 +7,14 @@ passes, and run through the sign-off command in every mode at SS, TT and FF
 (``signoff run signoff/bharal_tlb.toml -j 8 --record``). It is the first top built on views of a
 slice with the spread south pins and the channel stages held below their slice pairs.
 
+``DROUTE_END_ITER`` was lowered from 12 to 3 in the top's settings while this run was in global
+routing, before detailed routing began, once the first pass of the placed-view trial below had
+shown about an hour a pass. The stages before detailed routing do not read it.
+
+A trial on the views of the placed slice (top-stages-4, in a separate work tree, started while the
+slice was still routing) reached 53,382 markers at 70% of its first detailed-route pass before it
+was stopped to give its cores to this run.
+
 Flow
 ----
 
@@ -54,10 +62,19 @@ Sign-off (top-signoff-4)
         fail port_skew/func/SS/clk: 0.09625 ns (at most 0.04715), u_bus_stage3/bc_vol_out[5]$_SDFF_PN0_/CLK; 3 of 357 port registers over
         fail slew/func/TT: 94.162 ps (at most 60), u_tap/state_q[3]$_DFF_PN0_/CLK; 62 of 5013 pins over
    OPEN  ir           error drop/VDD: power.sources: ['M9', 28.5, 31.5] lies on no wire of VDD
+   FAIL  drc          3 of 8 items passed, 4020 s
+        fail rule/M7.S.1: 232 of 'Min. horizontal spacing between M7 : 32nm' ...; stock blocks have none
+        fail rule/M7.AUX.3: 47, rule/M6.AUX.3: 12, rule/V6.S.1-2-3: 11, rule/V4.S.1-2-3: 4
+        note: the deck ran on 438 of the die's 2187 windows; --seed draws others
+   FAIL  levels       fail tlb_slice: build/signoff/tlb_slice/report.json says FAIL
    FAIL  structure, crossings, gatesim: only their pending rows, which had nothing left to hold
+   SIGNOFF FAIL bharal_tlb (not signed off): 18 passed; failed: gatesim, structure, crossings, routing,
+        drc, lvs, clocks, levels; open: ir, slack, electrical
+   figures: synth_cells=14124 cell_area_um2=3577.9 wire_length_um=4.8741e+05 power_mw=489.68
+        setup_slack_ns=-1.3713 hold_slack_ns=-0.068148 timed_endpoints=78543
 
-* Register-to-register setup and hold meet in every mode and corner. What misses is at the
-  ports: 137 ``res_data`` outputs at SS (all but ``res_data[40]`` within 92 ps), and hold on
+* On the slice's timing views, register-to-register setup and hold meet in every mode and
+  corner. What misses is at the ports: 137 ``res_data`` outputs at SS (all but ``res_data[40]`` within 92 ps), and hold on
   inputs (``scan_in[64]`` -68 ps, ``l2_rsp_id`` -51 ps, ``l2_rsp_valid`` -40 ps, ``fp_valid``,
   ``l2_rsp_data`` and ``fp_data`` within 25 ps).
 * Structure, crossings and the gate-level bench runs pass now: the constant response bits are
@@ -98,3 +115,40 @@ Own checks on the same layouts
 The top's hold cells are 3,844 HB4xp67 delay cells of 3,932: 3,010 from the repair stage and
 928 from the repair on global-route parasitics. They hold the scan and port paths of a tree whose
 insertion is 704 ps (the slice's 201.5 ps plus the trunk up the column).
+
+Flat timing of the unit (check-flat-4)
+--------------------------------------
+
+``make check-flat`` on the netlists and SPEFs of top-signoff-4 and slice-signoff-3 (every mode, SS
+and FF). Two faults of the check itself came first and are fixed: the sign-off command's SPEFs now
+use the divider ``|`` (names keep their hierarchy as a literal ``/``), which the SPEF join refused,
+and the clock trees' dummy loads (``clkload*``, 2,300 outputs on no net) were counted as drivers
+without parasitics, because sta gives an unconnected pin's net as ``NULL``. ``make checks-bad``
+was not run again after these changes.
+
+.. code-block:: text
+
+   FAIL flat slow func: setup wns -1463.5 ps tns -19292.4 ps
+   FAIL flat slow func: hold wns -53.2 ps tns -344.0 ps
+   FAIL flat slow jtag: setup wns -1463.5 ps tns -31811.3 ps
+   ok   flat slow shift: setup wns 442.5 ps tns 0.0 ps
+   FAIL flat slow shift: hold wns -23.2 ps tns -186.3 ps
+   FAIL flat fast func: setup wns -846.3 ps tns -846.3 ps
+   FAIL flat fast func: hold wns -24.8 ps tns -833.3 ps
+
+(bist reads as func, capture as shift.) Besides ``res_data[40]``, flat timing finds setup misses
+that the top's run on the slice's views did not show: ``u_broadcast/bc_vol[0]`` to
+``u_slice0/u_fill/header_code[0][0]`` -246.2 ps, where ``place11502/Y`` (BUFx2, 78 fF, 492 ps of
+slew) drives a wire of 684.5 ps to the slice, and ``scan_out[6]`` from slice 0 -201.7 ps. Hold
+misses come from the scan inputs into the slices (``scan_in[4]`` -53.2 ps into slice 0). Both
+setup cases are nets that the reroute stage's global route sent round the column; the next top
+pass should repair slew and timing after that route, or keep the first global route's guides.
+
+Router repair run (trial, not kept)
+-----------------------------------
+
+A stage that ran the router again on the routed top (``detailed_route`` on ``droute.odb``, eight
+passes) kept the existing wires: its first pass reported 45 markers at 10% of the die and 1,124
+at its end, after 26 minutes on 10 threads, and its second pass was no faster. It was stopped to
+leave time for sign-off, and the stage was not kept. The next top pass should give the first
+detailed route more passes instead.

@@ -123,7 +123,14 @@ if {[llength $parasitics]} {
     if {[llength [get_ports -quiet $name]]} {
       set loads [llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]
     } else {
-      set loads [expr {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name]]]] - 1}]
+      # A pin on no net, such as the output of a clock tree's dummy load (clkload*), drives
+      # nothing; sta then gives the net as NULL
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {$net eq "" || $net eq "NULL"} {
+        set loads 0
+      } else {
+        set loads [expr {[llength [get_pins -quiet -of_objects $net]] - 1}]
+      }
     }
     if {$loads == 0} {
       incr idle

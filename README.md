@@ -21,9 +21,12 @@ FAIL on two misses: setup -5.9 ps on four clock-gate enables from `rst_n`, and
 clock-pin slew at TT of 76.7 ps on 18 pins against 60 ps. The top
 (top-route-4, top-signoff-4) was routed with three detailed-route passes and
 left 725 router markers, 27 shorts in the trace and port-timing misses; its
-static IR drop is 7.7% on VDD and 13.4% on VSS against 1.8%. Register-to-register
-timing meets in every mode and corner at both levels, and the BIST runs and the
-68-chain scan shift pass on the final netlists of both levels. Each miss stands
+static IR drop is 7.7% on VDD and 13.4% on VSS against 1.8%. On the slice's
+timing views, register-to-register timing of the top meets in every mode and
+corner; flat timing of the whole unit (`make check-flat`) finds setup misses of
+up to 246 ps into slice 0 on nets that the top's second global route detoured,
+beside the port misses. The BIST runs and the 68-chain scan shift pass on the
+final netlists of both levels. Each miss stands
 in `signoff/pending` with its figure; the records are `runs/slice-route-6.rst`
 and `runs/top-route-4.rst`.
 
@@ -57,7 +60,7 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 943 ps at SS, every mode, SS and FF | slice: setup -5.9 ps (4 clock-gate enables from `rst_n`), hold +2.2 ps; top: register-to-register setup and hold met, output setup -1.37 ns on `res_data[40]` (a detoured net) and up to -92 ps on 136 other `res_data` outputs, input hold up to -68 ps | slice-signoff-3, top-signoff-4 |
+| Clock | 943 ps at SS, every mode, SS and FF | slice: setup -5.9 ps (4 clock-gate enables from `rst_n`), hold +2.2 ps; top: register-to-register setup and hold met, output setup -1.37 ns on `res_data[40]` (a detoured net) and up to -92 ps on 136 other `res_data` outputs, input hold up to -68 ps; flat timing of the unit: setup -1,463.5 ps, hold -53.2 ps at SS | slice-signoff-3, top-signoff-4, `make check-flat` on both |
 | Throughput | 64 tile translations a cycle | 64.00 | unit bench `workload`, sign-off bench check |
 | Hit latency | at most 8 cycles | 7 | unit bench `workload` |
 | Slice size | about 24,000 cells | 27,163 after synthesis (`REPLAY_DEPTH` 8) | `runs/slice-replay-depth.rst` |
@@ -112,7 +115,10 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   the worst points lie in the slices, whose own drop is 0.27%, so the top's
   path from the M9 straps to the slices' M6 pins needs a denser mesh.
 - Top hold cells are 11.2% of its standard-cell area against 8%.
-- Flat timing of the unit (`make check-flat`): see `runs/top-route-4.rst`.
+- Flat timing of the unit (`make check-flat`, both levels' final netlists and
+  SPEFs): setup -1,463.5 ps at SS (`res_data[40]`) and -246.2 ps from the
+  broadcast bus into slice 0, hold -53.2 ps from `scan_in[4]` into slice 0
+  (`runs/top-route-4.rst`).
 - Model cases 18 to 20 of `doc/models.rst` have no bench replay yet.
 
 ## Documents
