@@ -100,3 +100,9 @@ min = 64.0
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Unit outline: slice outlines of 255 x 86.62 um in one column, eight channels of at most 10 um,
+# a 30 um south strip and 5 um port strips west and east, so 265 x 803.4 um
+[[goal]]
+figure = "die_area_um2"
+max = 213100

@@ -32,3 +32,8 @@ uncertainty_ns = [0.010, 0.030]
 name = ["*"]
 modes = ["func", "bist", "shift", "capture"]
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at 54% utilization from the frozen RTL's cell and macro area: die 255 x 86.62 um
+[[goal]]
+figure = "die_area_um2"
+max = 22100
