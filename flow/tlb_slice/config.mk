@@ -69,10 +69,14 @@ export CTS_DETACHED_MACROS =
 export CTS_MACRO_CLOCK_PIN = clk
 export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER     = BUFx12_ASAP7_75t_L
+# Leaf nets wider than this (half-perimeter of their sinks) are split into groups
+export CTS_LEAF_SPAN_UM    = 40
 
 # Repair margins (ps). Hold inside a partition reads a few ps worse in flat timing.
 export SETUP_MARGIN_PS = 10
 export HOLD_MARGIN_PS  = 8
+# Buffer that feeds clock-gate enables from an input port's first buffer
+export ENABLE_FEED_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Routing
 export ROUTING_ADJUSTMENT = 0.25
