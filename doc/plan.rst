@@ -287,11 +287,11 @@ The tracker, replay queue, fill logic and BIST engine sit in the band along
 the south edge, next to the miss and broadcast pins. Each macro's pin channel
 leaves room for hold buffers on every input.
 
-The unit is the slice column, slice 0 at the south, with channels of 8 um
-between slices and between slice 0 and a south strip of about 30 um. Eight
-slices of 85 um, eight channels and the strip give 774 um, and the slice width
-plus strips of about 5 um on the west and east edges gives 265 um, so the unit
-is about 265 x 775 um. The south strip holds the arbiter, the control port, the
+The unit is the slice column, slice 0 at the south, with a channel of 10 um
+below each slice (the specification's limit) and a south strip of 30 um. Eight
+slices of 85 um, eight channels and the strip give 790 um, and the slice width
+plus strips of 5 um on the west and east edges gives 265 um, so the unit is
+265 x 791 um with 1 um above the last slice for the core margin. The south strip holds the arbiter, the control port, the
 TAP, the BIST controller, the reset synchronizers and the L2, control and test
 pins. The west and east strips hold a buffer for every footprint and result
 port. Slices route signals and power on M1 to M6, with power pins on their M6
@@ -307,6 +307,54 @@ all-hit workload and BIST on all macros. Drop is linear in load, so this is
 2.4% at the workload's own power, shared as 0.6% inside a slice and 1.8% from
 bump to slice pin at the top. Each macro is taken at 2.5 mW when it reads every
 cycle, 180 mW for the 72 macros.
+
+The bump map follows from the die. It has as many columns and rows at 50 um as
+fit with each 16 um pad inside the die, centred on it: 5 columns and 16 rows on
+the 265 x 791 um die, 80 bumps, 40 a net, the first at 32.5, 20.5 um.
+``scripts/bump_map.tcl`` computes it for both the power stage and the sign-off
+sources. Away from the edges no point lies more than 50 um from a bump of
+either net, and along the edges no more than 54 um, but the die's corners lie
+up to 78 um from the nearest bump of the net that does not own the corner bump.
+
+The top's grid is sized from the current. The unit drew 489.7 mW in
+top-signoff-4 (an estimate, because the SRAM views are typical-only), 700 mA at
+0.7 V, so each bump carries about 17.5 mA and each slice about 86 mA. The limit
+at the top, 1.8% of 0.7 V, is 12.6 mV from bump to slice pin. Sign-off takes
+every metal from M7 to M9 at 0.40 ohm a square and each V6 or V7 cut at
+8.2 ohm, each V8 cut at 6.3 ohm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Sizing
+     - Current
+     - Drop
+   * - M8 and M9 mesh, spreading from each bump
+     - 1.8 um straps on a 10 um pitch a net on both layers, 2.2 ohm a square
+       each way
+     - 17.5 mA a bump over about 5,200 um2
+     - about 7 mV
+   * - V8 array at each M8 and M9 crossing
+     - cut pitch 0.114 um, about 200 cuts
+     - under 1 mA
+     - under 0.1 mV
+   * - M7 strap between M8 straps
+     - 0.544 um on a 10.8 um pitch, at most 5 um of run to an M6 pin
+     - about 0.4 mA a strap segment
+     - about 0.5 mV
+   * - V6 array at each M7 crossing with a slice M6 pin
+     - cut pitch 0.078 um, about 20 cuts
+     - 0.22 mA (86 mA over 24 straps and 16 pins)
+     - under 0.1 mV
+
+The mesh's drop comes from a point source in a sheet of resistance R, which
+drops I R / 2 pi (ln(b / a) - 1/2) from the pad (a of about 8 um) to the edge of
+its share (b of about 41 um). With the previous mesh of 1.6 um straps on a
+25 um pitch (6.3 ohm a square) that is 20 mV, 2.8%, before the rows of bumps
+that were missing over slice 7, and top-ir-4 read 7.72% (VDD) and 13.41% (VSS)
+on it. At 2.2 ohm a square the mesh takes about 7 mV, and the whole path about
+8 mV (1.1%), which leaves margin under the 1.8%.
 
 Budgets
 -------

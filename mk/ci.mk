@@ -45,7 +45,7 @@ ci-top-early:
 	  -j $(CI_CORES) --out $(CI_OUT)/top_early
 
 ci-floorplan: place-slice
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-bump-map-bad
 
 ci-xcheck:
 	$(MAKE) --no-print-directory xcheck xcheck-bad

@@ -52,7 +52,7 @@ place-slice: floorplan-slice
 	$(call flow_stage,tlb_slice,SLICE,report,dplace,$(SLICE_SDC))
 
 route-slice: place-slice
-	$(call flow_stage,tlb_slice,SLICE,cts,dplace,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,cts,dplace,$(SLICE_SDC) flow/common/clock_leaves.tcl)
 	$(call flow_stage,tlb_slice,SLICE,stitch,cts,$(SLICE_SDC))
 	$(call flow_stage,tlb_slice,SLICE,repair,stitch,$(SLICE_SDC))
 	$(call flow_stage,tlb_slice,SLICE,groute,repair,$(SLICE_SDC))
@@ -73,7 +73,7 @@ floorplan-top: synth-top
 	$(call flow_stage,bharal_tlb,TOP,floorplan,synth,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,macros,floorplan,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,pins,macros,$(TOP_SDC) $(SLICE_VIEWS))
-	$(call flow_stage,bharal_tlb,TOP,pdn,pins,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/pdn_grid.tcl)
+	$(call flow_stage,bharal_tlb,TOP,pdn,pins,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/pdn_grid.tcl scripts/bump_map.tcl)
 	$(call flow_stage,bharal_tlb,TOP,scan,pdn,$(TOP_SDC) $(SLICE_VIEWS))
 
 place-top: floorplan-top
@@ -82,11 +82,11 @@ place-top: floorplan-top
 	$(call flow_stage,bharal_tlb,TOP,report,dplace,$(TOP_SDC) $(SLICE_VIEWS))
 
 route-top: place-top
-	$(call flow_stage,bharal_tlb,TOP,cts,dplace,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,cts,dplace,$(TOP_SDC) $(SLICE_VIEWS) flow/common/clock_leaves.tcl)
 	$(call flow_stage,bharal_tlb,TOP,stitch,cts,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,repair,stitch,$(TOP_SDC) $(SLICE_VIEWS))
-	$(call flow_stage,bharal_tlb,TOP,groute,repair,$(TOP_SDC) $(SLICE_VIEWS))
-	$(call flow_stage,bharal_tlb,TOP,reroute,groute,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/pdn_grid.tcl)
+	$(call flow_stage,bharal_tlb,TOP,groute,repair,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/detours.tcl)
+	$(call flow_stage,bharal_tlb,TOP,reroute,groute,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/detours.tcl)
 	$(call flow_stage,bharal_tlb,TOP,droute,reroute,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,final,droute,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,gds,final,$(TOP_SDC) $(SLICE_VIEWS) build/tlb_slice/final.gds)
@@ -95,7 +95,7 @@ place: place-slice place-top
 
 route: route-slice route-top
 
-# Hold the placed slice to its floorplan targets
+# Hold the placed slice and the placed top to their floorplan targets
 FLOORPLAN_CHECK = openroad -exit -no_init -no_splash -threads 1 scripts/check_floorplan.tcl
 
 check-floorplan: place-slice
@@ -117,6 +117,33 @@ check-floorplan-bad: place-slice
 	done
 	@echo "check-floorplan-bad: every planted fault was reported"
 
+# The top's checks build nothing: they judge the placed top as it stands, so that a check never
+# starts a flow run
+.PHONY: check-floorplan-top check-floorplan-top-bad
+TOP_FLOORPLAN_DB = build/bharal_tlb/dplace.odb
+
+check-floorplan-top:
+	@test -f $(TOP_FLOORPLAN_DB) || { echo "check-floorplan-top: $(TOP_FLOORPLAN_DB) is missing"; exit 1; }
+	CHECK_DB=$(TOP_FLOORPLAN_DB) CHECK_CONFIG=flow/bharal_tlb/config.mk \
+	  UTILIZATION_MAX=$(UTILIZATION_MAX_bharal_tlb) $(FLOORPLAN_CHECK)
+
+check-floorplan-top-bad:
+	@test -f $(TOP_FLOORPLAN_DB) || { echo "check-floorplan-top-bad: $(TOP_FLOORPLAN_DB) is missing"; exit 1; }
+	@mkdir -p build/check_floorplan
+	@if CHECK_DB=$(TOP_FLOORPLAN_DB) \
+	    CHECK_CONFIG="flow/bharal_tlb/config.mk tests/cases/floorplan_top_bad/config.mk" \
+	    CHECK_EDIT=tests/cases/floorplan_top_bad/edit.tcl \
+	    UTILIZATION_MAX=$(UTILIZATION_MAX_bharal_tlb) \
+	    $(FLOORPLAN_CHECK) > build/check_floorplan/top_bad.log 2>&1; then \
+	  cat build/check_floorplan/top_bad.log; echo "check-floorplan-top-bad: the bad case passed"; exit 1; \
+	fi
+	@grep "^FAIL" build/check_floorplan/top_bad.log
+	@for check in utilization channels column pin-side layers bumps; do \
+	  grep -q "^FAIL $$check:" build/check_floorplan/top_bad.log \
+	    || { echo "check-floorplan-top-bad: no failure reported for $$check"; exit 1; }; \
+	done
+	@echo "check-floorplan-top-bad: every planted fault was reported"
+
 # Pictures of the routed layouts for runs/ (committed; made by scripts/layout_picture.tcl)
 .PHONY: pictures
 pictures:
@@ -126,3 +153,29 @@ pictures:
 	  QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_splash scripts/layout_picture.tcl || exit 1; \
 	done
+
+# Bump map: the sign-off sources come from the top's power stage (scripts/bump_map.tcl)
+BUMP_SOURCES := build/bharal_tlb/bump_sources.toml
+BUMP_SYNC    := python3 scripts/checks/bump_map_sync.py
+BUMP_BAD     := tests/cases/bump_map_bad
+
+.PHONY: bump-map check-bump-map check-bump-map-bad
+bump-map:
+	@test -f $(BUMP_SOURCES) || { echo "bump-map: $(BUMP_SOURCES) is missing; run the top's power stage"; exit 1; }
+	@python3 -c 'import sys; path, new = sys.argv[1:]; \
+	  lines = open(path).read().split("\n"); start = lines.index("# bump map begin"); stop = lines.index("# bump map end"); \
+	  fresh = [l for l in open(new).read().split("\n") if l.strip()]; \
+	  open(path, "w").write("\n".join(lines[:start + 1] + fresh + lines[stop:]))' signoff/bharal_tlb.toml $(BUMP_SOURCES)
+	@$(BUMP_SYNC) signoff/bharal_tlb.toml $(BUMP_SOURCES)
+
+check-bump-map:
+	@$(BUMP_SYNC) signoff/bharal_tlb.toml $(BUMP_SOURCES)
+
+# A moved feed point and a block without markers must both fail
+check-bump-map-bad:
+	@for config in signoff.toml no_markers.toml; do \
+	  if $(BUMP_SYNC) $(BUMP_BAD)/$$config $(BUMP_BAD)/bump_sources.toml; then \
+	    echo "check-bump-map-bad: $$config passed"; exit 1; \
+	  fi; \
+	done
+	@echo "check-bump-map-bad: both planted faults were reported"

@@ -1,4 +1,4 @@
-# Slice floorplan check
+# Slice and top floorplan check
 
 set passed 0
 set failed 0
@@ -11,6 +11,14 @@ proc pass {check message} {
 proc fail {check message} {
   puts "FAIL $check: $message"
   incr ::failed
+}
+
+proc finish {} {
+  puts "$::passed passed, $::failed failed"
+  if {$::failed > 0} {
+    exit 1
+  }
+  exit 0
 }
 
 proc um {dbu} {
@@ -29,14 +37,27 @@ foreach path $::env(CHECK_CONFIG) {
   }
   close $file
 }
-foreach key {TARGET_UTILIZATION UTILIZATION_TOLERANCE MACRO_HALO BANK_CHANNEL MIN_ROUTING_LAYER
-  MAX_ROUTING_LAYER POWER_PIN_LAYER SCAN_CHAINS} {
+set required [dict create \
+  tlb_slice {TARGET_UTILIZATION UTILIZATION_TOLERANCE MACRO_HALO BANK_CHANNEL MIN_ROUTING_LAYER
+    MAX_ROUTING_LAYER POWER_PIN_LAYER SCAN_CHAINS} \
+  bharal_tlb {SOUTH_STRIP SIDE_STRIP CHANNEL MIN_ROUTING_LAYER MAX_ROUTING_LAYER BUMP_PITCH
+    BUMP_PAD}]
+set level [expr {[dict exists $settings DESIGN_NAME] ? [dict get $settings DESIGN_NAME] : ""}]
+if {![dict exists $required $level]} {
+  puts "no floorplan checks for design '$level'"
+  exit 1
+}
+foreach key [dict get $required $level] {
   if {![dict exists $settings $key]} {
     puts "setting $key is missing"
     exit 1
   }
 }
 
+if {![file exists $::env(CHECK_DB)]} {
+  puts "$::env(CHECK_DB) is missing"
+  exit 1
+}
 puts "reading $::env(CHECK_DB)"
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
@@ -65,6 +86,328 @@ foreach inst [concat $macros $cells] {
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+
+# Side of the die that a pin touches
+proc pin_side {bterm die} {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMin] <= [$die xMin]} { return west }
+      if {[$box xMax] >= [$die xMax]} { return east }
+      if {[$box yMin] <= [$die yMin]} { return south }
+      if {[$box yMax] >= [$die yMax]} { return north }
+    }
+  }
+  return none
+}
+
+# Top checks
+if {$level eq "bharal_tlb"} {
+  set dbu [$block getDbUnitsPerMicron]
+
+  # The slices' origins land on a 48 nm grid, up to 0.048 um from their planned place, so
+  # positions are held to 0.05 um
+  set tolerance 0.05
+
+  # Number the slices by their names
+  set slice_count 0
+  set slices [dict create]
+  foreach macro $macros {
+    if {[[$macro getMaster] getName] ne "tlb_slice"} {
+      continue
+    }
+    incr slice_count
+    if {[regexp {(\d+)$} [$macro getName] -> index]} {
+      dict set slices $index $macro
+    }
+  }
+  set indices [lsort -integer [dict keys $slices]]
+
+  # Check utilization against the top's ceiling
+  set ceiling [expr {[info exists ::env(UTILIZATION_MAX)] ? $::env(UTILIZATION_MAX) : ""}]
+  if {![string is double -strict $ceiling]} {
+    fail utilization [format "%.1f%%, but UTILIZATION_MAX gives no ceiling" $utilization]
+  } elseif {$utilization <= $ceiling} {
+    pass utilization [format "%.1f%%, ceiling %s%%" $utilization $ceiling]
+  } else {
+    fail utilization [format "%.1f%% over the ceiling of %s%%" $utilization $ceiling]
+  }
+
+  # Check channels: the gap below each slice, from the south strip or from the slice beneath it,
+  # against the setting and the specification's limit
+  set channel_limit 10.0
+  set channel [dict get $settings CHANNEL]
+  set floor [expr {[$die yMin] + round([dict get $settings SOUTH_STRIP] * $dbu)}]
+  set gaps {}
+  set wrong {}
+  foreach index $indices {
+    set slice [dict get $slices $index]
+    set box [$slice getBBox]
+    set gap [um [expr {[$box yMin] - $floor}]]
+    lappend gaps $gap
+    if {$gap > $channel_limit + 1e-6} {
+      lappend wrong [format "%.3f um below %s, over the specification's limit of %s um" \
+        $gap [$slice getName] $channel_limit]
+    } elseif {abs($gap - $channel) > $tolerance} {
+      lappend wrong [format "%.3f um below %s, not %s um" $gap [$slice getName] $channel]
+    }
+    set floor [$box yMax]
+  }
+  if {[llength $gaps] == 0} {
+    fail channels "no slices"
+  } elseif {[llength $wrong] == 0} {
+    pass channels [format "%d channels of %.3f to %.3f um, limit %s um" [llength $gaps] \
+      [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps] $channel_limit]
+  } else {
+    foreach item $wrong {
+      puts "     $item"
+    }
+    fail channels "[llength $wrong] of [llength $gaps] channels"
+  }
+
+  # Check the column: u_slice0 to u_slice7 from the south, R0, at one x between the side strips
+  set strip [expr {round([dict get $settings SIDE_STRIP] * $dbu)}]
+  set west [expr {[$die xMin] + $strip}]
+  set east [expr {[$die xMax] - $strip}]
+  set wrong {}
+  if {$slice_count != 8 || $indices ne {0 1 2 3 4 5 6 7}} {
+    lappend wrong "$slice_count slices numbered [list $indices], expected u_slice0 to u_slice7"
+  }
+  set column_x ""
+  set previous ""
+  foreach index $indices {
+    set slice [dict get $slices $index]
+    set box [$slice getBBox]
+    set name [$slice getName]
+    if {[$slice getOrient] ne "R0"} {
+      lappend wrong "$name is [$slice getOrient]"
+    }
+    if {$column_x eq ""} {
+      set column_x [$box xMin]
+    } elseif {[$box xMin] != $column_x} {
+      lappend wrong [format "%s at x %.3f um, the column at %.3f um" $name [um [$box xMin]] \
+        [um $column_x]]
+    }
+    if {abs([um [expr {[$box xMin] - $west}]]) > $tolerance ||
+        abs([um [expr {[$box xMax] - $east}]]) > $tolerance} {
+      lappend wrong [format "%s spans x %.3f to %.3f um, not %.3f to %.3f" $name \
+        [um [$box xMin]] [um [$box xMax]] [um $west] [um $east]]
+    }
+    if {$previous ne "" && [$box yMin] < [[$previous getBBox] yMax]} {
+      lappend wrong "$name is not above [$previous getName]"
+    }
+    set previous $slice
+  }
+  if {[llength $wrong] == 0} {
+    pass column [format "%d slices at x %.3f to %.3f um, R0" $slice_count \
+      [um $column_x] [um [expr {$column_x + [[[dict get $slices 0] getMaster] getWidth]}]]]
+  } else {
+    foreach item $wrong {
+      puts "     $item"
+    }
+    fail column "[llength $wrong] problems"
+  }
+
+  # Check pin sides: footprints west and results east beside the slice that each serves, scan
+  # west or south, everything else south
+  set bits_per_slice {fp_valid 1 fp_ready 1 fp_data 64 res_valid 1 res_data 212}
+  set misplaced {}
+  set signal_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    incr signal_pins
+    set name [$bterm getName]
+    set side [pin_side $bterm $die]
+    if {[string match scan_* $name]} {
+      if {$side ni {west south}} {
+        lappend misplaced "$name on the $side side, expected west or south"
+      }
+      continue
+    }
+    if {![string match fp_* $name] && ![string match res_* $name]} {
+      if {$side ne "south"} {
+        lappend misplaced "$name on the $side side, expected south"
+      }
+      continue
+    }
+    set expected [expr {[string match fp_* $name] ? "west" : "east"}]
+    if {$side ne $expected} {
+      lappend misplaced "$name on the $side side, expected $expected"
+      continue
+    }
+    if {![regexp {^(\w+)\[(\d+)\]$} $name -> bus bit] || ![dict exists $bits_per_slice $bus]} {
+      lappend misplaced "$name serves no known slice"
+      continue
+    }
+    set index [expr {$bit / [dict get $bits_per_slice $bus]}]
+    if {![dict exists $slices $index]} {
+      lappend misplaced "$name serves slice $index, which is missing"
+      continue
+    }
+    set slice_box [[dict get $slices $index] getBBox]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] < [$slice_box yMin] || [$box yMax] > [$slice_box yMax]} {
+          lappend misplaced [format "%s at y %.3f um, outside u_slice%d at %.3f to %.3f um" $name \
+            [um [$box yMin]] $index [um [$slice_box yMin]] [um [$slice_box yMax]]]
+        }
+      }
+    }
+  }
+  if {$signal_pins == 0} {
+    fail pin-side "no signal pins"
+  } elseif {[llength $misplaced] == 0} {
+    pass pin-side "$signal_pins pins"
+  } else {
+    foreach item [lrange $misplaced 0 9] {
+      puts "     $item"
+    }
+    fail pin-side "[llength $misplaced] pins misplaced"
+  }
+
+  # Check layers: signals on M2 to M7, supply on M1, M2 and M5 to M9
+  set wrong {}
+  foreach {key expected} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M7} {
+    if {[dict get $settings $key] ne $expected} {
+      lappend wrong "$key = [dict get $settings $key], expected $expected"
+    }
+  }
+  set lowest [[$tech findLayer M2] getRoutingLevel]
+  set highest [[$tech findLayer M7] getRoutingLevel]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set routing_level [[$box getTechLayer] getRoutingLevel]
+        if {$routing_level < $lowest || $routing_level > $highest} {
+          lappend wrong "pin [$bterm getName] on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+  }
+  set supply_layers {M1 M2 M5 M6 M7 M8 M9}
+  set supply_wires 0
+  set stray [dict create]
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        # Skip vias and the fill that pdngen adds to its stacks: the M2 to M5 stacks land on M3
+        # and M4
+        if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
+          continue
+        }
+        incr supply_wires
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni $supply_layers} {
+          dict incr stray "[$net getName] on $layer"
+        }
+      }
+    }
+  }
+  if {$supply_wires == 0} {
+    lappend wrong "no supply wires"
+  }
+  dict for {item count} $stray {
+    lappend wrong "$count wires of $item"
+  }
+  if {[llength $wrong] == 0} {
+    pass layers "signals on M2 to M7, $supply_wires supply wires on M1, M2 and M5 to M9"
+  } else {
+    foreach item [lrange $wrong 0 9] {
+      puts "     $item"
+    }
+    fail layers "[llength $wrong] problems"
+  }
+
+  # Check bumps: every pad inside the die, no room for another row or column at any edge, every
+  # point of the die within a pitch of a bump, and an M9 strap of its net under every pad. The
+  # nets alternate, so a corner lies up to 78 um from the nearest bump of the other net.
+  set pitch [dict get $settings BUMP_PITCH]
+  set pad [dict get $settings BUMP_PAD]
+  set wrong {}
+  if {[catch {
+    source [file join [file dirname [file normalize [info script]]] bump_map.tcl]
+    die_bump_map $pitch $pad
+  } bumps]} {
+    lappend wrong "no bump map: $bumps"
+    set bumps {}
+  }
+  set die_x [um [$die xMin]]
+  set die_y [um [$die yMin]]
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  set half [expr {$pad / 2.0}]
+  foreach bump $bumps {
+    lassign $bump net x y
+    if {$x - $half < $die_x || $y - $half < $die_y ||
+        $x + $half > $die_x + $die_width || $y + $half > $die_y + $die_height} {
+      lappend wrong [format "the pad of the %s bump at %.1f, %.1f um leaves the die" $net $x $y]
+    }
+  }
+  if {[llength $bumps] > 0} {
+    set xs [lmap bump $bumps {lindex $bump 1}]
+    set ys [lmap bump $bumps {lindex $bump 2}]
+    set margins [list west [expr {[tcl::mathfunc::min {*}$xs] - $die_x}] \
+      east [expr {$die_x + $die_width - [tcl::mathfunc::max {*}$xs]}] \
+      south [expr {[tcl::mathfunc::min {*}$ys] - $die_y}] \
+      north [expr {$die_y + $die_height - [tcl::mathfunc::max {*}$ys]}]]
+    foreach {edge margin} $margins {
+      if {$margin - $half >= $pitch} {
+        lappend wrong [format "the %s edge lies %.1f um from the last bump, room for another" $edge $margin]
+      }
+    }
+  }
+
+  # Sample the die, edges included, at most 5 um apart
+  set columns [expr {int(ceil($die_width / 5.0))}]
+  set rows [expr {int(ceil($die_height / 5.0))}]
+  set worst {0.0 0.0 0.0}
+  set far 0
+  for {set column 0} {$column <= $columns} {incr column} {
+    set x [expr {$die_x + $die_width * $column / $columns}]
+    for {set row 0} {$row <= $rows} {incr row} {
+      set y [expr {$die_y + $die_height * $row / $rows}]
+      set nearest 1e30
+      foreach bump $bumps {
+        lassign $bump net bump_x bump_y
+        set nearest [expr {min($nearest, ($x - $bump_x) ** 2 + ($y - $bump_y) ** 2)}]
+      }
+      set distance [expr {sqrt($nearest)}]
+      if {$distance > $pitch + 1e-6} {
+        incr far
+      }
+      if {$distance > [lindex $worst 0]} {
+        set worst [list $distance $x $y]
+      }
+    }
+  }
+  set points [expr {($columns + 1) * ($rows + 1)}]
+  if {$far > 0} {
+    lappend wrong [format "%d of %d die points over %s um from a bump, %.1f um at %.1f, %.1f" \
+      $far $points $pitch {*}$worst]
+  }
+
+  if {[llength $bumps] > 0 && [catch {bump_feed_points $bumps $pad} message]} {
+    lappend wrong $message
+  }
+  if {[llength $wrong] == 0} {
+    set farthest [lindex $worst 0]
+    pass bumps [format "%d bumps at %s um pitch on straps of their nets, the die within %.1f um" \
+      [llength $bumps] $pitch $farthest]
+  } else {
+    foreach item $wrong {
+      puts "     $item"
+    }
+    fail bumps "[llength $wrong] problems"
+  }
+
+  finish
+}
+
+# Check the slice's utilization against its target
 set target [dict get $settings TARGET_UTILIZATION]
 set tolerance [dict get $settings UTILIZATION_TOLERANCE]
 set message [format "%.1f%% against %s%% +/- %s" $utilization $target $tolerance]
@@ -117,17 +460,6 @@ if {[llength $intruders] == 0} {
 
 # Check pin sides: footprints west, results east, everything else south, clock and reset in the
 # middle fifth of the south edge
-proc pin_side {bterm die} {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box xMin] <= [$die xMin]} { return west }
-      if {[$box xMax] >= [$die xMax]} { return east }
-      if {[$box yMin] <= [$die yMin]} { return south }
-      if {[$box yMax] >= [$die yMax]} { return north }
-    }
-  }
-  return none
-}
 set misplaced {}
 set signal_pins 0
 foreach bterm [$block getBTerms] {
@@ -413,7 +745,4 @@ if {[llength $problems] > 0} {
   pass scan "[llength $scan_flops] scan flops, chains not stitched yet (not judged)"
 }
 
-puts "$passed passed, $failed failed"
-if {$failed > 0} {
-  exit 1
-}
+finish

@@ -38,14 +38,22 @@ export ADDER_MAP_FILE          =
 export ABC_AREA                = 1
 export SYNTH_ARGS              = -noabc
 
-# Floorplan (microns)
+# Floorplan (microns): the slice outline (255 x 85 um) and a 5 um port strip on each side give the
+# width; the 30 um south strip, eight channels of 10 um, each below its slice, and eight slices
+# give 790 um, and 1 um above the last slice leaves room for the core margin
 export DIE_WIDTH    = 265.0
-export DIE_HEIGHT   = 807.0
+export DIE_HEIGHT   = 791.0
 export CORE_MARGIN  = 0.54
 export SOUTH_STRIP  = 30.0
 export SIDE_STRIP   = 5.0
-export CHANNEL      = 12.0
+export CHANNEL      = 10.0
 export MACRO_HALO   = 1.0
+
+# Bumps (scripts/bump_map.tcl) and the M8 and M9 mesh under them (flow/bharal_tlb/pdn_grid.tcl)
+export BUMP_PITCH   = 50.0
+export BUMP_PAD     = 16.0
+export MESH_PITCH   = 10.0
+export MESH_WIDTH   = 1.8
 
 # Routing layers
 export MIN_ROUTING_LAYER     = M2
@@ -79,6 +87,8 @@ export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75
 export CTS_ROOT_BUFFER     = BUFx12_ASAP7_75t_L
 export CTS_BALANCE_TOLERANCE_PS = 14
 export CTS_DELAY_BUFFER    = BUFx4_ASAP7_75t_L
+# Leaf nets wider than this (half-perimeter of their sinks) are split into groups
+export CTS_LEAF_SPAN_UM    = 40
 export CTS_SLICE_LATENCY_FILE = $(SLICE_VIEWS)/tlb_slice_latency.txt
 
 # Repair margins (ps)
@@ -87,8 +97,14 @@ export HOLD_MARGIN_PS  = 8
 
 # Routing. The stock global router leaves M7 over the slices unused and overflows M3 there,
 # while the CUGR router takes the column's through wires to M7.
-export ROUTING_ADJUSTMENT = 0.25
 export GRT_USE_CUGR       = 1
+# Global-route capacity taken off each layer. With 0.25 on every layer the placed top of
+# top-trial-5 overflowed by 26 in CUGR, with these by none, and 40 detoured nets fell to 23.
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.1 M7 0.1
+# Global-route guides that leave their pins' box by more than this count as a detour
+export GRT_DETOUR_LIMIT_UM = 20
+# Each detoured net is given a corridor this much wider than its pins' box on every layer
+export GRT_CORRIDOR_UM     = 3
 # Detailed-route passes at most: the layout goes on to sign-off with what is left after them.
 # The first pass of top-stages-3 and of the top trial on the placed slice of cd61f39 left some
 # 50,000 to 60,000 markers after an hour, so three passes are what a session can give the top.

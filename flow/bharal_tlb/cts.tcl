@@ -167,6 +167,11 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list $::env(CTS_BUFFER
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
   -repair_clock_nets
 
+# Split the leaf nets that the tree builder spread wide. On the top of cd61f39 the tck tree's
+# leaves spanned up to 145 um and its clock pins read 94.2 ps of slew at TT (top-signoff-4).
+source $::env(PROJECT_ROOT)/flow/common/clock_leaves.tcl
+split_clock_leaves $::env(CTS_LEAF_SPAN_UM)
+
 # Time with the tree from here on
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -221,14 +226,46 @@ proc delay_port {port_name serial} {
   [$delay findITerm A] connect $net
 }
 
-# Name each region's register clock pins as the timer does. The database escapes the brackets of
-# bus bits and the timer's names have none: with them kept, the f1a2220 top timed no pin of region
-# 8, whose registers all have bus names, and left it unpadded, 260 ps before the rest at SS.
+# Each region's registers are all those below its root, behind clock gates too. The port budgets
+# count from the mean arrival of every register, and the gated ones come later than the rest: on
+# the top of cd61f39 (top-route-4), with groups of the ungated registers alone, the slices were
+# padded to 703.7 ps at SS while the registers' mean stood near 758 ps, and hold repair then put
+# up to three delay cells on each result output that a slice drives. Pins are named as the timer
+# names them: the database escapes the brackets of bus bits and the timer's names have none (with
+# them kept, the f1a2220 top timed no pin of region 8 and left it unpadded, 260 ps early).
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      set output ""
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [regexp {^(BUF|INV|ICG|HB)} [$master getName]]} {
+          set output [$other getNet]
+        }
+      }
+      if {$output ne ""} {
+        lappend pending $output
+      } else {
+        lappend found [string map {\\ {}} [format "%s/%s" [$inst getName] [[$iterm getMTerm] getName]]]
+      }
+    }
+  }
+  return $found
+}
 set groups [dict create]
-dict for {region members} $region_sinks {
-  dict set groups $region [lmap iterm $members {
-    string map {\\ {}} [format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-  }]
+dict for {region root} $region_roots {
+  dict set groups $region [registers_below [output_net $root]]
 }
 
 # Pad every region, every slice and ctl_clk to the latest. A slice's registers see its pin's

@@ -1,15 +1,21 @@
 # Global routing and repair of the top
 
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/detours.tcl
 open_stage both 1
 set_propagated_clock [all_clocks]
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Route with CUGR, which takes the column's through wires to M7
 global_route -use_cugr -verbose -allow_congestion
+guide_detours $::env(GRT_DETOUR_LIMIT_UM) 20
 
-# Repair slew and capacitance on routed parasitics. A second CUGR route in the same session
-# overflowed by 27,416 and stopped with GRT-0076, so the next stage routes again.
+# Repair slew and capacitance on routed parasitics. Neither a second CUGR route in the same
+# session (GRT-0076) nor the stock router's incremental route serves here: the stock router sent
+# the repaired nets round the column and left 1,002 setup misses (top-trial-5), so the reroute
+# stage gives the repaired nets guides and keeps this route for the rest.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 10
 
@@ -28,6 +34,7 @@ check_placement -verbose
 save_stage
 
 # Report the worst of both corners
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns

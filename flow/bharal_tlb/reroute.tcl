@@ -1,19 +1,23 @@
-# Final global route and power straps of the top
+# Final global route of the top
 
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/detours.tcl
 open_stage both 1
 set_propagated_clock [all_clocks]
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
-global_route -use_cugr -verbose -allow_congestion
+foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
-# Build the straps over the routed column
-pdngen -ripup
-set pdn_straps 1
-source $::env(PROJECT_ROOT)/flow/bharal_tlb/pdn_grid.tcl
-pdngen
+# Route again, for the guides of the nets that the repairs changed
+global_route -use_cugr -verbose -allow_congestion
+guide_detours $::env(GRT_DETOUR_LIMIT_UM) 20
+
+# Give each detoured net a corridor over its pins
+straighten_detours $::env(GRT_DETOUR_LIMIT_UM) $::env(GRT_CORRIDOR_UM)
+guide_detours $::env(GRT_DETOUR_LIMIT_UM) 5
 save_stage
 
-# Report the worst of both corners
+# Report the worst of both corners, on the router's own routes
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -1,0 +1,100 @@
+# Nets whose global-route guides leave the box of their pins by more than a margin, which the
+# global-route stages of the top report (a detour round the column shows as such a net)
+
+proc guide_detours {margin_um {show 10}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {$margin_um * $dbu}]
+  set count 0
+  set rows {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} continue
+    set px0 1e18; set py0 1e18; set px1 -1e18; set py1 -1e18
+    foreach it [$net getITerms] {
+      set b [$it getBBox]
+      set px0 [expr {min($px0,[$b xMin])}]; set py0 [expr {min($py0,[$b yMin])}]
+      set px1 [expr {max($px1,[$b xMax])}]; set py1 [expr {max($py1,[$b yMax])}]
+    }
+    foreach bt [$net getBTerms] {
+      set b [$bt getBBox]
+      set px0 [expr {min($px0,[$b xMin])}]; set py0 [expr {min($py0,[$b yMin])}]
+      set px1 [expr {max($px1,[$b xMax])}]; set py1 [expr {max($py1,[$b yMax])}]
+    }
+    set gx0 1e18; set gy0 1e18; set gx1 -1e18; set gy1 -1e18
+    foreach g $guides {
+      set b [$g getBox]
+      set gx0 [expr {min($gx0,[$b xMin])}]; set gy0 [expr {min($gy0,[$b yMin])}]
+      set gx1 [expr {max($gx1,[$b xMax])}]; set gy1 [expr {max($gy1,[$b yMax])}]
+    }
+    set out [expr {max($px0-$gx0, $py0-$gy0, $gx1-$px1, $gy1-$py1)}]
+    if {$out > $margin} {
+      incr count
+      lappend rows [list [expr {$out/$dbu}] [$net getName] [expr {$px0/$dbu}] [expr {$py0/$dbu}] [expr {$px1/$dbu}] [expr {$py1/$dbu}] [expr {$gx0/$dbu}] [expr {$gy0/$dbu}] [expr {$gx1/$dbu}] [expr {$gy1/$dbu}]]
+    }
+  }
+  foreach r [lrange [lsort -real -decreasing -index 0 $rows] 0 [expr {$show-1}]] {
+    puts [format "detour %6.1f um %s pins %.1f,%.1f..%.1f,%.1f guides %.1f,%.1f..%.1f,%.1f" {*}$r]
+  }
+  puts "flow: $count nets leave their pins' box by more than $margin_um um"
+  return $count
+}
+
+# Replace the guides of each detoured net by a corridor over its pins' box, widened by a margin, on
+# every routing layer. Both global routers take nets whose pins lie under an M7 strap pair round
+# the column rather than step to a free track beside it (runs/top-grid-and-routing.rst); the
+# detailed router finds that step inside the corridor.
+proc straighten_detours {limit_um margin_um} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$limit_um * $dbu}]
+  set margin [expr {round($margin_um * $dbu)}]
+  set die [$block getDieArea]
+  set layers {}
+  for {set level 1} {$level <= 7} {incr level} {
+    lappend layers [$tech findLayer M$level]
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      continue
+    }
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    set px0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set py0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set px1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set py1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set gx0 [tcl::mathfunc::min {*}[lmap guide $guides {[$guide getBox] xMin}]]
+    set gy0 [tcl::mathfunc::min {*}[lmap guide $guides {[$guide getBox] yMin}]]
+    set gx1 [tcl::mathfunc::max {*}[lmap guide $guides {[$guide getBox] xMax}]]
+    set gy1 [tcl::mathfunc::max {*}[lmap guide $guides {[$guide getBox] yMax}]]
+    if {max($px0 - $gx0, $py0 - $gy0, $gx1 - $px1, $gy1 - $py1) <= $limit} {
+      continue
+    }
+    set corridor [odb::Rect]
+    $corridor init [expr {max([$die xMin], $px0 - $margin)}] [expr {max([$die yMin], $py0 - $margin)}] \
+      [expr {min([$die xMax], $px1 + $margin)}] [expr {min([$die yMax], $py1 + $margin)}]
+    $net clearGuides
+    foreach layer $layers upper [concat [lrange $layers 1 end] [list ""]] {
+      odb::dbGuide_create $net $layer $layer $corridor 0
+      if {$upper ne ""} {
+        odb::dbGuide_create $net $layer $upper $corridor 0
+      }
+    }
+    incr count
+  }
+  puts "flow: $count detoured nets given a corridor of $margin_um um over their pins"
+  return $count
+}

@@ -1,0 +1,3 @@
+# Top settings that miss the floorplan targets
+
+export MAX_ROUTING_LAYER = M8
