@@ -19,8 +19,13 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set ::clock_tree_built $routed
 read_sdc $out/views.sdc
+# extract_parasitics leaves its result in the database, where the timer does not read it: the
+# views of slice-route-6 came out without wire parasitics (a mean clock latency of 201.5 ps where
+# sign-off measured 290 ps). The SPEF is written and read back.
 if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $out/tlb_slice_$corner.spef
+  read_spef $out/tlb_slice_$corner.spef
 } else {
   estimate_parasitics -placement
 }
