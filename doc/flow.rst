@@ -97,7 +97,7 @@ Stages
      - Pin placement
    * - pdn
      - ``pdn.odb``
-     - Power grid (at the top, the rails only)
+     - Power grid (at the top, with the bump map and its sign-off sources)
    * - scan
      - ``scan.odb``
      - Every functional flop replaced by its scan twin
@@ -124,7 +124,7 @@ Stages
      - Global routing, repair on routed parasitics
    * - reroute (top)
      - ``reroute.odb``
-     - Global routing in a session of its own, then the power straps
+     - Global routing in a session of its own, corridors for detoured nets
    * - droute
      - ``droute.odb``
      - Detailed routing
@@ -267,10 +267,11 @@ the slices stand at x = 5.04 um and the channels are 12.0 +/- 0.02 um wide. The 
 each slice is 1.0 um, which leaves 10 um of rows (37 rows) in each channel and 3.5 um in the side
 strips. The 1,704 result buffers (BUFx2, 0.073 um2) then take 5% of the east strip.
 
-The channels were 8 um wide in the plan. With them, the global route of the f1a2220 top left a
-wire overflow of 23,031 in the channels and sent 1,176 nets more than 20 um outside the box of
-their pins, and the bus stages met the slices with up to 3.8 ns of slew. At 12 um, with the
-clock groups balanced (``runs/top-channels-and-grid.rst``), the overflow fell to 731.
+Each channel is 10 um, the specification's limit. The macro stage sets each slice one channel
+above the one below it and lowers a slice that place_macro's snap sets too high, so that no
+channel exceeds 10 um. At 8 um the global route of the f1a2220 top left a wire overflow of 23,031
+in the channels (``runs/top-channels-and-grid.rst``); at 10 um, with the grid of this flow and
+the layer adjustments below, CUGR leaves none (``runs/top-grid-and-routing.rst``).
 
 Each footprint and result pin is placed on the track nearest to the slice pin that it feeds, so
 that each port runs straight through its buffer in the strip, in slice order. Each slice's scan
@@ -303,24 +304,28 @@ Power grid
      - 0.544 um straps, 10.8 um pitch, joined to every slice's M6 pins
    * - M8
      -
-     - 1.6 um straps, 25 um pitch
+     - 1.8 um straps, 10 um pitch a net
    * - M9
      -
-     - 1.6 um straps, 25 um pitch, VDD centred 4 um west of each bump column and VSS 4 um east
+     - 1.8 um straps, 10 um pitch a net, VDD 2.5 um west of each bump column and VSS 2.5 um east
 
 The slice's rails reach its M5 straps through single-cut stacks, and those stacks set most of its
 drop. The M5 pitch of 1.8 um and an M6 pitch that puts the last pair under the top row keep the
-drop near a third of the slice's 0.6% (``runs/slice-grid-and-clocks.rst``). At the top, the bumps
-of the 50 um array stand at x = 32.5 um and every 50 um on, so every bump has a strap of its own
-net under it, and sign-off feeds the grid at three points on that strap. The M7 pitch gives each
-slice's M6 strap a via pair every 10.8 um. The V6 and V8 cuts are placed at 0.078 um and
-0.114 um pitch because pdngen's default arrays break the via spacing rules of the kit.
+drop near a third of the slice's 0.6% (``runs/slice-grid-and-clocks.rst``). The top's mesh is
+sized from the current in the power section of the design specification. The bump map comes
+from the die (``scripts/bump_map.tcl``): the power stage places the M9 straps under its
+columns, stops if a bump has no strap of its net under its pad, and writes the sign-off sources,
+eight points a strap along each pad, into ``build/bharal_tlb/bump_sources.toml``. Run
+``make bump-map`` to copy them into ``signoff/bharal_tlb.toml``; ``make check-bump-map``
+compares the two. The M7 pitch gives each slice's M6 strap a via pair every 10.8 um. The V6 and
+V8 cuts are placed at 0.078 um and 0.114 um pitch because pdngen's default arrays break the via
+spacing rules of the kit.
 
-The top's power stage builds the rails only. The straps follow the last global route (the
-``reroute`` stage) in the same grid definition (``flow/bharal_tlb/pdn_grid.tcl``), because with them in place CUGR routed no net
-over the slices on M7 and sent the through wires round the column's edges. Detailed routing then
-routes round the straps. Static drop is not analysed in this flow. The platform gives M8 and M9
-no resistance, so an analysis at the top needs ``set_layer_rc`` for them first.
+The top's whole grid stands before placement. On the top of cd61f39 the straps were built after
+global routing, and the second global route then detoured nets round the column, up to 2.1 ns of
+slew and a 1.37 ns setup miss at sign-off (``runs/top-route-4.rst``). Static drop is not analysed
+in this flow. The platform gives M8 and M9 no resistance, so an analysis at the top needs
+``set_layer_rc`` for them first.
 
 Scan flops
 ----------
@@ -419,14 +424,16 @@ and hold again on routed parasitics, repairs slew once more with a margin of 30%
 repairs change the loads), and reroutes what moved. At the top, hold repair in the repair stage
 may use the kit's delay cells (``HB*xp67``), which the platform's list bars elsewhere.
 
-The top routes globally with CUGR (``GRT_USE_CUGR = 1``), on the rails alone, and repairs slew
-and capacitance on the routed parasitics. A second CUGR route in the same session overflowed and
-stopped with ``GRT-0076``, so the ``reroute`` stage routes again in a session of its own and then
-builds the straps. The stock router left M7 over the slices unused (0.06% of its demand) and put
-the column's through wires on M3, which the slice abstract blocks, for an overflow of about
-433,000. CUGR took those wires to M7 and finished in 15 s instead of 100 s. A repair after a CUGR
-route rebuilds the routes of changed nets from their guides and warns (``GRT-0304``) where a new
-buffer has none.
+The top routes globally with CUGR (``GRT_USE_CUGR = 1``) over the whole grid, with less capacity
+taken off the upper layers (``GRT_LAYER_ADJUSTMENTS``), and repairs on that route's parasitics.
+The stock router left M7 over the slices unused (0.06% of its demand) and put the column's
+through wires on M3, which the slice abstract blocks, and its incremental route of the repaired
+nets sent them round the column. A second CUGR route in the same session stops with
+``GRT-0076``, so the ``reroute`` stage routes again in a session of its own to give the repaired
+nets guides. Both routes detour some nets whose pins lie under an M7 strap pair
+(``runs/top-grid-and-routing.rst``). The reroute stage reports every net whose guides leave its
+pins' box by more than 20 um, and gives each of them a corridor 3 um wider than that box on
+every layer, in which the detailed router finds the step to a free M7 track.
 
 At the top, the global-route stage repairs setup, then hold with the HB delay cells (up to 20%
 more cells, with the hold margin of the repair stage), then setup again, on the routed parasitics,
@@ -453,6 +460,83 @@ from the routed slice, with propagated clocks, and with the slice's SDC less its
 ``set_driving_cell`` lines, because the driver on the clock port would otherwise be counted into
 every arc and hide hold at the top. The placed views (``abstract_placed``) use placement
 estimates and ideal clocks. Figures that rest on the fakeram's single typical view are estimates.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each level from its ``final.odb`` and ``final.gds`` into
+``build/views/<level>/``. ``make views-check`` loads them as a chip integrator would and compares
+their slack with the level's sign-off report, and ``make views-check-bad`` runs that check on a
+broken set, which must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Written by
+   * - ``<level>.gds``
+     - A copy of ``final.gds``
+   * - ``<level>.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``: pins, obstructions and the supply pins
+   * - ``<level>.v``, ``<level>.pg.v``
+     - ``write_verilog`` without and with supply pins, both without fill, tap and decap cells
+   * - ``<level>_SS.spef``, ``_TT``, ``_FF``
+     - One extraction with the platform's RCX rules, written for each corner
+   * - ``<level>_SS.lib``, ``_TT``, ``_FF``
+     - ``write_timing_model``, one OpenROAD run a corner
+   * - ``<level>_<mode>.sdc``
+     - ``write_sdc`` in each mode of the level's sign-off configuration
+   * - ``manifest.txt``
+     - Each view with its source, the commit at build time, the database's hash and the run
+       name given as ``VIEWS_RUN``
+
+The views follow sign-off where it differs from the flow. Slashes that the clock tree builder
+escaped in names are made plain, so that netlist and SPEF agree. The RCX rules hold one process
+corner, so the three SPEFs are the same, and no via resistance, so the cuts take those of the
+platform's ``setRC.tcl`` (V9 takes V8's value). The SPEF divider is ``|`` because the flat names
+hold slashes. The kit's sequential Liberty is read with the condition
+removed from the clock gates' fall arcs: in shift and capture, where ``scan_en`` is held, the
+condition disables the gate's arc and the registers behind it lose their clock.
+
+Each timing model reads its corner's SPEF with propagated clocks, in the mode of the level's
+layout stages (``flow`` in the slice, ``jtag`` at the top) and without ``set_driving_cell``, as
+the slice abstract does. The top's models read the slice views that the top was built on
+(``VIEWS_SLICE_VIEWS``, ``build/tlb_slice/abstract``). Each mode's SDC is written with all three
+corners loaded, so that the port budgets refer to one register for every corner, and in the
+kit's units (ps, fF). On-chip variation and the recovery, removal and gated-clock checks are
+timer settings, not constraints, and a user of the views sets them as sign-off does.
+
+``make views-check`` reads, for each level, the technology, cell and view LEFs and each Liberty
+view in OpenROAD, reports pin counts and areas, and fails where a view's signal pins differ from
+the LEF's. It then times the netlist in sta with each mode's SDC, setup at SS and hold at FF on
+that corner's SPEF, and fails where a figure is more than ``VIEWS_SLACK_TOLERANCE_PS`` (10 ps)
+from the report's ``setup_slack_<mode>_SS_ns`` or ``hold_slack_<mode>_FF_ns``, where the views
+do not come from the database that sign-off judged (the hash in the manifest against the one in
+the report), or where a figure or report section is missing. After a new layout, sign-off
+therefore runs before ``views-check``. The top's check also holds the slice views that it reads
+against those that sign-off read.
+
+.. list-table:: Make variables
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``VIEWS_DIR``
+     - ``build/views``
+     - Where the views and the check's logs go
+   * - ``VIEWS_RUN``
+     - empty
+     - Run name written into the manifests
+   * - ``VIEWS_DB_<level>``, ``VIEWS_GDS_<level>``
+     - ``build/<level>/final.odb``, ``final.gds``
+     - The layout that the views are written from
+   * - ``VIEWS_SLICE_VIEWS``
+     - ``build/tlb_slice/abstract``
+     - Slice views read by the top's models, constraints and check
+   * - ``VIEWS_THREADS``
+     - 2
+     - Threads of each OpenROAD and sta run
 
 Floorplan check
 ---------------

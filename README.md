@@ -156,6 +156,7 @@ four-state reset check with its failing case. It ends with a line
 | `make checks`, `make checks-bad` | The own checks (flat timing in sta, SLVT share and hold cells, utilization), and their failing cases |
 | `make scan-shift-slice`, `make scan-shift-top`, `make bist-gate` | Gate-level scan shift of every chain and BIST runs on the netlists; each has a `-bad` case that must fail |
 | `make pictures` | The routed layouts' pictures in `runs/`, from each level's final database |
+| `make views`, `make views-check`, `make views-check-bad` | Hand-off views of both levels in `build/views/`, their check against the sign-off reports' slack, and its failing case |
 
 Tools: the machine's `signoff` command (the project's sign-off, configured in
 `signoff/`), OpenROAD-flow-scripts with Yosys and OpenROAD, Verilator 5,
