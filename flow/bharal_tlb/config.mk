@@ -86,6 +86,7 @@ export CTS_MACRO_CLOCK_PIN = clk
 export CTS_BUFFERS         = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER     = BUFx12_ASAP7_75t_L
 export CTS_BALANCE_TOLERANCE_PS = 14
+export CTS_CONTROL_LAG_PS  = 20
 export CTS_DELAY_BUFFER    = BUFx4_ASAP7_75t_L
 # Leaf nets wider than this (half-perimeter of their sinks) are split into groups
 export CTS_LEAF_SPAN_UM    = 40

@@ -268,9 +268,12 @@ dict for {region root} $region_roots {
   dict set groups $region [registers_below [output_net $root]]
 }
 
-# Pad every region, every slice and ctl_clk to the latest. A slice's registers see its pin's
-# clock plus the insertion delay that its view gives. A group is padded while it lies more than
-# the tolerance, about half a delay buffer, below the target.
+# Pad every region and every slice to the latest, and ctl_clk to CTS_CONTROL_LAG_PS after it. The
+# control port's staging bytes feed the sequencer's commit data (ctl_clk into clk) with no logic
+# between, and balanced to the same target 254 of those endpoints needed hold cells at SS and FF
+# on the trial top of top-trial-5. A slice's registers see its pin's clock plus the insertion
+# delay that its view gives. A group is padded while it lies more than the tolerance, about half
+# a delay buffer, below its goal.
 set source [open $::env(CTS_SLICE_LATENCY_FILE)]
 set insertion [string trim [read $source]]
 close $source
@@ -308,7 +311,8 @@ for {set round 0} {$round < 60} {incr round} {
 
   set changed 0
   dict for {group mean} $late {
-    if {$target - $mean <= $tolerance} {
+    set goal [expr {$group eq "ctl_clk" ? $target + $::env(CTS_CONTROL_LAG_PS) : $target}]
+    if {$goal - $mean <= $tolerance} {
       continue
     }
     set changed 1
