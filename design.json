@@ -85,6 +85,7 @@
       "+test=bist_fault",
       "+test=bist_trst",
       "+test=latency_after_miss",
+      "+test=model_cases",
       "+test=random +seed=1"
     ]
   },

@@ -447,23 +447,33 @@ sequence, and footprints are given by the slabs of their two slots.
 Counterexamples as tests
 ------------------------
 
-Every failing sequence of cases 1 to 17 is replayed on the RTL by a bench run,
-which must pass on the correct design and fails if the RTL breaks the same
-rule. The replays were written before allocation moved to ``order``. Cases 18
-to 20, found on the current pipeline model, have no bench replay yet, the
-slice bench still replays case 8 with its old sequence, and case 5 no longer
-fails in the model. These are open. Run
+Every failing sequence is replayed on the RTL by a bench run, which must pass
+on the correct design and fails if the RTL breaks the same rule. The replays of
+cases 1 to 7 and 9 to 17 were written before allocation moved to ``order``.
+Case 5 no longer fails in the model, and its replay is kept. Run
 ``make sim-slice`` for the slice bench and ``make sim`` for the unit bench.
 
 The slice bench maps the pipeline model onto the wide volume, whose tiles are
 16 texels a side. A corner footprint of eight fresh slabs fills the tracker in
 place of the model's footprint (1, 2), two of its slabs stand for the model's
-slabs 1 and 2, and a fresh slab beside them stands for slab 0. The fills that a
-sequence names are sent on planned edges, and a run fails if a footprint of the
-sequence is not accepted on its planned edge. Where the RTL's timing may differ
-from the model by an edge or two, the run repeats the sequence over the nearby
-edges. The unit bench replays the message model's sequences through the unit's
-ports, holding back L2 where a sequence needs a miss to stay outstanding.
+slabs 1 and 2, and a fresh slab beside them stands for slab 0. In case 8 a
+footprint on the fresh slab takes the first entry, and the corner's last slab,
+left without an entry, stands for slab 2. The fills that a sequence names are
+sent on planned edges, and a run fails if a footprint of the sequence is not
+accepted on its planned edge. Where the RTL's timing may differ from the model
+by an edge or two, the run repeats the sequence over the nearby edges.
+
+The unit bench replays the message model's sequences through the unit's ports,
+holding back L2 where a sequence needs a miss to stay outstanding. It replays
+cases 18 to 20 in each slice in turn, on fresh slabs of its wide volume, with
+the same corner footprint where the model fills the tracker. L2 holds back
+every fill but the one that a sequence names, and sends that one so that the
+slice samples its header on the planned edge: two edges after the response in
+slices 0 and 1, and one edge more for each channel stage on the way north. The
+model may send a fill one edge after its request, while in the unit the request
+first passes the arbiter and L2, so these sequences count their edges from the
+fill header. A run fails if a footprint is not accepted on its planned edge or
+if ``fp_ready`` does not show the header on its edge.
 
 .. list-table:: Counterexamples and the bench runs that replay them
    :header-rows: 1
@@ -506,7 +516,8 @@ ports, holding back L2 where a sequence needs a miss to stay outstanding.
    * - 8
      - With the tracker full, entries free while a re-injected copy is in
        flight, and every waiting footprint must still be re-injected (DR-1).
-     - Slice ``misses``, model case 8, fills 1 and 2 edges apart
+     - Slice ``misses``, model case 8, fills of the corner's slabs 1 and 2
+       edges apart
    * - 9
      - An INVALIDATE is accepted and broadcast, the control port is reset, and
        a second INVALIDATE must wait until the first has ended in every slice.
@@ -547,6 +558,23 @@ ports, holding back L2 where a sequence needs a miss to stay outstanding.
        L2, so the COMMIT ends.
      - Unit ``control``, COMMIT while L2 takes no request; unit ``reset_ops``,
        slow misses ahead of each operation
+   * - 18
+     - Three footprints on the same missing slab on consecutive edges, the third
+       comparing its slabs in ``bank`` as the first is granted its entry, send
+       one request.
+     - Unit ``model_cases`` (first part), on one slab and on two slabs side by side, in
+       every slice
+   * - 19
+     - With the tracker full, a footprint on a ninth slab reaches ``order`` on
+       the edge after the fill that frees entry 0, while the queue still waits
+       for that entry's line, and must not be granted the entry.
+     - Unit ``model_cases`` (second part), ninth slab 2 to 0 edges before the fill header and
+       2 edges after it, in every slice
+   * - 20
+     - A footprint joins the queue on the edge before a fill line reaches the
+       queue, and the line must not reach its other slots.
+     - Unit ``model_cases`` (third part), second footprint on entry 0's slab or on both
+       slabs, 2 to 0 edges before the fill header, in every slice
 
 The slice bench also checks two rules that the interface specification states
 under Misses and order. In ``misses``, the slabs of footprints that waited for a

@@ -24,6 +24,11 @@ module bharal_tlb_tb;
   // Leaving BIST waits for the end of a March operation, which has no stated bound
   localparam int BIST_STOP_SLACK = 600;
 
+  // Power window of a March run, from the end of the BIST_START scan. Update-DR came half a tck period
+  // earlier, the start reaches the last slices within ten cycles of it, and March C- takes 2,560 cycles
+  // (ten operations on each of 256 words), so every macro of every slice runs throughout the window.
+  localparam int MARCH_WINDOW_CYCLES = 2500;
+
   localparam bit [31:0] DEVICE_ID = 32'h1B71_B001;
 
   localparam bit [7:0] ADDR_COMMIT = 8'h20;
@@ -178,6 +183,9 @@ module bharal_tlb_tb;
       $display("[%0d] res_valid was high after edge %0d in %0d core resets", cycle, RESULT_RESET_EDGES, late_result_resets);
     end
     $display("[%0d] %s: %0d results checked, %0d L2 requests, %0d errors", cycle, test_name, results_checked, l2_log.size(), error_count);
+
+    // End of the run to the picosecond, so that a power window up to here counts every toggle
+    $display("FIGURE run_end_ns %0.3f", $realtime);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -297,6 +305,7 @@ module bharal_tlb_tb;
     footprint_word_t word;
     bit all_hit;
     bit marked;
+    longint planned;
   } stimulus_t;
 
   typedef struct {
@@ -352,7 +361,14 @@ module bharal_tlb_tb;
     item.word = pack_footprint(fp);
     item.all_hit = all_hit;
     item.marked = marked;
+    item.planned = 0;
     stimulus[s].push_back(item);
+  endfunction
+
+  // Offer a footprint from a given edge on, to be accepted on that edge
+  function automatic void push_planned(int s, footprint_t fp, longint edge_index);
+    push_footprint(s, fp);
+    stimulus[s][stimulus[s].size() - 1].planned = edge_index;
   endfunction
 
   function automatic bit lines_contain(line_address_t lines [$], line_address_t address);
@@ -393,6 +409,29 @@ module bharal_tlb_tb;
   bit l2_was_waiting = 1'b0;
   bit [34:0] l2_held_address = '0;
   bit [5:0] l2_held_id = '0;
+
+  // Fills planned on the edge at which a slice samples their header, sent even while L2 holds the rest back
+  typedef struct {
+    int slice;
+    line_address_t address;
+    longint header_edge;
+  } planned_fill_t;
+
+  planned_fill_t planned_fills [$];
+
+  // The bus head registers the response and then the header, and each channel stage north of slices 1, 3
+  // and 5 adds an edge
+  function automatic int header_delay(int s);
+    return 2 + s / 2;
+  endfunction
+
+  function automatic void plan_fill(int s, line_address_t address, longint header_edge);
+    planned_fill_t fill;
+    fill.slice = s;
+    fill.address = address;
+    fill.header_edge = header_edge;
+    planned_fills.push_back(fill);
+  endfunction
 
   function automatic void l2_configure(int latency_min, int latency_max, int ready_percent, bit random_order);
     l2_latency_min = latency_min;
@@ -831,6 +870,10 @@ module bharal_tlb_tb;
         if (stimulus[s][offered_index[s]].word != word) begin
           fail($sformatf("slice %0d: bench offered %h but drove %h", s, stimulus[s][offered_index[s]].word, word));
         end
+        if (stimulus[s][offered_index[s]].planned != 0 && stimulus[s][offered_index[s]].planned != cycle) begin
+          fail($sformatf("slice %0d: footprint %s planned for edge %0d accepted on edge %0d", s, footprint_text(word),
+                         stimulus[s][offered_index[s]].planned, cycle));
+        end
         entry.word = word;
         entry.accept_cycle = cycle;
         entry.version_low = settled_version;
@@ -1239,10 +1282,10 @@ module bharal_tlb_tb;
 
   always @(negedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
-      if (!hold_offers && stimulus[s].size() > 0 && random_percent(offer_percent[s])) begin
+      if (!hold_offers && stimulus[s].size() > 0 && stimulus[s][0].planned <= cycle + 1 && random_percent(offer_percent[s])) begin
         int index;
         index = 0;
-        if (shuffle_offers && stimulus[s].size() > 1 && random_below(4) == 0) begin
+        if (shuffle_offers && stimulus[s].size() > 1 && stimulus[s][1].planned == 0 && random_below(4) == 0) begin
           index = 1;
         end
         fp_valid[s] = 1'b1;
@@ -1263,10 +1306,40 @@ module bharal_tlb_tb;
     axil_rready = random_percent(rready_percent);
   end
 
+  // Pick the request of the next planned fill once its response edge has come
+  function automatic int planned_response();
+    planned_fill_t fill;
+    longint response_edge;
+    if (planned_fills.size() == 0) begin
+      return -1;
+    end
+    fill = planned_fills[0];
+    response_edge = fill.header_edge - header_delay(fill.slice);
+    if (response_edge > cycle + 1) begin
+      return -1;
+    end
+    void'(planned_fills.pop_front());
+    if (response_edge != cycle + 1) begin
+      fail($sformatf("slice %0d: fill for line %09h planned for header edge %0d sent %0d edges late", fill.slice, fill.address,
+                     fill.header_edge, cycle + 1 - response_edge));
+    end
+    foreach (l2_outstanding[i]) begin
+      if (l2_outstanding[i].id[5:3] == fill.slice && l2_outstanding[i].address == fill.address) begin
+        return i;
+      end
+    end
+    fail($sformatf("slice %0d: fill for line %09h planned for header edge %0d, but L2 holds no request for it", fill.slice,
+                   fill.address, fill.header_edge));
+    return -1;
+  endfunction
+
   function automatic void drive_l2_response();
     int chosen;
     chosen = -1;
-    if (rst_n && !l2_hold) begin
+    if (rst_n) begin
+      chosen = planned_response();
+    end
+    if (chosen < 0 && rst_n && !l2_hold) begin
       foreach (l2_outstanding[i]) begin
         if (l2_outstanding[i].due_cycle <= cycle + 1) begin
           if (chosen < 0) begin
@@ -2548,6 +2621,235 @@ module bharal_tlb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run model_cases: cases 18, 19 and 20 of the model document in turn
+  //
+  // Sequences that failed in the pipeline model with one rule broken (Protocol models, Checks of the checks),
+  // replayed in each slice in turn on fresh slabs of the wide volume. The model's tracker has two entries,
+  // so a corner footprint on eight fresh slabs stands for a footprint that fills it. The model may send a
+  // fill one edge after its request, while here the request first crosses the arbiter to L2, so the edges
+  // of a sequence count from its fill header.
+
+  // Wait for a slice's first L2 request on a tracker entry
+  task automatic wait_request(int s, int entry, longint since, output line_address_t address);
+    longint start;
+    start = cycle;
+    forever begin
+      foreach (l2_log[i]) begin
+        if (l2_log[i].cycle >= since && l2_log[i].id == 6'(8 * s + entry)) begin
+          address = l2_log[i].address;
+          return;
+        end
+      end
+      if (cycle - start > 200) begin
+        fail($sformatf("slice %0d: no L2 request for tracker entry %0d after 200 cycles", s, entry));
+        finish_run();
+      end
+      @(edge_done);
+    end
+  endtask
+
+  // A fill header holds fp_ready low in the cycle after its edge, so fp_ready high on the planned edge and
+  // low on the next shows the header on that edge. A re-injection lowers it later on.
+  task automatic check_header_edge(int s, longint header_edge, int edges);
+    string pattern;
+    pattern = "";
+    while (cycle < header_edge) begin
+      @(edge_done);
+    end
+    for (int i = 0; i < edges; i++) begin
+      if (i > 0) begin
+        @(edge_done);
+      end
+      pattern = {pattern, traced_ready[s] ? "1" : "0"};
+    end
+    if (pattern.substr(0, 1) != "10") begin
+      fail($sformatf("slice %0d: fp_ready %s from edge %0d on, expected a fill header on that edge", s, pattern, header_edge));
+    end
+    note($sformatf("slice %0d: fp_ready %s from the fill header's edge on", s, pattern));
+  endtask
+
+  // Check one request for each slab of a group
+  function automatic void check_requested_once(int s, footprint_t group [$], longint since, string what);
+    line_address_t lines [$];
+    foreach (group[i]) begin
+      line_address_t own [$];
+      model.footprint_lines(model.descriptor[group[i].volume], pack_footprint(group[i]), own);
+      foreach (own[j]) begin
+        if (!lines_contain(lines, own[j])) begin
+          lines.push_back(own[j]);
+        end
+      end
+    end
+    if (count_slice_requests(s, since) != lines.size()) begin
+      fail($sformatf("slice %0d: %0d L2 requests for the %0d slabs of %s", s, count_slice_requests(s, since), lines.size(), what));
+    end
+    foreach (lines[i]) begin
+      if (count_requests(s, lines[i], since) != 1) begin
+        fail($sformatf("slice %0d: line %09h requested %0d times in %s", s, lines[i], count_requests(s, lines[i], since), what));
+      end
+    end
+  endfunction
+
+  // Model case 18: three footprints on the same missing slabs on consecutive edges. The third compares its
+  // slabs in bank on the edge on which the first is granted its entries in order, and must take those
+  // entries and send no second request. The slabs are one slab, then two beside each other in x.
+  task automatic run_merge_two_ahead();
+    commit_volumes('{6});
+    l2_configure(30, 30, 100, 1'b0);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int slabs = 1; slabs <= 2; slabs++) begin
+        footprint_t group [$];
+        longint start;
+        int sx;
+        int sy;
+        int sz;
+        for (int attempt = 0; attempt < 20000; attempt++) begin
+          next_block(sx, sy, sz);
+          group.delete();
+          for (int i = 0; i < 3; i++) begin
+            group.push_back(slabs == 1 ? slab_inner_corner(6, 0, sx, sy, sz) : tile_corner(6, 0, 2 * sx + 1, 2 * sy, 2 * sz));
+          end
+          if (claim_group(group)) begin
+            break;
+          end
+          group.delete();
+        end
+        if (group.size() == 0) begin
+          fail("no fresh block left for model case 18");
+          return;
+        end
+
+        // Offer three edges in a row
+        wait_ready(100);
+        start = cycle + 2;
+        foreach (group[i]) begin
+          push_planned(s, group[i], start + i);
+        end
+        wait_idle($sformatf("slice %0d: model case 18, three footprints on %0d missing slabs on consecutive edges", s, slabs),
+                  1000);
+        check_requested_once(s, group, start, "three footprints on consecutive edges");
+      end
+    end
+  endtask
+
+  // Model case 19: the corner footprint takes all eight tracker entries. A footprint on a fresh ninth slab
+  // is accepted offset edges from the fill header for entry 0, so with offset 0 it reaches order on the edge
+  // after the bank write, while the corner's queue entry still waits for the line of entry 0. The freed entry
+  // must be held back then, or the ninth slab's slots would take that line in the queue one edge later.
+  task automatic run_held_entry();
+    int offsets [$];
+    offsets = '{-2, -1, 0, 2};
+    commit_volumes('{6});
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (offsets[k]) begin
+        footprint_t group [$];
+        line_address_t address;
+        longint start;
+        longint header;
+        int sx;
+        int sy;
+        int sz;
+        for (int attempt = 0; attempt < 20000; attempt++) begin
+          next_block(sx, sy, sz);
+          group.delete();
+          group.push_back(slab_outer_corner(6, 0, sx, sy, sz));
+          group.push_back(slab_inner_corner(6, 0, sx + 2, sy, sz));
+          if (claim_group(group)) begin
+            break;
+          end
+          group.delete();
+        end
+        if (group.size() == 0) begin
+          fail("no fresh block left for model case 19");
+          return;
+        end
+
+        // Send the corner, then entry 0's fill and the ninth slab
+        l2_configure(10, 20, 100, 1'b0);
+        l2_hold = 1'b1;
+        wait_ready(100);
+        start = cycle + 2;
+        push_planned(s, group[0], start);
+        wait_request(s, 0, start, address);
+        header = cycle + 8;
+        plan_fill(s, address, header);
+        push_planned(s, group[1], header + offsets[k]);
+        check_header_edge(s, header, 12);
+
+        // Release the other fills
+        wait_cycles(2);
+        l2_hold = 1'b0;
+        wait_idle($sformatf("slice %0d: model case 19, footprint on a ninth slab %0d edges from the fill header that frees entry 0",
+                            s, offsets[k]), 1000);
+        check_requested_once(s, group, start, "the corner footprint and the ninth slab");
+      end
+    end
+  endtask
+
+  // Model case 20: a footprint on two fresh slabs waits in the queue for both. A second footprint, on the
+  // slab of entry 0 or on both slabs, is accepted offset edges from entry 0's fill header, so with offset 0
+  // it is written into the queue on the edge before the line reaches it. A line that reached the queue on
+  // the write edge would drive every slot column, and the second footprint on both slabs would show entry
+  // 0's line in the slots of the other slab.
+  task automatic run_queue_fill();
+    commit_volumes('{6});
+    for (int s = 0; s < SLICES; s++) begin
+      for (int both = 0; both < 2; both++) begin
+        for (int offset = -2; offset <= 0; offset++) begin
+          footprint_t group [$];
+          footprint_t second;
+          string where;
+          line_address_t address;
+          longint start;
+          longint header;
+          int sx;
+          int sy;
+          int sz;
+          for (int attempt = 0; attempt < 20000; attempt++) begin
+            next_block(sx, sy, sz);
+            group.delete();
+            group.push_back(tile_corner(6, 0, 2 * sx + 1, 2 * sy, 2 * sz));
+            if (claim_group(group)) begin
+              break;
+            end
+            group.delete();
+          end
+          if (group.size() == 0) begin
+            fail("no fresh block left for model case 20");
+            return;
+          end
+
+          // Send the first, then entry 0's fill and the second
+          l2_configure(10, 20, 100, 1'b0);
+          l2_hold = 1'b1;
+          wait_ready(100);
+          start = cycle + 2;
+          push_planned(s, group[0], start);
+          wait_request(s, 0, start, address);
+          second = group[0];
+          where = "both slabs";
+          if (both == 0) begin
+            second = (address == line_address(volume_shape[6], 0, sx, sy, sz)) ? slab_inner_corner(6, 0, sx, sy, sz)
+                                                                                : slab_inner_corner(6, 0, sx + 1, sy, sz);
+            where = "entry 0's slab";
+          end
+          header = cycle + 8;
+          plan_fill(s, address, header);
+          push_planned(s, second, header + offset);
+          check_header_edge(s, header, 12);
+
+          // Release the other fill
+          wait_cycles(2);
+          l2_hold = 1'b0;
+          wait_idle($sformatf("slice %0d: model case 20, second footprint on %s %0d edges from entry 0's fill header", s, where,
+                              offset), 1000);
+          check_requested_once(s, group, start, "two footprints on two slabs");
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
   // Sequences that failed in the message model with one rule broken (Protocol models, Checks of the checks)
 
   // A COMMIT accepted while every slice holds misses that L2 does not take: each slice has its eight tracker
@@ -3186,9 +3488,16 @@ module bharal_tlb_tb;
   // ------------------------------------------------------------------
   // Runs: bist, bist_fault, bist_trst
 
-  task automatic run_march(output bit [STATUS_BITS-1:0] status);
+  task automatic run_march(output bit [STATUS_BITS-1:0] status, input bit mark_window = 1'b0);
     bist_start();
-    wait_cycles(2600);
+    if (mark_window) begin
+      $display("FIGURE bist_start_ns %0.1f", $realtime);
+    end
+    wait_cycles(MARCH_WINDOW_CYCLES);
+    if (mark_window) begin
+      $display("FIGURE bist_end_ns %0.1f", $realtime);
+    end
+    wait_cycles(2600 - MARCH_WINDOW_CYCLES);
     for (int poll = 0; poll < 6; poll++) begin
       bist_status(status);
       if (status[0]) begin
@@ -3319,7 +3628,7 @@ module bharal_tlb_tb;
         helpers--;
       end
     join_none
-    run_march(status);
+    run_march(status, 1'b1);
     check_bist_flags(status, -1);
     leave_bist("after BIST", used);
     wait_helpers();
@@ -3486,6 +3795,7 @@ module bharal_tlb_tb;
     random_state = 64'h0123_4567_89AB_CDEF ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
     void'(random_word());
     $display("[0] run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    $display("FIGURE run_start_ns %0.3f", $realtime);
 
     case (test_name)
       "workload": watchdog_cycles = 30000;
@@ -3497,6 +3807,7 @@ module bharal_tlb_tb;
       "bist": watchdog_cycles = 60000;
       "bist_fault": watchdog_cycles = 80000;
       "bist_trst": watchdog_cycles = 120000;
+      "model_cases": watchdog_cycles = 90000;
       default: watchdog_cycles = 80000;
     endcase
 
@@ -3512,6 +3823,11 @@ module bharal_tlb_tb;
       "bist_fault": run_bist_fault();
       "bist_trst": run_bist_trst();
       "random": run_random();
+      "model_cases": begin
+        run_merge_two_ahead();
+        run_held_entry();
+        run_queue_fill();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     wait_cycles(20);

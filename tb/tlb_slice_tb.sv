@@ -1475,7 +1475,8 @@ module tlb_slice_tb #(
                        probe: 1'b0});
   endfunction
 
-  // The corner of c0 to c7, a footprint on z and c0, and a footprint inside z, the last two moved by step texels
+  // The corner of c0 to c7, a footprint on z and c0, a footprint inside z and one inside c7, the last three moved
+  // by step texels
   function automatic void send_eight(block_t b, longint edge_index);
     send_at(edge_index, b.x * 32 + 63, b.y * 32 + 63, b.z * 32 + 63);
   endfunction
@@ -1486,6 +1487,10 @@ module tlb_slice_tb #(
 
   function automatic void send_inside_fresh(block_t b, longint edge_index, int step);
     send_at(edge_index, b.x * 32 + 5 + step, b.y * 32 + 37 + step, b.z * 32 + 37 + step);
+  endfunction
+
+  function automatic void send_inside_last(block_t b, longint edge_index, int step);
+    send_at(edge_index, b.x * 32 + 69 + step, b.y * 32 + 69 + step, b.z * 32 + 69 + step);
   endfunction
 
   task automatic wait_at_l2(line_address_t addr);
@@ -1638,10 +1643,12 @@ module tlb_slice_tb #(
     $display("[%0d] %s: model case 5, footprint on a filling entry accepted %0d edges from the fill header", cycle, test_name, offset);
   endtask
 
-  // Model case 8 (DR-1): re-injection is a standing condition. The corner footprint fills the tracker and the
-  // footprint on z and c0 waits for an entry, then two footprints on z follow, the second on the edge of c0's
-  // fill header. The fills of c1 to c7 follow every gap edges and z's fill comes as soon as it is requested,
-  // so entries free while a re-injected copy is in flight. Input then stays idle, and every result must come.
+  // Model case 8 (DR-1): re-injection is a standing condition. A footprint on z takes tracker entry 0, and the
+  // corner footprint, accepted on the edge before z's fill header, takes the other seven and leaves c7 without
+  // one. Footprints inside c7 follow on the edge of that header and four edges later. The model sends each
+  // later fill as early as it can, and here a request takes longer to reach L2, so the fills of c0 to c6 come
+  // gap edges apart once all seven lines are at L2, and c7's as soon as it is requested. Entries then free
+  // while a re-injected copy is in flight. Input stays idle, and every result must come.
   task automatic replay_standing_reinjection(int gap);
     block_t b;
     longint start;
@@ -1649,22 +1656,26 @@ module tlb_slice_tb #(
     b = fresh_block();
     sequence_start(start);
     l2_directed = 1'b1;
-    send_eight(b, start);
-    send_fresh_pair(b, start + 1, 0);
-    for (int s = 0; s < 8; s++) begin
+    send_inside_fresh(b, start, 0);
+    wait_at_l2(fresh_line(b));
+    fill_edge = cycle + 4;
+    fill_orders.push_back('{addr: fresh_line(b), on_edge: fill_edge});
+    send_eight(b, fill_edge - 1);
+    send_inside_last(b, fill_edge, 0);
+    send_inside_last(b, fill_edge + 4, 9);
+    for (int s = 0; s < 7; s++) begin
       wait_at_l2(corner_line(b, s));
     end
-    fill_edge = cycle + 4;
-    send_inside_fresh(b, fill_edge - 1, 0);
-    send_inside_fresh(b, fill_edge, 9);
-    for (int s = 0; s < 8; s++) begin
+    fill_edge = cycle + 2;
+    for (int s = 0; s < 7; s++) begin
       fill_orders.push_back('{addr: corner_line(b, s), on_edge: fill_edge + gap * s});
     end
-    fill_orders.push_back('{addr: fresh_line(b), on_edge: 0});
+    fill_orders.push_back('{addr: corner_line(b, 7), on_edge: 0});
     wait_orders();
     l2_directed = 1'b0;
     wait_idle();
-    $display("[%0d] %s: model case 8, fills %0d edges apart while copies were in flight, every result back", cycle, test_name, gap);
+    $display("[%0d] %s: model case 8, fills of c0 to c6 %0d edges apart while copies were in flight, every result back", cycle,
+             test_name, gap);
   endtask
 
   // Test: misses
@@ -2279,11 +2290,14 @@ module tlb_slice_tb #(
   endtask
 
   // Run BIST and wait for its end
-  task automatic run_bist(bit [8:0] expected);
+  task automatic run_bist(bit [8:0] expected, bit mark_window = 1'b0);
     longint start;
     bist_start_drive = 1'b1;
     step();
     bist_start_drive = 1'b0;
+    if (mark_window) begin
+      $display("FIGURE bist_start_ns %0.1f", $realtime);
+    end
     step(2);
     if (bist_done !== 1'b0) begin
       fail("bist_done not cleared by bist_start");
@@ -2296,6 +2310,9 @@ module tlb_slice_tb #(
         $finish;
       end
       step();
+    end
+    if (mark_window) begin
+      $display("FIGURE bist_end_ns %0.1f", $realtime);
     end
     if (bist_fail !== expected) begin
       fail($sformatf("BIST fail flags %b, expected %b", bist_fail, expected));
@@ -2322,7 +2339,7 @@ module tlb_slice_tb #(
 
     bist_mode_drive = 1'b1;
     step(4);
-    run_bist(9'b0);
+    run_bist(9'b0, 1'b1);
     set_fault("g_bank[5]", 37);
     step(2);
     run_bist(9'b001000000);
@@ -2403,6 +2420,7 @@ module tlb_slice_tb #(
     model = new();
     make_volumes();
     $display("[0] %s: seed %0d, clock %0.3f ns, replay depth %0d", test_name, seed, period_ns, REPLAY_DEPTH);
+    $display("FIGURE run_start_ns %0.3f", $realtime);
 
     // Reset from an unknown state
     step(2);
@@ -2424,6 +2442,9 @@ module tlb_slice_tb #(
     $display("[%0d] %s: %0d results checked, %0d latency checks, %0d miss requests, %0d fills, %0d resets, %0d footprints lost to reset",
              cycle, test_name, results, exact_checks, requests, fill_headers, resets, lost_footprints);
     $display("FIGURE cycles %0d", cycle);
+
+    // End of the run to the picosecond, so that a power window up to here counts every toggle
+    $display("FIGURE run_end_ns %0.3f", $realtime);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
