@@ -308,6 +308,16 @@ all-hit workload and BIST on all macros. Drop is linear in load, so this is
 bump to slice pin at the top. Each macro is taken at 2.5 mW when it reads every
 cycle, 180 mW for the 72 macros.
 
+The BIST load is every macro at that 2.5 mW, 180 mW for the 72 macros, plus the
+slices' logic while the March test runs on all of them at once. The IR check
+runs at both loads against the same limits, 0.6% in a slice and 1.8% at the top
+at each load's own power, since 3% at 1.25 times the heavier load is 2.4% at
+that load's power. ``make ir-bist-slice`` and ``make ir-bist-top`` measure the
+BIST load and print it beside the functional one. In ir-bist-slice on the slice
+of cd61f39 the BIST load drew 59.93 mW against the functional 59.89 mW of
+slice-signoff-3, with the same worst drop of 0.27% on VDD, both estimates
+because the SRAM views are typical-only.
+
 The bump map follows from the die. It has as many columns and rows at 50 um as
 fit with each 16 um pad inside the die, centred on it: 5 columns and 16 rows on
 the 265 x 791 um die, 80 bumps, 40 a net, the first at 32.5, 20.5 um.

@@ -2,6 +2,13 @@
 include = "signoff/tlb_slice.limits.toml"
 design = "designs/tlb_slice.json"
 
+# Power workload: the whole functional run, unless -D names another run and two of its FIGURE lines.
+# A variable can't give a time in ns, so the bench marks the whole run with run_start_ns and run_end_ns.
+[vars]
+workload = "test=hits"
+workload_from = "run_start_ns"
+workload_to = "run_end_ns"
+
 [files]
 synth = "build/tlb_slice/synth.v"
 odb = "build/tlb_slice/final.odb"
@@ -74,5 +81,8 @@ reason = "Scan flops are swapped in and the chains stitched after placement, so 
 
 # Each macro at 2.5 mW while it reads every cycle
 [power]
+workload = "$workload"
+from_ns = "$workload_from"
+to_ns = "$workload_to"
 macro_mw.fakeram7_64x256 = 2.5
 macro_mw.fakeram_256x64 = 2.5
