@@ -68,3 +68,38 @@ With the broadcast pins 0.45 um apart there is no room between them for a strap 
 1.25 um, so the cure is in the slice's pin placement: the broadcast and miss pins must leave
 gaps where the top's M7 straps cross the slice. That needs a new slice layout and is the next
 step.
+
+Corridors and the ctl_clk offset (top-trial-6)
+----------------------------------------------
+
+The flow of 4df34db on the same views (``make route-top SLICE_VIEW_STAGE=trial_views``, 5 threads)
+keeps the second CUGR route, which gives the repaired nets guides, and then gives every net that
+still leaves its pins' box by more than 20 um a corridor 3 um wider than that box on M1 to M7.
+The slices stand a channel apart with no channel over 10 um (9.984 um below slice 0, 9.992 um
+above), and ctl_clk is balanced 20 ps after clk's target.
+
+.. code-block:: text
+
+   flow: round 22, target 695.3 ps, ... ctl_clk 708
+   repair:   Inserted 2205 hold buffers
+   groute:   flow: 50 nets leave their pins' box by more than 20 um
+   groute:   worst slack max 3.27   worst slack min 8.00   tns max 0.00
+   reroute:  flow: 28 detoured nets given a corridor of 3 um over their pins
+   reroute:  flow: 0 nets leave their pins' box by more than 20 um
+   reroute:  worst slack max -7.63   worst slack min 7.78   tns max -11.03
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-trial-5
+     - top-trial-6
+   * - Hold buffers (repair, global route)
+     - 2,819, 84
+     - 2,205, 106
+   * - Setup after the final global route
+     - -209.7 ps
+     - -7.6 ps
+   * - Nets detoured after the final global route
+     - 28
+     - 0

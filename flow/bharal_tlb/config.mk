@@ -106,7 +106,7 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.1 M7 0.1
 export GRT_DETOUR_LIMIT_UM = 20
 # Each detoured net is given a corridor this much wider than its pins' box on every layer
 export GRT_CORRIDOR_UM     = 3
-# Detailed-route passes at most: the layout goes on to sign-off with what is left after them.
-# The first pass of top-stages-3 and of the top trial on the placed slice of cd61f39 left some
-# 50,000 to 60,000 markers after an hour, so three passes are what a session can give the top.
-export DROUTE_END_ITER    = 3
+# Detailed-route passes at most: the layout goes on to sign-off with what is left after them. On
+# the grid built before placement the first pass left about 9,000 markers (top-trial-6) against
+# 70,419 on top-route-4, whose third pass ended at 725.
+export DROUTE_END_ITER    = 6
