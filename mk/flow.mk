@@ -57,7 +57,8 @@ route-slice: place-slice
 	$(call flow_stage,tlb_slice,SLICE,repair,stitch,$(SLICE_SDC))
 	$(call flow_stage,tlb_slice,SLICE,groute,repair,$(SLICE_SDC))
 	$(call flow_stage,tlb_slice,SLICE,droute,groute,$(SLICE_SDC))
-	$(call flow_stage,tlb_slice,SLICE,final,droute,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,eco,droute,$(SLICE_SDC))
+	$(call flow_stage,tlb_slice,SLICE,final,eco,$(SLICE_SDC))
 	$(call flow_stage,tlb_slice,SLICE,gds,final,$(SLICE_SDC))
 
 abstract-slice: route-slice

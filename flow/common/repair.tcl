@@ -76,7 +76,7 @@ proc feed_gate_enables_early {buffer_cell} {
       incr sy $y
     }
     set buffer [odb::dbInst_create $block $master "enable_feed_$count"]
-    set net [odb::dbNet_create $block "enable_feed_$count"]
+    set net [odb::dbNet_create $block "enable_feed_net_$count"]
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     foreach pin $pins {

@@ -78,6 +78,11 @@ export HOLD_MARGIN_PS  = 8
 # Buffer that feeds clock-gate enables from an input port's first buffer
 export ENABLE_FEED_BUFFER = BUFx12f_ASAP7_75t_L
 
+# ECO on the routed slice: Vt swaps until setup and hold have this margin (ps), and the leaf
+# buffers of clock nets whose register pins see more slew than this at SS (ps) to SLVT
+export ECO_MARGIN_PS      = 6
+export ECO_CLOCK_SLEW_PS  = 80
+
 # Routing
 export ROUTING_ADJUSTMENT = 0.25
 export GRT_USE_CUGR       = 0

@@ -1,0 +1,145 @@
+# Slice ECO on the routed database
+
+source $::env(PROJECT_ROOT)/flow/common/procs.tcl
+
+# Time the functional mode, as sign-off does: the flow's own mode also times the scan enable at
+# the functional clock
+set ::env(SIGNOFF_MODE) func
+open_stage both 1
+set block [ord::get_db_block]
+
+# Time on extracted parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(BUILD_DIR)/eco.spef
+read_spef -corner slow $::env(BUILD_DIR)/eco.spef
+read_spef -corner fast $::env(BUILD_DIR)/eco.spef
+
+# Rename every net that shares its name with an instance. The repair stage of 78d3698 named the
+# rst_n enable feed's net after its buffer, and the netlist of slice-route-7 could not be read
+# (yosys: cannot add cell enable_feed_0, a signal of that name exists).
+set names [dict create]
+foreach inst [$block getInsts] {
+  dict set names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  if {[dict exists $names [$net getName]]} {
+    set old [$net getName]
+    $net rename ${old}_net
+    puts "flow: net $old renamed ${old}_net"
+  }
+}
+
+# Only Vt swaps follow: the flavors share their layout, so no wire moves
+proc flavor {inst suffix} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem current]} {
+    return 0
+  }
+  if {$current eq $suffix} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $stem$suffix]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
+      lappend cells $inst
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Setup: cells of each failing path to SLVT, worst path first
+set margin $::env(ECO_MARGIN_PS)
+set swapped 0
+for {set round 0} {$round < 20} {incr round} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max $margin]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set changed 0
+  foreach path $paths {
+    foreach inst [path_cells $path] {
+      incr changed [flavor $inst SL]
+    }
+  }
+  incr swapped $changed
+  if {$changed == 0} {
+    break
+  }
+}
+puts "flow: $swapped cells swapped to SLVT for setup"
+
+# Hold: one cell of each failing path a flavor slower, kept only while setup still meets there
+set slowed 0
+for {set round 0} {$round < 20} {incr round} {
+  set failing {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 50 -slack_max $margin] {
+    lappend failing [list [get_full_name [get_property $path endpoint]] [path_cells $path]]
+  }
+  set changed 0
+  foreach item $failing {
+    lassign $item endpoint cells
+    foreach inst $cells {
+      set before [regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] ""]
+      if {![flavor $inst [dict get {SL L L R R R} $before]]} {
+        continue
+      }
+      if {[get_property [get_pins $endpoint] slack_max] < $margin} {
+        flavor $inst $before
+        continue
+      }
+      incr changed
+      break
+    }
+  }
+  incr slowed $changed
+  if {$changed == 0} {
+    break
+  }
+}
+puts "flow: $slowed cells slowed a flavor for hold"
+
+# Clock leaves whose registers see slow edges: their buffers to SLVT
+set leaves 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set pin [get_pins -quiet [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set slew [get_property $pin slew_max_rise]
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$driver ne "" && $worst > $::env(ECO_CLOCK_SLEW_PS) && [flavor $driver SL]} {
+    incr leaves
+  }
+}
+puts "flow: $leaves clock leaf buffers swapped to SLVT for slew"
+
+save_stage
+
+# Report the worst of both corners on the extracted parasitics
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
