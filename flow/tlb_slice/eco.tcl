@@ -8,11 +8,20 @@ set ::env(SIGNOFF_MODE) func
 open_stage both 1
 set block [ord::get_db_block]
 
-# Time on extracted parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(BUILD_DIR)/eco.spef
-read_spef -corner slow $::env(BUILD_DIR)/eco.spef
-read_spef -corner fast $::env(BUILD_DIR)/eco.spef
+# Time on extracted parasitics. The extraction runs in a session of its own, because
+# extract_parasitics drops the router's patches from the database: the first ECO of
+# slice-route-7 saved the database after it, and sign-off's LVS found 3 M2 wires of the database
+# missing from the GDS (slice-signoff-5).
+set spef $::env(BUILD_DIR)/eco.spef
+set extract [open $::env(BUILD_DIR)/eco_extract.tcl w]
+puts $extract "read_db $::env(STAGE_IN)"
+puts $extract "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $extract "write_spef $spef"
+close $extract
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  $::env(BUILD_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 
 # Rename every net that shares its name with an instance. The repair stage of 78d3698 named the
 # rst_n enable feed's net after its buffer, and the netlist of slice-route-7 could not be read
@@ -121,6 +130,11 @@ foreach net [$block getNets] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
       continue
+    }
+    # Leaves only: a faster branch buffer takes its registers further ahead of the mean
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && ![string match clkload* [[$iterm getInst] getName]]} {
+      set driver ""
+      break
     }
     set pin [get_pins -quiet [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
     if {[llength $pin] == 0} {
