@@ -56,6 +56,14 @@ proc straighten_detours {limit_um margin_um} {
   for {set level 1} {$level <= 7} {incr level} {
     lappend layers [$tech findLayer M$level]
   }
+  set slice_rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      # Leave the slice's edge pins inside the corridor's lower layers
+      set edge [expr {round($::env(MACRO_HALO) * $dbu)}]
+      lappend slice_rows [expr {[[$inst getBBox] yMin] + $edge}] [expr {[[$inst getBBox] yMax] - $edge}]
+    }
+  }
   set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -83,14 +91,48 @@ proc straighten_detours {limit_um margin_um} {
     if {max($px0 - $gx0, $py0 - $gy0, $gx1 - $px1, $gy1 - $py1) <= $limit} {
       continue
     }
-    set corridor [odb::Rect]
-    $corridor init [expr {max([$die xMin], $px0 - $margin)}] [expr {max([$die yMin], $py0 - $margin)}] \
-      [expr {min([$die xMax], $px1 + $margin)}] [expr {min([$die yMax], $py1 + $margin)}]
+    set x0 [expr {max([$die xMin], $px0 - $margin)}]
+    set y0 [expr {max([$die yMin], $py0 - $margin)}]
+    set x1 [expr {min([$die xMax], $px1 + $margin)}]
+    set y1 [expr {min([$die yMax], $py1 + $margin)}]
     $net clearGuides
-    foreach layer $layers upper [concat [lrange $layers 1 end] [list ""]] {
-      odb::dbGuide_create $net $layer $layer $corridor 0
-      if {$upper ne ""} {
-        odb::dbGuide_create $net $layer $upper $corridor 0
+
+    # M7 runs the whole corridor; the layers below only where no slice stands, since their
+    # obstructions cover M1 to M6 (on top-route-5 the router left 77 shorts with the slices and
+    # their M6 straps where the corridor reached into them)
+    set spans [list [list $y0 $y1]]
+    foreach {low high} $slice_rows {
+      set cut {}
+      foreach span $spans {
+        lassign $span a b
+        if {$b <= $low || $a >= $high} {
+          lappend cut $span
+          continue
+        }
+        if {$a < $low} {
+          lappend cut [list $a $low]
+        }
+        if {$b > $high} {
+          lappend cut [list $high $b]
+        }
+      }
+      set spans $cut
+    }
+    set top [lindex $layers end]
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net $top $top $box 0
+    foreach span $spans {
+      lassign $span a b
+      set box [odb::Rect]
+      $box init $x0 $a $x1 $b
+      foreach layer $layers upper [concat [lrange $layers 1 end] [list ""]] {
+        if {$layer ne $top} {
+          odb::dbGuide_create $net $layer $layer $box 0
+        }
+        if {$upper ne ""} {
+          odb::dbGuide_create $net $layer $upper $box 0
+        }
       }
     }
     incr count
