@@ -66,6 +66,7 @@ proc split_clock_leaves {span_um} {
   set span [expr {$span_um * [$block getDbUnitsPerMicron]}]
   set split 0
   set added 0
+  set moved 0
   foreach net [$block getNets] {
     set driver ""
     set sinks {}
@@ -112,6 +113,24 @@ proc split_clock_leaves {span_um} {
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$width + $height <= $span} {
+      # A narrow leaf whose buffer stands apart, beside a dummy load, moves among its sinks. On
+      # slice-route-7 eleven replay-entry leaves stood about 45 um from registers that lay within
+      # 17 um of each other, and those read 64.2 ps of clock slew at TT (slice-signoff-6).
+      lassign [[$buffer findITerm Y] getAvgXY] - bx by
+      set farthest 0
+      foreach p $points {
+        set farthest [expr {max($farthest, abs([lindex $p 0] - $bx) + abs([lindex $p 1] - $by))}]
+      }
+      if {$farthest > $span / 2} {
+        set master [$buffer getMaster]
+        set x [expr {int(([tcl::mathop::+ {*}$xs]) / [llength $xs]) - [$master getWidth] / 2}]
+        set y [expr {int(([tcl::mathop::+ {*}$ys]) / [llength $ys]) - [$master getHeight] / 2}]
+        $buffer setLocation $x $y
+        foreach iterm $loads {
+          [$iterm getInst] setLocation [expr {$x + [$master getWidth]}] $y
+        }
+        incr moved
+      }
       continue
     }
     # More groups until each spans at most the limit
@@ -175,6 +194,52 @@ proc split_clock_leaves {span_um} {
     }
     incr split
   }
+
+  # Registers that hang on a branch net beside its buffers get a leaf buffer of their own, like
+  # the branch's other registers. The tree builder put u_fill/write_data[56] on a branch of the
+  # fill data gate on slice-route-7, one buffer ahead of the rest: port skew 72 ps at SS.
+  set leafed 0
+  foreach net [$block getNets] {
+    set driver ""
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match clkload* [$inst getName]] || [string match ICG* $name]} {
+        continue
+      } elseif {[string match BUF* $name]} {
+        lappend buffers $inst
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend registers $iterm
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || [llength $buffers] == 0 ||
+        [llength $registers] == 0} {
+      continue
+    }
+    set master [[lindex $buffers 0] getMaster]
+    set leaf [odb::dbInst_create $block $master "[$driver getName]_leaf"]
+    set leaf_net [odb::dbNet_create $block "[$net getName]_leaf"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    set sx 0
+    set sy 0
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] - x y
+      incr sx $x
+      incr sy $y
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    $leaf setLocation [expr {$sx / [llength $registers] - [$master getWidth] / 2}] \
+      [expr {$sy / [llength $registers] - [$master getHeight] / 2}]
+    $leaf setPlacementStatus PLACED
+    incr leafed [llength $registers]
+  }
   global_connect
-  puts "flow: $split clock leaf nets over $span_um um split, $added leaf buffers added"
+  puts "flow: $split clock leaf nets over $span_um um split, $added leaf buffers added, $moved moved among their sinks, $leafed branch registers on leaves of their own"
 }
