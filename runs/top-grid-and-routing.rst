@@ -103,3 +103,7 @@ above), and ctl_clk is balanced 20 ps after clk's target.
    * - Nets detoured after the final global route
      - 28
      - 0
+
+The first detailed-route pass of top-trial-6 ended with 14,017 markers in 45 minutes on 5
+threads, against 70,419 after the first pass of top-route-4. The trial was stopped there for the
+layout on the new slice's views (top-route-5).

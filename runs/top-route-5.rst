@@ -1,0 +1,88 @@
+Top on 10 um channels and the grid built before placement (top-route-5, top-signoff-5)
+=======================================================================================
+
+The top of 86a5ec6 was built from synthesis to GDS in a separate work tree with
+``make route-top FLOW_THREADS=10``, on the views of slice-route-7 (a mean register latency of
+293.6 ps), and signed off in every mode with ``signoff run signoff/bharal_tlb.toml -j 8 --record``
+after its databases were copied into the main tree. Its flow is the one of the trials in
+``runs/top-grid-and-routing.rst``: 10 um channels on a 265 x 791 um die, the whole grid before
+placement, an M8 and M9 mesh of 1.8 um straps on a 10 um pitch under the bump map of the die,
+global routing with CUGR at lower adjustments on the upper layers, corridors for the nets that the
+second route still detours, the slice's leaf split on the top's trees and ctl_clk 20 ps after clk.
+The slice's ECO stage rewrote the slice views after this top's synthesis; the top was not built
+again for that.
+
+Flow
+----
+
+Stage times (s): gplace 136, cts 162, stitch 20, repair 69, groute 407, reroute 42,
+droute 3,116, final 13, gds 12.
+
+.. code-block:: text
+
+   flow: 80 bumps (VDD 40, VSS 40), 640 feed points, first at 32.5, 20.5 um
+   flow: u_slice0 x 5.04..260.04 y 39.984..124.984, channel below 9.984 um (9.992 um for the others)
+   flow: round 26, target 793.1 ps, ... slice_0 791, ... ctl_clk 805
+   flow: 4 chains of 1218 to 1218 flops, 1 lockup latches
+   repair:  Inserted 2272 hold buffers
+   groute:  flow: 68 nets leave their pins' box by more than 20 um
+   groute:  worst slack max -0.00   worst slack min 8.07   tns max 0.00
+   reroute: flow: 29 detoured nets given a corridor of 3 um over their pins
+   droute:  markers after each pass 15169 1559 319 129 119 116 116
+
+Detailed routing took 51 minutes against some 66 for three passes of top-route-4. The 116
+markers that it could not clear lie on corridor nets: the corridors reached M1 to M6 through the
+slices, and the router ran those nets on M6 inside a slice's obstruction and onto its M6 straps
+(77 shorts). The corridors now give the lower layers only outside the slices (a9db542).
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   fail shorts: 22 shorts: VDD to net9704 on V6 at 88.656 213.262 um, ...
+   fail hold/func/SS: -0.01398 ns, scan_in[3] to u_slice0/scan_in[3]; 42 of 12713 endpoints miss
+   fail hold/func/FF: -0.009104 ns, l2_rsp_data[176] to u_broadcast/response_data_q[176]$_DFF_P_/D; 105 of 12713 endpoints miss
+   fail drop/VDD: 3.4827 % (at most 1.8), 24.4 mV at u_slice3 (132.534, 367.497)
+   fail drop/VSS: 3.4606 % (at most 1.8), 24.2 mV at u_slice2 (132.534, 272.121)
+   fail port_skew/func/SS/clk: 0.056322 ns (at most 0.04715), u_bus_stage3/bc_vol_out[2]$_SDFF_PN0_/CLK
+   fail slew/func/TT: 85.986 ps (at most 60), u_tap/status_shift_q[56]$_DFFE_PN0P_/CLK; 96 of 5013 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-route-4 / top-signoff-4
+     - top-route-5 / top-signoff-5
+   * - Die
+     - 265 x 807 um, 12 um channels
+     - 265 x 791 um, channels of 9.984 to 9.992 um
+   * - Setup at SS
+     - -1,371 ps (``res_data[40]``)
+     - met
+   * - Hold
+     - -68 ps (input ports)
+     - -14.0 ps at SS, -9.1 ps at FF (input ports)
+   * - Slew and capacitance
+     - 2.09 ns at ``hold13211/A``
+     - met
+   * - Router markers after the last pass
+     - 725 (three passes)
+     - 116 (seven passes)
+   * - Shorts in the LVS trace
+     - 27
+     - 22
+   * - Static IR drop, VDD and VSS
+     - 7.72% and 13.41% (top-ir-4)
+     - 3.48% and 3.46%
+   * - Hold cells (own check)
+     - 11.2% of cell area
+     - 6.92% (2,330 cells)
+
+The mesh halved the drop but left it at twice the limit. The worst points are slice pins at
+x = 132.5 um, the middle of the die, in slices 2 and 3; where along the path from bump to slice
+pin the drop accumulates has not been measured. The design specification's estimate of the mesh
+(about 8 mV) is a third of the 24.4 mV found. The input-hold misses are on ports that feed
+slice pins and the L2 response registers, and the slice views changed after this top's
+repairs. The ``tck`` tree's leaves have the same cause as the slice's slow leaves (a leaf buffer
+apart from its registers), which the clock stage of 1fd55de addresses.

@@ -14,21 +14,20 @@ with memory BIST. It is built in ASAP7 for 943 ps (1.06 GHz) at SS.
 The routed slice above; the routed top, with the eight slices as blocks, is
 `runs/top-routed.png`.
 
-The design is **not signed off**. Both levels of cd61f39 are routed to GDS with
-scan chains and clock trees, and the sign-off command has run on each in every
-mode at SS, TT and FF. The slice (slice-route-6, slice-signoff-3) gives SIGNOFF
-FAIL on two misses: setup -5.9 ps on four clock-gate enables from `rst_n`, and
-clock-pin slew at TT of 76.7 ps on 18 pins against 60 ps. The top
-(top-route-4, top-signoff-4) was routed with three detailed-route passes and
-left 725 router markers, 27 shorts in the trace and port-timing misses; its
-static IR drop is 7.7% on VDD and 13.4% on VSS against 1.8%. On the slice's
-timing views, register-to-register timing of the top meets in every mode and
-corner; flat timing of the whole unit (`make check-flat`) finds setup misses of
-up to 246 ps into slice 0 on nets that the top's second global route detoured,
-beside the port misses. The BIST runs and the 68-chain scan shift pass on the
-final netlists of both levels. Each miss stands
-in `signoff/pending` with its figure; the records are `runs/slice-route-6.rst`
-and `runs/top-route-4.rst`.
+The design is **not signed off**. In this pass the slice (slice-route-7 with
+its ECO stage, slice-signoff-6) passes every sign-off check but one: clock-pin
+slew at TT is 64.2 ps on 11 pins (limit 60 ps) and one port register sits
+72.5 ps ahead of the mean (limit 47.2 ps). Setup (+17.7 ps), hold (+3.0 ps),
+DRC, LVS, routing, IR drop (0.27%) and the gate-level runs pass. The top
+(top-route-5, top-signoff-5) is built on a 265 x 791 um die with 10 um
+channels, the whole power grid before placement and an M8 and M9 mesh under a
+bump map taken from the die. Its setup and electrical checks pass; it misses
+input hold by up to 14 ps, keeps 116 router markers and 22 shorts where
+detoured nets were given corridors through the slices, drops 3.48% (VDD) and
+3.46% (VSS) against 1.8%, and misses `tck` clock-pin slew (86 ps) and one port
+register's skew (56 ps). Each miss stands in `signoff/pending` with its figure;
+the records are `runs/slice-route-7.rst`, `runs/top-grid-and-routing.rst` and
+`runs/top-route-5.rst`.
 
 ## RTL freeze
 
