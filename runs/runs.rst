@@ -336,3 +336,63 @@ taps, macros apart.
      - 3,932 hold cells (11.2% of cell area)
      - 3,577.9 (3,963.5 with taps)
      - 83.4%
+   * - `slice-route-7 <slice-route-7.rst>`_, slice-signoff-4
+     - 78d3698
+     - slice
+     - GDS, sign-off in every mode (FAIL: netlist unreadable)
+     - -3.2 (sign-off)
+     - not read
+     - -0.2 (sign-off, ``fp_data[2]`` at FF)
+     - 0
+     - 0 router markers
+     - not measured
+     - not measured
+     - not measured
+   * - `slice-route-7 with its ECO <slice-route-7.rst>`_, slice-signoff-6
+     - 78d3698 to droute, ECO stage of 73be125
+     - slice
+     - GDS, sign-off in every mode (FAIL: clocks only)
+     - +17.7 (sign-off)
+     - 0
+     - +3.0 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 2,137 hold cells (3.5% of cell area)
+     - 4,491.3 (sign-off)
+     - 55.3%
+   * - `top-trial-5 <top-grid-and-routing.rst>`_
+     - flow of 52f4377, placed slice's LEF with slice-route-6's Liberty
+     - top
+     - global route (stopped)
+     - -209.7 (flow, second route)
+     - -1.97
+     - -87.0 (flow)
+     - 26 (CUGR, first route)
+     - not run
+     - 2,903 hold buffers
+     - not measured
+     - 84.8% (placed)
+   * - `top-trial-6 <top-grid-and-routing.rst>`_
+     - 4df34db, the same views
+     - top
+     - first detailed-route pass (stopped)
+     - -7.6 (flow, after the second route)
+     - -0.01
+     - +7.8 (flow)
+     - 0 (CUGR)
+     - 14,017 router markers after the first pass
+     - 2,311 hold buffers
+     - not measured
+     - not measured
+   * - `top-route-5 <top-route-5.rst>`_, top-signoff-5
+     - 86a5ec6, views of slice-route-7
+     - top
+     - GDS, sign-off in every mode (FAIL)
+     - met (sign-off)
+     - 0
+     - -14.0 (sign-off, input ``scan_in[3]`` at SS)
+     - 113 (CUGR, first route), 118 (second)
+     - 116 router markers after seven passes; 22 shorts in the LVS trace
+     - 2,330 hold cells (6.9% of cell area)
+     - 3,808.7 with taps
+     - 85.0%

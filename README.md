@@ -37,19 +37,16 @@ the column reset's buffer tree missed setup by 177 ps in placement trial
 top-stages-1 (`runs/top-stage-placement.rst`). A later RTL change needs a
 reason from a report, a review finding or a failing test.
 
-| Level | Standard cells | Macros | Outline now | Outline at 54% |
+| Level | Standard cells | Macros | Outline | Outline goal |
 |---|---|---|---|---|
-| Slice | 4,419.6 um2 (4,517.1 um2 with taps), 27,163 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um, core 253.92 x 83.70 um | die 255 x 86.62 um, core 253.92 x 85.32 um (316 rows) |
-| Top | 3,577.9 um2 (3,963.5 um2 with taps), 24,567 cells routed; 14,124 cells after synthesis | eight slices, 173,400 um2 | die 265 x 807 um (12 um channels) | die 265 x 819.5 um |
+| Slice | 4,491.3 um2 (sign-off, slice-signoff-6), 27,163 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um (21,675 um2), core 253.92 x 83.70 um | at most 22,100 um2 |
+| Top | 3,808.7 um2 with taps (own check on top-route-5); 14,124 cells after synthesis | eight slices, 173,400 um2 | die 265 x 791 um (209,615 um2), channels of 9.984 to 9.992 um | at most 213,100 um2 |
 
-Slice figures are from the sign-off run slice-signoff-3 and the own checks on
-the same database (55.0% utilization, cells with taps and macros over the
-core). The top's are from the own checks on the final database of top-route-4
-(83.4%). The channels between the slices are 12 um (8 um in the plan), because
-at 8 um global routing left 23,031 of wire overflow in them
-(`runs/top-channels-and-grid.rst`). The unit outline follows from the slice's:
-a 30 um south strip, a 12 um channel below each slice, and the core margin
-above the last, so 42 + 7 x 98.62 + 86.62 + 0.46 = 819.5 um.
+The unit outline follows from the slice's: a 30 um south strip, a 10 um
+channel below each slice (the specification's limit), and 1 um above the last
+slice for the core margin, so 30 + 8 x (10 + 85) + 1 = 791 um. At 8 um the
+channels overflowed in global routing (`runs/top-channels-and-grid.rst`); the
+top of this pass routes them at 10 um (`runs/top-route-5.rst`).
 
 ## Targets and results
 
@@ -59,21 +56,22 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 943 ps at SS, every mode, SS and FF | slice: setup -5.9 ps (4 clock-gate enables from `rst_n`), hold +2.2 ps; top: register-to-register setup and hold met, output setup -1.37 ns on `res_data[40]` (a detoured net) and up to -92 ps on 136 other `res_data` outputs, input hold up to -68 ps; flat timing of the unit: setup -1,463.5 ps, hold -53.2 ps at SS | slice-signoff-3, top-signoff-4, `make check-flat` on both |
+| Clock | 943 ps at SS, every mode, SS and FF | slice: setup +17.7 ps, hold +3.0 ps; top: setup met in every mode, input hold -14.0 ps at SS and -9.1 ps at FF (42 and 105 port endpoints); flat timing of the unit: see Open items | slice-signoff-6, top-signoff-5 |
 | Throughput | 64 tile translations a cycle | 64.00 | unit bench `workload`, sign-off bench check |
 | Hit latency | at most 8 cycles | 7 | unit bench `workload` |
 | Slice size | about 24,000 cells | 27,163 after synthesis (`REPLAY_DEPTH` 8) | `runs/slice-replay-depth.rst` |
 | Top size | about 13,000 cells of its own | 14,124 after synthesis | `make synth-top`, top-route-4 |
-| Slice utilization | 54% | 55.0% routed (cells with taps and macros over the core) | own check on slice-route-6 |
-| SLVT share | at most 32% of cells at each level | slice 18.1% (14.1% of area), top 14.9% (10.6%) | own check on the final databases of slice-route-6 and top-route-4 |
-| Hold buffers | under 8% of cell area | slice 3.6% (2,195 cells); top 11.2% (3,932 cells, 3,844 of them HB delay cells), a miss | own check on the same databases |
-| Static IR drop | 0.6% in a slice, 1.8% at the top | slice 0.27% on VDD and VSS; top 7.7% on VDD and 13.4% on VSS, a miss | slice-signoff-3, top-ir-4 |
-| Power | | slice 59.9 mW on the workload (estimate) | slice-signoff-3 |
+| Outline | slice at most 22,100 um2, unit at most 213,100 um2 | slice 21,675 um2 (255 x 85 um), unit 209,615 um2 (265 x 791 um) | `die_area_um2` goals in slice-signoff-6 and top-signoff-5 |
+| Slice utilization | 54% | 55.3% routed (cells with taps and macros over the core) | own check on slice-route-7 |
+| SLVT share | at most 32% of cells at each level | slice 18.8%, top 16.1% (11.2% of area) | own check on the final databases of slice-route-7 and top-route-5 |
+| Hold buffers | under 8% of cell area | slice 3.47% (2,137 cells); top 6.92% (2,330 cells) | own check on the same databases |
+| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.27% on VDD and VSS at the workload, the same at the BIST load (59.93 mW against 59.89 mW, ir-bist-slice on the slice of cd61f39); top 3.48% on VDD and 3.46% on VSS, a miss; the top's BIST load is not measured yet | slice-signoff-6, top-signoff-5 |
+| Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-6, top-signoff-5 |
 | Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice`, `make scan-shift-top` on top-route-4 |
 | BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the final netlists of both levels | `make bist-gate` on top-route-4 |
 | Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI (passed again in slice-signoff-3 and top-signoff-4) |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220; passed again in slice-signoff-3); top passed in top-signoff-4 | sign-off's mutants check |
-| DRC, LVS, routing | clean | slice: DRC and LVS pass, no router marker; top: 725 router markers after three passes, 27 shorts in the LVS trace | slice-signoff-3, top-signoff-4 |
+| DRC, LVS, routing | clean | slice: DRC and LVS pass, no router marker; top: 116 router markers after seven passes, 22 shorts in the LVS trace | slice-signoff-6, top-signoff-5 |
 | Protocol models | ownership, data, order, deadlock | all properties hold | `make model`, `doc/models.rst` |
 
 Lockup latches: no chain joins registers of two partitions, since every slice
@@ -90,35 +88,34 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 
 ## Open items
 
-- Slice (`signoff/pending`, slice-signoff-3): setup -5.9 ps at SS on four
-  replay-slot clock-gate enables from `rst_n` (the input budget counts from the
-  registers' clock latency, and the gates' own clock is 123 ps earlier), and
-  clock-pin slew at TT of 76.7 ps on 18 leaves of the gated replay-entry trees
-  (limit 60 ps). Both need an ECO on the routed slice, which changes the views
-  that the top was built from, so they wait for the next layout pass.
-- Top detailed routing was capped at three passes to fit the session: 70,419
-  router markers after the first pass, 4,973 after the second, 725 at the end,
-  and the LVS trace found 27 shorts, one of them VDD to VSS. A repair run of the
-  router on the routed database (a stage tried and not kept) began with 1,124
-  markers and took 26 minutes a pass on 10 threads, as long as a late pass of
-  the first route; the next pass should give detailed routing more passes.
-- Top timing at the ports: `res_data[40]` misses output setup by 1.37 ns
-  because the second global route sent its net round the column (2.1 ns of
-  slew at `hold13211/A`); 136 other `res_data` outputs miss by up to 92 ps, and
-  input hold misses by up to 68 ps (`scan_in[64]`, `l2_rsp_id`, `l2_rsp_valid`,
-  `fp_valid`, `l2_rsp_data`, `fp_data`).
-- Top clocks: `tck` clock-pin slew at TT of 94.2 ps on 62 pins (limit 60 ps),
-  and port-register skew of 96 ps at SS on three registers of bus stage 3
-  (limit 47 ps).
-- Top static IR drop is 7.7% on VDD and 13.4% on VSS against 1.8% (top-ir-4);
-  the worst points lie in the slices, whose own drop is 0.27%, so the top's
-  path from the M9 straps to the slices' M6 pins needs a denser mesh.
-- Top hold cells are 11.2% of its standard-cell area against 8%.
-- Flat timing of the unit (`make check-flat`, both levels' final netlists and
-  SPEFs): setup -1,463.5 ps at SS (`res_data[40]`) and -246.2 ps from the
-  broadcast bus into slice 0, hold -53.2 ps from `scan_in[4]` into slice 0
-  (`runs/top-route-4.rst`).
-- Model cases 18 to 20 of `doc/models.rst` have no bench replay yet.
+- Slice clocks (`signoff/pending`, slice-signoff-6): clock-pin slew at TT of
+  64.2 ps on 11 pins (limit 60 ps), on replay-entry leaves whose buffer stands
+  about 45 um from its registers, and `u_fill/write_data[56]` 72.5 ps ahead of
+  the mean (limit 47.2 ps), hung by the tree builder on a branch net. The clock
+  stage of 1fd55de moves such leaf buffers and gives branch registers a leaf of
+  their own; it needs the next slice layout, and then a top on its views.
+- Top routing (top-signoff-5): 116 router markers and 22 shorts in the LVS
+  trace, on nets that the reroute stage gave corridors through the slices'
+  lower layers. The corridors of a9db542 keep M1 to M6 outside the slices; the
+  top on the final slice views with them (top-route-6) left 9,089 markers after
+  its first pass against 15,169, and was still routing when this was written.
+- Top hold: -14.0 ps at SS on `scan_in` ports into slice 0 and -9.1 ps at FF on
+  `l2_rsp_data` into the response registers. The slice's views changed under
+  its ECO after this top's repairs.
+- Top IR drop: 3.48% on VDD and 3.46% on VSS against 1.8%, half the drop of the
+  coarser mesh but three times the design specification's estimate. The worst
+  points lie on the slices' middle line (x = 132.5 um) in slices 2 and 3; where
+  along the path the drop accumulates is not yet measured. The top's BIST-load
+  IR (`make ir-bist-top`) has not been run.
+- Top clocks: `tck` clock-pin slew at TT of 86.0 ps on 96 pins (limit 60 ps),
+  with the cause of the slice's slow leaves, and one register of bus stage 3
+  56.3 ps ahead of the mean (limit 47.2 ps).
+- Top global routing still leaves a CUGR wire overflow of 113 and detours 68
+  nets before the corridors, most of them bus nets whose pins lie under an M7
+  strap pair; the slice's bus pins should leave gaps where the top's M7 straps
+  cross it (`runs/top-grid-and-routing.rst`).
+- Flat timing of the unit on the layouts of this pass: see the runs record of
+  `make check-flat` below.
 
 ## Documents
 
