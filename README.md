@@ -67,7 +67,7 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 | Hold buffers | under 8% of cell area | slice 3.47% (2,137 cells); top 6.92% (2,330 cells) | own check on the same databases |
 | Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.27% on VDD and VSS at the workload, the same at the BIST load (59.93 mW against 59.89 mW, ir-bist-slice on the slice of cd61f39); top 3.48% on VDD and 3.46% on VSS, a miss; the top's BIST load is not measured yet | slice-signoff-6, top-signoff-5 |
 | Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-6, top-signoff-5 |
-| Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice`, `make scan-shift-top` on top-route-4 |
+| Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice`, `make scan-shift-top` on slice-route-7 and top-route-5 |
 | BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the final netlists of both levels | `make bist-gate` on top-route-4 |
 | Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI (passed again in slice-signoff-3 and top-signoff-4) |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220; passed again in slice-signoff-3); top passed in top-signoff-4 | sign-off's mutants check |
@@ -114,8 +114,12 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   nets before the corridors, most of them bus nets whose pins lie under an M7
   strap pair; the slice's bus pins should leave gaps where the top's M7 straps
   cross it (`runs/top-grid-and-routing.rst`).
-- Flat timing of the unit on the layouts of this pass: see the runs record of
-  `make check-flat` below.
+- Flat timing of the unit (`make check-flat` on the netlists and SPEFs of
+  slice-signoff-6 and top-signoff-5, run check-flat-5): setup +9.5 ps at SS in
+  func and bist (-1,463.5 ps on the layouts of cd61f39), hold -43.2 ps at SS
+  from `scan_in[3]` into slice 0's chain, -12.1 ps in shift and capture, and
+  setup -65.3 ps in jtag mode from the TAP's test control register into the
+  slices, where the slice's own flow reads -27.9 ps on its scan-enable tree.
 
 ## Documents
 
@@ -147,9 +151,11 @@ four-state reset check with its failing case. It ends with a line
 | `make model` | Murphi models (about 5 minutes, outside CI) |
 | `make mutants-top` | The unit's mutant check (about 15 minutes, outside CI) |
 | `make place`, `make route` | Both levels through detailed placement, or to the GDS |
-| `make check-floorplan` | The placed slice held to its floorplan targets |
+| `make check-floorplan`, `make check-floorplan-top` | The placed slice, or the placed top, held to its floorplan targets (channels, column, pin sides, layers, bumps at the top); each has a `-bad` case that must fail |
+| `make bump-map`, `make check-bump-map` | Copy the bump sources that the top's power stage wrote into `signoff/bharal_tlb.toml`, or compare them (with `check-bump-map-bad`) |
+| `make ir-bist-slice`, `make ir-bist-top` | Power and IR drop at the BIST load beside the workload's, against the same limits |
 | `make signoff` | Both levels to GDS, the sign-off command at both levels, then flat timing, cell mix, utilization, scan shift, BIST on the netlists, the four-state check and the floorplan check; ends with `N passed, M failed` |
-| `make checks`, `make checks-bad` | The own checks (flat timing in sta, SLVT share and hold cells, utilization), and their failing cases |
+| `make checks`, `make checks-bad` | The own checks (flat timing in sta, SLVT share and hold cells, utilization), and their failing cases (all 8 failed as intended in checks-bad-5, after the flat check's SPEF divider and clock-load fixes) |
 | `make scan-shift-slice`, `make scan-shift-top`, `make bist-gate` | Gate-level scan shift of every chain and BIST runs on the netlists; each has a `-bad` case that must fail |
 | `make pictures` | The routed layouts' pictures in `runs/`, from each level's final database |
 | `make views`, `make views-check`, `make views-check-bad` | Hand-off views of both levels in `build/views/`, their check against the sign-off reports' slack, and its failing case |
