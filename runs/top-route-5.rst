@@ -94,3 +94,25 @@ pin the drop accumulates has not been measured. The design specification's estim
 slice pins and the L2 response registers, and the slice views changed after this top's
 repairs. The ``tck`` tree's leaves have the same cause as the slice's slow leaves (a leaf buffer
 apart from its registers), which the clock stage of 1fd55de addresses.
+
+Own checks on this layout
+-------------------------
+
+.. code-block:: text
+
+   make check-flat (check-flat-5), slice-signoff-6 and top-signoff-5 netlists and SPEFs:
+   ok   flat slow func: setup wns 9.5 ps tns 0.0 ps
+   FAIL flat slow func: hold wns -43.2 ps tns -1308.9 ps      (scan_in[3] into u_slice0's chain)
+   FAIL flat slow shift: hold wns -12.1 ps tns -89.3 ps
+   FAIL flat slow jtag: setup wns -65.3 ps tns -49450.8 ps    (u_tap/test_ctrl_q[0] into the slices)
+   FAIL flat fast func: hold wns -15.4 ps tns -1007.2 ps
+   check-flat: FAIL, 10 of 10 sessions failed
+   make scan-shift-top: SCAN SHIFT PASS: 68 chains, 85000 bits
+   make bist-gate: BIST GATE PASS: 3 runs on the netlists
+   make check-cell-mix: top 2330 hold cells, 6.92% of standard-cell area; SLVT 16.1% of cells
+   make check-utilization: top 85.0%, slice 55.3%
+
+Flat setup in the functional modes went from -1,463.5 ps (cd61f39) to +9.5 ps. The jtag mode
+times the test control register's paths into the slices' scan enable at one clk period, and
+the slice's scan-enable tree, which its own sign-off holds static, takes more of it than the
+top leaves.

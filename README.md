@@ -68,7 +68,7 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 | Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.27% on VDD and VSS at the workload, the same at the BIST load (59.93 mW against 59.89 mW, ir-bist-slice on the slice of cd61f39); top 3.48% on VDD and 3.46% on VSS, a miss; the top's BIST load is not measured yet | slice-signoff-6, top-signoff-5 |
 | Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-6, top-signoff-5 |
 | Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice`, `make scan-shift-top` on slice-route-7 and top-route-5 |
-| BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the final netlists of both levels | `make bist-gate` on top-route-4 |
+| BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the final netlists of both levels | `make bist-gate` on slice-route-7 and top-route-5 |
 | Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI (passed again in slice-signoff-3 and top-signoff-4) |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220; passed again in slice-signoff-3); top passed in top-signoff-4 | sign-off's mutants check |
 | DRC, LVS, routing | clean | slice: DRC and LVS pass, no router marker; top: 116 router markers after seven passes, 22 shorts in the LVS trace | slice-signoff-6, top-signoff-5 |
@@ -119,7 +119,8 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   func and bist (-1,463.5 ps on the layouts of cd61f39), hold -43.2 ps at SS
   from `scan_in[3]` into slice 0's chain, -12.1 ps in shift and capture, and
   setup -65.3 ps in jtag mode from the TAP's test control register into the
-  slices, where the slice's own flow reads -27.9 ps on its scan-enable tree.
+  slices, where the slice's own flow reads -27.9 ps on its scan-enable tree;
+  at FF hold misses by up to 15.4 ps. All 10 sessions fail.
 
 ## Documents
 
