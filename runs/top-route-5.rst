@@ -116,3 +116,13 @@ Flat setup in the functional modes went from -1,463.5 ps (cd61f39) to +9.5 ps. T
 times the test control register's paths into the slices' scan enable at one clk period, and
 the slice's scan-enable tree, which its own sign-off holds static, takes more of it than the
 top leaves.
+
+Next layout (top-route-6)
+-------------------------
+
+The flow of a9db542 (corridors that keep M1 to M6 outside the slices) rebuilt the top from
+synthesis on the final views of slice-route-7 in a separate work tree (7 threads). Its CUGR routes
+detoured 29 nets, all given corridors, and detailed routing went 9,089, 851, 270 and 60 markers
+in its first four passes, against 15,169, 1,559, 319 and 129 on top-route-5. The fifth pass then
+stood at half way for over 25 minutes, at up to 24.8 GB, and the run ended with the session;
+nothing of it was signed off.

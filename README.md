@@ -98,7 +98,8 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   trace, on nets that the reroute stage gave corridors through the slices'
   lower layers. The corridors of a9db542 keep M1 to M6 outside the slices; the
   top on the final slice views with them (top-route-6) left 9,089 markers after
-  its first pass against 15,169, and was still routing when this was written.
+  its first pass against 15,169 and 60 after four, and its fifth pass stalled
+  half way; it ended unfinished (`runs/top-route-5.rst`).
 - Top hold: -14.0 ps at SS on `scan_in` ports into slice 0 and -9.1 ps at FF on
   `l2_rsp_data` into the response registers. The slice's views changed under
   its ECO after this top's repairs.
