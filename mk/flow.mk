@@ -89,7 +89,8 @@ route-top: place-top
 	$(call flow_stage,bharal_tlb,TOP,groute,repair,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/detours.tcl)
 	$(call flow_stage,bharal_tlb,TOP,reroute,groute,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/detours.tcl)
 	$(call flow_stage,bharal_tlb,TOP,droute,reroute,$(TOP_SDC) $(SLICE_VIEWS))
-	$(call flow_stage,bharal_tlb,TOP,final,droute,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,eco,droute,$(TOP_SDC) $(SLICE_VIEWS) flow/common/clock_leaves.tcl)
+	$(call flow_stage,bharal_tlb,TOP,final,eco,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,gds,final,$(TOP_SDC) $(SLICE_VIEWS) build/tlb_slice/final.gds)
 
 place: place-slice place-top

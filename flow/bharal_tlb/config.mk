@@ -96,6 +96,17 @@ export CTS_SLICE_LATENCY_FILE = $(SLICE_VIEWS)/tlb_slice_latency.txt
 export SETUP_MARGIN_PS = 10
 export HOLD_MARGIN_PS  = 8
 
+# ECO on the routed top (ps): Vt swaps until setup has ECO_MARGIN_PS, delay cells until hold has
+# ECO_HOLD_MARGIN_PS, and delay buffers of about ECO_CLOCK_DELAY_PS each ahead of a port register
+# clocked more than the port-skew limit (5% of the period) less ECO_SKEW_MARGIN_PS before the mean
+export ECO_MARGIN_PS       = 6
+export ECO_HOLD_MARGIN_PS  = 10
+export ECO_PORT_SKEW_PS    = 47.15
+export ECO_SKEW_MARGIN_PS  = 10
+export ECO_CLOCK_DELAY_PS  = 20
+# The core clock's inputs are held to this much earlier an arrival in the ECO (see its hold repair)
+export ECO_INPUT_HOLD_PS   = 25
+
 # Routing. The stock global router leaves M7 over the slices unused and overflows M3 there,
 # while the CUGR router takes the column's through wires to M7.
 export GRT_USE_CUGR       = 1

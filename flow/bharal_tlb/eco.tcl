@@ -1,0 +1,314 @@
+# Top ECO on the routed database
+#
+# The top's hold repair runs before routing, on the slice views of its day. top-signoff-6
+# (top-route-6) then missed hold at the input ports by up to 18.3 ps (scan_in[3] into slice 0 at
+# SS, fp_data[50] into slice 0 at FF), and the slice views change whenever the slice is routed
+# again. This stage times the routed top on its extracted wires and the current slice views,
+# repairs hold with delay cells and setup with Vt swaps, places only the new cells, and routes
+# only the nets that changed.
+
+source $::env(PROJECT_ROOT)/flow/common/procs.tcl
+
+# Time the functional mode, as sign-off does: the flow's own mode also times the scan paths at
+# the core clock, where they miss setup and would bar every hold buffer on the scan inputs
+set ::env(SIGNOFF_MODE) func
+open_stage both 1
+set block [ord::get_db_block]
+
+# Extract in a session of its own: extract_parasitics drops the router's patches from the
+# database that it runs on (slice-signoff-5)
+set spef $::env(BUILD_DIR)/eco.spef
+set extract [open $::env(BUILD_DIR)/eco_extract.tcl w]
+puts $extract "read_db $::env(STAGE_IN)"
+puts $extract "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $extract "write_spef $spef"
+close $extract
+exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+  $::env(BUILD_DIR)/eco_extract.tcl >@ stdout 2>@ stderr
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+puts "flow: before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -corner slow -fields {slew cap}
+report_checks -path_delay min -corner fast -fields {slew cap}
+
+# Vt swaps share the layout of the cell, so no wire moves
+proc flavor {inst suffix} {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> stem current]} {
+    return 0
+  }
+  if {$current eq $suffix} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $stem$suffix]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
+      lappend cells $inst
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# Setup: the cells of each path under the margin to SLVT
+set margin $::env(ECO_MARGIN_PS)
+set swapped 0
+for {set round 0} {$round < 20} {incr round} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50 -slack_max $margin] {
+    foreach inst [path_cells $path] {
+      incr changed [flavor $inst SL]
+    }
+  }
+  incr swapped $changed
+  if {$changed == 0} {
+    break
+  }
+}
+puts "flow: $swapped cells swapped to SLVT for setup"
+
+# Every net's pins and every cell's place and master before the ECO, so that the nets that the
+# edits below touch can be found and routed again
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_signature $net]
+  }
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] \
+    [$inst getPlacementStatus]]
+}
+
+# From here the global router follows every edit
+global_route -start_incremental
+
+# Clock leaves: the clock stage's leaf rules on the built tree. On top-route-6 the leaf buffer of
+# eight u_tap/status_shift_q registers (x 27.6 to 32.8 um, y 221 to 226 um) stood at (83.6, 316.2)
+# and their clock pins read 103.3 ps of slew at TT against 60 (top-signoff-6).
+source $::env(PROJECT_ROOT)/flow/common/clock_leaves.tcl
+split_clock_leaves $::env(CTS_LEAF_SPAN_UM)
+
+# Port registers whose clock comes early by more than the port-skew limit less a margin get delay
+# buffers ahead of their clock pin. On top-route-6 u_bus_stage3/bc_vol_out[2] was clocked 69.8 ps
+# before the mean arrival of the port registers at SS, against 47.2 ps (top-signoff-6).
+proc port_registers {clock} {
+  set pins {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner slow \
+      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[get_name [get_property $path endpoint_clock]] ne $clock} {
+      continue
+    }
+    set pin [get_property $path endpoint]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+      dict set pins [$inst getName] $inst
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -corner slow \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_name [get_property $path startpoint_clock]] ne $clock} {
+      continue
+    }
+    set pin [get_property $path startpoint]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+      dict set pins [$inst getName] $inst
+    }
+  }
+  return [dict values $pins]
+}
+set mean [mean_clock_arrival clk slow]
+set bound [expr {$::env(ECO_PORT_SKEW_PS) - $::env(ECO_SKEW_MARGIN_PS)}]
+# Clock arrivals as the mean counts them, without the derates that a path's arrival carries
+set arrivals [dict create]
+dict for {clock pins} [::clock_arrival::latencies] {
+  if {$clock ne "clk"} {
+    continue
+  }
+  dict for {pin corners} $pins {
+    dict set arrivals [get_full_name $pin] [expr {1e12 * [dict get $corners slow]}]
+  }
+}
+set delayed 0
+set late 0
+set serial 0
+foreach inst [port_registers clk] {
+  set clock_pin [$inst findITerm CLK]
+  set name [string map {\\ {}} "[$inst getName]/CLK"]
+  if {$clock_pin eq "NULL" || ![dict exists $arrivals $name]} {
+    continue
+  }
+  set arrival [dict get $arrivals $name]
+  if {$arrival > $mean + $bound} {
+    incr late
+    puts "flow: port register [$inst getName] clocked [format %.1f [expr {$arrival - $mean}]] ps after the mean"
+    continue
+  }
+  if {$arrival >= $mean - $bound} {
+    continue
+  }
+  set count [expr {int(ceil(($mean - $bound - $arrival) / $::env(ECO_CLOCK_DELAY_PS)))}]
+  puts "flow: port register [$inst getName] clocked [format %.1f [expr {$mean - $arrival}]] ps before the mean, $count delay buffers"
+  set net [$clock_pin getNet]
+  lassign [$inst getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] \
+      eco_clock_delay_$serial]
+    set buffer_net [odb::dbNet_create $block eco_clock_delay_net_$serial]
+    incr serial
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $buffer_net
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  incr delayed
+}
+global_connect
+puts "flow: mean port-register arrival [format %.1f $mean] ps; $delayed early port registers delayed, $late late ones left"
+
+# The test controls to SLVT: from the test control register to the slices' scan enable, flat timing
+# of top-route-5 read 951.4 ps against the 886.1 ps that the 943 ps bound leaves (check-flat-5,
+# jtag mode at SS). The slice views count the slices' clock latency against it, so the flow does
+# not see the miss. The register's first gates and every buffer and inverter after them swap.
+set controls 0
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match {u_tap/test_ctrl_q*} [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [list [$iterm getNet] 0]
+      }
+    }
+  }
+}
+set seen [dict create]
+while {[llength $pending] > 0} {
+  lassign [lindex $pending 0] net depth
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [dict exists $seen [$inst getName]]} {
+      continue
+    }
+    if {$depth > 0 && ![regexp {^(BUF|INV)} [$master getName]]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    incr controls [flavor $inst SL]
+    foreach out [$inst getITerms] {
+      if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+        lappend pending [list [$out getNet] [expr {$depth + 1}]]
+      }
+    }
+  }
+}
+puts "flow: $controls cells from the test control register swapped to SLVT"
+
+# Hold: delay cells, within the setup that each path has left. The inputs' budgets count from the
+# register nearest the mean clock arrival, which this session picks over both corners and sign-off
+# at each corner alone: on top-route-6 the slow corner's reference here stood 21.2 ps later than
+# sign-off's (745.1 ps against 723.9 ps, early), so that scan_in[3] into slice 0 read +2.9 ps of
+# hold here and -18.3 ps at sign-off. The inputs of the core clock are therefore held to an
+# earlier arrival by ECO_INPUT_HOLD_PS.
+foreach name {core_outside core_inputs} {
+  if {![info exists ::$name]} {
+    error "the SDC no longer sets $name"
+  }
+}
+set_input_delay {*}$::core_outside -min [expr {-$::env(ECO_INPUT_HOLD_PS)}] $::core_inputs
+unset_dont_use [get_lib_cells */HB*xp67*]
+if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5} message]} {
+  puts "flow: hold repair stopped: $message"
+}
+set_dont_use [get_lib_cells */HB*xp67*]
+
+# Place the new and moved cells on free sites while every other cell stays put
+set added 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $cells_before $name] location master status
+  if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName] && $status ne "NONE"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $cells_before $name] 2]
+  }
+}
+check_placement -verbose
+
+# Nets whose pins changed, or whose cells moved, lose their wires and are routed again
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [$inst getLocation]} {
+    dict set moved $name 1
+  }
+}
+set reroute 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set changed [expr {![dict exists $nets_before [$net getName]] ||
+    [dict get $nets_before [$net getName]] ne [net_signature $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr reroute
+  }
+}
+puts "flow: $added cells added, [dict size $moved] placed anew, $reroute nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+if {![design_is_routed]} {
+  error "design has unrouted nets"
+}
+save_stage
