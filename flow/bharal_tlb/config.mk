@@ -48,6 +48,8 @@ export SOUTH_STRIP  = 30.0
 export SIDE_STRIP   = 5.0
 export CHANNEL      = 10.0
 export MACRO_HALO   = 1.0
+# Halo of the slices' macro grid, where the core grid's straps stop
+export PDN_MACRO_HALO = 0.5
 
 # Bumps (scripts/bump_map.tcl) and the M8 and M9 mesh under them (flow/bharal_tlb/pdn_grid.tcl)
 export BUMP_PITCH   = 50.0
