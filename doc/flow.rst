@@ -128,6 +128,10 @@ Stages
    * - droute
      - ``droute.odb``
      - Detailed routing
+   * - eco
+     - ``eco.odb``, ``eco.spef``
+     - Timing repair on the routed database and its extracted wires (the slice: Vt swaps; the top:
+       also clock-leaf moves, delay buffers and hold cells, with the touched nets routed again)
    * - final
      - ``final.odb``, ``final.v``
      - Fill cells, supply connections, the DEF for the GDS
@@ -259,19 +263,20 @@ The slice routes signals on M2 to M6 (clocks on M4 to M6) and keeps its supply w
 Top floorplan
 -------------
 
-The top is 265 x 807 um. The slices stand in one column, slice 0 at the south, at a pitch of
-85 + 12 um. Below slice 0 are a 12 um channel and the 30 um south strip, so slice 7 ends at
-30 + 12 + 8 x 97 - 12 = 806 um. A strip of 5 um on the west and east sides holds one buffer for
-every footprint and result port. ``place_macro`` snaps each slice onto the routing tracks, so
-the slices stand at x = 5.04 um and the channels are 12.0 +/- 0.02 um wide. The top's halo round
-each slice is 1.0 um, which leaves 10 um of rows (37 rows) in each channel and 3.5 um in the side
-strips. The 1,704 result buffers (BUFx2, 0.073 um2) then take 5% of the east strip.
+The top is 265 x 791 um. The slices stand in one column, slice 0 at the south, at a pitch of
+85 + 10 um. Below slice 0 are a 10 um channel and the 30 um south strip, and 1 um of core margin
+lies above slice 7, so 30 + 8 x (10 + 85) + 1 = 791 um. A strip of 5 um on the west and east
+sides holds one buffer for every footprint and result port. ``place_macro`` snaps each slice onto
+the routing tracks, so the slices stand at x = 5.04 um and the channels are 9.984 to 9.992 um
+wide. The top's halo round each slice is 1.0 um, which leaves about 8 um of rows in each channel
+and 3.5 um in the side strips.
 
 Each channel is 10 um, the specification's limit. The macro stage sets each slice one channel
 above the one below it and lowers a slice that place_macro's snap sets too high, so that no
 channel exceeds 10 um. At 8 um the global route of the f1a2220 top left a wire overflow of 23,031
 in the channels (``runs/top-channels-and-grid.rst``); at 10 um, with the grid of this flow and
-the layer adjustments below, CUGR leaves none (``runs/top-grid-and-routing.rst``).
+the layer adjustments below, CUGR left none on the placed top of top-trial-5 and a wire overflow
+of 23 on top-route-6, whose detailed route ended clean (``runs/top-route-6.rst``).
 
 Each footprint and result pin is placed on the track nearest to the slice pin that it feeds, so
 that each port runs straight through its buffer in the strip, in slice order. Each slice's scan
@@ -317,7 +322,10 @@ from the die (``scripts/bump_map.tcl``): the power stage places the M9 straps un
 columns, stops if a bump has no strap of its net under its pad, and writes the sign-off sources,
 eight points a strap along each pad, into ``build/bharal_tlb/bump_sources.toml``. Run
 ``make bump-map`` to copy them into ``signoff/bharal_tlb.toml``; ``make check-bump-map``
-compares the two. The M7 pitch gives each slice's M6 strap a via pair every 10.8 um. The V6 and
+compares the two. The M7 pitch gives each slice's M6 strap a via pair every 10.8 um. The rows
+stop 1 um from each slice (``MACRO_HALO``), but the core grid stops only 0.5 um from it
+(``PDN_MACRO_HALO``): at 1 um the last M2 to M5 via that fitted lay one rail below the top row
+of each channel, whose VSS rail was then fed only along the rows (``runs/top-route-6.rst``). The V6 and
 V8 cuts are placed at 0.078 um and 0.114 um pitch because pdngen's default arrays break the via
 spacing rules of the kit.
 
@@ -325,7 +333,10 @@ The top's whole grid stands before placement. On the top of cd61f39 the straps w
 global routing, and the second global route then detoured nets round the column, up to 2.1 ns of
 slew and a 1.37 ns setup miss at sign-off (``runs/top-route-4.rst``). Static drop is not analysed
 in this flow. The platform gives M8 and M9 no resistance, so an analysis at the top needs
-``set_layer_rc`` for them first.
+``set_layer_rc`` for them first. ``make ir-spread`` (``scripts/ir_spread.tcl``) solves the top's
+grid after sign-off with each slice's current spread over its M6 pin shapes, cut into 10.8 um
+pieces, because sign-off's ir check hands a slice's whole current to the centre of its pin
+shapes (``runs/top-route-6.rst``).
 
 Scan flops
 ----------
@@ -441,8 +452,24 @@ and legalizes. Trial top-stages-2 showed why: the routed clock trunk and the col
 moved hold from -42 ps after the placement-based repair to -218 ps.
 
 Detailed routing runs 64 iterations at most (``DROUTE_END_ITER`` in a level's settings lowers
-that; the top uses 3, so that a layout that does not route clean still reaches sign-off, which
-counts what is left) and fails on any unrouted net. The final stage places
+that; the top uses 6, so that a layout that does not route clean still reaches sign-off, which
+counts what is left) and fails on any unrouted net.
+
+The eco stage times the routed database on its extracted wires, in the functional mode, as
+sign-off does. The extraction runs in an OpenROAD session of its own, because
+``extract_parasitics`` drops the router's patches from the database that it runs on. At the
+slice it only swaps Vt flavors, which share their layout: cells of paths under 6 ps of setup
+slack to SLVT, one cell of each path under 6 ps of hold slack one flavor slower while setup still
+holds, and leaf clock buffers whose registers see more than 80 ps of slew to SLVT. At the top
+(``flow/bharal_tlb/eco.tcl``) it also applies the clock stage's leaf rules to the built tree
+(a narrow leaf whose buffer stands apart moves among its registers), puts delay buffers ahead of
+any port register clocked more than the port-skew limit less 10 ps before the mean, swaps the
+test control register's fan-out to SLVT, and repairs hold with the HB delay cells. The inputs of
+the core clock are held 25 ps earlier than the SDC holds them during that repair, because the
+stage's two-corner session picks the inputs' reference register over both corners, 21.2 ps
+later at SS than sign-off's on top-route-6. Only new and moved cells are placed; every other
+cell is locked. Each net whose pins changed or whose cells moved loses its wires and is routed
+again, globally in incremental mode and then by the detailed router. The final stage places
 the platform's filler and decap cells, connects every supply pin, and writes ``final.odb``, the
 DEF from which the GDS is streamed, and ``final.v`` without fill and taps. The gds stage runs
 ORFS's ``do-gds``, which streams the DEF with the cells' GDS (and, at the top, the slice's
