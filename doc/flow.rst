@@ -323,9 +323,11 @@ columns, stops if a bump has no strap of its net under its pad, and writes the s
 eight points a strap along each pad, into ``build/bharal_tlb/bump_sources.toml``. Run
 ``make bump-map`` to copy them into ``signoff/bharal_tlb.toml``; ``make check-bump-map``
 compares the two. The M7 pitch gives each slice's M6 strap a via pair every 10.8 um. The rows
-stop 1 um from each slice (``MACRO_HALO``), but the core grid stops only 0.5 um from it
-(``PDN_MACRO_HALO``): at 1 um the last M2 to M5 via that fitted lay one rail below the top row
-of each channel, whose VSS rail was then fed only along the rows (``runs/top-route-6.rst``). The V6 and
+and the core grid both stop 1 um from each slice (``MACRO_HALO``, ``PDN_MACRO_HALO``). At 1 um
+the last M2 to M5 via that fits lies one rail below the top row of each channel, whose VSS rail
+is then fed only along the rows (``runs/top-route-6.rst``). With the grid at 0.5 um that rail
+gets its via, but top-route-7, which also had the clock stage of 1fd55de, stopped in global
+routing, so the halo stays at 1 um until a run tells the two changes apart. The V6 and
 V8 cuts are placed at 0.078 um and 0.114 um pitch because pdngen's default arrays break the via
 spacing rules of the kit.
 

@@ -366,6 +366,17 @@ that were missing over slice 7, and top-ir-4 read 7.72% (VDD) and 13.41% (VSS)
 on it. At 2.2 ohm a square the mesh takes about 7 mV, and the whole path about
 8 mV (1.1%), which leaves margin under the 1.8%.
 
+Sign-off's ir check read 3.48% on VDD and 3.46% on VSS on this mesh (top-signoff-6), with the
+worst points at the slices' centres. The check hands a slice's whole current to the centre of its
+pin shapes, so that it enters the grid through the one M7 strap pair over the slice's middle line.
+Solved again with each slice's current spread over its M6 pin shapes (``make ir-spread``, the
+shapes cut into 10.8 um pieces, one under each M7 strap pair), the same layout drops 9.1 mV
+(1.295%) on VDD, near the estimate above, and 6 mV on VSS away from two spots. Those spots are
+the top rows of the channels below slices 1 and 2, whose VSS rail no M5 strap reached (20.0 mV
+below slice 1): the core grid stops at the slices' 1 um halo. A grid that stops 0.5 um from the
+slices puts a strap via on that rail; the layout built with it (top-route-7) stopped in global
+routing, so this is still open (``runs/top-route-6.rst``).
+
 Budgets
 -------
 

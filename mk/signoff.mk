@@ -7,7 +7,7 @@ SIGNOFF_ARGS  ?=
 # Each step runs even after an earlier failure, and the summary counts them. The slice's run comes
 # first, because the top's 'levels' check needs it.
 SIGNOFF_STEPS := signoff-slice check-bump-map signoff-top check-flat check-cell-mix check-utilization \
-                 scan-shift-slice scan-shift-top bist-gate xcheck check-floorplan check-floorplan-top
+                 scan-shift-slice scan-shift-top bist-gate xcheck check-floorplan check-floorplan-top ir-spread
 
 .PHONY: signoff signoff-slice signoff-top $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 

@@ -113,3 +113,25 @@ enough to lift it. Sign-off's own map reads 15.3 mV there, under its peak at the
 The miss stands in ``signoff/pending`` as a ``tool:`` row for sign-off's model of the slice's
 current, with the own check's VSS figure and its cause. ``make ir-spread-bad``, which feeds the
 unit from one bump a net, must fail the check.
+
+top-route-7
+-----------
+
+The top of ec67d3a was built again from the power stage in a separate work tree
+(``make route-top FLOW_THREADS=8``, the same slice views), with the core grid stopped 0.5 um from
+the slices instead of 1 um. The power stage then put an M4-M5 via on the top row's VSS rail in
+every channel (the M5 straps end at 133.943 um below slice 1, against 133.403 um). The run also
+had the clock stage of 1fd55de: 31 leaves over 40 um split and 39 leaf buffers moved among their
+registers. Global placement met setup by 4.2 ps. The global-route stage stopped:
+
+.. code-block:: text
+
+   groute: Total wire overflow: 55
+   [WARNING EST-0026] Missing route to pin u_bus_stage1/bc_data_out\[3\]$_DFF_P_/SE in net net10039.
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_arbiter/last_q\[1\]$_SDFFE_PN1P_/QN'
+   and net 'net7932' at grid (143925, 226575): found route to 3 pins, expected 4
+
+CUGR left the scan enable net and another without a route to some of their pins, and the repair
+on global routes stopped on them. The run changed two things at once, so the halo of 0.5 um is not
+kept: ``PDN_MACRO_HALO`` stays at 1 um until a run tells the two apart. The layout of this pass
+is top-route-6 with the top's ECO stage.

@@ -48,8 +48,12 @@ export SOUTH_STRIP  = 30.0
 export SIDE_STRIP   = 5.0
 export CHANNEL      = 10.0
 export MACRO_HALO   = 1.0
-# Halo of the slices' macro grid, where the core grid's straps stop
-export PDN_MACRO_HALO = 0.5
+# Halo of the slices' macro grid, where the core grid's straps stop. At 1 um the top row of each
+# channel has a VSS rail without a strap via (make ir-spread on top-route-6); at 0.5 um the via is
+# there, but top-route-7, which also had the clock stage of 1fd55de, stopped in global routing
+# (RSZ-0074: CUGR left the scan enable net without a route to some pins), so 1 um stands until a
+# run tells the two changes apart
+export PDN_MACRO_HALO = 1.0
 
 # Bumps (scripts/bump_map.tcl) and the M8 and M9 mesh under them (flow/bharal_tlb/pdn_grid.tcl)
 export BUMP_PITCH   = 50.0

@@ -46,9 +46,9 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Reach the slices' M6 straps from M7, with a via array at every crossing. The core grid stops at
-# this grid's halo, which is smaller than the rows' (MACRO_HALO): at the rows' halo of 1 um the
-# last M2-M5 via that fitted lay one rail below the top row of each channel, whose VSS rail was
-# then fed only along the rows (20.0 mV in that row below slice 1 on top-route-6, make ir-spread)
+# this grid's halo (PDN_MACRO_HALO): at 1 um, the rows' halo, the last M2-M5 via that fits lies
+# one rail below the top row of each channel, whose VSS rail is then fed only along the rows
+# (20.0 mV in that row below slice 1 on top-route-6, make ir-spread)
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells tlb_slice \
   -halo [list $::env(PDN_MACRO_HALO) $::env(PDN_MACRO_HALO) $::env(PDN_MACRO_HALO) $::env(PDN_MACRO_HALO)]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}

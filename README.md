@@ -156,7 +156,8 @@ four-state reset check with its failing case. It ends with a line
 | `make check-floorplan`, `make check-floorplan-top` | The placed slice, or the placed top, held to its floorplan targets (channels, column, pin sides, layers, bumps at the top); each has a `-bad` case that must fail |
 | `make bump-map`, `make check-bump-map` | Copy the bump sources that the top's power stage wrote into `signoff/bharal_tlb.toml`, or compare them (with `check-bump-map-bad`) |
 | `make ir-bist-slice`, `make ir-bist-top` | Power and IR drop at the BIST load beside the workload's, against the same limits |
-| `make signoff` | Both levels to GDS, the sign-off command at both levels, then flat timing, cell mix, utilization, scan shift, BIST on the netlists, the four-state check and the floorplan check; ends with `N passed, M failed` |
+| `make ir-spread`, `make ir-spread-bad` | The top's static drop with each slice's current spread over its supply pins, from the sign-off runs of both levels; it stands in for sign-off's ir check at the top, which hands a slice's current to the centre of its pin shapes (a `tool:` row in `signoff/pending`); the bad case feeds the unit from one bump a net and must fail |
+| `make signoff` | Both levels to GDS, the sign-off command at both levels, then flat timing, cell mix, utilization, scan shift, BIST on the netlists, the four-state check, the floorplan checks and the spread IR check; ends with `N passed, M failed` |
 | `make checks`, `make checks-bad` | The own checks (flat timing in sta, SLVT share and hold cells, utilization), and their failing cases (all 8 failed as intended in checks-bad-5, after the flat check's SPEF divider and clock-load fixes) |
 | `make scan-shift-slice`, `make scan-shift-top`, `make bist-gate` | Gate-level scan shift of every chain and BIST runs on the netlists; each has a `-bad` case that must fail |
 | `make pictures` | The routed layouts' pictures in `runs/`, from each level's final database |
