@@ -396,3 +396,27 @@ taps, macros apart.
      - 2,330 hold cells (6.9% of cell area)
      - 3,808.7 with taps
      - 85.0%
+   * - `top-route-6 <top-route-6.rst>`_, top-signoff-6
+     - a9db542, views of slice-route-7 after its ECO
+     - top
+     - GDS, sign-off in every mode (FAIL: hold, clocks, IR, levels)
+     - +30.5 (sign-off)
+     - 0
+     - -18.3 (sign-off, input ``scan_in[3]`` at SS)
+     - 23 (CUGR, first route), 34 (second)
+     - 0 router markers after six passes; DRC and LVS pass
+     - not measured
+     - 3,429.9 (sign-off)
+     - 85.0%
+   * - `top-route-7 <top-route-6.rst>`_
+     - ec67d3a (grid halo 0.5 um, clock stage of 1fd55de), the same views
+     - top
+     - global route (stopped, RSZ-0074)
+     - +4.2 (flow, placement)
+     - 0
+     - +10.9 (flow, placement)
+     - 55 (CUGR)
+     - not run
+     - not measured
+     - 3,330.5 (placed)
+     - 84.8% (placed)

@@ -19,15 +19,18 @@ its ECO stage, slice-signoff-6) passes every sign-off check but one: clock-pin
 slew at TT is 64.2 ps on 11 pins (limit 60 ps) and one port register sits
 72.5 ps ahead of the mean (limit 47.2 ps). Setup (+17.7 ps), hold (+3.0 ps),
 DRC, LVS, routing, IR drop (0.27%) and the gate-level runs pass. The top
-(top-route-5, top-signoff-5) is built on a 265 x 791 um die with 10 um
+(top-route-6, top-signoff-6) is built on a 265 x 791 um die with 10 um
 channels, the whole power grid before placement and an M8 and M9 mesh under a
-bump map taken from the die. Its setup and electrical checks pass; it misses
-input hold by up to 14 ps, keeps 116 router markers and 22 shorts where
-detoured nets were given corridors through the slices, drops 3.48% (VDD) and
-3.46% (VSS) against 1.8%, and misses `tck` clock-pin slew (86 ps) and one port
-register's skew (56 ps). Each miss stands in `signoff/pending` with its figure;
-the records are `runs/slice-route-7.rst`, `runs/top-grid-and-routing.rst` and
-`runs/top-route-5.rst`.
+bump map taken from the die. Routing, DRC, LVS, setup (+30.5 ps) and the
+electrical checks pass. It misses input hold by up to 18.3 ps, `tck`
+clock-pin slew (103 ps) and one port register's skew (70 ps), and sign-off
+reads 3.48% of IR drop against 1.8%. That last figure comes from how the
+sign-off command feeds a slice (its whole current at the centre of its pin
+shapes); the project's own `make ir-spread` spreads the current over the
+slice's supply pins and reads 1.295% on VDD and 2.864% on VSS, the VSS miss
+from channel rows whose VSS rail no strap reaches. Each miss stands in
+`signoff/pending` with its figure; the records are `runs/slice-route-7.rst`
+and `runs/top-route-6.rst`.
 
 ## RTL freeze
 
@@ -40,13 +43,13 @@ reason from a report, a review finding or a failing test.
 | Level | Standard cells | Macros | Outline | Outline goal |
 |---|---|---|---|---|
 | Slice | 4,491.3 um2 (sign-off, slice-signoff-6), 27,163 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um (21,675 um2), core 253.92 x 83.70 um | at most 22,100 um2 |
-| Top | 3,808.7 um2 with taps (own check on top-route-5); 14,124 cells after synthesis | eight slices, 173,400 um2 | die 265 x 791 um (209,615 um2), channels of 9.984 to 9.992 um | at most 213,100 um2 |
+| Top | 3,429.9 um2 (sign-off, top-signoff-6); 14,124 cells after synthesis | eight slices, 173,400 um2 | die 265 x 791 um (209,615 um2), channels of 9.984 to 9.992 um | at most 213,100 um2 |
 
 The unit outline follows from the slice's: a 30 um south strip, a 10 um
 channel below each slice (the specification's limit), and 1 um above the last
 slice for the core margin, so 30 + 8 x (10 + 85) + 1 = 791 um. At 8 um the
 channels overflowed in global routing (`runs/top-channels-and-grid.rst`); the
-top of this pass routes them at 10 um (`runs/top-route-5.rst`).
+top of this pass routes them at 10 um (`runs/top-route-6.rst`).
 
 ## Targets and results
 
@@ -56,22 +59,22 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 943 ps at SS, every mode, SS and FF | slice: setup +17.7 ps, hold +3.0 ps; top: setup met in every mode, input hold -14.0 ps at SS and -9.1 ps at FF (42 and 105 port endpoints); flat timing of the unit: see Open items | slice-signoff-6, top-signoff-5 |
+| Clock | 943 ps at SS, every mode, SS and FF | slice: setup +17.7 ps, hold +3.0 ps; top: setup +30.5 ps at SS in every mode, input hold -18.3 ps at SS, -13.7 ps at TT and FF (7, 14 and 54 port endpoints); flat timing of the unit: see Open items | slice-signoff-6, top-signoff-6 |
 | Throughput | 64 tile translations a cycle | 64.00 | unit bench `workload`, sign-off bench check |
 | Hit latency | at most 8 cycles | 7 | unit bench `workload` |
 | Slice size | about 24,000 cells | 27,163 after synthesis (`REPLAY_DEPTH` 8) | `runs/slice-replay-depth.rst` |
 | Top size | about 13,000 cells of its own | 14,124 after synthesis | `make synth-top`, top-route-4 |
-| Outline | slice at most 22,100 um2, unit at most 213,100 um2 | slice 21,675 um2 (255 x 85 um), unit 209,615 um2 (265 x 791 um) | `die_area_um2` goals in slice-signoff-6 and top-signoff-5 |
+| Outline | slice at most 22,100 um2, unit at most 213,100 um2 | slice 21,675 um2 (255 x 85 um), unit 209,615 um2 (265 x 791 um) | `die_area_um2` goals in slice-signoff-6 and top-signoff-6 |
 | Slice utilization | 54% | 55.3% routed (cells with taps and macros over the core) | own check on slice-route-7 |
 | SLVT share | at most 32% of cells at each level | slice 18.8%, top 16.1% (11.2% of area) | own check on the final databases of slice-route-7 and top-route-5 |
 | Hold buffers | under 8% of cell area | slice 3.47% (2,137 cells); top 6.92% (2,330 cells) | own check on the same databases |
-| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.27% on VDD and VSS at the workload, the same at the BIST load (59.93 mW against 59.89 mW, ir-bist-slice on the slice of cd61f39); top 3.48% on VDD and 3.46% on VSS, a miss; the top's BIST load is not measured yet | slice-signoff-6, top-signoff-5 |
-| Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-6, top-signoff-5 |
+| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.27% on VDD and VSS at the workload, the same at the BIST load (59.93 mW against 59.89 mW, ir-bist-slice on the slice of cd61f39); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.295% on VDD and 2.864% on VSS with it spread over the pins, a miss; the top's BIST load is not measured yet | slice-signoff-6, top-signoff-6, ir-spread on top-route-6 |
+| Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-6, top-signoff-6 |
 | Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice`, `make scan-shift-top` on slice-route-7 and top-route-5 |
 | BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the final netlists of both levels | `make bist-gate` on slice-route-7 and top-route-5 |
 | Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI (passed again in slice-signoff-3 and top-signoff-4) |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220; passed again in slice-signoff-3); top passed in top-signoff-4 | sign-off's mutants check |
-| DRC, LVS, routing | clean | slice: DRC and LVS pass, no router marker; top: 116 router markers after seven passes, 22 shorts in the LVS trace | slice-signoff-6, top-signoff-5 |
+| DRC, LVS, routing | clean | slice: DRC and LVS pass, no router marker; top: DRC (432 of 2,160 windows), LVS and routing pass, no router marker after six passes | slice-signoff-6, top-signoff-6 |
 | Protocol models | ownership, data, order, deadlock | all properties hold | `make model`, `doc/models.rst` |
 
 Lockup latches: no chain joins registers of two partitions, since every slice
@@ -94,27 +97,29 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   the mean (limit 47.2 ps), hung by the tree builder on a branch net. The clock
   stage of 1fd55de moves such leaf buffers and gives branch registers a leaf of
   their own; it needs the next slice layout, and then a top on its views.
-- Top routing (top-signoff-5): 116 router markers and 22 shorts in the LVS
-  trace, on nets that the reroute stage gave corridors through the slices'
-  lower layers. The corridors of a9db542 keep M1 to M6 outside the slices; the
-  top on the final slice views with them (top-route-6) left 9,089 markers after
-  its first pass against 15,169 and 60 after four, and its fifth pass stalled
-  half way; it ended unfinished (`runs/top-route-5.rst`).
-- Top hold: -14.0 ps at SS on `scan_in` ports into slice 0 and -9.1 ps at FF on
-  `l2_rsp_data` into the response registers. The slice's views changed under
-  its ECO after this top's repairs.
-- Top IR drop: 3.48% on VDD and 3.46% on VSS against 1.8%, half the drop of the
-  coarser mesh but three times the design specification's estimate. The worst
-  points lie on the slices' middle line (x = 132.5 um) in slices 2 and 3; where
-  along the path the drop accumulates is not yet measured. The top's BIST-load
-  IR (`make ir-bist-top`) has not been run.
-- Top clocks: `tck` clock-pin slew at TT of 86.0 ps on 96 pins (limit 60 ps),
-  with the cause of the slice's slow leaves, and one register of bus stage 3
-  56.3 ps ahead of the mean (limit 47.2 ps).
-- Top global routing still leaves a CUGR wire overflow of 113 and detours 68
-  nets before the corridors, most of them bus nets whose pins lie under an M7
-  strap pair; the slice's bus pins should leave gaps where the top's M7 straps
-  cross it (`runs/top-grid-and-routing.rst`).
+- Top hold (top-signoff-6): -18.3 ps at SS on `scan_in[3]` into slice 0,
+  -13.7 ps at TT and FF on `scan_in` and `fp_data` inputs. The flow's hold
+  repair ran before routing, in a session that picks the inputs' reference
+  register over both corners (21.2 ps later at SS than sign-off's). The top's
+  ECO stage repairs hold on the routed database with the inputs held 25 ps
+  earlier.
+- Top IR drop: sign-off reads 3.48% on VDD and 3.46% on VSS against 1.8%,
+  because it hands each slice's current to the centre of its pin shapes
+  (`tool:` row). `make ir-spread` reads 1.295% on VDD and 2.864% on VSS with
+  the current spread over the slice's pins; the VSS miss comes from the top row
+  of each channel, whose VSS rail no M5 strap reaches at the slices' 1 um
+  halo. A grid that stops 0.5 um from the slices fixes the rail, but the
+  layout built with it and the new clock stage (top-route-7) stopped in global
+  routing (`runs/top-route-6.rst`). The top's BIST-load IR
+  (`make ir-bist-top`) has not been run.
+- Top clocks (top-signoff-6): `tck` clock-pin slew at TT of 103.3 ps on 102
+  pins (limit 60 ps), where a leaf buffer stands about 150 um from its
+  registers, and `u_bus_stage3/bc_vol_out[2]` 69.8 ps ahead of the mean (limit
+  47.2 ps). The top's ECO stage moves such leaf buffers among their registers
+  and delays early port registers.
+- Top global routing leaves a CUGR wire overflow of 23 (34 in the second
+  route) and detours 48 nets before the corridors, most of them bus nets whose
+  pins lie under an M7 strap pair; detailed routing still ends clean.
 - Flat timing of the unit (`make check-flat` on the netlists and SPEFs of
   slice-signoff-6 and top-signoff-5, run check-flat-5): setup +9.5 ps at SS in
   func and bist (-1,463.5 ps on the layouts of cd61f39), hold -43.2 ps at SS
