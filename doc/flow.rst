@@ -467,9 +467,11 @@ holds, and leaf clock buffers whose registers see more than 80 ps of slew to SLV
 (a narrow leaf whose buffer stands apart moves among its registers), puts delay buffers ahead of
 any port register clocked more than the port-skew limit less 10 ps before the mean, swaps the
 test control register's fan-out to SLVT, and repairs hold with the HB delay cells. The inputs of
-the core clock are held 25 ps earlier than the SDC holds them during that repair, because the
-stage's two-corner session picks the inputs' reference register over both corners, 21.2 ps
-later at SS than sign-off's on top-route-6. Only new and moved cells are placed; every other
+the core clock are held 50 ps earlier than the SDC holds them during that repair: the stage's
+two-corner session picks the inputs' reference register over both corners, 21.2 ps later at SS
+than sign-off's on top-route-6, and flat timing of the unit reads a further 34 ps less hold on
+the inputs into the slices, because a slice view's hold time leaves out the derates on the
+slice's own clock tree (check-flat-6). Only new and moved cells are placed; every other
 cell is locked. Each net whose pins changed or whose cells moved loses its wires and is routed
 again, globally in incremental mode and then by the detailed router. The final stage places
 the platform's filler and decap cells, connects every supply pin, and writes ``final.odb``, the

@@ -110,8 +110,12 @@ export ECO_HOLD_MARGIN_PS  = 10
 export ECO_PORT_SKEW_PS    = 47.15
 export ECO_SKEW_MARGIN_PS  = 10
 export ECO_CLOCK_DELAY_PS  = 20
-# The core clock's inputs are held to this much earlier an arrival in the ECO (see its hold repair)
-export ECO_INPUT_HOLD_PS   = 25
+# The core clock's inputs are held to this much earlier an arrival in the ECO's hold repair. On
+# top-route-6 the ECO's session read +2.9 ps of hold on scan_in[3] into slice 0, sign-off -18.3 ps
+# and flat timing -52.6 ps at SS (check-flat-6): the session's reference register is 21.2 ps later
+# than sign-off's, and the slice view's hold time (230.4 ps) leaves out the 5% derates on the
+# slice's 315 ps of internal clock path that flat timing applies (251.4 ps)
+export ECO_INPUT_HOLD_PS   = 50
 
 # Routing. The stock global router leaves M7 over the slices unused and overflows M3 there,
 # while the CUGR router takes the column's through wires to M7.

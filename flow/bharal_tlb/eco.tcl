@@ -238,8 +238,9 @@ puts "flow: $controls cells from the test control register swapped to SLVT"
 # register nearest the mean clock arrival, which this session picks over both corners and sign-off
 # at each corner alone: on top-route-6 the slow corner's reference here stood 21.2 ps later than
 # sign-off's (745.1 ps against 723.9 ps, early), so that scan_in[3] into slice 0 read +2.9 ps of
-# hold here and -18.3 ps at sign-off. The inputs of the core clock are therefore held to an
-# earlier arrival by ECO_INPUT_HOLD_PS.
+# hold here and -18.3 ps at sign-off, and flat timing of the unit, whose slices are timed through
+# their derated clock trees, read -52.6 ps (check-flat-6). The inputs of the core clock are
+# therefore held to an earlier arrival by ECO_INPUT_HOLD_PS.
 foreach name {core_outside core_inputs} {
   if {![info exists ::$name]} {
     error "the SDC no longer sets $name"
