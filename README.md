@@ -14,23 +14,23 @@ with memory BIST. It is built in ASAP7 for 943 ps (1.06 GHz) at SS.
 The routed slice above; the routed top, with the eight slices as blocks, is
 `runs/top-routed.png`.
 
-The design is **not signed off**. In this pass the slice (slice-route-7 with
-its ECO stage, slice-signoff-6) passes every sign-off check but one: clock-pin
-slew at TT is 64.2 ps on 11 pins (limit 60 ps) and one port register sits
-72.5 ps ahead of the mean (limit 47.2 ps). Setup (+17.7 ps), hold (+3.0 ps),
-DRC, LVS, routing, IR drop (0.27%) and the gate-level runs pass. The top
-(top-route-6, top-signoff-6) is built on a 265 x 791 um die with 10 um
-channels, the whole power grid before placement and an M8 and M9 mesh under a
-bump map taken from the die. Routing, DRC, LVS, setup (+30.5 ps) and the
-electrical checks pass. It misses input hold by up to 18.3 ps, `tck`
-clock-pin slew (103 ps) and one port register's skew (70 ps), and sign-off
-reads 3.48% of IR drop against 1.8%. That last figure comes from how the
-sign-off command feeds a slice (its whole current at the centre of its pin
-shapes); the project's own `make ir-spread` spreads the current over the
-slice's supply pins and reads 1.295% on VDD and 2.864% on VSS, the VSS miss
-from channel rows whose VSS rail no strap reaches. Each miss stands in
-`signoff/pending` with its figure; the records are `runs/slice-route-7.rst`
-and `runs/top-route-6.rst`.
+The design is **not signed off**. The slice is: slice-route-8 gives SIGNOFF
+PASS in every mode (slice-signoff-7), with setup +11.9 ps, hold +1.3 ps,
+clock-pin slew 33.9 ps, port-register skew 42.9 ps, IR drop 0.28% and
+60.0 mW (an estimate, on typical-only SRAM views). The top (top-route-6 with
+the slice of slice-route-8, top-signoff-7) is built on a 265 x 791 um die with
+10 um channels, the whole power grid before placement and an M8 and M9 mesh
+under a bump map taken from the die. Routing, LVS, setup (+30.5 ps) and the
+electrical checks pass. It misses input hold by up to 21.6 ps, `tck`
+clock-pin slew (103 ps) and one port register's skew (70 ps); its layout was
+routed against the previous slice abstract, whose obstructions stood 0.036 um
+lower; and sign-off reads 3.48% of IR drop against 1.8%. That last figure
+comes from how the sign-off command feeds a slice (its whole current at the
+centre of its pin shapes); the project's own `make ir-spread` spreads the
+current over the slice's supply pins and reads 1.295% on VDD and 2.863% on
+VSS, the VSS miss from channel rows whose VSS rail no strap reaches. Each miss
+stands in `signoff/pending` with its figure; the records are
+`runs/slice-route-8.rst` and `runs/top-route-6.rst`.
 
 ## RTL freeze
 
@@ -40,9 +40,9 @@ the column reset's buffer tree missed setup by 177 ps in placement trial
 top-stages-1 (`runs/top-stage-placement.rst`). A later RTL change needs a
 reason from a report, a review finding or a failing test.
 
-| Level | Standard cells | Macros | Outline | Outline goal |
+| Level | Standard cells | Macros | Outline | slice at most 22,100 um2, unit at most 213,100 um2 | slice 21,675 um2 (255 x 85 um), unit 209,615 um2 (265 x 791 um) | `die_area_um2` goals in slice-signoff-7 and top-signoff-7 |
 |---|---|---|---|---|
-| Slice | 4,491.3 um2 (sign-off, slice-signoff-6), 27,163 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um (21,675 um2), core 253.92 x 83.70 um | at most 22,100 um2 |
+| Slice | 4,476.4 um2 (sign-off, slice-signoff-7), 27,163 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um (21,675 um2), core 253.92 x 83.70 um | at most 22,100 um2 |
 | Top | 3,429.9 um2 (sign-off, top-signoff-6); 14,124 cells after synthesis | eight slices, 173,400 um2 | die 265 x 791 um (209,615 um2), channels of 9.984 to 9.992 um | at most 213,100 um2 |
 
 The unit outline follows from the slice's: a 30 um south strip, a 10 um
@@ -59,22 +59,22 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 943 ps at SS, every mode, SS and FF | slice: setup +17.7 ps, hold +3.0 ps; top: setup +30.5 ps at SS in every mode, input hold -18.3 ps at SS, -13.7 ps at TT and FF (7, 14 and 54 port endpoints); flat timing of the unit: see Open items | slice-signoff-6, top-signoff-6 |
+| Clock | 943 ps at SS, every mode, SS and FF | slice: setup +11.9 ps, hold +1.3 ps; top: setup +30.5 ps at SS in every mode, input hold -21.6 ps at SS, -13.7 ps at TT and -14.0 ps at FF (5, 15 and 57 port endpoints); flat timing of the unit: see Open items | slice-signoff-7, top-signoff-7 |
 | Throughput | 64 tile translations a cycle | 64.00 | unit bench `workload`, sign-off bench check |
 | Hit latency | at most 8 cycles | 7 | unit bench `workload` |
 | Slice size | about 24,000 cells | 27,163 after synthesis (`REPLAY_DEPTH` 8) | `runs/slice-replay-depth.rst` |
 | Top size | about 13,000 cells of its own | 14,124 after synthesis | `make synth-top`, top-route-4 |
 | Outline | slice at most 22,100 um2, unit at most 213,100 um2 | slice 21,675 um2 (255 x 85 um), unit 209,615 um2 (265 x 791 um) | `die_area_um2` goals in slice-signoff-6 and top-signoff-6 |
-| Slice utilization | 54% | 55.3% routed (cells with taps and macros over the core) | own check on slice-route-7 |
+| Slice utilization | 54% | 55.3% routed (cells with taps and macros over the core) | slice-signoff-7 |
 | SLVT share | at most 32% of cells at each level | slice 18.8%, top 16.1% (11.2% of area) | own check on the final databases of slice-route-7 and top-route-5 |
 | Hold buffers | under 8% of cell area | slice 3.47% (2,137 cells); top 6.92% (2,330 cells) | own check on the same databases |
-| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.27% on VDD and VSS at the workload, the same at the BIST load (59.93 mW against 59.89 mW, ir-bist-slice on the slice of cd61f39); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.295% on VDD and 2.864% on VSS with it spread over the pins, a miss; the top's BIST load is not measured yet | slice-signoff-6, top-signoff-6, ir-spread on top-route-6 |
-| Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-6, top-signoff-6 |
-| Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice`, `make scan-shift-top` on slice-route-7 and top-route-5 |
+| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.28% at the workload (slice-signoff-7), 0.27% at the BIST load (59.93 mW against 59.89 mW, ir-bist-slice on the slice of cd61f39); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.295% on VDD and 2.863% on VSS with it spread over the pins, a miss; the top's BIST load is not measured yet | slice-signoff-7, top-signoff-7, ir-spread on it |
+| Power | | slice 60.0 mW, unit 490.4 mW on the workload (estimates) | slice-signoff-7, top-signoff-7 |
+| Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice` and `make scan-shift-top` on slice-route-8 and top-route-6 |
 | BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the final netlists of both levels | `make bist-gate` on slice-route-7 and top-route-5 |
 | Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI (passed again in slice-signoff-3 and top-signoff-4) |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220; passed again in slice-signoff-3); top passed in top-signoff-4 | sign-off's mutants check |
-| DRC, LVS, routing | clean | slice: DRC and LVS pass, no router marker; top: DRC (432 of 2,160 windows), LVS and routing pass, no router marker after six passes | slice-signoff-6, top-signoff-6 |
+| DRC, LVS, routing | clean | slice: DRC, LVS and routing pass (slice-signoff-7); top: routing and LVS pass with the new slice (top-signoff-7), DRC passed on top-signoff-6 | slice-signoff-7, top-signoff-6, top-signoff-7 |
 | Protocol models | ownership, data, order, deadlock | all properties hold | `make model`, `doc/models.rst` |
 
 Lockup latches: no chain joins registers of two partitions, since every slice
@@ -91,18 +91,17 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 
 ## Open items
 
-- Slice clocks (`signoff/pending`, slice-signoff-6): clock-pin slew at TT of
-  64.2 ps on 11 pins (limit 60 ps), on replay-entry leaves whose buffer stands
-  about 45 um from its registers, and `u_fill/write_data[56]` 72.5 ps ahead of
-  the mean (limit 47.2 ps), hung by the tree builder on a branch net. The clock
-  stage of 1fd55de moves such leaf buffers and gives branch registers a leaf of
-  their own; it needs the next slice layout, and then a top on its views.
-- Top hold (top-signoff-6): -18.3 ps at SS on `scan_in[3]` into slice 0,
-  -13.7 ps at TT and FF on `scan_in` and `fp_data` inputs. The flow's hold
+- Top abstract (top-signoff-7): top-route-6 was routed against the abstract of
+  slice-route-7, whose obstructions stood at 84.911 um; that of slice-route-8
+  reaches 84.947 um, so sign-off's macros check finds 12 differences. The pins
+  are the same, and routing and LVS pass with the new slice's GDS.
+- Top hold (top-signoff-7): -21.6 ps at SS on `scan_in[3]` into slice 0,
+  -13.7 ps at TT and -14.0 ps at FF on `scan_in` and `fp_data` inputs. The flow's hold
   repair ran before routing, in a session that picks the inputs' reference
   register over both corners (21.2 ps later at SS than sign-off's). The top's
-  ECO stage repairs hold on the routed database with the inputs held 25 ps
-  earlier.
+  ECO stage repairs hold on the routed database with the inputs held 50 ps
+  earlier; its run on top-route-6 had not finished routing when this pass
+  ended.
 - Top IR drop: sign-off reads 3.48% on VDD and 3.46% on VSS against 1.8%,
   because it hands each slice's current to the centre of its pin shapes
   (`tool:` row). `make ir-spread` reads 1.295% on VDD and 2.864% on VSS with
@@ -121,12 +120,18 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   route) and detours 48 nets before the corridors, most of them bus nets whose
   pins lie under an M7 strap pair; detailed routing still ends clean.
 - Flat timing of the unit (`make check-flat` on the netlists and SPEFs of
-  slice-signoff-6 and top-signoff-5, run check-flat-5): setup +9.5 ps at SS in
-  func and bist (-1,463.5 ps on the layouts of cd61f39), hold -43.2 ps at SS
-  from `scan_in[3]` into slice 0's chain, -12.1 ps in shift and capture, and
-  setup -65.3 ps in jtag mode from the TAP's test control register into the
-  slices, where the slice's own flow reads -27.9 ps on its scan-enable tree;
-  at FF hold misses by up to 15.4 ps. All 10 sessions fail.
+  slice-signoff-6 and top-signoff-6, run check-flat-6): setup -2.5 ps at SS in
+  func and bist (`column_reset_q` into a replay-slot clock gate of slice 7),
+  hold -52.6 ps at SS from `scan_in[3]` into slice 0's chain and -30.5 ps at FF
+  from `fp_data[50]` into slice 0's footprint register, -25.1 ps (SS) and
+  -18.5 ps (FF) in shift and capture, and setup -74.5 ps in jtag mode from the
+  TAP's test control register into the slices. All 10 sessions fail. A slice
+  view's hold time leaves out the derates on the slice's own clock tree
+  (230.4 ps in the view against 251.4 ps flat on that path), and the inputs
+  feed registers behind the slices' clock gates, about 100 ps later than their
+  ungated registers; the input setup slack (30 to 38 ps at SS) does not leave
+  room for the whole hold repair at the top. Flat timing was not run on the
+  layouts of slice-route-8.
 
 ## Documents
 
