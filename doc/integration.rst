@@ -12,12 +12,11 @@ clock, reset and test the unit. Its ports, registers and results are specified
 in the interface specification (Bharal-TLB interface), and its timing
 constraints in Timing constraints.
 
-The design is not signed off (see Open items). Figures from runs come from the
-layouts of slice-route-6 and top-route-4 and their sign-off runs
-slice-signoff-3 and top-signoff-4. That top was 265 x 807 um with 12 um
-channels and a coarser M8 and M9 mesh. The outline, pins and grid described
-here are the settings of the flow for the next layout, which will replace the
-run figures.
+The design is not signed off (see Open items). The slice is: slice-route-8
+gives SIGNOFF PASS in slice-signoff-7. Figures from the top come from
+top-route-6, signed off on the slice of slice-route-8 in top-signoff-7 (and on
+that of slice-route-7 in top-signoff-6). The outline, pins and grid described
+here are those of top-route-6.
 
 Outline and pins
 ----------------
@@ -241,16 +240,23 @@ the unit's limit.
      - Run
    * - Slice
      - 0.6%
-     - 0.27% on VDD and on VSS
-     - slice-signoff-3
-   * - Top, bump to slice pin
+     - 0.28% on VDD and on VSS
+     - slice-signoff-7
+   * - Top, bump to slice pin, sign-off's model
      - 1.8%
-     - 7.72% on VDD, 13.41% on VSS (on the previous mesh of 1.6 um straps on a
-       25 um pitch), a miss
-     - top-ir-4 (the IR check alone on the layout of top-route-4)
+     - 3.48% on VDD, 3.46% on VSS, with each slice's whole current at the
+       centre of its pin shapes
+     - top-signoff-7
+   * - Top, bump to slice pin, current spread over the slice's pins
+     - 1.8%
+     - 1.295% on VDD, 2.863% on VSS, a miss in the top rows of two channels
+     - ``make ir-spread`` on top-signoff-7
 
-The present mesh is not yet measured. The design specification estimates it at
-about 8 mV (1.1%) from bump to slice pin.
+The design specification estimates the mesh at about 8 mV (1.1%) from bump to
+slice pin. With the slices' current spread over their pins, VDD reads 9.1 mV
+and VSS about 6 mV away from the channel rows whose VSS rail no strap reaches
+(``runs/top-route-6.rst``). These figures rest on the power of the workload,
+which rests on typical-only SRAM views, and are estimates.
 
 Clocks
 ------
@@ -288,10 +294,11 @@ The port budgets count from the mean clock arrival at the unit's registers, not
 from the clock pin. Your clock tree must therefore be balanced to the unit's
 registers rather than to its pin, and the clock must reach the unit's ``clk``
 pin earlier than your registers by the unit's insertion delay. In top-route-4
-the top's clock tree was balanced to a target of 703.7 ps at SS, which includes
-the slices' mean register latency of 201.5 ps at SS measured on the routed
-slice of slice-route-6. The next layout will change both figures, and the
-figures of the final layout's run apply.
+the top's clock tree was balanced to a target of 796.5 ps at SS (top-route-6),
+which includes the slices' mean register latency at SS measured on the routed
+slice: 293.6 ps on slice-route-7, 291.2 ps on slice-route-8. Sign-off measured a
+mean arrival of 772.2 ps at the top's ``clk`` registers at SS, 572.5 ps at TT
+and 455.2 ps at FF (top-signoff-7).
 
 .. list-table:: Port budgets at the unit's pins (maximum, from the registers' mean clock arrival)
    :header-rows: 1
@@ -614,38 +621,24 @@ place of 5%. These figures rest on it and are estimates:
 Open items
 ----------
 
-The design is not signed off. Sign-off of the final layouts left the misses
-below, and the next layout pass is meant to close them.
+The top is not signed off. Its sign-off on the final slice (top-signoff-7) left
+these misses, each listed in ``signoff/pending``:
 
-In the slice (slice-signoff-3):
+* Input hold misses by up to 21.6 ps at SS, 13.7 ps at TT and 14.0 ps at FF on
+  ``scan_in``, footprint and L2 inputs (5, 15 and 57 endpoints). Setup meets in
+  every mode (+30.5 ps at SS).
+* Clock-pin slew of the ``tck`` tree at TT reaches 103.3 ps against 60 ps on
+  102 of 5,013 pins, and one port register of a channel stage is 69.8 ps ahead
+  of the clock's mean arrival at SS against 47.2 ps.
+* Static IR drop: see the table above. Sign-off's figure is listed with its
+  cause in the sign-off command (a ``tool:`` row); the spread figure misses on
+  VSS.
+* The layout was routed against the previous slice abstract, whose
+  obstructions stood 0.036 um lower; the pins are the same.
 
-* Setup misses by 5.9 ps at SS, in func and bist, on four clock-gate enables
-  of the replay slots that are reached from ``rst_n``.
-* Clock-pin slew at TT reaches 76.7 ps against 60 ps on 18 of 5,268 register
-  clock pins, on leaves of the gated replay-entry clock trees.
-
-At the top (top-signoff-4 unless named):
-
-* The layout is not clean. Detailed routing left 725 router markers after
-  three passes, the DRC deck found spacing and bend markers on M6, M7, V4 and
-  V6 in the 438 of 2,187 windows that it ran on, and the LVS trace found 27
-  shorts, one of them between VDD and VSS.
-* Output setup misses by 1.371 ns at SS on ``res_data[40]``, whose net was
-  routed round the column, and by up to 92 ps on 136 other ``res_data``
-  outputs.
-* Input hold misses by up to 68 ps at SS on ``scan_in``, L2 response and
-  footprint inputs (68 endpoints at SS, 152 at FF). Register-to-register setup
-  and hold meet in all modes and corners.
-* Data slew at SS reaches 2.093 ns against 0.32 ns on three pins of nets that
-  were routed round the column.
-* Clock-pin slew of the ``tck`` tree at TT reaches 94.2 ps against 60 ps on 62
-  of 5,013 pins, and three port registers of a channel stage are 96 ps off the
-  clock's mean arrival at SS against 47 ps.
-* Static IR drop is 7.72% on VDD and 13.41% on VSS against 1.8% (top-ir-4), on
-  the mesh that the present grid replaces.
-* The top's sign-off counts the slice's misses against the unit.
-
-Flat timing of the whole unit, on the netlists and parasitics of top-signoff-4
-and slice-signoff-3, misses setup by up to 1,463.5 ps and hold by up to 53.2 ps
-at SS. The setup misses lie on nets that the top's last global route sent round
-the column, and the hold misses on scan inputs into slice 0.
+Routing, DRC (top-signoff-6), LVS, setup, slew and capacitance pass at the top,
+and scan shift through all 68 chains and the three BIST runs pass on the final
+netlists. Flat timing of the whole unit on top-route-6 and slice-route-7
+(check-flat-6) misses setup by 2.5 ps at SS, hold by up to 52.6 ps at SS and
+30.5 ps at FF on inputs into the slices, and setup by 74.5 ps in jtag mode from
+the test control register into the slices' scan enables.

@@ -135,3 +135,34 @@ CUGR left the scan enable net and another without a route to some of their pins,
 on global routes stopped on them. The run changed two things at once, so the halo of 0.5 um is not
 kept: ``PDN_MACRO_HALO`` stays at 1 um until a run tells the two apart. The layout of this pass
 is top-route-6 with the top's ECO stage.
+
+top-signoff-7: top-route-6 on the slice of slice-route-8
+--------------------------------------------------------
+
+Once slice-route-8 was signed off, the top of top-route-6 had its GDS streamed again with the new
+slice's GDS (the gds stage) and was signed off in every mode in a separate work tree on the new
+slice's views (``signoff run signoff/bharal_tlb.toml -j 6 --record``, top-signoff-7).
+
+.. code-block:: text
+
+   PASS  lvs, routing, electrical, crossings, equiv, bench, power, corners, sdc
+   FAIL  macros: lef/tlb_slice: 12 differences from the LEF that the layout was made with:
+         the obstructions on LVTN, the obstructions on LVTP, ... and 7 more
+   fail hold/func/SS: -0.021558 ns, scan_in[3] to u_slice0/scan_in[3]; 5 of 12713 endpoints miss
+   fail hold/func/TT: -0.01366 ns, scan_in[64] to u_control_port/g_byte[5].byte_q[0]$_DFF_P_/SI; 15 of 12713
+   fail hold/func/FF: -0.013966 ns, fp_data[7] to u_slice0/fp_data[7]; 57 of 12713 endpoints miss
+   fail drop/VDD: 3.4816 % (at most 1.8), 24.4 mV at u_slice3 (132.534, 367.497)
+   fail port_skew/func/SS/clk: 0.069776 ns, u_bus_stage3/bc_vol_out[2]$_SDFF_PN0_/CLK
+   fail slew/func/TT: 103.32 ps (at most 60), u_tap/status_shift_q[31]$_DFFE_PN0P_/CLK; 102 of 5013 pins over
+
+The new abstract's obstructions reach 84.947 um where those of slice-route-7 reached 84.911 um;
+the pins are unchanged, and routing and LVS pass with the new slice's GDS. ``make ir-spread`` on
+this run reads 1.295% on VDD and 2.863% on VSS. ``make scan-shift-top`` passes on both final
+netlists (68 chains, 85,000 bits).
+
+The top's ECO stage ran on top-route-6 with the new slice views: 447 cells added (hold cells,
+two leaf copies and four delay buffers), 509 placed anew, 43 tck and other leaf buffers moved
+among their registers, 161 cells of the test control register's fan-out swapped to SLVT, and
+956 nets plus 1,490 nets of the neighbouring cells routed again. Its first run stopped with
+DRT-1231 (a pin without access point beside the new hold cells); the second left 3,736 router
+markers after its first pass and was still routing when this pass ended.
