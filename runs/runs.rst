@@ -420,3 +420,27 @@ taps, macros apart.
      - not measured
      - 3,330.5 (placed)
      - 84.8% (placed)
+   * - `slice-route-8 <slice-route-8.rst>`_, slice-signoff-7
+     - 295fc59 (clock stage of 1fd55de)
+     - slice
+     - abstract, sign-off in every mode (SIGNOFF PASS)
+     - +11.9 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - not measured
+     - 4,476.4 (sign-off)
+     - 55.3%
+   * - `top-route-6 on slice-route-8 <top-route-6.rst>`_, top-signoff-7
+     - a9db542, GDS and views of slice-route-8
+     - top
+     - GDS, sign-off in every mode (FAIL: macros; open: hold, clocks, IR)
+     - +30.5 (sign-off)
+     - 0
+     - -21.6 (sign-off, input ``scan_in[3]`` at SS)
+     - 23 (CUGR, first route), 34 (second)
+     - 0 router markers; LVS passes
+     - not measured
+     - 3,429.9 (sign-off)
+     - 85.0%
