@@ -316,7 +316,9 @@ that load's power. ``make ir-bist-slice`` and ``make ir-bist-top`` measure the
 BIST load and print it beside the functional one. In ir-bist-slice on the slice
 of cd61f39 the BIST load drew 59.93 mW against the functional 59.89 mW of
 slice-signoff-3, with the same worst drop of 0.27% on VDD, both estimates
-because the SRAM views are typical-only.
+because the SRAM views are typical-only. On the signed-off slice of
+slice-route-8 the BIST load is the heavier, 60.1 mW against 59.98 mW, and both
+drop 0.28% (0.242% on VDD, 0.280% on VSS).
 
 The bump map follows from the die. It has as many columns and rows at 50 um as
 fit with each 16 um pad inside the die, centred on it: 5 columns and 16 rows on

@@ -68,7 +68,7 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 | Slice utilization | 54% | 55.3% routed (cells with taps and macros over the core) | slice-signoff-7 |
 | SLVT share | at most 32% of cells at each level | slice 18.8%, top 16.1% (11.2% of area) | own check on the final databases of slice-route-7 and top-route-5 |
 | Hold buffers | under 8% of cell area | slice 3.47% (2,137 cells); top 6.92% (2,330 cells) | own check on the same databases |
-| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.28% at the workload (slice-signoff-7), 0.27% at the BIST load (59.93 mW against 59.89 mW, ir-bist-slice on the slice of cd61f39); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.295% on VDD and 2.863% on VSS with it spread over the pins, a miss; the top's BIST load is not measured yet | slice-signoff-7, top-signoff-7, ir-spread on it |
+| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.28% at both loads (the BIST load is the heavier, 60.1 mW against 59.98 mW; `make ir-bist-slice` on slice-route-8); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.295% on VDD and 2.863% on VSS with it spread over the pins, a miss; the top's BIST load is not measured yet | slice-signoff-7, top-signoff-7, ir-spread on it |
 | Power | | slice 60.0 mW, unit 490.4 mW on the workload (estimates) | slice-signoff-7, top-signoff-7 |
 | Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice` and `make scan-shift-top` on slice-route-8 and top-route-6 |
 | BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the final netlists of both levels | `make bist-gate` on slice-route-7 and top-route-5 |
