@@ -626,7 +626,7 @@ these misses, each listed in ``signoff/pending``:
 
 * Input hold misses by up to 21.6 ps at SS, 13.7 ps at TT and 14.0 ps at FF on
   ``scan_in``, footprint and L2 inputs (5, 15 and 57 endpoints). Setup meets in
-  every mode (+30.5 ps at SS).
+  every mode (+20.6 ps at SS; +30.5 ps on the views of slice-route-7).
 * Clock-pin slew of the ``tck`` tree at TT reaches 103.3 ps against 60 ps on
   102 of 5,013 pins, and one port register of a channel stage is 69.8 ps ahead
   of the clock's mean arrival at SS against 47.2 ps.

@@ -436,7 +436,7 @@ taps, macros apart.
      - a9db542, GDS and views of slice-route-8
      - top
      - GDS, sign-off in every mode (FAIL: macros; open: hold, clocks, IR)
-     - +30.5 (sign-off)
+     - +20.6 (sign-off)
      - 0
      - -21.6 (sign-off, input ``scan_in[3]`` at SS)
      - 23 (CUGR, first route), 34 (second)

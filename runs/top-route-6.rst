@@ -145,7 +145,8 @@ slice's views (``signoff run signoff/bharal_tlb.toml -j 6 --record``, top-signof
 
 .. code-block:: text
 
-   PASS  lvs, routing, electrical, crossings, equiv, bench, power, corners, sdc
+   PASS  lvs, routing, drc, electrical, crossings, equiv, bench, power, corners, sdc, levels
+   SIGNOFF FAIL bharal_tlb (not signed off): 24 passed; failed: macros; open: ir, slack, clocks
    FAIL  macros: lef/tlb_slice: 12 differences from the LEF that the layout was made with:
          the obstructions on LVTN, the obstructions on LVTP, ... and 7 more
    fail hold/func/SS: -0.021558 ns, scan_in[3] to u_slice0/scan_in[3]; 5 of 12713 endpoints miss
@@ -155,8 +156,15 @@ slice's views (``signoff run signoff/bharal_tlb.toml -j 6 --record``, top-signof
    fail port_skew/func/SS/clk: 0.069776 ns, u_bus_stage3/bc_vol_out[2]$_SDFF_PN0_/CLK
    fail slew/func/TT: 103.32 ps (at most 60), u_tap/status_shift_q[31]$_DFFE_PN0P_/CLK; 102 of 5013 pins over
 
-The new abstract's obstructions reach 84.947 um where those of slice-route-7 reached 84.911 um;
-the pins are unchanged, and routing and LVS pass with the new slice's GDS. ``make ir-spread`` on
+Setup meets by 20.6 ps at SS (30.5 ps on the views of slice-route-7), DRC passes in the 432 of
+2,160 windows that the deck ran on, and the top's levels check passes on slice-signoff-7. The new
+abstract's obstructions reach 84.947 um where those of slice-route-7 reached 84.911 um; the pins
+are unchanged, and routing, DRC and LVS pass with the new slice's GDS.
+
+At the BIST load (``signoff run ... -D workload=test=bist ... --only power,ir``) the unit draws
+490.05 mW against 490.36 mW of the workload, each slice counted at its own run's 59.98 mW (its
+BIST run, ir-bist-slice, gives 60.1 mW). Sign-off reads 3.481% on VDD and 3.459% on VSS, as at
+the workload. ``make ir-spread`` on
 this run reads 1.295% on VDD and 2.863% on VSS. ``make scan-shift-top`` passes on both final
 netlists (68 chains, 85,000 bits).
 

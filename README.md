@@ -20,7 +20,7 @@ clock-pin slew 33.9 ps, port-register skew 42.9 ps, IR drop 0.28% and
 60.0 mW (an estimate, on typical-only SRAM views). The top (top-route-6 with
 the slice of slice-route-8, top-signoff-7) is built on a 265 x 791 um die with
 10 um channels, the whole power grid before placement and an M8 and M9 mesh
-under a bump map taken from the die. Routing, LVS, setup (+30.5 ps) and the
+under a bump map taken from the die. Routing, LVS, setup (+20.6 ps) and the
 electrical checks pass. It misses input hold by up to 21.6 ps, `tck`
 clock-pin slew (103 ps) and one port register's skew (70 ps); its layout was
 routed against the previous slice abstract, whose obstructions stood 0.036 um
@@ -59,7 +59,7 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 943 ps at SS, every mode, SS and FF | slice: setup +11.9 ps, hold +1.3 ps; top: setup +30.5 ps at SS in every mode, input hold -21.6 ps at SS, -13.7 ps at TT and -14.0 ps at FF (5, 15 and 57 port endpoints); flat timing of the unit: see Open items | slice-signoff-7, top-signoff-7 |
+| Clock | 943 ps at SS, every mode, SS and FF | slice: setup +11.9 ps, hold +1.3 ps; top: setup +20.6 ps at SS in every mode, input hold -21.6 ps at SS, -13.7 ps at TT and -14.0 ps at FF (5, 15 and 57 port endpoints); flat timing of the unit: see Open items | slice-signoff-7, top-signoff-7 |
 | Throughput | 64 tile translations a cycle | 64.00 | unit bench `workload`, sign-off bench check |
 | Hit latency | at most 8 cycles | 7 | unit bench `workload` |
 | Slice size | about 24,000 cells | 27,163 after synthesis (`REPLAY_DEPTH` 8) | `runs/slice-replay-depth.rst` |
