@@ -251,6 +251,10 @@ the unit's limit.
      - 1.8%
      - 1.295% on VDD, 2.863% on VSS, a miss in the top rows of two channels
      - ``make ir-spread`` on top-signoff-7
+   * - Top at the BIST load, current spread over the slice's pins
+     - 1.8%
+     - 1.296% on VDD, 1.572% on VSS (491.0 mW)
+     - ``make ir-spread`` on the BIST-load run of top-route-6
 
 The design specification estimates the mesh at about 8 mV (1.1%) from bump to
 slice pin. With the slices' current spread over their pins, VDD reads 9.1 mV
@@ -636,7 +640,7 @@ these misses, each listed in ``signoff/pending``:
 * The layout was routed against the previous slice abstract, whose
   obstructions stood 0.036 um lower; the pins are the same.
 
-Routing, DRC (top-signoff-6), LVS, setup, slew and capacitance pass at the top,
+Routing, DRC, LVS, setup, slew and capacitance pass at the top,
 and scan shift through all 68 chains and the three BIST runs pass on the final
 netlists. Flat timing of the whole unit on top-route-6 and slice-route-7
 (check-flat-6) misses setup by 2.5 ps at SS, hold by up to 52.6 ps at SS and

@@ -164,7 +164,9 @@ are unchanged, and routing, DRC and LVS pass with the new slice's GDS.
 At the BIST load (``signoff run ... -D workload=test=bist ... --only power,ir``) the unit draws
 490.05 mW against 490.36 mW of the workload, each slice counted at its own run's 59.98 mW (its
 BIST run, ir-bist-slice, gives 60.1 mW). Sign-off reads 3.481% on VDD and 3.459% on VSS, as at
-the workload. ``make ir-spread`` on
+the workload. ``make ir-spread`` on that run, with the slices at 60.1 mW (491.0 mW in all), reads
+1.296% on VDD and 1.572% on VSS: the bus-stage buffers of the channel rows are idle in BIST, so
+the functional load is the heavier one for the top's VSS. ``make ir-spread`` on
 this run reads 1.295% on VDD and 2.863% on VSS. ``make scan-shift-top`` passes on both final
 netlists (68 chains, 85,000 bits).
 

@@ -68,13 +68,13 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 | Slice utilization | 54% | 55.3% routed (cells with taps and macros over the core) | slice-signoff-7 |
 | SLVT share | at most 32% of cells at each level | slice 18.8%, top 16.1% (11.2% of area) | own check on the final databases of slice-route-7 and top-route-5 |
 | Hold buffers | under 8% of cell area | slice 3.47% (2,137 cells); top 6.92% (2,330 cells) | own check on the same databases |
-| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.28% at both loads (the BIST load is the heavier, 60.1 mW against 59.98 mW; `make ir-bist-slice` on slice-route-8); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.295% on VDD and 2.863% on VSS with it spread over the pins, a miss; the top's BIST load is not measured yet | slice-signoff-7, top-signoff-7, ir-spread on it |
+| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.28% at both loads (the BIST load is the heavier, 60.1 mW against 59.98 mW; `make ir-bist-slice` on slice-route-8); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.295% on VDD and 2.863% on VSS with it spread over the pins, a miss; at the BIST load (490.05 mW in sign-off, 491.0 mW with the slices at their BIST power) sign-off 3.48% and 3.46%, ir-spread 1.296% and 1.572% | slice-signoff-7, top-signoff-7, ir-spread on both, the top's BIST run on top-route-6 |
 | Power | | slice 60.0 mW, unit 490.4 mW on the workload (estimates) | slice-signoff-7, top-signoff-7 |
 | Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice` and `make scan-shift-top` on slice-route-8 and top-route-6 |
 | BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the final netlists of both levels | `make bist-gate` on slice-route-7 and top-route-5 |
 | Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI (passed again in slice-signoff-3 and top-signoff-4) |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220; passed again in slice-signoff-3); top passed in top-signoff-4 | sign-off's mutants check |
-| DRC, LVS, routing | clean | slice: DRC, LVS and routing pass (slice-signoff-7); top: routing and LVS pass with the new slice (top-signoff-7), DRC passed on top-signoff-6 | slice-signoff-7, top-signoff-6, top-signoff-7 |
+| DRC, LVS, routing | clean | slice: DRC, LVS and routing pass (slice-signoff-7); top: routing, DRC (432 of 2,160 windows) and LVS pass with the new slice (top-signoff-7) | slice-signoff-7, top-signoff-6, top-signoff-7 |
 | Protocol models | ownership, data, order, deadlock | all properties hold | `make model`, `doc/models.rst` |
 
 Lockup latches: no chain joins registers of two partitions, since every slice
@@ -109,8 +109,8 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   of each channel, whose VSS rail no M5 strap reaches at the slices' 1 um
   halo. A grid that stops 0.5 um from the slices fixes the rail, but the
   layout built with it and the new clock stage (top-route-7) stopped in global
-  routing (`runs/top-route-6.rst`). The top's BIST-load IR
-  (`make ir-bist-top`) has not been run.
+  routing (`runs/top-route-6.rst`). At the BIST load the spread model reads
+  1.296% on VDD and 1.572% on VSS: the channel rows' buffers are then idle.
 - Top clocks (top-signoff-6): `tck` clock-pin slew at TT of 103.3 ps on 102
   pins (limit 60 ps), where a leaf buffer stands about 150 um from its
   registers, and `u_bus_stage3/bc_vol_out[2]` 69.8 ps ahead of the mean (limit
