@@ -174,5 +174,8 @@ The top's ECO stage ran on top-route-6 with the new slice views: 447 cells added
 two leaf copies and four delay buffers), 509 placed anew, 43 tck and other leaf buffers moved
 among their registers, 161 cells of the test control register's fan-out swapped to SLVT, and
 956 nets plus 1,490 nets of the neighbouring cells routed again. Its first run stopped with
-DRT-1231 (a pin without access point beside the new hold cells); the second left 3,736 router
-markers after its first pass and was still routing when this pass ended.
+DRT-1231 (a pin without access point beside the new hold cells). The second, which also reroutes
+the 1,490 nets of the cells beside the new ones, left 3,736, 512 and then 4,195 router markers
+after its first three passes: the router was not converging, and the run was stopped. The ECO's
+hold cells sit in the crowded port strips and channel rows; a smaller set of rerouted nets, or
+hold cells placed away from the strips, is the next thing to try.

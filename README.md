@@ -100,8 +100,8 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   repair ran before routing, in a session that picks the inputs' reference
   register over both corners (21.2 ps later at SS than sign-off's). The top's
   ECO stage repairs hold on the routed database with the inputs held 50 ps
-  earlier; its run on top-route-6 had not finished routing when this pass
-  ended.
+  earlier; its run on top-route-6 did not converge in detailed routing (3,736,
+  512, then 4,195 markers after three passes) and was stopped.
 - Top IR drop: sign-off reads 3.48% on VDD and 3.46% on VSS against 1.8%,
   because it hands each slice's current to the centre of its pin shapes
   (`tool:` row). `make ir-spread` reads 1.295% on VDD and 2.864% on VSS with
