@@ -85,11 +85,11 @@ place-top: floorplan-top
 route-top: place-top
 	$(call flow_stage,bharal_tlb,TOP,cts,dplace,$(TOP_SDC) $(SLICE_VIEWS) flow/common/clock_leaves.tcl)
 	$(call flow_stage,bharal_tlb,TOP,stitch,cts,$(TOP_SDC) $(SLICE_VIEWS))
-	$(call flow_stage,bharal_tlb,TOP,repair,stitch,$(TOP_SDC) $(SLICE_VIEWS))
-	$(call flow_stage,bharal_tlb,TOP,groute,repair,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/detours.tcl)
+	$(call flow_stage,bharal_tlb,TOP,repair,stitch,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/port_registers.tcl flow/bharal_tlb/input_hold.tcl)
+	$(call flow_stage,bharal_tlb,TOP,groute,repair,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/detours.tcl flow/bharal_tlb/input_hold.tcl)
 	$(call flow_stage,bharal_tlb,TOP,reroute,groute,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/detours.tcl)
 	$(call flow_stage,bharal_tlb,TOP,droute,reroute,$(TOP_SDC) $(SLICE_VIEWS))
-	$(call flow_stage,bharal_tlb,TOP,eco,droute,$(TOP_SDC) $(SLICE_VIEWS) flow/common/clock_leaves.tcl)
+	$(call flow_stage,bharal_tlb,TOP,eco,droute,$(TOP_SDC) $(SLICE_VIEWS) flow/common/clock_leaves.tcl flow/bharal_tlb/port_registers.tcl flow/bharal_tlb/input_hold.tcl)
 	$(call flow_stage,bharal_tlb,TOP,final,eco,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,gds,final,$(TOP_SDC) $(SLICE_VIEWS) build/tlb_slice/final.gds)
 

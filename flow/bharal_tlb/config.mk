@@ -54,6 +54,8 @@ export MACRO_HALO   = 1.0
 # (RSZ-0074: CUGR left the scan enable net without a route to some pins), so 1 um stands until a
 # run tells the two changes apart
 export PDN_MACRO_HALO = 1.0
+# Cut the top row of each channel (flow/bharal_tlb/macros.tcl)
+export CHANNEL_TOP_ROW_CUT = 1
 
 # Bumps (scripts/bump_map.tcl) and the M8 and M9 mesh under them (flow/bharal_tlb/pdn_grid.tcl)
 export BUMP_PITCH   = 50.0
@@ -102,20 +104,22 @@ export CTS_SLICE_LATENCY_FILE = $(SLICE_VIEWS)/tlb_slice_latency.txt
 export SETUP_MARGIN_PS = 10
 export HOLD_MARGIN_PS  = 8
 
+# Port registers (flow/bharal_tlb/port_registers.tcl, repair and ECO stages): delay buffers of
+# about PORT_DELAY_STEP_PS each ahead of a port register clocked more than the port-skew limit (5%
+# of the period) less PORT_SKEW_MARGIN_PS before the mean
+export PORT_SKEW_PS        = 47.15
+export PORT_SKEW_MARGIN_PS = 10
+export PORT_DELAY_STEP_PS  = 20
+
+# The core clock's inputs are held this much earlier while hold is repaired, in the repair, global
+# route and ECO stages (flow/bharal_tlb/input_hold.tcl): the reference register of a session with
+# both corners stood 21.2 ps later than sign-off's at SS on top-route-6; the rest is the hold margin
+export INPUT_HOLD_PS = 30
+
 # ECO on the routed top (ps): Vt swaps until setup has ECO_MARGIN_PS, delay cells until hold has
-# ECO_HOLD_MARGIN_PS, and delay buffers of about ECO_CLOCK_DELAY_PS each ahead of a port register
-# clocked more than the port-skew limit (5% of the period) less ECO_SKEW_MARGIN_PS before the mean
+# ECO_HOLD_MARGIN_PS
 export ECO_MARGIN_PS       = 6
 export ECO_HOLD_MARGIN_PS  = 10
-export ECO_PORT_SKEW_PS    = 47.15
-export ECO_SKEW_MARGIN_PS  = 10
-export ECO_CLOCK_DELAY_PS  = 20
-# The core clock's inputs are held to this much earlier an arrival in the ECO's hold repair. On
-# top-route-6 the ECO's session read +2.9 ps of hold on scan_in[3] into slice 0, sign-off -18.3 ps
-# and flat timing -52.6 ps at SS (check-flat-6): the session's reference register is 21.2 ps later
-# than sign-off's, and the slice view's hold time (230.4 ps) leaves out the 5% derates on the
-# slice's 315 ps of internal clock path that flat timing applies (251.4 ps)
-export ECO_INPUT_HOLD_PS   = 50
 
 # Routing. The stock global router leaves M7 over the slices unused and overflows M3 there,
 # while the CUGR router takes the column's through wires to M7.

@@ -111,86 +111,11 @@ source $::env(PROJECT_ROOT)/flow/common/clock_leaves.tcl
 split_clock_leaves $::env(CTS_LEAF_SPAN_UM)
 
 # Port registers whose clock comes early by more than the port-skew limit less a margin get delay
-# buffers ahead of their clock pin. On top-route-6 u_bus_stage3/bc_vol_out[2] was clocked 69.8 ps
-# before the mean arrival of the port registers at SS, against 47.2 ps (top-signoff-6).
-proc port_registers {clock} {
-  set pins {}
-  foreach path [find_timing_paths -from [all_inputs] -path_delay min -corner slow \
-      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    if {[get_name [get_property $path endpoint_clock]] ne $clock} {
-      continue
-    }
-    set pin [get_property $path endpoint]
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
-      dict set pins [$inst getName] $inst
-    }
-  }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -corner slow \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    if {[get_name [get_property $path startpoint_clock]] ne $clock} {
-      continue
-    }
-    set pin [get_property $path startpoint]
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
-      dict set pins [$inst getName] $inst
-    }
-  }
-  return [dict values $pins]
-}
-set mean [mean_clock_arrival clk slow]
-set bound [expr {$::env(ECO_PORT_SKEW_PS) - $::env(ECO_SKEW_MARGIN_PS)}]
-# Clock arrivals as the mean counts them, without the derates that a path's arrival carries
-set arrivals [dict create]
-dict for {clock pins} [::clock_arrival::latencies] {
-  if {$clock ne "clk"} {
-    continue
-  }
-  dict for {pin corners} $pins {
-    dict set arrivals [get_full_name $pin] [expr {1e12 * [dict get $corners slow]}]
-  }
-}
-set delayed 0
-set late 0
-set serial 0
-foreach inst [port_registers clk] {
-  set clock_pin [$inst findITerm CLK]
-  set name [string map {\\ {}} "[$inst getName]/CLK"]
-  if {$clock_pin eq "NULL" || ![dict exists $arrivals $name]} {
-    continue
-  }
-  set arrival [dict get $arrivals $name]
-  if {$arrival > $mean + $bound} {
-    incr late
-    puts "flow: port register [$inst getName] clocked [format %.1f [expr {$arrival - $mean}]] ps after the mean"
-    continue
-  }
-  if {$arrival >= $mean - $bound} {
-    continue
-  }
-  set count [expr {int(ceil(($mean - $bound - $arrival) / $::env(ECO_CLOCK_DELAY_PS)))}]
-  puts "flow: port register [$inst getName] clocked [format %.1f [expr {$mean - $arrival}]] ps before the mean, $count delay buffers"
-  set net [$clock_pin getNet]
-  lassign [$inst getLocation] x y
-  for {set i 0} {$i < $count} {incr i} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] \
-      eco_clock_delay_$serial]
-    set buffer_net [odb::dbNet_create $block eco_clock_delay_net_$serial]
-    incr serial
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffer_net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $buffer_net
-  }
-  $clock_pin disconnect
-  $clock_pin connect $net
-  incr delayed
-}
-global_connect
-puts "flow: mean port-register arrival [format %.1f $mean] ps; $delayed early port registers delayed, $late late ones left"
+# buffers ahead of their clock pin (flow/bharal_tlb/port_registers.tcl). On top-route-6
+# u_bus_stage3/bc_vol_out[2] was clocked 69.8 ps before the mean arrival of the port registers at
+# SS, against 47.2 ps (top-signoff-6).
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/port_registers.tcl
+delay_early_port_registers clk eco_clock_delay
 
 # The test controls to SLVT: from the test control register to the slices' scan enable, flat timing
 # of top-route-5 read 951.4 ps against the 886.1 ps that the 943 ps bound leaves (check-flat-5,
@@ -240,13 +165,10 @@ puts "flow: $controls cells from the test control register swapped to SLVT"
 # sign-off's (745.1 ps against 723.9 ps, early), so that scan_in[3] into slice 0 read +2.9 ps of
 # hold here and -18.3 ps at sign-off, and flat timing of the unit, whose slices are timed through
 # their derated clock trees, read -52.6 ps (check-flat-6). The inputs of the core clock are
-# therefore held to an earlier arrival by ECO_INPUT_HOLD_PS.
-foreach name {core_outside core_inputs} {
-  if {![info exists ::$name]} {
-    error "the SDC no longer sets $name"
-  }
-}
-set_input_delay {*}$::core_outside -min [expr {-$::env(ECO_INPUT_HOLD_PS)}] $::core_inputs
+# therefore held to an earlier arrival by INPUT_HOLD_PS (flow/bharal_tlb/input_hold.tcl), as in the
+# repair stages before routing.
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/input_hold.tcl
+hold_inputs_early
 unset_dont_use [get_lib_cells */HB*xp67*]
 if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5} message]} {
   puts "flow: hold repair stopped: $message"

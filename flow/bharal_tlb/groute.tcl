@@ -3,6 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
 source $::env(PROJECT_ROOT)/flow/bharal_tlb/detours.tcl
 open_stage both 1
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/input_hold.tcl
 set_propagated_clock [all_clocks]
 foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -24,10 +25,12 @@ repair_design -slew_margin 20 -cap_margin 10
 # setup from -157 to -236 ps.
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 unset_dont_use [get_lib_cells */HB*xp67*]
+hold_inputs_early
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
   puts "flow: hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells */HB*xp67*]
+hold_inputs_as_constrained
 repair_timing -setup -setup_margin 0 -skip_pin_swap
 detailed_placement
 check_placement -verbose

@@ -49,4 +49,42 @@ tapcell -distance 25 \
   -halo_width_x $halo \
   -halo_width_y $halo
 
+# The top row of each channel goes. Its upper VSS rail lies within the slices' grid halo, where no
+# core-grid strap reaches it, so it is fed only along the row: on top-route-6 the bus-stage buffers
+# on that row below slice 1 read 20.0 mV of VSS drop (make ir-spread), against 9 mV elsewhere.
+# Without the row the channel's top rail is the VDD rail below it, which its strap reaches.
+if {$::env(CHANNEL_TOP_ROW_CUT)} {
+  set cut 0
+  foreach slice $slices {
+    set bottom [[$slice getBBox] yMin]
+    set top_row ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMax] <= $bottom && [$box xMax] > [[$slice getBBox] xMin] && [$box xMin] < [[$slice getBBox] xMax]
+          && ($top_row eq "" || [$box yMax] > [[$top_row getBBox] yMax])} {
+        set top_row $row
+      }
+    }
+    if {$top_row eq ""} {
+      error "no row below slice [$slice getName]"
+    }
+    set y_low [[$top_row getBBox] yMin]
+    set y_high [[$top_row getBBox] yMax]
+    foreach row [$block getRows] {
+      if {[[$row getBBox] yMin] == $y_low} {
+        odb::dbRow_destroy $row
+        incr cut
+      }
+    }
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {![[$inst getMaster] isBlock] && [$box yMin] >= $y_low && [$box yMax] <= $y_high} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    puts [format "flow: row at y %.3f..%.3f um below %s cut" [um $y_low] [um $y_high] [$slice getName]]
+  }
+  puts "flow: $cut rows cut"
+}
+
 save_stage

@@ -3,6 +3,12 @@
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
 open_stage both 1
 
+# Port registers clocked early against the mean arrival get delay buffers on their clock pin
+estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/port_registers.tcl
+delay_early_port_registers clk clock_port_delay
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/input_hold.tcl
+
 # Repair slew and setup, then hold at both corners, then setup again on legal places
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
@@ -11,10 +17,12 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -skip_pin_swap
 # ran out of the allowance on the f1a2220 top (RSZ-0060 at 4,920 buffers, 2,643 endpoints). The
 # misses that remain stand for sign-off to list.
 unset_dont_use [get_lib_cells */HB*xp67*]
+hold_inputs_early
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
   puts "flow: hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells */HB*xp67*]
+hold_inputs_as_constrained
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -skip_pin_swap
