@@ -323,12 +323,13 @@ columns, stops if a bump has no strap of its net under its pad, and writes the s
 eight points a strap along each pad, into ``build/bharal_tlb/bump_sources.toml``. Run
 ``make bump-map`` to copy them into ``signoff/bharal_tlb.toml``; ``make check-bump-map``
 compares the two. The M7 pitch gives each slice's M6 strap a via pair every 10.8 um. The rows
-and the core grid both stop 1 um from each slice (``MACRO_HALO``, ``PDN_MACRO_HALO``). At 1 um
-the last M2 to M5 via that fits lies one rail below the top row of each channel, whose VSS rail
-is then fed only along the rows (``runs/top-route-6.rst``). With the grid at 0.5 um that rail
-gets its via, but top-route-7, which also had the clock stage of 1fd55de, stopped in global
-routing, so the halo stays at 1 um until a run tells the two changes apart. The V6 and
-V8 cuts are placed at 0.078 um and 0.114 um pitch because pdngen's default arrays break the via
+stop 1 um from each slice (``MACRO_HALO``). With the core grid stopped there too, as up to
+top-route-7, the last M2 to M5 via that fits lies one rail below the top row of each channel, whose VSS rail
+is then fed only along the rows (``runs/top-route-6.rst``). The slices' macro grid therefore
+has a halo of 0.5 um (``PDN_MACRO_HALO``), at which that rail gets its M2 to M5 via. The other
+cure, cutting the top row of each channel (``CHANNEL_TOP_ROW_CUT``) at a 1 um grid halo, left an
+overflow of 124 in global routing against 39 at 0.5 um (top-route-8a and top-route-8b). The V6
+and V8 cuts are placed at 0.078 um and 0.114 um pitch because pdngen's default arrays break the via
 spacing rules of the kit.
 
 The top's whole grid stands before placement. On the top of cd61f39 the straps were built after
@@ -453,6 +454,20 @@ more cells, with the hold margin of the repair stage), then setup again, on the 
 and legalizes. Trial top-stages-2 showed why: the routed clock trunk and the column's detours
 moved hold from -42 ps after the placement-based repair to -218 ps.
 
+In both of the top's hold repairs the core clock's inputs are held ``INPUT_HOLD_PS`` (30 ps)
+earlier than the SDC holds them (``flow/bharal_tlb/input_hold.tcl``). The inputs' budgets count
+from the register nearest the mean clock arrival, which a session with both corners picks over
+both at once and sign-off at each corner alone: on top-route-6 the flow's reference register at
+SS stood 21.2 ps later than sign-off's, so that ``scan_in[3]`` into slice 0 read +2.9 ps of hold
+in the flow and -18.3 ps at sign-off. Hold repair keeps each path's setup slack, so the earlier
+hold adds no setup miss. On the global route's parasitics, before its repairs, the global-route
+stage puts delay buffers ahead of the clock pin of any port register clocked more than the
+port-skew limit less 10 ps before the mean arrival at SS (``flow/bharal_tlb/port_registers.tcl``,
+for ``u_bus_stage3/bc_vol_out[2]``, 69.8 ps early in top-signoff-7). The placement's estimate of
+the clock wires does not serve for it: on top-route-8a it put that register 79.0 ps after the
+mean. The global-route stage's setup repairs leave out buffer removal, whose move stopped
+top-route-8a with a segmentation fault.
+
 Detailed routing runs 64 iterations at most (``DROUTE_END_ITER`` in a level's settings lowers
 that; the top uses 6, so that a layout that does not route clean still reaches sign-off, which
 counts what is left) and fails on any unrouted net.
@@ -466,12 +481,11 @@ holds, and leaf clock buffers whose registers see more than 80 ps of slew to SLV
 (``flow/bharal_tlb/eco.tcl``) it also applies the clock stage's leaf rules to the built tree
 (a narrow leaf whose buffer stands apart moves among its registers), puts delay buffers ahead of
 any port register clocked more than the port-skew limit less 10 ps before the mean, swaps the
-test control register's fan-out to SLVT, and repairs hold with the HB delay cells. The inputs of
-the core clock are held 50 ps earlier than the SDC holds them during that repair: the stage's
-two-corner session picks the inputs' reference register over both corners, 21.2 ps later at SS
-than sign-off's on top-route-6, and flat timing of the unit reads a further 34 ps less hold on
-the inputs into the slices, because a slice view's hold time leaves out the derates on the
-slice's own clock tree (check-flat-6). Only new and moved cells are placed; every other
+test control register's fan-out to SLVT, and repairs hold with the HB delay cells, with the
+inputs held ``INPUT_HOLD_PS`` earlier as before routing. Flat timing of the unit reads a further
+34 ps less hold on the inputs into the slices than the views do, because a slice view's hold time
+leaves out the derates on the slice's own clock tree (check-flat-6); the stage does not cover
+that. Only new and moved cells are placed; every other
 cell is locked. Each net whose pins changed or whose cells moved loses its wires and is routed
 again, globally in incremental mode and then by the detailed router. The final stage places
 the platform's filler and decap cells, connects every supply pin, and writes ``final.odb``, the

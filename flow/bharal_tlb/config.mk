@@ -49,13 +49,14 @@ export SIDE_STRIP   = 5.0
 export CHANNEL      = 10.0
 export MACRO_HALO   = 1.0
 # Halo of the slices' macro grid, where the core grid's straps stop. At 1 um the top row of each
-# channel has a VSS rail without a strap via (make ir-spread on top-route-6); at 0.5 um the via is
-# there, but top-route-7, which also had the clock stage of 1fd55de, stopped in global routing
-# (RSZ-0074: CUGR left the scan enable net without a route to some pins), so 1 um stands until a
-# run tells the two changes apart
-export PDN_MACRO_HALO = 1.0
-# Cut the top row of each channel (flow/bharal_tlb/macros.tcl)
-export CHANNEL_TOP_ROW_CUT = 1
+# channel has a VSS rail without a strap via (make ir-spread on top-route-6: 20.0 mV below slice 1);
+# at 0.5 um the via is there. top-route-7 (0.5 um and the clock stage of 1fd55de) stopped in global
+# routing on RSZ-0074, but top-route-8b, with both on the slice of slice-route-8, routed globally
+# with an overflow of 39 and passed the repair on which top-route-7 had stopped
+export PDN_MACRO_HALO = 0.5
+# Cut the top row of each channel (flow/bharal_tlb/macros.tcl), the other cure for that rail: with
+# the rows cut and the 1 um halo, top-route-8a overflowed by 124 in global routing, against 39
+export CHANNEL_TOP_ROW_CUT = 0
 
 # Bumps (scripts/bump_map.tcl) and the M8 and M9 mesh under them (flow/bharal_tlb/pdn_grid.tcl)
 export BUMP_PITCH   = 50.0

@@ -18,12 +18,24 @@ guide_detours $::env(GRT_DETOUR_LIMIT_UM) 20
 # the repaired nets round the column and left 1,002 setup misses (top-trial-5), so the reroute
 # stage gives the repaired nets guides and keeps this route for the rest.
 estimate_parasitics -global_routing
+
+# Port registers clocked early against the mean arrival get delay buffers on their clock pin. The
+# placement's estimate of the clock wires does not serve for this: on top-route-8a it put
+# u_bus_stage3/bc_vol_out[2] 79.0 ps after a mean of 828.6 ps at SS, where sign-off had read the
+# same register of top-route-6 69.8 ps before a mean of 772.2 ps.
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/port_registers.tcl
+if {[delay_early_port_registers clk clock_port_delay] > 0} {
+  detailed_placement
+  estimate_parasitics -global_routing
+}
 repair_design -slew_margin 20 -cap_margin 10
 
-# Repair setup and hold again on routed parasitics. In trial top-stages-2 the routed clock trunk
+# Repair setup and hold again on routed parasitics, without buffer removal: its move stopped the
+# global-route stage of top-route-8a with a segmentation fault (Resizer::stitchTrees, under
+# UnbufferMove in the first setup repair). In trial top-stages-2 the routed clock trunk
 # and the column's nets moved hold from -42 ps after the placement-based repair to -218 ps, and
 # setup from -157 to -236 ps.
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67*]
 hold_inputs_early
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
@@ -31,7 +43,7 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_
 }
 set_dont_use [get_lib_cells */HB*xp67*]
 hold_inputs_as_constrained
-repair_timing -setup -setup_margin 0 -skip_pin_swap
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 save_stage

@@ -3,10 +3,6 @@
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
 open_stage both 1
 
-# Port registers clocked early against the mean arrival get delay buffers on their clock pin
-estimate_parasitics -placement
-source $::env(PROJECT_ROOT)/flow/bharal_tlb/port_registers.tcl
-delay_early_port_registers clk clock_port_delay
 source $::env(PROJECT_ROOT)/flow/bharal_tlb/input_hold.tcl
 
 # Repair slew and setup, then hold at both corners, then setup again on legal places
