@@ -23,11 +23,11 @@ estimate_parasitics -global_routing
 # placement's estimate of the clock wires does not serve for this: on top-route-8a it put
 # u_bus_stage3/bc_vol_out[2] 79.0 ps after a mean of 828.6 ps at SS, where sign-off had read the
 # same register of top-route-6 69.8 ps before a mean of 772.2 ps.
+# The buffers go in through the resizer, which legalizes them with the detailed placer; that
+# placer is set up first (without it insert_buffer stopped top-route-8 in Opendp::pointOffMacro).
 source $::env(PROJECT_ROOT)/flow/bharal_tlb/port_registers.tcl
-if {[delay_early_port_registers clk clock_port_delay] > 0} {
-  detailed_placement
-  estimate_parasitics -global_routing
-}
+detailed_placement
+delay_early_port_registers clk clock_port_delay 1
 repair_design -slew_margin 20 -cap_margin 10
 
 # Repair setup and hold again on routed parasitics, without buffer removal: its move stopped the

@@ -35,7 +35,7 @@ proc port_registers {clock} {
   return [dict values $pins]
 }
 
-proc delay_early_port_registers {clock prefix} {
+proc delay_early_port_registers {clock prefix {resizer 0}} {
   set mean [mean_clock_arrival $clock slow]
   set bound [expr {$::env(PORT_SKEW_PS) - $::env(PORT_SKEW_MARGIN_PS)}]
   # Clock arrivals as the mean counts them, without the derates that a path's arrival carries
@@ -69,25 +69,42 @@ proc delay_early_port_registers {clock prefix} {
     }
     set count [expr {int(ceil(($mean - $bound - $arrival) / $::env(PORT_DELAY_STEP_PS)))}]
     puts "flow: port register [$inst getName] clocked [format %.1f [expr {$mean - $arrival}]] ps before the mean, $count delay buffers"
-    set net [$clock_pin getNet]
     lassign [$inst getLocation] x y
-    for {set i 0} {$i < $count} {incr i} {
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] \
-        ${prefix}_$serial]
-      set buffer_net [odb::dbNet_create $block ${prefix}_net_$serial]
-      incr serial
-      $buffer_net setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $buffer_net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net $buffer_net
+    if {$resizer} {
+      # Through the resizer, which keeps the global route's parasitics consistent: the
+      # database edits below stopped the global-route stage of top-route-8 with EST-0104
+      set pin [string map {\\ {}} "[$inst getName]/CLK"]
+      set dbu [$block getDbUnitsPerMicron]
+      for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell $::env(CTS_DELAY_BUFFER) -load_pins [get_pins $pin] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name ${prefix}_$serial -net_name ${prefix}_net_$serial
+        incr serial
+        set buffer_net [$clock_pin getNet]
+        $buffer_net setSigType CLOCK
+      }
+    } else {
+      set net [$clock_pin getNet]
+      for {set i 0} {$i < $count} {incr i} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] \
+          ${prefix}_$serial]
+        set buffer_net [odb::dbNet_create $block ${prefix}_net_$serial]
+        incr serial
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffer_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $buffer_net
+      }
+      $clock_pin disconnect
+      $clock_pin connect $net
     }
-    $clock_pin disconnect
-    $clock_pin connect $net
     incr delayed
   }
-  global_connect
+  if {!$resizer} {
+    global_connect
+  }
   puts "flow: mean port-register arrival [format %.1f $mean] ps; $delayed early port registers delayed, $late late ones left"
   return $delayed
 }
