@@ -175,6 +175,55 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buf
 }
 set_dont_use [get_lib_cells */HB*xp67*]
 
+# Endpoints that the repair left under zero hold slack get a delay cell ahead of their pin,
+# while setup there keeps ECO_MARGIN_PS. On top-route-8 the repair stopped at -20.2 ps here
+# (RSZ-0064, 113 cells for 331 endpoints) with the l2_rsp_data inputs into
+# u_broadcast/response_data_q unrepaired, whose setup slack at SS was 145.9 ps, and sign-off read
+# them at -5.4 ps (SS) to -8.2 ps (FF) (top-signoff-8).
+set hold_cell HB2xp67_ASAP7_75t_R
+set delay_master [[ord::get_db] findMaster $hold_cell]
+if {$delay_master eq "NULL"} {
+  error "no cell $hold_cell"
+}
+set hold_cells 0
+for {set round 0} {$round < 3} {incr round} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint -slack_max 0] {
+    set pin [get_property $path endpoint]
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    # The delay cell adds up to about 30 ps at SS
+    if {[get_property $pin slack_max] < $::env(ECO_MARGIN_PS) + 30} {
+      continue
+    }
+    dict set endpoints [get_full_name $pin] [list $inst [$inst findITerm [get_property $pin lib_pin_name]]]
+  }
+  if {[dict size $endpoints] == 0} {
+    break
+  }
+  dict for {name item} $endpoints {
+    lassign $item inst iterm
+    set net [$iterm getNet]
+    lassign [$inst getLocation] x y
+    set cell [odb::dbInst_create $block $delay_master eco_hold_$hold_cells]
+    set cell_net [odb::dbNet_create $block eco_hold_net_$hold_cells]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $cell_net
+    $iterm disconnect
+    $iterm connect $cell_net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr hold_cells
+  }
+  puts "flow: round $round, [dict size $endpoints] endpoints under zero hold slack given a delay cell"
+}
+global_connect
+puts "flow: $hold_cells delay cells ahead of endpoints"
+report_worst_slack -min
+
 # Place the new and moved cells on free sites while every other cell stays put
 set added 0
 foreach inst [$block getInsts] {
