@@ -135,6 +135,31 @@ for {set round 0} {$round < 30} {incr round} {
   }
 }
 puts "flow: $slowed cells slowed a flavor for hold"
+
+# tck clock pins with slow edges: their drivers to SLVT. On top-route-8 the nine negative-edge
+# registers of the TAP, each clocked through an inverter of its own, read up to 67.0 ps of slew
+# at TT against 60 (u_tap/tdo, top-signoff-8). tck runs at 40 ns, so the faster drivers cost no
+# slack that matters. The bound is taken at SS, whose edges are slower than TT's.
+set tck_swapped 0
+foreach pin [all_registers -clock tck -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= 50.0} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [flavor $driver SL]} {
+    incr tck_swapped
+    puts [format "flow: %s at %.1f ps of slew (SS): driver %s to SLVT" [get_full_name $pin] $slew [$driver getName]]
+  }
+}
+puts "flow: $tck_swapped tck clock drivers swapped to SLVT"
 save_stage
 
 puts "flow: after the hold swaps, inputs held [format %.1f $offset] ps earlier"
