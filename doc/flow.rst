@@ -132,6 +132,14 @@ Stages
      - ``eco.odb``, ``eco.spef``
      - Timing repair on the routed database and its extracted wires (the slice: Vt swaps; the top:
        also clock-leaf moves, delay buffers and hold cells, with the touched nets routed again)
+   * - hold_swap (top)
+     - ``hold_swap.odb``
+     - Vt swaps for hold against sign-off's input reference at each corner, and SLVT drivers for
+       slow ``tck`` clock pins; no wire moves
+   * - hold_fix (top)
+     - ``hold_fix.odb``
+     - A delay cell ahead of each register pin still under 3 ps of hold slack, routed as the eco
+       stage routes
    * - final
      - ``final.odb``, ``final.v``
      - Fill cells, supply connections, the DEF for the GDS
@@ -485,7 +493,25 @@ test control register's fan-out to SLVT, and repairs hold with the HB delay cell
 inputs held ``INPUT_HOLD_PS`` earlier as before routing. Flat timing of the unit reads a further
 34 ps less hold on the inputs into the slices than the views do, because a slice view's hold time
 leaves out the derates on the slice's own clock tree (check-flat-6); the stage does not cover
-that. Only new and moved cells are placed; every other
+that.
+
+The ECO's hold repair (``repair_timing -hold``) stopped at -20.2 ps in its own view on
+top-route-8 (RSZ-0064), with the ``l2_rsp_data`` inputs into ``u_broadcast/response_data_q``
+unrepaired although their setup slack was 145.9 ps; sign-off then read -5.4 to -8.2 ps on them
+(top-signoff-8). Up to three rounds now put an ``HB2xp67`` cell ahead of each register pin that
+the repair leaves under zero slack, where setup leaves 36 ps for it.
+
+Two short stages follow the top's eco stage. ``hold_swap`` (``flow/bharal_tlb/hold_swap.tcl``)
+finds each corner's reference register for the inputs as sign-off picks it, with that corner
+alone, and holds the inputs earlier by the largest amount by which the two-corner session's
+reference comes later (24.7 ps at SS and 17.0 ps at FF on top-route-8). It then slows one cell of
+each path under 5 ps of hold slack by one flavor while setup keeps 6 ps, and swaps to SLVT the
+driver of every ``tck`` clock pin with more than 50 ps of slew at SS: the TAP's nine
+negative-edge registers hang on one INVx1, and read 67.0 ps at TT against 60 (top-signoff-8).
+``hold_fix`` (``flow/bharal_tlb/hold_fix.tcl``) times the result the same way and puts a delay
+cell ahead of each register pin still under 3 ps of hold slack, for paths with no cell to slow
+(a scan input fed straight from the previous register's output, -7.9 ps at FF in
+top-signoff-9); its placement and routing are the eco stage's, copied. Only new and moved cells are placed; every other
 cell is locked. Each net whose pins changed or whose cells moved loses its wires and is routed
 again, globally in incremental mode and then by the detailed router. The final stage places
 the platform's filler and decap cells, connects every supply pin, and writes ``final.odb``, the

@@ -14,9 +14,10 @@ constraints in Timing constraints.
 
 The design is not signed off (see Open items). The slice is: slice-route-8
 gives SIGNOFF PASS in slice-signoff-7. Figures from the top come from
-top-route-6, signed off on the slice of slice-route-8 in top-signoff-7 (and on
-that of slice-route-7 in top-signoff-6). The outline, pins and grid described
-here are those of top-route-6.
+top-route-8, built on the slice of slice-route-8 and signed off in
+top-signoff-8 (after its first ECO) and top-signoff-9 (after its second ECO and
+the hold_swap stage). The outline, pins and grid described here are those of
+top-route-8; the pins and outline are those of top-route-6 as well.
 
 Outline and pins
 ----------------
@@ -246,21 +247,24 @@ the unit's limit.
      - 1.8%
      - 3.48% on VDD, 3.46% on VSS, with each slice's whole current at the
        centre of its pin shapes
-     - top-signoff-7
+     - top-signoff-8, top-signoff-9
    * - Top, bump to slice pin, current spread over the slice's pins
      - 1.8%
-     - 1.295% on VDD, 2.863% on VSS, a miss in the top rows of two channels
-     - ``make ir-spread`` on top-signoff-7
+     - 1.190% on VDD, 1.305% on VSS
+     - ``make ir-spread`` on top-signoff-8
    * - Top at the BIST load, current spread over the slice's pins
      - 1.8%
-     - 1.296% on VDD, 1.572% on VSS (491.0 mW)
+     - 1.296% on VDD, 1.572% on VSS (491.0 mW), on top-route-6
      - ``make ir-spread`` on the BIST-load run of top-route-6
 
 The design specification estimates the mesh at about 8 mV (1.1%) from bump to
-slice pin. With the slices' current spread over their pins, VDD reads 9.1 mV
-and VSS about 6 mV away from the channel rows whose VSS rail no strap reaches
-(``runs/top-route-6.rst``). These figures rest on the power of the workload,
-which rests on typical-only SRAM views, and are estimates.
+slice pin. With the slices' current spread over their pins, top-route-8 reads
+8.33 mV on VDD and 9.14 mV on VSS at its worst nodes. On top-route-6 the top
+row of each channel had a VSS rail that no strap reached, and read 20.0 mV;
+the grid of top-route-8 stops 0.5 um from the slices and gives that rail its
+via (``runs/top-route-8.rst``). These figures rest on the power of the
+workload, which rests on typical-only SRAM views, and are estimates. The BIST
+load was not measured again on top-route-8.
 
 Clocks
 ------
@@ -625,24 +629,24 @@ place of 5%. These figures rest on it and are estimates:
 Open items
 ----------
 
-The top is not signed off. Its sign-off on the final slice (top-signoff-7) left
-these misses, each listed in ``signoff/pending``:
+The top is not signed off. Its sign-off on the final slice (top-signoff-9) left
+these items open, each listed in ``signoff/pending``:
 
-* Input hold misses by up to 21.6 ps at SS, 13.7 ps at TT and 14.0 ps at FF on
-  ``scan_in``, footprint and L2 inputs (5, 15 and 57 endpoints). Setup meets in
-  every mode (+20.6 ps at SS; +30.5 ps on the views of slice-route-7).
-* Clock-pin slew of the ``tck`` tree at TT reaches 103.3 ps against 60 ps on
-  102 of 5,013 pins, and one port register of a channel stage is 69.8 ps ahead
-  of the clock's mean arrival at SS against 47.2 ps.
+* Hold misses by 7.9 ps at FF on one endpoint, a scan path inside the miss
+  arbiter; SS and TT meet, and setup meets in every mode (+8.2 ps at SS). The
+  flow's hold_fix stage puts a delay cell on that path; its layout is not
+  signed off in this pass.
 * Static IR drop: see the table above. Sign-off's figure is listed with its
-  cause in the sign-off command (a ``tool:`` row); the spread figure misses on
-  VSS.
-* The layout was routed against the previous slice abstract, whose
-  obstructions stood 0.036 um lower; the pins are the same.
+  cause in the sign-off command (a ``tool:`` row); the spread figure meets
+  1.8%.
 
-Routing, DRC, LVS, setup, slew and capacitance pass at the top,
-and scan shift through all 68 chains and the three BIST runs pass on the final
-netlists. Flat timing of the whole unit on top-route-6 and slice-route-7
-(check-flat-6) misses setup by 2.5 ps at SS, hold by up to 52.6 ps at SS and
-30.5 ps at FF on inputs into the slices, and setup by 74.5 ps in jtag mode from
-the test control register into the slices' scan enables.
+Routing, DRC, LVS, setup, clock slew and skew, slew and capacitance and the
+macros check pass at the top (top-signoff-9), and scan shift through all 68
+chains and the three BIST runs pass on the netlists of top-route-8 before its
+second ECO. Flat timing of the whole unit on top-route-8 before its second ECO
+and slice-route-8 (check-flat-8) meets setup in every mode and misses hold by
+up to 25.0 ps at SS and 16.2 ps at FF on ``l2_rsp_data`` inputs into
+``u_broadcast/response_data_q``, the paths that the second ECO delayed; it was
+not run on the final layout. The slice's hand-off views pass ``views-check``
+(views-slice-8, within 1.1 ps of slice-signoff-7); the top's views were not
+built on top-route-8.

@@ -444,3 +444,63 @@ taps, macros apart.
      - not measured
      - 3,429.9 (sign-off)
      - 85.0%
+   * - `top-route-8a <top-route-8.rst>`_
+     - 6da8eef (top row of each channel cut), views of slice-route-8
+     - top
+     - global route (stopped, segmentation fault in setup repair)
+     - +0.7 (flow, placement)
+     - 0
+     - +11.5 (flow, placement)
+     - 124 (CUGR)
+     - not run
+     - not measured
+     - 3,329.0 (placed)
+     - 84.8% (placed)
+   * - `top-route-8b <top-route-8.rst>`_
+     - 6da8eef with a grid halo of 0.5 um, the same views
+     - top
+     - global route (stopped by hand)
+     - -3.8 (flow, placement)
+     - 0
+     - +11.4 (flow, placement)
+     - 39 (CUGR)
+     - not run
+     - not measured
+     - 3,328.8 (placed)
+     - 84.8% (placed)
+   * - `top-route-9 <top-route-8.rst>`_
+     - 68e480b with a grid halo of 1 um, the same views
+     - top
+     - global route again (stopped by hand)
+     - -3.8 (flow, placement)
+     - 0
+     - +11.4 (flow, placement)
+     - 63 (CUGR), 69 (second)
+     - not run
+     - not measured
+     - 3,328.8 (placed)
+     - 84.8% (placed)
+   * - `top-route-8 <top-route-8.rst>`_, top-signoff-8
+     - 68e480b (grid halo 0.5 um), views of slice-route-8
+     - top
+     - GDS after the first ECO, sign-off in every mode (FAIL: macros row; open: hold, clocks, IR)
+     - +25.8 (sign-off)
+     - 0
+     - -8.2 (sign-off, input ``l2_rsp_data[129]`` at FF)
+     - 50 (CUGR, first route), 89 (second)
+     - 0 router markers after five passes; DRC and LVS pass
+     - not measured
+     - 3,494.2 (sign-off)
+     - 85.0%
+   * - `top-route-8 <top-route-8.rst>`_, top-signoff-9
+     - 2b2e1d8 (second ECO, hold_swap)
+     - top
+     - GDS, sign-off in every mode (FAIL: clocks row; open: hold, IR)
+     - +8.2 (sign-off)
+     - 0
+     - -7.9 (sign-off, one scan endpoint at FF)
+     - 50 (CUGR, first route), 89 (second)
+     - 0 router markers; DRC and LVS pass
+     - not measured
+     - see ``runs/signoff.csv``
+     - 85.0%

@@ -1,0 +1,157 @@
+Top on the slice of slice-route-8 (top-route-8, with trials 8a, 8b and 9)
+==========================================================================
+
+The top was built again on the views and GDS of slice-route-8, the slice that slice-signoff-7
+signed off, so that its routing follows the slice's final abstract (the macros failure of
+top-signoff-7). The flow took four changes against top-route-6, each from a finding of
+top-signoff-7 or of ``make ir-spread``:
+
+- the clock stage of 1fd55de (leaves split over 40 um and leaf buffers moved among their sinks),
+  for the ``tck`` slew of 103.3 ps;
+- the core clock's inputs held 30 ps earlier during both hold repairs
+  (``flow/bharal_tlb/input_hold.tcl``), for the reference register that a two-corner session
+  picks 21.2 ps later than sign-off (``scan_in[3]`` at -21.6 ps);
+- delay buffers ahead of early port registers (``flow/bharal_tlb/port_registers.tcl``), for
+  ``u_bus_stage3/bc_vol_out[2]`` at 69.8 ps before the mean;
+- the top row of each channel given a VSS strap via, by one of two cures (trials 8a and 8b).
+
+Each run was ``make route-top -o abstract-slice -o abstract-slice-placed -o route-slice
+-o place-slice -o floorplan-slice -o synth-slice`` in a separate work tree on the slice build of
+slice-route-8.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow
+     - Global placement (SS, FF)
+     - CUGR overflow
+     - Outcome
+   * - top-route-8a
+     - 6da8eef: top row of each channel cut, grid halo 1 um, port registers delayed in the repair
+       stage (5 registers)
+     - setup +0.7 ps, hold +11.5 ps
+     - 124
+     - the global-route stage stopped with a segmentation fault in ``repair_timing -setup``
+       (``Resizer::stitchTrees`` under ``UnbufferMove``)
+   * - top-route-8b
+     - 6da8eef with a grid halo of 0.5 um, no row cut; 263 port registers delayed in the repair
+       stage
+     - setup -3.8 ps, hold +11.4 ps
+     - 39
+     - repair on global routes passed the point where top-route-7 stopped (RSZ-0074); stopped by
+       hand, because the repair stage's delays rested on the placement's clock estimate
+   * - top-route-9
+     - 68e480b with a grid halo of 1 um
+     - setup -3.8 ps, hold +11.4 ps
+     - 63 (69 in the second route)
+     - stopped by hand at detailed routing; it told the halo apart and was not needed further
+
+The repair stage's estimate of the clock wires put ``u_bus_stage3/bc_vol_out[2]`` 79.0 ps after
+a mean of 828.6 ps at SS (top-route-8a), where sign-off had read the same register of
+top-route-6 69.8 ps before a mean of 772.2 ps. On the global route's parasitics the same register
+read 47.8 ps before a mean of 797.3 ps, so the delays moved to the global-route stage (50769ae).
+There, database edits left the global route's parasitics inconsistent (EST-0104), and the
+resizer's ``insert_buffer`` stopped in ``Opendp::pointOffMacro`` until the detailed placer had
+been set up in the session (68e480b).
+
+Every run with the clock stage of 1fd55de (top-route-7, 8a, 8b, 8 and 9) logs GRT-0304 during
+the repairs on global routes ("fail to restore routing segments from guides", 70 to 123 lines,
+on arbiter nets, a clock leaf and the ``rst_n`` buffers), and top-route-6, without that stage,
+logs none. The repair then reads ``u_slice7/rst_n`` at -864 ps, a figure of the broken estimate:
+the next stage's fresh route reads the unit's worst setup at -193 ps on ``u_slice7/bc_data``
+(-181 ps on top-route-6 at the same stage). The grid halo does not cause it: top-route-9, at 1 um,
+logs the same lines. top-route-7's RSZ-0074 was the same fault. Its cause is not found.
+
+top-route-8
+-----------
+
+The flow of 68e480b: grid halo 0.5 um, no row cut, 14 threads.
+
+.. code-block:: text
+
+   gplace:  flow: setup wns -3.8 ps, tns -3.8 ps, hold wns 11.4 ps
+   cts:     flow: 37 clock leaf nets over 40 um split, 39 leaf buffers added, 31 moved among their sinks
+   scan:    flow: 4 chains of 1218 to 1218 flops, 1 lockup latches
+   groute:  Total wire overflow: 50
+            flow: port register u_bus_stage3/bc_vol_out[2] clocked 47.8 ps before the mean, 1 delay buffers
+   repair:  2,528 hold buffers (2,375 endpoints); groute: 447 more (453 endpoints)
+   reroute: Total wire overflow: 89; worst slack max -193.34, min -6.15 (global-route estimate)
+   droute:  markers after each pass 7970 722 194 47 0
+
+Stage times (s): gplace 160, cts 166, repair 76, groute 926, reroute 52, droute 2,411.
+
+Detailed routing ended clean after five passes in 40 minutes on 14 threads.
+
+The ECO stage (``flow/bharal_tlb/eco.tcl`` of 68e480b) timed the routed top at +1.2 ps of setup
+and -6.4 ps of hold (both corners, functional mode, extracted wires), swapped 8 cells to SLVT for
+setup and 155 of the test control register's fan-out, split one more clock leaf and moved 11 leaf
+buffers, put one more delay buffer ahead of ``u_bus_stage3/bc_vol_out[2]`` (55.5 ps early
+against a mean of 764.0 ps), and added 113 hold cells (RSZ-0064: the repair stopped at -20.2 ps
+in its own view, with the inputs held 30 ps earlier). It routed 229 nets again with 1,934 nets of
+the cells beside them: 2,414, 454, 408, 3, 2, 2 and 0 markers after seven passes, about 28
+minutes. Unlike the ECO run of top-route-6, it converged.
+
+top-signoff-8
+-------------
+
+``signoff run signoff/bharal_tlb.toml -j 14 --record`` on top-route-8 after that ECO:
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, design, grid, equiv, parasitics, electrical, corners,
+         crossings, lvs, rtl, power, bench, coverage, routing, gatesim, mutants, drc, levels, goals
+   FAIL  macros: fail pending/*: nothing fails under the pending row bharal_tlb:macros: remove the row
+   OPEN  slack: hold/func/SS -5.4 ps, l2_rsp_data[226] to u_broadcast/response_data_q[226]; 22 of 12713
+         hold/func/TT -7.0 ps, l2_rsp_data[177] to u_broadcast/response_data_q[177]; 29 of 12713
+         hold/func/FF -8.2 ps, l2_rsp_data[129] to u_broadcast/response_data_q[129]; 31 of 12713
+   OPEN  clocks: slew/func/TT 66.955 ps (at most 60), u_tap/tdo$_DFF_NN0_/CLK; 9 of 5013 pins over
+   OPEN  ir: drop/VDD 3.4813 %, drop/VSS 3.4591 % (at most 1.8), at the slices' centres
+   figures: setup_slack_ns=0.025801 hold_slack_ns=-0.008225 power_mw=490.53 cell_area_um2=3494.2
+
+The slice's final abstract is in the layout, and the macros check passes but for the pending row
+that named the old one. Port-register skew now passes (it was 69.8 ps on
+``bc_vol_out[2]``). The ``tck`` slew fell from 103.3 ps on 102 pins to 67.0 ps on nine: the
+TAP's nine negative-edge registers, which one INVx1 (RVT) clocks at (78.5, 27.8) um. The hold
+misses left are all l2_rsp_data inputs into ``u_broadcast/response_data_q``, whose setup slack
+at SS is 145.9 ps: at FF sign-off's reference register for the inputs,
+``u_arbiter/g_buffer[1].u_buffer/g_entry[2].id_q[1]``, is clocked at 423.8 ps on the path, and
+those registers at 489 ps. Setup is +25.8 ps at SS.
+
+``make ir-spread`` on this run reads 1.190% on VDD and 1.305% on VSS, within 1.8%: with the core
+grid stopped 0.5 um from the slices, the top row of each channel has its VSS strap via, and the
+20.0 mV of top-route-6 at that row is gone (worst VSS node now at ``clock_slice_2``, 9.14 mV).
+``make scan-shift-top`` (68 chains, 85,000 bits) and ``make bist-gate`` (bist, bist_fault,
+bist_trst) pass on this run's netlists.
+
+ECO with delay cells, hold_swap, top-signoff-9
+----------------------------------------------
+
+The ECO stage of aa1ee4f puts a delay cell ahead of each register pin that the hold repair
+leaves under zero slack. Run again from ``droute.odb`` (FLOW_THREADS=14), it made the same edits
+as before and then put 41 and 6 ``HB2xp67`` cells in two rounds (-0.98 ps left in its view), and
+routed 317 nets with 2,384 beside them: 2,502, 463, 410, 6, 5, 5 and 0 markers after seven
+passes. The hold_swap stage (2b2e1d8) found the inputs' reference register of the two-corner
+session 24.7 ps later than sign-off's at SS and 17.0 ps later at FF, slowed 5 cells by one flavor
+for hold, and swapped the INVx1 that clocks the TAP's nine negative-edge registers to SLVT (104.7
+ps of slew at SS on ``u_tap/bist_request``).
+
+``signoff run signoff/bharal_tlb.toml -j 14 --record`` on that layout (top-signoff-9):
+
+.. code-block:: text
+
+   OPEN  slack: hold/func/FF -7.949 ps, u_arbiter/g_buffer[5].u_buffer/g_entry[1].addr_q[23]$_DFF_P_/QN
+         to u_arbiter/g_buffer[5].u_buffer/g_entry[3].addr_q[0]$_DFF_P_/SI; 1 of 12713 endpoints miss
+         (the same in bist, shift, capture and jtag; SS and TT meet)
+   FAIL  clocks: fail pending/*: nothing fails under the pending row bharal_tlb:clocks: remove the row
+   OPEN  ir: drop/VDD 3.4814 %, drop/VSS 3.4591 % (at most 1.8), at the slices' centres
+   PASS  every other check, macros and routing among them
+
+Setup, the ``tck`` slew, port-register skew and the input hold at every corner now meet. The one
+miss left is a scan path with no cell between its two registers, so hold_swap had nothing to
+slow; the capture register sits on a clock leaf that the ECO moved among its sinks, whose wire the
+ECO's hold repair saw only as an estimate. The hold_fix stage (c1d645b) puts an ``HB2xp67`` cell
+ahead of that pin and routes its nets and 34 nets beside it again.

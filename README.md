@@ -17,20 +17,19 @@ The routed slice above; the routed top, with the eight slices as blocks, is
 The design is **not signed off**. The slice is: slice-route-8 gives SIGNOFF
 PASS in every mode (slice-signoff-7), with setup +11.9 ps, hold +1.3 ps,
 clock-pin slew 33.9 ps, port-register skew 42.9 ps, IR drop 0.28% and
-60.0 mW (an estimate, on typical-only SRAM views). The top (top-route-6 with
-the slice of slice-route-8, top-signoff-7) is built on a 265 x 791 um die with
-10 um channels, the whole power grid before placement and an M8 and M9 mesh
-under a bump map taken from the die. Routing, LVS, setup (+20.6 ps) and the
-electrical checks pass. It misses input hold by up to 21.6 ps, `tck`
-clock-pin slew (103 ps) and one port register's skew (70 ps); its layout was
-routed against the previous slice abstract, whose obstructions stood 0.036 um
-lower; and sign-off reads 3.48% of IR drop against 1.8%. That last figure
-comes from how the sign-off command feeds a slice (its whole current at the
-centre of its pin shapes); the project's own `make ir-spread` spreads the
-current over the slice's supply pins and reads 1.295% on VDD and 2.863% on
-VSS, the VSS miss from channel rows whose VSS rail no strap reaches. Each miss
-stands in `signoff/pending` with its figure; the records are
-`runs/slice-route-8.rst` and `runs/top-route-6.rst`.
+60.0 mW (an estimate, on typical-only SRAM views). The top, top-route-8, was
+built on that slice's abstract on a 265 x 791 um die with 10 um channels, the
+whole power grid before placement and an M8 and M9 mesh under a bump map taken
+from the die. Its sign-off (top-signoff-9) passes routing, DRC, LVS, setup
+(+8.2 ps at SS), clock slew and skew, the macros and every electrical check,
+and leaves two items open: one hold miss of 7.9 ps at FF on a scan path in the
+arbiter, and sign-off's IR figure of 3.48% against 1.8%. That figure comes from
+how the sign-off command feeds a slice (its whole current at the centre of its
+pin shapes, a `tool:` row); the project's own `make ir-spread` spreads the
+current over the slice's supply pins and reads 1.190% on VDD and 1.305% on VSS.
+The hold miss has a fix in the flow (the `hold_fix` stage) whose layout is not
+yet signed off. Each open item stands in `signoff/pending` with its figure; the
+records are `runs/slice-route-8.rst` and `runs/top-route-8.rst`.
 
 ## RTL freeze
 
@@ -40,16 +39,16 @@ the column reset's buffer tree missed setup by 177 ps in placement trial
 top-stages-1 (`runs/top-stage-placement.rst`). A later RTL change needs a
 reason from a report, a review finding or a failing test.
 
-| Level | Standard cells | Macros | Outline | slice at most 22,100 um2, unit at most 213,100 um2 | slice 21,675 um2 (255 x 85 um), unit 209,615 um2 (265 x 791 um) | `die_area_um2` goals in slice-signoff-7 and top-signoff-7 |
+| Level | Standard cells | Macros | Outline | slice at most 22,100 um2, unit at most 213,100 um2 | slice 21,675 um2 (255 x 85 um), unit 209,615 um2 (265 x 791 um) | `die_area_um2` goals in slice-signoff-7 and top-signoff-9 |
 |---|---|---|---|---|
 | Slice | 4,476.4 um2 (sign-off, slice-signoff-7), 27,163 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um (21,675 um2), core 253.92 x 83.70 um | at most 22,100 um2 |
-| Top | 3,429.9 um2 (sign-off, top-signoff-6); 14,124 cells after synthesis | eight slices, 173,400 um2 | die 265 x 791 um (209,615 um2), channels of 9.984 to 9.992 um | at most 213,100 um2 |
+| Top | 3,494.2 um2 (sign-off, top-signoff-8); 14,124 cells after synthesis | eight slices, 173,400 um2 | die 265 x 791 um (209,615 um2), channels of 9.984 to 9.992 um | at most 213,100 um2 |
 
 The unit outline follows from the slice's: a 30 um south strip, a 10 um
 channel below each slice (the specification's limit), and 1 um above the last
 slice for the core margin, so 30 + 8 x (10 + 85) + 1 = 791 um. At 8 um the
 channels overflowed in global routing (`runs/top-channels-and-grid.rst`); the
-top of this pass routes them at 10 um (`runs/top-route-6.rst`).
+top routes them at 10 um (`runs/top-route-6.rst`, `runs/top-route-8.rst`).
 
 ## Targets and results
 
@@ -59,7 +58,7 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 943 ps at SS, every mode, SS and FF | slice: setup +11.9 ps, hold +1.3 ps; top: setup +20.6 ps at SS in every mode, input hold -21.6 ps at SS, -13.7 ps at TT and -14.0 ps at FF (5, 15 and 57 port endpoints); flat timing of the unit: see Open items | slice-signoff-7, top-signoff-7 |
+| Clock | 943 ps at SS, every mode, SS and FF | slice: setup +11.9 ps, hold +1.3 ps; top: setup +8.2 ps at SS in every mode, hold +16.3 ps at SS and +2.4 ps at TT, -7.9 ps at FF on one scan endpoint; flat timing of the unit: see Open items | slice-signoff-7, top-signoff-9 |
 | Throughput | 64 tile translations a cycle | 64.00 | unit bench `workload`, sign-off bench check |
 | Hit latency | at most 8 cycles | 7 | unit bench `workload` |
 | Slice size | about 24,000 cells | 27,163 after synthesis (`REPLAY_DEPTH` 8) | `runs/slice-replay-depth.rst` |
@@ -68,13 +67,13 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 | Slice utilization | 54% | 55.3% routed (cells with taps and macros over the core) | slice-signoff-7 |
 | SLVT share | at most 32% of cells at each level | slice 18.8%, top 16.1% (11.2% of area) | own check on the final databases of slice-route-7 and top-route-5 |
 | Hold buffers | under 8% of cell area | slice 3.47% (2,137 cells); top 6.92% (2,330 cells) | own check on the same databases |
-| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.28% at both loads (the BIST load is the heavier, 60.1 mW against 59.98 mW; `make ir-bist-slice` on slice-route-8); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.295% on VDD and 2.863% on VSS with it spread over the pins, a miss; at the BIST load (490.05 mW in sign-off, 491.0 mW with the slices at their BIST power) sign-off 3.48% and 3.46%, ir-spread 1.296% and 1.572% | slice-signoff-7, top-signoff-7, ir-spread on both, the top's BIST run on top-route-6 |
-| Power | | slice 60.0 mW, unit 490.4 mW on the workload (estimates) | slice-signoff-7, top-signoff-7 |
-| Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice` and `make scan-shift-top` on slice-route-8 and top-route-6 |
-| BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the final netlists of both levels | `make bist-gate` on slice-route-7 and top-route-5 |
+| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.28% at both loads (the BIST load is the heavier, 60.1 mW against 59.98 mW; `make ir-bist-slice` on slice-route-8); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.190% on VDD and 1.305% on VSS with it spread over the pins (top-route-8); at the BIST load, on top-route-6 (490.05 mW in sign-off, 491.0 mW with the slices at their BIST power), sign-off 3.48% and 3.46%, ir-spread 1.296% and 1.572% | slice-signoff-7, top-signoff-8 and -9, ir-spread on top-signoff-8, the top's BIST run on top-route-6 |
+| Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-7, top-signoff-8 |
+| Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice` on slice-route-8, `make scan-shift-top` on top-route-8 before its second ECO |
+| BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the netlists of both levels | `make bist-gate` on slice-route-8 and top-route-8 before its second ECO |
 | Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI (passed again in slice-signoff-3 and top-signoff-4) |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220; passed again in slice-signoff-3); top passed in top-signoff-4 | sign-off's mutants check |
-| DRC, LVS, routing | clean | slice: DRC, LVS and routing pass (slice-signoff-7); top: routing, DRC (432 of 2,160 windows) and LVS pass with the new slice (top-signoff-7) | slice-signoff-7, top-signoff-6, top-signoff-7 |
+| DRC, LVS, routing | clean | slice: DRC, LVS and routing pass (slice-signoff-7); top: routing, DRC (432 of 2,160 windows) and LVS pass (top-signoff-8, top-signoff-9) | slice-signoff-7, top-signoff-8, top-signoff-9 |
 | Protocol models | ownership, data, order, deadlock | all properties hold | `make model`, `doc/models.rst` |
 
 Lockup latches: no chain joins registers of two partitions, since every slice
@@ -91,47 +90,42 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 
 ## Open items
 
-- Top abstract (top-signoff-7): top-route-6 was routed against the abstract of
-  slice-route-7, whose obstructions stood at 84.911 um; that of slice-route-8
-  reaches 84.947 um, so sign-off's macros check finds 12 differences. The pins
-  are the same, and routing and LVS pass with the new slice's GDS.
-- Top hold (top-signoff-7): -21.6 ps at SS on `scan_in[3]` into slice 0,
-  -13.7 ps at TT and -14.0 ps at FF on `scan_in` and `fp_data` inputs. The flow's hold
-  repair ran before routing, in a session that picks the inputs' reference
-  register over both corners (21.2 ps later at SS than sign-off's). The top's
-  ECO stage repairs hold on the routed database with the inputs held 50 ps
-  earlier; its run on top-route-6 did not converge in detailed routing (3,736,
-  512, then 4,195 markers after three passes) and was stopped.
+- Top hold (top-signoff-9): -7.9 ps at FF on one endpoint, the scan path from
+  `u_arbiter/g_buffer[5].u_buffer/g_entry[1].addr_q[23]` into the scan input of
+  `g_entry[3].addr_q[0]`; SS and TT meet. The path has no cell between the two
+  registers for the `hold_swap` stage to slow. The `hold_fix` stage puts a
+  delay cell ahead of that pin and routes its nets again; that layout is not
+  signed off in this pass.
 - Top IR drop: sign-off reads 3.48% on VDD and 3.46% on VSS against 1.8%,
   because it hands each slice's current to the centre of its pin shapes
-  (`tool:` row). `make ir-spread` reads 1.295% on VDD and 2.864% on VSS with
-  the current spread over the slice's pins; the VSS miss comes from the top row
-  of each channel, whose VSS rail no M5 strap reaches at the slices' 1 um
-  halo. A grid that stops 0.5 um from the slices fixes the rail, but the
-  layout built with it and the new clock stage (top-route-7) stopped in global
-  routing (`runs/top-route-6.rst`). At the BIST load the spread model reads
-  1.296% on VDD and 1.572% on VSS: the channel rows' buffers are then idle.
-- Top clocks (top-signoff-6): `tck` clock-pin slew at TT of 103.3 ps on 102
-  pins (limit 60 ps), where a leaf buffer stands about 150 um from its
-  registers, and `u_bus_stage3/bc_vol_out[2]` 69.8 ps ahead of the mean (limit
-  47.2 ps). The top's ECO stage moves such leaf buffers among their registers
-  and delays early port registers.
-- Top global routing leaves a CUGR wire overflow of 23 (34 in the second
-  route) and detours 48 nets before the corridors, most of them bus nets whose
-  pins lie under an M7 strap pair; detailed routing still ends clean.
-- Flat timing of the unit (`make check-flat` on the netlists and SPEFs of
-  slice-signoff-6 and top-signoff-6, run check-flat-6): setup -2.5 ps at SS in
-  func and bist (`column_reset_q` into a replay-slot clock gate of slice 7),
-  hold -52.6 ps at SS from `scan_in[3]` into slice 0's chain and -30.5 ps at FF
-  from `fp_data[50]` into slice 0's footprint register, -25.1 ps (SS) and
-  -18.5 ps (FF) in shift and capture, and setup -74.5 ps in jtag mode from the
-  TAP's test control register into the slices. All 10 sessions fail. A slice
-  view's hold time leaves out the derates on the slice's own clock tree
-  (230.4 ps in the view against 251.4 ps flat on that path), and the inputs
-  feed registers behind the slices' clock gates, about 100 ps later than their
-  ungated registers; the input setup slack (30 to 38 ps at SS) does not leave
-  room for the whole hold repair at the top. Flat timing was not run on the
-  layouts of slice-route-8.
+  (`tool:` row). `make ir-spread` reads 1.190% on VDD and 1.305% on VSS on
+  top-route-8 (top-signoff-8), with the current spread over the slice's pins
+  and the core grid stopped 0.5 um from the slices, so that the top row of each
+  channel has its VSS strap via (top-route-6 read 2.863% on VSS at that row).
+  The BIST load was not measured again on top-route-8 (1.296% and 1.572% on
+  top-route-6).
+- Top global routing: every run with the clock stage of 1fd55de logs GRT-0304
+  during the repairs on global routes (a guide that no longer covers a pin) and
+  reads garbage slack there (-864 ps on `u_slice7/rst_n`); the next stage's
+  fresh route reads -193 ps, as on top-route-6, and detailed routing ends
+  clean. The cause is not found. CUGR's wire overflow is 50 (89 in the second
+  route) on top-route-8.
+- Top delay cells: the ECO's `HB2xp67` cells ahead of the `l2_rsp_data`
+  registers took their setup slack at SS from 145.9 ps to 8.2 ps, far more
+  than the 30 ps the ECO allows for one cell; setup still meets.
+- Flat timing of the unit (`make check-flat` on top-route-8 before its second
+  ECO and slice-route-8, check-flat-8): setup meets in every mode (+11.9 ps at
+  SS, the jtag miss of check-flat-6 gone); hold misses by 25.0 ps at SS and
+  16.2 ps at FF on `l2_rsp_data` into `u_broadcast/response_data_q`, the paths
+  that the second ECO then delayed, and by 9.0 and 3.3 ps in shift and capture
+  on the same paths. It was not run on the final layout. A slice view's hold
+  time leaves out the derates on the slice's own clock tree (230.4 ps in the
+  view against 251.4 ps flat on one path, check-flat-6).
+- Views: `make views` and `views-check` pass for the slice (views-slice-8, on
+  slice-route-8, within 1.1 ps of slice-signoff-7); the top's views were not
+  built on top-route-8.
+- Release 1.0 is not made: the top is not signed off, and no clean-checkout
+  `make signoff` run was made in this pass.
 
 ## Documents
 
