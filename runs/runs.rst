@@ -502,5 +502,5 @@ taps, macros apart.
      - 50 (CUGR, first route), 89 (second)
      - 0 router markers; DRC and LVS pass
      - not measured
-     - see ``runs/signoff.csv``
+     - 3,497.6 (sign-off)
      - 85.0%

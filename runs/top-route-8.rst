@@ -148,9 +148,14 @@ ps of slew at SS on ``u_tap/bist_request``).
          (the same in bist, shift, capture and jtag; SS and TT meet)
    FAIL  clocks: fail pending/*: nothing fails under the pending row bharal_tlb:clocks: remove the row
    OPEN  ir: drop/VDD 3.4814 %, drop/VSS 3.4591 % (at most 1.8), at the slices' centres
-   PASS  every other check, macros and routing among them
+   PASS  every other check, macros, routing, DRC (432 of 2,160 windows) and LVS among them
+   SIGNOFF FAIL bharal_tlb (not signed off): 26 passed; failed: clocks; open: ir, slack
+   figures: setup_slack_ns=0.008161 hold_slack_ns=-0.007949 power_mw=490.537 cell_area_um2=3497.6
 
-Setup, the ``tck`` slew, port-register skew and the input hold at every corner now meet. The one
+The clocks check fails only on its pending row, which named misses that are gone (removed).
+Setup, the ``tck`` slew, port-register skew and the input hold at every corner now meet. Setup at
+SS fell from +25.8 ps to +8.2 ps on ``l2_rsp_data`` into ``u_broadcast/response_data_q``: the
+ECO's ``HB2xp67`` cells there cost about 137 ps at SS, where the ECO allowed 30 ps for one cell. The one
 miss left is a scan path with no cell between its two registers, so hold_swap had nothing to
 slow; the capture register sits on a clock leaf that the ECO moved among its sinks, whose wire the
 ECO's hold repair saw only as an estimate. The hold_fix stage (c1d645b) puts an ``HB2xp67`` cell
