@@ -504,3 +504,15 @@ taps, macros apart.
      - not measured
      - 3,497.6 (sign-off)
      - 85.0%
+   * - `top-route-8 <top-route-8.rst>`_, top-signoff-10
+     - c1d645b (hold_fix stage)
+     - top
+     - GDS, sign-off in every mode (SIGNOFF OPEN: IR, a ``tool:`` row)
+     - +8.2 (sign-off)
+     - 0
+     - +4.8 (sign-off, FF)
+     - 50 (CUGR, first route), 89 (second)
+     - 0 router markers; DRC and LVS pass
+     - not measured
+     - 3,497.7 (sign-off)
+     - 85.0%

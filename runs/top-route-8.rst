@@ -160,3 +160,32 @@ miss left is a scan path with no cell between its two registers, so hold_swap ha
 slow; the capture register sits on a clock leaf that the ECO moved among its sinks, whose wire the
 ECO's hold repair saw only as an estimate. The hold_fix stage (c1d645b) puts an ``HB2xp67`` cell
 ahead of that pin and routes its nets and 34 nets beside it again.
+
+hold_fix, top-signoff-10
+------------------------
+
+The hold_fix stage of c1d645b (FLOW_THREADS=8) found the same endpoint under 3 ps of hold, put
+``HB2xp67`` cell ``hold_fix_0`` ahead of ``u_arbiter/g_buffer[5].u_buffer/g_entry[3].addr_q[0]``
+SI, and routed its 2 nets and 34 nets of the cells beside it again. The detailed router worked
+over the whole die for it: 327, 297, 297 and 0 markers after four passes, 62 minutes (3,741 s)
+with sign-off and CI running beside it, where the ECO's 2,700 nets had taken 43 minutes. Its
+session read +4.7 ps of hold afterwards, with the new nets' parasitics estimated.
+
+``signoff run signoff/bharal_tlb.toml -j 14 --record`` on that layout, with the pending row for
+slack removed (top-signoff-10; a first start with the row still listed failed slack on the row
+alone and was stopped):
+
+.. code-block:: text
+
+   PASS  slack: 90 of 90 items; setup +8.17 ps at SS, hold +29.7 ps at SS, +17.5 ps at TT,
+         +4.82 ps at FF (u_arbiter/g_buffer[5].u_buffer/g_entry[3].addr_q[29] SI), every mode
+   PASS  clocks 55 of 55, routing, drc (432 of 2,160 windows), lvs, macros, electrical, and the rest
+   OPEN  ir: drop/VDD 3.4814 %, drop/VSS 3.4591 % (at most 1.8), at the slices' centres (tool: row)
+   SIGNOFF OPEN bharal_tlb (not signed off): 28 passed; open: ir
+   figures: setup_slack_ns=0.00817 hold_slack_ns=0.00482 power_mw=490.538 cell_area_um2=3497.67
+
+Every check passes but sign-off's IR drop, the ``tool:`` row. ``make ir-spread`` on this run
+reads 1.189% on VDD and 1.305% on VSS. ``make scan-shift-top`` (68 chains, 85,000 bits) and
+``make bist-gate`` (bist, bist_fault, bist_trst) pass on its netlists. check-flat-9, on the
+layout before hold_fix, passed 7 of 10 sessions: setup meets in every mode, and the three fast
+functional sessions miss hold by 7.9 ps on the scan path that hold_fix then delayed.
