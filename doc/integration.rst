@@ -642,5 +642,6 @@ through all 68 chains and the three BIST runs pass on the final netlists.
 Flat timing of the whole unit on top-route-8 after its second ECO and
 slice-route-8 (check-flat-9) passes 7 of 10 sessions and misses hold by 7.9 ps
 at FF on the scan path that the hold_fix stage then delayed.
-The slice's hand-off views pass ``views-check`` (views-slice-8, within 1.1 ps
-of slice-signoff-7).
+The hand-off views pass ``views-check`` at both levels: the slice's within
+1.1 ps of slice-signoff-7 (views-slice-8), the top's within 0.2 ps of
+top-signoff-10 (views-top-10).

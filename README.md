@@ -116,11 +116,13 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   check-flat-6).
 - Top hold_fix stage: its detailed route of 36 nets worked over the whole die
   (four passes, 62 minutes on 8 threads beside other runs).
-- Views: `make views` and `views-check` pass for the slice (views-slice-8, on
-  slice-route-8, within 1.1 ps of slice-signoff-7); the top's views were not
-  built on top-route-8.
-- Release 1.0 is not made: the top is not signed off, and no clean-checkout
-  `make signoff` run was made in this pass.
+- Views: `make views` and `views-check` pass at both levels: the slice's on
+  slice-route-8 within 1.1 ps of slice-signoff-7 (views-slice-8), the top's on
+  top-route-8 within 0.2 ps of top-signoff-10 (views-top-10).
+- Release 1.0 is not made: the top is not signed off (the IR `tool:` row),
+  and no clean-checkout `make signoff` run was made in this pass.
+- Not measured again on top-route-8: the hold-cell and SLVT shares
+  (`make checks`), the BIST load's IR, and `make checks-bad`.
 
 ## Documents
 
