@@ -639,9 +639,9 @@ passes every check in every mode but one, listed in ``signoff/pending``:
 Setup meets by 8.2 ps at SS and hold by 4.8 ps at FF. Routing, DRC, LVS, clock
 slew and skew, slew and capacitance and the macros check pass, and scan shift
 through all 68 chains and the three BIST runs pass on the final netlists.
-Flat timing of the whole unit on top-route-8 after its second ECO and
-slice-route-8 (check-flat-9) passes 7 of 10 sessions and misses hold by 7.9 ps
-at FF on the scan path that the hold_fix stage then delayed.
+Flat timing of the whole unit on the final layouts of top-route-8 and
+slice-route-8 (check-flat-10) passes in every mode at SS and FF: setup
++11.9 ps at SS, hold +3.7 ps at SS and +2.6 ps at FF.
 The hand-off views pass ``views-check`` at both levels: the slice's within
 1.1 ps of slice-signoff-7 (views-slice-8), the top's within 0.2 ps of
 top-signoff-10 (views-top-10).

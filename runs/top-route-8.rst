@@ -194,3 +194,7 @@ functional sessions miss hold by 7.9 ps on the scan path that hold_fix then dela
 PASS, the views' slack within 0.2 ps of sign-off's in every mode (func SS setup 7.9 ps in the
 views, 8.2 ps at sign-off; FF hold 4.8 ps in both). The slice's views of slice-route-8 passed the
 same check against slice-signoff-7 within 1.1 ps (views-slice-8).
+
+``make check-flat`` on the final layouts of top-route-8 and slice-route-8 (check-flat-10):
+PASS, 10 sessions without negative slack. Setup +11.9 ps (SS) and +177.0 ps (FF) in func, bist
+and jtag; hold +3.7 ps (SS) and +2.6 ps (FF) there, +22.0 ps and +8.3 ps in shift and capture.

@@ -106,14 +106,10 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 - Top delay cells: the ECO's `HB2xp67` cells ahead of the `l2_rsp_data`
   registers took their setup slack at SS from 145.9 ps to 8.2 ps, far more
   than the 30 ps the ECO allows for one cell; setup still meets.
-- Flat timing of the unit (`make check-flat`): on top-route-8 after its second
-  ECO and slice-route-8 (check-flat-9) setup meets in every mode (+11.9 ps at
-  SS) and 7 of 10 sessions pass; the three fast functional sessions miss hold
-  by 7.9 ps on the scan path that the hold_fix stage then delayed. Before the
-  second ECO (check-flat-8) hold missed by 25.0 ps at SS on `l2_rsp_data`
-  inputs. A slice view's hold time leaves out the derates on the slice's own
-  clock tree (230.4 ps in the view against 251.4 ps flat on one path,
-  check-flat-6).
+- Flat timing of the unit (`make check-flat` on the final layouts of
+  top-route-8 and slice-route-8, check-flat-10) passes all 10 sessions: setup
+  +11.9 ps at SS and hold +3.7 ps at SS and +2.6 ps at FF in the functional
+  modes. This is the project's own check, not sign-off's.
 - Top hold_fix stage: its detailed route of 36 nets worked over the whole die
   (four passes, 62 minutes on 8 threads beside other runs).
 - Views: `make views` and `views-check` pass at both levels: the slice's on
