@@ -47,8 +47,11 @@ inputs have changed.
      - Default
      - Use
    * - ``FLOW_THREADS``
-     - 6
-     - Threads of every tool, passed to ORFS as ``NUM_CORES`` and to OpenROAD as ``-threads``
+     - 14
+     - Threads of every tool, passed to ORFS as ``NUM_CORES`` and to OpenROAD as ``-threads``.
+       Not part of a stage's hash: run threads-1 gave the same slice databases at 6 and 14
+       threads (global placement, global routing with its repairs, and the detailed router's
+       first two passes)
    * - ``REPLAY_DEPTH``
      - empty
      - Overrides the slice's ``REPLAY_DEPTH`` for a trial synthesis, e.g.

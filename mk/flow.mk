@@ -1,6 +1,10 @@
 # Physical flow, synthesis through placement
 
-FLOW_THREADS ?= 6
+# Threads of every flow tool. The flow gave the same databases at 6 and 14 threads in run
+# threads-1 (the slice of slice-route-8: global placement, global routing with its repairs, and
+# the detailed router's first two passes with 15,247 and 2,517 markers), so the count is not
+# part of a stage's hash; 14 takes the slice's detailed routing from about 3 hours to about 1.
+FLOW_THREADS ?= 14
 FLOW_STAGE   := flow/common/stage.sh
 
 # The platform's own list is replaced on the command line, so it is repeated here with the
