@@ -198,3 +198,57 @@ same check against slice-signoff-7 within 1.1 ps (views-slice-8).
 ``make check-flat`` on the final layouts of top-route-8 and slice-route-8 (check-flat-10):
 PASS, 10 sessions without negative slack. Setup +11.9 ps (SS) and +177.0 ps (FF) in func, bist
 and jtag; hold +3.7 ps (SS) and +2.6 ps (FF) there, +22.0 ps and +8.3 ps in shift and capture.
+
+Checks on the layout of top-signoff-10
+--------------------------------------
+
+``make check-cell-mix`` on the final databases of slice-route-8 and top-route-8 (cell-mix-11):
+the slice passes (SLVT 15.1% of area and 18.7% of cells, hold cells 3.63% of area); the top
+passes its SLVT shares (12.3% of area, 17.5% of cells) and fails the hold-cell share:
+
+.. code-block:: text
+
+   FAIL cell-mix bharal_tlb hold: 3068 hold cells, 313.0 um2, 8.95% of standard-cell area, limit 8%
+        HB4xp67_ASAP7_75t_R 2732, BUFx4_ASAP7_75t_SL 327, HB4xp67_ASAP7_75t_SL 5, BUFx2_ASAP7_75t_R 3,
+        BUFx4_ASAP7_75t_L 1
+
+``make check-utilization``: 55.3% (slice) and 85.1% (top), within 64% and 90%.
+
+A census of the top's hold cells by the start of their chain (a script read out of the database,
+not committed) put 547 behind ``l2_rsp_data`` inputs, 523 behind ``fp_data`` inputs, 61 behind
+``scan_in`` and about 60 behind the other inputs; the rest lie on paths between registers and
+into the slices. Sign-off-style sessions of one corner each on top-signoff-10's layout and
+parasitics (the sign-off session's libraries and SDC, read by a script of the same kind) read the
+inputs' hold slack behind those cells:
+
+.. code-block:: text
+
+   inputs        count   FF least / mean (ps)   SS least / mean (ps)
+   l2_rsp_data     256      13.7 /  22.3           35.0 /  59.9
+   fp_data         512      23.9 /  66.6           73.4 / 173.6
+   scan_in          68      23.2 /  70.9           48.2 / 153.7
+   axil_wdata       32      11.0 /  25.0           55.8 /  80.5
+
+The ``fp_data`` and ``scan_in`` inputs carry far more delay than sign-off needs: the repair
+stages hold the inputs 30 ps earlier than constrained against the two-corner session's reference
+register, and a chain of whole ``HB4xp67`` cells (about 35 ps each at FF) rounds up. The
+``l2_rsp_data`` registers, ``u_broadcast/response_data_q``, are clocked 58 ps after the inputs'
+reference at FF (482.0 ps against 423.7 ps with the early and late derates), so their cells are
+needed.
+
+``make checks-bad`` (checks-bad-11): PASS, all 8 cases failed as intended, on the current
+checks.
+
+``signoff run signoff/bharal_tlb.toml --only ir`` with signoff 1.6d (ir-retry-1, the ``tool:``
+row tried again): the same 3.4814% on VDD at ``u_slice3`` and 3.4591% on VSS at ``u_slice2``,
+each read at the slice's centre. The row stays.
+
+Threads (threads-1)
+-------------------
+
+The slice of slice-route-8, built on 6 threads, was run again on 14 in a separate work tree from
+its saved stages: global placement gave the same placement (every instance's name, place,
+orientation and cell), the groute stage with its repairs the same instances and route guides,
+and detailed routing the same markers after its first two passes (15,247 and 2,517; the run was
+stopped there). The flow's default thread count is 14 since then; the count is not part of a
+stage's hash.

@@ -38,7 +38,7 @@ the column reset's buffer tree missed setup by 177 ps in placement trial
 top-stages-1 (`runs/top-stage-placement.rst`). A later RTL change needs a
 reason from a report, a review finding or a failing test.
 
-| Level | Standard cells | Macros | Outline | slice at most 22,100 um2, unit at most 213,100 um2 | slice 21,675 um2 (255 x 85 um), unit 209,615 um2 (265 x 791 um) | `die_area_um2` goals in slice-signoff-7 and top-signoff-10 |
+| Level | Standard cells | Macros | Outline | Outline goal |
 |---|---|---|---|---|
 | Slice | 4,476.4 um2 (sign-off, slice-signoff-7), 27,163 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um (21,675 um2), core 253.92 x 83.70 um | at most 22,100 um2 |
 | Top | 3,494.2 um2 (sign-off, top-signoff-8); 14,124 cells after synthesis | eight slices, 173,400 um2 | die 265 x 791 um (209,615 um2), channels of 9.984 to 9.992 um | at most 213,100 um2 |
