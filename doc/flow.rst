@@ -139,10 +139,6 @@ Stages
      - ``hold_swap.odb``
      - Vt swaps for hold against sign-off's input reference at each corner, and SLVT drivers for
        slow ``tck`` clock pins; no wire moves
-   * - hold_trim (top)
-     - ``hold_trim.odb``
-     - Hold cells on the core clock's input paths that sign-off's input references leave
-       unneeded are removed, and their nets routed again
    * - hold_fix (top)
      - ``hold_fix.odb``
      - A delay cell ahead of each register pin still under 3 ps of hold slack, routed as the eco
@@ -508,34 +504,17 @@ unrepaired although their setup slack was 145.9 ps; sign-off then read -5.4 to -
 (top-signoff-8). Up to three rounds now put an ``HB2xp67`` cell ahead of each register pin that
 the repair leaves under zero slack, where setup leaves 36 ps for it.
 
-Three stages follow the top's eco stage. ``hold_swap`` (``flow/bharal_tlb/hold_swap.tcl``)
+Two short stages follow the top's eco stage. ``hold_swap`` (``flow/bharal_tlb/hold_swap.tcl``)
 finds each corner's reference register for the inputs as sign-off picks it, with that corner
 alone, and holds the inputs earlier by the largest amount by which the two-corner session's
 reference comes later (24.7 ps at SS and 17.0 ps at FF on top-route-8). It then slows one cell of
 each path under 5 ps of hold slack by one flavor while setup keeps 6 ps, and swaps to SLVT the
 driver of every ``tck`` clock pin with more than 50 ps of slew at SS: the TAP's nine
 negative-edge registers hang on one INVx1, and read 67.0 ps at TT against 60 (top-signoff-8).
-``hold_trim`` (``flow/bharal_tlb/hold_trim.tcl``) times the result the same way (the
-reference lines are in ``flow/bharal_tlb/input_reference.tcl``) and removes hold cells that the
-inputs no longer need. The repair stages, which hold the inputs 30 ps earlier against the
-two-corner reference, left the top's hold cells at 8.95% of its cell area on top-route-8
-(``make check-cell-mix``, against the plan's 8%), and sign-off read up to 95 ps of hold slack at
-FF and 230 ps at SS on ``fp_data`` inputs behind them (top-signoff-10). The stage takes the
-hold cells (cells named ``hold<N>`` by the repair) whose worst hold path at both corners starts at
-one core clock input. The cells of each input share one budget at each corner, the least slack of
-their paths less 10 ps, and go, the slowest at FF first, while both budgets cover their delays. A
-first trial joined only cells that drive one another, took both cells of a pair with another
-buffer between them, and left ``u_slice3/scan_in[3]`` at -2.7 ps at FF. A removed cell's loads move
-to its input net; the changed nets lose their wires and are routed again, globally in
-incremental mode and then by the detailed router. Removing a cell only shortens paths, so setup
-does not lose. The resizer's ``remove_buffers`` kept every cell that it was given here, without
-a message, so the stage edits the database itself.
 ``hold_fix`` (``flow/bharal_tlb/hold_fix.tcl``) times the result the same way and puts a delay
-cell ahead of each register pin (a slice's input pins among them) still under 3 ps of hold
-slack, for paths with no cell to slow (a scan input fed straight from the previous register's
-output, -7.9 ps at FF in top-signoff-9); its placement and routing are the eco stage's, copied.
-With no cell to add it routes nothing: the detailed router works over the whole die however few
-nets changed (four passes and 62 minutes for the 36 nets of top-route-8's hold_fix). Only new and moved cells are placed; every other
+cell ahead of each register pin still under 3 ps of hold slack, for paths with no cell to slow
+(a scan input fed straight from the previous register's output, -7.9 ps at FF in
+top-signoff-9); its placement and routing are the eco stage's, copied. Only new and moved cells are placed; every other
 cell is locked. Each net whose pins changed or whose cells moved loses its wires and is routed
 again, globally in incremental mode and then by the detailed router. The final stage places
 the platform's filler and decap cells, connects every supply pin, and writes ``final.odb``, the
@@ -543,6 +522,13 @@ DEF from which the GDS is streamed, and ``final.v`` without fill and taps. The g
 ORFS's ``do-gds``, which streams the DEF with the cells' GDS (and, at the top, the slice's
 ``final.gds``). The fakeram macros have no GDS in the kit and stay empty cells
 (``GDS_ALLOW_EMPTY = fakeram.*``).
+
+A third stage, ``hold_trim`` (6d112b8), removed hold cells on the core clock's input paths where
+the top's sign-off references left them unneeded, and took the top's hold cells from 8.95% to
+7.07% of its cell area with sign-off still passing (top-signoff-11). Flat timing of the unit
+then missed hold on slice inputs (-14.9 ps at SS), because the flat session's input reference is
+the mean of every register, the slices' included, and the slices' own clock trees carry their
+derates there; the stage is not in the flow (``runs/top-route-8.rst``).
 
 Slice abstract
 --------------

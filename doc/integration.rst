@@ -633,8 +633,15 @@ The top is not signed off. Its sign-off on the final slice (top-signoff-10)
 passes every check in every mode but one, listed in ``signoff/pending``:
 
 * Static IR drop: see the table above. Sign-off's figure is listed with its
-  cause in the sign-off command (a ``tool:`` row); the spread figure meets
-  1.8%.
+  cause in the sign-off command (a ``tool:`` row, tried again with signoff
+  1.6d and unchanged); the spread figure meets 1.8%.
+
+Beside sign-off, the top's hold cells are 8.95% of its cell area against the
+plan's 8% (``make check-cell-mix``). They mostly delay the core clock's
+inputs, which flat timing of the unit needs: a trial that removed 693 of them
+against the top's own sign-off references passed sign-off (top-signoff-11) and
+missed hold on slice inputs by 14.9 ps at SS in flat timing (check-flat-12),
+and was not kept.
 
 Setup meets by 8.2 ps at SS and hold by 4.8 ps at FF. Routing, DRC, LVS, clock
 slew and skew, slew and capacitance and the macros check pass, and scan shift

@@ -95,8 +95,7 @@ route-top: place-top
 	$(call flow_stage,bharal_tlb,TOP,droute,reroute,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,eco,droute,$(TOP_SDC) $(SLICE_VIEWS) flow/common/clock_leaves.tcl flow/bharal_tlb/port_registers.tcl flow/bharal_tlb/input_hold.tcl)
 	$(call flow_stage,bharal_tlb,TOP,hold_swap,eco,$(TOP_SDC) $(SLICE_VIEWS))
-	$(call flow_stage,bharal_tlb,TOP,hold_trim,hold_swap,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/input_reference.tcl)
-	$(call flow_stage,bharal_tlb,TOP,hold_fix,hold_trim,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,hold_fix,hold_swap,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,final,hold_fix,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,gds,final,$(TOP_SDC) $(SLICE_VIEWS) build/tlb_slice/final.gds)
 

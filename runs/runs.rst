@@ -516,3 +516,16 @@ taps, macros apart.
      - not measured
      - 3,497.7 (sign-off)
      - 85.0%
+   * - `top-route-8 <top-route-8.rst>`_, top-signoff-11
+     - 6d112b8 (hold_trim stage; hold_fix on its result); taken out again, flat timing missed
+       hold by 14.9 ps at SS (check-flat-12)
+     - top
+     - GDS, sign-off in every mode (SIGNOFF OPEN: IR, a ``tool:`` row)
+     - +6.3 (sign-off)
+     - 0
+     - +4.7 (sign-off, FF)
+     - 50 (CUGR, first route), 89 (second)
+     - 0 router markers; DRC and LVS pass
+     - not measured
+     - 3,427.2 (sign-off)
+     - 85.0%

@@ -252,3 +252,78 @@ orientation and cell), the groute stage with its repairs the same instances and 
 and detailed routing the same markers after its first two passes (15,247 and 2,517; the run was
 stopped there). The flow's default thread count is 14 since then; the count is not part of a
 stage's hash.
+
+hold_trim, top-signoff-11
+-------------------------
+
+The hold_trim stage of 6d112b8 ran between hold_swap and hold_fix on top-route-8's database
+(FLOW_THREADS=14, in a separate work tree, the databases then moved into the main tree). A
+first trial took the cells of each chain of hold cells joined output to input: it removed 704
+cells, and a sign-off-style session of one corner read ``u_slice3/scan_in[3]`` at -2.7 ps,
+``u_slice3/fp_data[7]`` at -1.3 ps and ``fp_data[47]`` at -0.8 ps at FF, because the two cells on
+each of those inputs had another buffer between them and each was given the input's whole
+budget. In the same trial ``remove_buffers`` kept all 704 cells, and the hold_fix session, which
+then ran on that layout, aborted in ``get_property`` on a path (an edge index out of range in
+OpenSTA) while slice input pins stood under its margin. The stage now groups the cells by the
+input that starts their worst paths, and hold_fix takes only register data pins (the slices'
+inputs among them).
+
+.. code-block:: text
+
+   hold_trim: flow: 2138 hold cells, 1423 of them on the paths of 837 core clock inputs;
+              693 cells of 413 inputs can go
+              flow: 693 hold cells removed (70.7 um2); 679 nets to route again
+              droute markers after each pass 323 296 296 0 (39 minutes)
+   hold_fix:  flow: 4 delay cells ahead of register pins (u_arbiter/.../g_entry[3].addr_q[0] SI,
+              u_slice2/scan_in[2], u_slice3/fp_data[31], u_slice2/fp_data[19]); worst slack min 3.25
+              droute markers after each pass 267 232 232 0 (34 minutes)
+
+The two-corner sessions of both stages read a worst setup slack of -18.4 ps before and after
+their edits, with the inputs held 24.7 ps earlier; sign-off reads +6.3 ps. That session's setup
+figure is not used by either stage.
+
+``signoff run signoff/bharal_tlb.toml -j 14 --record`` (top-signoff-11):
+
+.. code-block:: text
+
+   PASS  slack: 90 of 90 items; setup +6.31 ps at SS (l2_rsp_data[165] to
+         u_broadcast/response_data_q[165]), hold +28.0 ps at SS (fp_valid[1] to u_slice1),
+         +17.6 ps at TT, +4.70 ps at FF (a scan path into u_arbiter/g_buffer[5]...g_entry[3]), every mode
+   PASS  clocks 55 of 55 (clock-pin slew 53.8 ps, port-register skew 41.0 ps), routing, drc
+         (432 of 2,160 windows), lvs, macros, electrical, gatesim, mutants and the rest
+   OPEN  ir: drop/VDD 3.4813 %, drop/VSS 3.4591 % (at most 1.8), at the slices' centres (tool: row)
+   SIGNOFF OPEN bharal_tlb (not signed off): 28 passed; open: ir
+   figures: setup_slack_ns=0.006309 hold_slack_ns=0.004697 power_mw=490.341 cell_area_um2=3427.16
+
+Setup fell from +8.2 to +6.3 ps at SS on the ``l2_rsp_data`` registers, none of whose cells the
+stage removed: the detailed router worked over the whole die in both stages. On this layout
+``make check-cell-mix`` (cell-mix-12) passes at both levels: the top's hold cells are 2,375,
+242.3 um2, 7.07% of its cell area (8.95% before), SLVT 11.7% of area and 16.8% of cells.
+``make scan-shift-top`` (68 chains, 85,000 bits) and ``make bist-gate`` (bist, bist_fault,
+bist_trst) pass on its netlists (gatesim-12). ``make ir-bist-top`` on it (ir-bist-top-12):
+the functional load is the heavier, 490.3 mW against 490.0 mW, and sign-off's model reads
+3.481% and 3.459% at both loads (the ``tool:`` row).
+
+``make check-flat`` on this layout and slice-route-8 (check-flat-12) fails hold where
+check-flat-10 had passed:
+
+.. code-block:: text
+
+   ok   flat slow func: setup wns 11.9 ps          FAIL flat slow func: hold wns -14.9 ps tns -28.5 ps
+   ok   flat slow shift, capture: hold wns 1.1 ps  FAIL flat slow bist, jtag: hold wns -14.9 ps
+   ok   flat fast func: setup wns 178.8 ps         FAIL flat fast func: hold wns -10.9 ps tns -551.5 ps
+
+The misses are inputs into the slices: ``scan_in[6]`` into ``u_slice0/u_lookup/hit_state[215]``
+SI at SS, ``fp_valid[1]`` into ``u_slice1/u_control/fp_ready`` (-7.3 ps at SS), ``fp_data``
+inputs into ``u_slice2`` and ``u_slice3`` ``u_front/in_footprint`` at FF. The flat session takes
+the inputs' reference from the mean of every register, the slices' own included: at SS it is
+``u_slice4/u_lookup/bank_tail[18]``, clocked at 696.5 ps (early), where the top's sign-off
+reference stands near 764 ps; and the capture registers inside a slice carry the late derate on
+the slice's own tree (``u_slice0/u_lookup/hit_state[215]`` at 858.6 ps from a slice pin at
+526.3 ps), which the slice's timing view leaves out. The hold cells that hold_trim judged
+surplus against the top's sign-off were what the flat check needed, so the stage was taken out
+of the flow again: the final top is the layout of top-signoff-10 (hold_fix of c1d645b), whose
+hold cells stay at 8.95% against the plan's 8%. A trim that keeps the flat check's margins would
+have to time the inputs flat, with the slices' netlists and parasitics, in the stage; that is
+not written. The sign-off records of top-signoff-11 stand in this record only: ``runs/signoff.csv``
+keeps top-signoff-10's figures.

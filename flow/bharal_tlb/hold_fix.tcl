@@ -6,8 +6,7 @@
 # database as hold_swap does (each corner's input reference as sign-off picks it), puts a delay
 # cell ahead of each register pin under 3 ps of hold slack whose setup slack leaves room for it,
 # places only the new cells, and routes their nets and those of the cells beside them again, as
-# the ECO stage does (the placement and routing below are the ECO stage's). It follows the
-# hold_trim stage, and routes nothing when it adds no cell.
+# the ECO stage does (the placement and routing below are the ECO stage's).
 
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
 set ::env(SIGNOFF_MODE) func
@@ -98,10 +97,8 @@ if {$delay_master eq "NULL"} {
 set margin 3.0
 set hold_cells 0
 set endpoints {}
-# Register data pins only: with a slice input pin among the endpoints, get_property on the path
-# aborted the session (an edge index out of range in OpenSTA, in a trial of the hold_trim stage)
 foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-    -unique_paths_to_endpoint -slack_max $margin -to [all_registers -data_pins]] {
+    -unique_paths_to_endpoint -slack_max $margin] {
   set pin [get_property $path endpoint]
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
@@ -243,51 +240,45 @@ global_route -end_incremental
 # The detailed router can stop with DRT-1231 on a pin beside a new cell that has lost its access
 # point (u_broadcast/response_data_q[110]/SI beside the hold cells of the first ECO on
 # top-route-6). The net of that pin then loses its wires too, and the router runs again.
-# With no new cell nothing needs routing, and the detailed router would still work over the
-# whole die (62 minutes for the 36 nets of top-route-8)
-if {$hold_cells > 0} {
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $::env(BUILD_DIR)/hold_fix_drc.rpt \
-        -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]} {
-      break
-    }
-    # The message may carry only the code: the pin is then read from the stage's log
-    set text $message
-    foreach log [list [file join [expr {[info exists ::env(LOG_DIR)] ? $::env(LOG_DIR) : "."}] hold_fix.log] \
-        $::env(BUILD_DIR)/logs/hold_fix.log] {
-      if {[file exists $log]} {
-        set handle [open $log]
-        append text "\n" [read $handle]
-        close $handle
-      }
-    }
-    set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-    if {$attempt >= 5 || [llength $found] == 0} {
-      error $message
-    }
-    set pin_name [lindex $found end]
-    set pin_name [string map {\\ {}} $pin_name]
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      foreach candidate [$block getInsts] {
-        if {[string map {\\ {}} [$candidate getName]] eq [string range $pin_name 0 [expr {$slash - 1}]]} {
-          set inst $candidate
-          break
-        }
-      }
-    }
-    if {$inst eq "NULL"} {
-      error "DRT-1231 on $pin_name, whose cell is not found: $message"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "flow: DRT-1231 on $pin_name; net [$net getName] loses its wires, routing again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(BUILD_DIR)/hold_fix_drc.rpt \
+      -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]} {
+    break
+  }
+  # The message may carry only the code: the pin is then read from the stage's log
+  set text $message
+  foreach log [list [file join [expr {[info exists ::env(LOG_DIR)] ? $::env(LOG_DIR) : "."}] hold_fix.log] \
+      $::env(BUILD_DIR)/logs/hold_fix.log] {
+    if {[file exists $log]} {
+      set handle [open $log]
+      append text "\n" [read $handle]
+      close $handle
     }
   }
-} else {
-  puts "flow: no delay cell added, nothing routed again"
+  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if {$attempt >= 5 || [llength $found] == 0} {
+    error $message
+  }
+  set pin_name [lindex $found end]
+  set pin_name [string map {\\ {}} $pin_name]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    foreach candidate [$block getInsts] {
+      if {[string map {\\ {}} [$candidate getName]] eq [string range $pin_name 0 [expr {$slash - 1}]]} {
+        set inst $candidate
+        break
+      }
+    }
+  }
+  if {$inst eq "NULL"} {
+    error "DRT-1231 on $pin_name, whose cell is not found: $message"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  puts "flow: DRT-1231 on $pin_name; net [$net getName] loses its wires, routing again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 if {![design_is_routed]} {
   error "design has unrouted nets"

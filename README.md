@@ -22,13 +22,14 @@ built on that slice's abstract on a 265 x 791 um die with 10 um channels, the
 whole power grid before placement and an M8 and M9 mesh under a bump map taken
 from the die. Its sign-off (top-signoff-10) passes every check but one in every
 mode: setup +8.2 ps at SS, hold +4.8 ps at FF, clock slew and skew, routing,
-DRC, LVS, the macros and the electrical checks. The one open item is sign-off's
+DRC, LVS, the macros and the electrical checks. Its hold cells are 8.95% of its
+cell area, over the plan's 8% (see Open items). The one item open in sign-off is its
 IR figure of 3.48% against 1.8%. It comes from how the sign-off command feeds a
 slice (its whole current at the centre of its pin shapes, a `tool:` row in
 `signoff/pending`); the project's own `make ir-spread`, which spreads the
 current over the slice's supply pins, reads 1.190% on VDD and 1.305% on VSS
 (top-signoff-8). The records are `runs/slice-route-8.rst` and
-`runs/top-route-8.rst`.
+`runs/top-route-8.rst`. Release 1.0 is not made (see Open items).
 
 ## RTL freeze
 
@@ -41,7 +42,7 @@ reason from a report, a review finding or a failing test.
 | Level | Standard cells | Macros | Outline | Outline goal |
 |---|---|---|---|---|
 | Slice | 4,476.4 um2 (sign-off, slice-signoff-7), 27,163 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um (21,675 um2), core 253.92 x 83.70 um | at most 22,100 um2 |
-| Top | 3,494.2 um2 (sign-off, top-signoff-8); 14,124 cells after synthesis | eight slices, 173,400 um2 | die 265 x 791 um (209,615 um2), channels of 9.984 to 9.992 um | at most 213,100 um2 |
+| Top | 3,497.7 um2 (sign-off, top-signoff-10); 14,124 cells after synthesis | eight slices, 173,400 um2 | die 265 x 791 um (209,615 um2), channels of 9.984 to 9.992 um | at most 213,100 um2 |
 
 The unit outline follows from the slice's: a 30 um south strip, a 10 um
 channel below each slice (the specification's limit), and 1 um above the last
@@ -64,15 +65,15 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 | Top size | about 13,000 cells of its own | 14,124 after synthesis | `make synth-top`, top-route-4 |
 | Outline | slice at most 22,100 um2, unit at most 213,100 um2 | slice 21,675 um2 (255 x 85 um), unit 209,615 um2 (265 x 791 um) | `die_area_um2` goals in slice-signoff-6 and top-signoff-6 |
 | Slice utilization | 54% | 55.3% routed (cells with taps and macros over the core) | slice-signoff-7 |
-| SLVT share | at most 32% of cells at each level | slice 18.8%, top 16.1% (11.2% of area) | own check on the final databases of slice-route-7 and top-route-5 |
-| Hold buffers | under 8% of cell area | slice 3.47% (2,137 cells); top 6.92% (2,330 cells) | own check on the same databases |
+| SLVT share | at most 32% of cells at each level | slice 18.7% (15.1% of area), top 17.5% (12.3% of area) | `make check-cell-mix` on the final databases of slice-route-8 and top-route-8 (cell-mix-11) |
+| Hold buffers | under 8% of cell area | slice 3.63% (2,227 cells); top 8.95% (3,068 cells, 313.0 um2), missed; 7.07% on the hold_trim trial, which flat timing failed | cell-mix-11; cell-mix-12 on the trial's layout |
 | Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.28% at both loads (the BIST load is the heavier, 60.1 mW against 59.98 mW; `make ir-bist-slice` on slice-route-8); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.190% on VDD and 1.305% on VSS with it spread over the pins (top-route-8); at the BIST load, on top-route-6 (490.05 mW in sign-off, 491.0 mW with the slices at their BIST power), sign-off 3.48% and 3.46%, ir-spread 1.296% and 1.572% | slice-signoff-7, top-signoff-8 and -9, ir-spread on top-signoff-8, the top's BIST run on top-route-6 |
-| Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-7, top-signoff-8 |
+| Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-7, top-signoff-10 |
 | Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice` on slice-route-8, `make scan-shift-top` on top-route-8 |
 | BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the final netlists of both levels | `make bist-gate` on slice-route-8 and top-route-8 |
 | Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI (passed again in slice-signoff-3 and top-signoff-4) |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220; passed again in slice-signoff-3); top passed in top-signoff-4 | sign-off's mutants check |
-| DRC, LVS, routing | clean | slice: DRC, LVS and routing pass (slice-signoff-7); top: routing, DRC (432 of 2,160 windows) and LVS pass (top-signoff-8 to -10) | slice-signoff-7, top-signoff-10 |
+| DRC, LVS, routing | clean | slice: DRC, LVS and routing pass (slice-signoff-7); top: routing, DRC (432 of 2,160 windows) and LVS pass (top-signoff-8 to -11) | slice-signoff-7, top-signoff-10 |
 | Protocol models | ownership, data, order, deadlock | all properties hold | `make model`, `doc/models.rst` |
 
 Lockup latches: no chain joins registers of two partitions, since every slice
@@ -91,12 +92,20 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 
 - Top IR drop: sign-off reads 3.48% on VDD and 3.46% on VSS against 1.8%,
   because it hands each slice's current to the centre of its pin shapes
-  (`tool:` row). `make ir-spread` reads 1.190% on VDD and 1.305% on VSS on
-  top-route-8 (top-signoff-8), with the current spread over the slice's pins
-  and the core grid stopped 0.5 um from the slices, so that the top row of each
-  channel has its VSS strap via (top-route-6 read 2.863% on VSS at that row).
-  On top-signoff-10 it reads 1.189% and 1.305%. The BIST load was not
-  measured again on top-route-8 (1.296% and 1.572% on top-route-6).
+  (`tool:` row; tried again with signoff 1.6d in ir-retry-1, unchanged).
+  `make ir-spread`, with the current spread over the slice's pins and the core
+  grid stopped 0.5 um from the slices, reads 1.189% on VDD and 1.305% on VSS
+  on top-signoff-10 (top-route-6 read 2.863% on VSS at the top row of each
+  channel).
+- Top hold cells: 8.95% of the top's cell area (3,068 cells, 313.0 um2,
+  cell-mix-11) against the plan's 8%. Most hold the core clock's inputs: the
+  flat session's input reference is the mean of every register, the slices'
+  included, and the top's tree is some 760 ps deep at SS with 5% derates. A
+  hold_trim stage that removed 693 of them against the top's own sign-off
+  references (7.07%, top-signoff-11 passing) made flat timing miss hold on
+  slice inputs by 14.9 ps at SS and 10.9 ps at FF (check-flat-12), and was
+  taken out (`runs/top-route-8.rst`). Cutting them needs the port and
+  scan-entry registers clocked earlier, or a trim timed flat; neither is built.
 - Top global routing: every run with the clock stage of 1fd55de logs GRT-0304
   during the repairs on global routes (a guide that no longer covers a pin) and
   reads garbage slack there (-864 ps on `u_slice7/rst_n`); the next stage's
@@ -115,10 +124,14 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 - Views: `make views` and `views-check` pass at both levels: the slice's on
   slice-route-8 within 1.1 ps of slice-signoff-7 (views-slice-8), the top's on
   top-route-8 within 0.2 ps of top-signoff-10 (views-top-10).
-- Release 1.0 is not made: the top is not signed off (the IR `tool:` row),
-  and no clean-checkout `make signoff` run was made in this pass.
-- Not measured again on top-route-8: the hold-cell and SLVT shares
-  (`make checks`), the BIST load's IR, and `make checks-bad`.
+- Release 1.0 is not made. A clean-checkout `make signoff` takes about 6.5
+  hours at 14 threads (slice about 1.5 hours, top about 3, sign-off and the
+  own checks about 2), so it must start at the beginning of a session. The
+  top cannot reach SIGNOFF PASS while the IR `tool:` row stands, and its hold
+  cells miss 8%.
+- The BIST load's IR at the top was measured on the hold_trim trial's layout
+  (ir-bist-top-12: the functional load is the heavier, 490.3 mW against
+  490.0 mW; 3.48% and 3.46% in sign-off's model at both loads).
 
 ## Documents
 
@@ -155,7 +168,7 @@ four-state reset check with its failing case. It ends with a line
 | `make ir-bist-slice`, `make ir-bist-top` | Power and IR drop at the BIST load beside the workload's, against the same limits |
 | `make ir-spread`, `make ir-spread-bad` | The top's static drop with each slice's current spread over its supply pins, from the sign-off runs of both levels; it stands in for sign-off's ir check at the top, which hands a slice's current to the centre of its pin shapes (a `tool:` row in `signoff/pending`); the bad case feeds the unit from one bump a net and must fail |
 | `make signoff` | Both levels to GDS, the sign-off command at both levels, then flat timing, cell mix, utilization, scan shift, BIST on the netlists, the four-state check, the floorplan checks and the spread IR check; ends with `N passed, M failed` |
-| `make checks`, `make checks-bad` | The own checks (flat timing in sta, SLVT share and hold cells, utilization), and their failing cases (all 8 failed as intended in checks-bad-5, after the flat check's SPEF divider and clock-load fixes) |
+| `make checks`, `make checks-bad` | The own checks (flat timing in sta, SLVT share and hold cells, utilization), and their failing cases (all 8 failed as intended in checks-bad-11, on the current checks) |
 | `make scan-shift-slice`, `make scan-shift-top`, `make bist-gate` | Gate-level scan shift of every chain and BIST runs on the netlists; each has a `-bad` case that must fail |
 | `make pictures` | The routed layouts' pictures in `runs/`, from each level's final database |
 | `make views`, `make views-check`, `make views-check-bad` | Hand-off views of both levels in `build/views/`, their check against the sign-off reports' slack, and its failing case |
