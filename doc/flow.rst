@@ -47,11 +47,15 @@ inputs have changed.
      - Default
      - Use
    * - ``FLOW_THREADS``
-     - 14
-     - Threads of every tool, passed to ORFS as ``NUM_CORES`` and to OpenROAD as ``-threads``.
-       Not part of a stage's hash: run threads-1 gave the same slice databases at 6 and 14
-       threads (global placement, global routing with its repairs, and the detailed router's
-       first two passes)
+     - empty
+     - Threads of every stage, passed to ORFS as ``NUM_CORES`` and to OpenROAD as
+       ``-threads``. Left empty, each stage runs on the count of the recorded run
+       (``FLOW_THREADS_<level>`` and ``FLOW_THREADS_<level>_<stage>`` in ``mk/flow.mk``: the
+       slice on 6 with its detailed routing on 14, the top on 14 with hold_fix, final and gds on
+       8). The count is not part of a stage's hash, but the slice's repair stage wrote its
+       database in another internal order at 14 threads than at 6, and the next stage's repairs
+       then chose other cells; the detailed router gave the same markers after two passes at 6
+       and 14 threads (threads-1)
    * - ``REPLAY_DEPTH``
      - empty
      - Overrides the slice's ``REPLAY_DEPTH`` for a trial synthesis, e.g.

@@ -1,10 +1,20 @@
 # Physical flow, synthesis through placement
 
-# Threads of every flow tool. The flow gave the same databases at 6 and 14 threads in run
-# threads-1 (the slice of slice-route-8: global placement, global routing with its repairs, and
-# the detailed router's first two passes with 15,247 and 2,517 markers), so the count is not
-# part of a stage's hash; 14 takes the slice's detailed routing from about 3 hours to about 1.
-FLOW_THREADS ?= 14
+# Threads of each stage. The count is not part of a stage's hash, but it changes some results:
+# the slice's repair stage at 14 threads wrote the same cells and nets as at 6 in another internal
+# order, and the groute stage's repairs then chose other cells (the clean checkout of 7cc43b8).
+# Each stage therefore runs on the count of the run that the records hold: the slice of
+# slice-route-8 on 6, the top of top-route-8 on 14 and its last three stages (hold_fix, final and
+# gds, run together) on 8. The detailed router
+# gave the same markers after its first two passes at 6 and 14 threads (threads-1), so the
+# slice's droute runs on 14. FLOW_THREADS on the command line sets every stage.
+FLOW_THREADS_tlb_slice        ?= 6
+FLOW_THREADS_tlb_slice_droute ?= 14
+FLOW_THREADS_bharal_tlb       ?= 14
+FLOW_THREADS_bharal_tlb_hold_fix ?= 8
+FLOW_THREADS_bharal_tlb_final ?= 8
+FLOW_THREADS_bharal_tlb_gds ?= 8
+flow_threads = $(or $(FLOW_THREADS),$(FLOW_THREADS_$(1)_$(2)),$(FLOW_THREADS_$(1)))
 FLOW_STAGE   := flow/common/stage.sh
 
 # The platform's own list is replaced on the command line, so it is repeated here with the
@@ -26,7 +36,7 @@ SLICE_VIEWS := $(foreach view,tlb_slice.lef tlb_slice_slow.lib tlb_slice_fast.li
 
 # Run one stage of a level: level, stage, previous stage, extra inputs
 define flow_stage
-	@FLOW_THREADS=$(FLOW_THREADS) \
+	@FLOW_THREADS=$(call flow_threads,$(1),$(3)) \
 	SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) \
 	FLOW_DONT_USE='$(FLOW_DONT_USE)' \
 	FLOW_RTL='$(abspath $($(2)_RTL))' \

@@ -250,8 +250,22 @@ The slice of slice-route-8, built on 6 threads, was run again on 14 in a separat
 its saved stages: global placement gave the same placement (every instance's name, place,
 orientation and cell), the groute stage with its repairs the same instances and route guides,
 and detailed routing the same markers after its first two passes (15,247 and 2,517; the run was
-stopped there). The flow's default thread count is 14 since then; the count is not part of a
-stage's hash.
+stopped there). The count is not part of a stage's hash.
+
+Clean checkouts (release-try-1 and -2)
+--------------------------------------
+
+A clean checkout of 6d112b8 began ``make signoff`` at 14 threads and was stopped in the slice's
+detailed routing once the hold_trim stage was taken out. A clean checkout of 7cc43b8 began it
+again at 14 threads (release-try-2): its slice databases from synthesis to the stitch stage are
+byte for byte those of slice-route-8 (the netlist differs only in the source paths of its
+attributes), its repair database holds the same cells, places and nets but differs in 32 bytes
+(the order of objects inside the database), and its groute stage's repairs then chose other cells
+(``place5161`` BUFx3 in SLVT where slice-route-8 has LVT, and 6,924 lines of a dump of cells and
+guides differ); its detailed routing read 15,140 markers after the first pass against 15,247.
+It was stopped. Each stage now runs on the thread count of the recorded run (``mk/flow.mk``):
+the slice on 6, its detailed routing on 14 (threads-1), the top on 14, and its hold_fix, final
+and gds stages on 8.
 
 hold_trim, top-signoff-11
 -------------------------
