@@ -52,10 +52,11 @@ inputs have changed.
        ``-threads``. Left empty, each stage runs on the count of the recorded run
        (``FLOW_THREADS_<level>`` and ``FLOW_THREADS_<level>_<stage>`` in ``mk/flow.mk``: the
        slice on 6 with its detailed routing on 14, the top on 14 with hold_fix, final and gds on
-       8). The count is not part of a stage's hash, but the slice's repair stage wrote its
-       database in another internal order at 14 threads than at 6, and the next stage's repairs
-       then chose other cells; the detailed router gave the same markers after two passes at 6
-       and 14 threads (threads-1)
+       8). The count is not part of a stage's hash. A rebuild does not repeat a recorded
+       layout exactly at any count: the slice's repair stage writes its database in another
+       internal order from run to run, even on one thread (repair-order-1), and the next
+       stage's repairs then choose other cells (release-try-2). The detailed router gave the
+       same markers after two passes at 6 and 14 threads on one input (threads-1)
    * - ``REPLAY_DEPTH``
      - empty
      - Overrides the slice's ``REPLAY_DEPTH`` for a trial synthesis, e.g.

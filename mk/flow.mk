@@ -1,12 +1,13 @@
 # Physical flow, synthesis through placement
 
-# Threads of each stage. The count is not part of a stage's hash, but it changes some results:
-# the slice's repair stage at 14 threads wrote the same cells and nets as at 6 in another internal
-# order, and the groute stage's repairs then chose other cells (the clean checkout of 7cc43b8).
-# Each stage therefore runs on the count of the run that the records hold: the slice of
-# slice-route-8 on 6, the top of top-route-8 on 14 and its last three stages (hold_fix, final and
-# gds, run together) on 8. The detailed router
-# gave the same markers after its first two passes at 6 and 14 threads (threads-1), so the
+# Threads of each stage. The count is not part of a stage's hash. A rebuild does not repeat a
+# recorded layout exactly whatever the count: the slice's repair stage writes the same cells,
+# places and nets in another internal order from run to run (22 bytes of its database differed
+# between two runs in one directory on one thread, run repair-order-1), and the next stage's
+# repairs then choose other cells (release-try-2). Each stage runs on the count of the recorded
+# run all the same: the slice of slice-route-8 on 6, the top of top-route-8 on 14 and its last
+# three stages (hold_fix, final and gds, run together) on 8. The detailed router gave the same
+# markers after its first two passes at 6 and 14 threads on one input (threads-1), so the
 # slice's droute runs on 14. FLOW_THREADS on the command line sets every stage.
 FLOW_THREADS_tlb_slice        ?= 6
 FLOW_THREADS_tlb_slice_droute ?= 14

@@ -263,9 +263,18 @@ attributes), its repair database holds the same cells, places and nets but diffe
 (the order of objects inside the database), and its groute stage's repairs then chose other cells
 (``place5161`` BUFx3 in SLVT where slice-route-8 has LVT, and 6,924 lines of a dump of cells and
 guides differ); its detailed routing read 15,140 markers after the first pass against 15,247.
-It was stopped. Each stage now runs on the thread count of the recorded run (``mk/flow.mk``):
-the slice on 6, its detailed routing on 14 (threads-1), the top on 14, and its hold_fix, final
-and gds stages on 8.
+It was stopped, and each stage was set to the thread count of the recorded run
+(``mk/flow.mk``: the slice on 6, its detailed routing on 14, the top on 14, and its hold_fix,
+final and gds stages on 8). A third clean checkout, of 75419db, began ``make signoff`` so
+(release-try-3, the release run of 1.0): its repair database again differs from
+slice-route-8's, in 27 bytes, and its groute database in size.
+
+The repair stage was then run twice more from slice-route-8's stitch database in one work tree
+(repair-order-1): two runs on 6 threads differ from each other in 23 bytes and two runs on one
+thread in 22 (for release-try-2's repair database a dump of every instance, place, cell and net
+matched slice-route-8's; the runs of repair-order-1 were compared by bytes only). The stage's database is not repeatable from run to run, so a rebuild
+gives a layout of its own, which sign-off judges afresh; the recorded runs cannot be repeated
+bit for bit.
 
 hold_trim, top-signoff-11
 -------------------------
