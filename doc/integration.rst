@@ -254,8 +254,10 @@ the unit's limit.
      - ``make ir-spread`` on top-signoff-10
    * - Top at the BIST load, current spread over the slice's pins
      - 1.8%
-     - 1.296% on VDD, 1.572% on VSS (491.0 mW), on top-route-6
-     - ``make ir-spread`` on the BIST-load run of top-route-6
+     - 1.190% on VDD, 1.305% on VSS (490.3 mW; the functional load, 490.5 mW, is the
+       heavier)
+     - ``make ir-bist-top`` and ``make ir-spread`` at the BIST load on top-route-8
+       (ir-bist-top-13, ir-spread-bist-13)
 
 The design specification estimates the mesh at about 8 mV (1.1%) from bump to
 slice pin. With the slices' current spread over their pins, top-route-8 reads
@@ -263,8 +265,7 @@ slice pin. With the slices' current spread over their pins, top-route-8 reads
 row of each channel had a VSS rail that no strap reached, and read 20.0 mV;
 the grid of top-route-8 stops 0.5 um from the slices and gives that rail its
 via (``runs/top-route-8.rst``). These figures rest on the power of the
-workload, which rests on typical-only SRAM views, and are estimates. The BIST
-load was not measured again on top-route-8.
+workload, which rests on typical-only SRAM views, and are estimates.
 
 Clocks
 ------

@@ -350,3 +350,18 @@ hold cells stay at 8.95% against the plan's 8%. A trim that keeps the flat check
 have to time the inputs flat, with the slices' netlists and parasitics, in the stage; that is
 not written. The sign-off records of top-signoff-11 stand in this record only: ``runs/signoff.csv``
 keeps top-signoff-10's figures.
+
+top-signoff-12 and the BIST load on the final layout
+----------------------------------------------------
+
+With the layout of top-signoff-10 back in the build, ``signoff run signoff/bharal_tlb.toml -j 10``
+(top-signoff-12, not recorded) read the same figures: setup +8.17 ps at SS, hold +4.82 ps at
+FF, power 490.538 mW, cell area 3,497.67 um2; SIGNOFF OPEN, 29 passed (the record check now
+compares with top-signoff-10's row), open: ir (the ``tool:`` row).
+
+``make ir-bist-top`` on it (ir-bist-top-13): the functional load is the heavier, 490.5 mW against
+490.3 mW at the BIST load (the slices counted at their BIST power of slice-route-8); sign-off's
+model reads 3.481% on VDD at both loads. ``make ir-spread`` at the BIST load
+(``IR_SPREAD_RUN=build/signoff_bist_top IR_SPREAD_SLICE_RUN=build/signoff_bist_slice``,
+ir-spread-bist-13): 1.190% on VDD and 1.305% on VSS, within 1.8%, the same worst nodes as at
+the functional load.

@@ -67,7 +67,7 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 | Slice utilization | 54% | 55.3% routed (cells with taps and macros over the core) | slice-signoff-7 |
 | SLVT share | at most 32% of cells at each level | slice 18.7% (15.1% of area), top 17.5% (12.3% of area) | `make check-cell-mix` on the final databases of slice-route-8 and top-route-8 (cell-mix-11) |
 | Hold buffers | under 8% of cell area | slice 3.63% (2,227 cells); top 8.95% (3,068 cells, 313.0 um2), missed; 7.07% on the hold_trim trial, which flat timing failed | cell-mix-11; cell-mix-12 on the trial's layout |
-| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.28% at both loads (the BIST load is the heavier, 60.1 mW against 59.98 mW; `make ir-bist-slice` on slice-route-8); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.190% on VDD and 1.305% on VSS with it spread over the pins (top-route-8); at the BIST load, on top-route-6 (490.05 mW in sign-off, 491.0 mW with the slices at their BIST power), sign-off 3.48% and 3.46%, ir-spread 1.296% and 1.572% | slice-signoff-7, top-signoff-8 and -9, ir-spread on top-signoff-8, the top's BIST run on top-route-6 |
+| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.28% at both loads (the BIST load is the heavier, 60.1 mW against 59.98 mW; `make ir-bist-slice` on slice-route-8); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.190% on VDD and 1.305% on VSS with it spread over the pins (top-route-8); at the BIST load on top-route-8 the functional load stays the heavier (490.5 mW against 490.3 mW), sign-off 3.48% and ir-spread 1.190% and 1.305% | slice-signoff-7, top-signoff-10 and -12, ir-spread on top-signoff-8 and -10, ir-bist-top-13 and ir-spread-bist-13 |
 | Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-7, top-signoff-10 |
 | Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice` on slice-route-8, `make scan-shift-top` on top-route-8 |
 | BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the final netlists of both levels | `make bist-gate` on slice-route-8 and top-route-8 |
@@ -129,9 +129,6 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   own checks about 2), so it must start at the beginning of a session. The
   top cannot reach SIGNOFF PASS while the IR `tool:` row stands, and its hold
   cells miss 8%.
-- The BIST load's IR at the top was measured on the hold_trim trial's layout
-  (ir-bist-top-12: the functional load is the heavier, 490.3 mW against
-  490.0 mW; 3.48% and 3.46% in sign-off's model at both loads).
 
 ## Documents
 
