@@ -529,3 +529,27 @@ taps, macros apart.
      - not measured
      - 3,427.2 (sign-off)
      - 85.0%
+   * - `release-try-2 <top-route-8.rst>`_
+     - 7cc43b8, clean checkout, 14 threads
+     - slice
+     - detailed routing (stopped)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 15,140 router markers after the first pass (15,247 on slice-route-8)
+     - not measured
+     - not measured
+     - not measured
+   * - `release-try-3 <top-route-8.rst>`_
+     - 75419db, clean checkout, each stage on its recorded thread count (the release run of 1.0)
+     - slice, then top
+     - running at the end of the session that started it
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 14,820 router markers after the slice's first pass
+     - not measured
+     - not measured
+     - not measured
