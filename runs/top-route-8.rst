@@ -365,3 +365,16 @@ model reads 3.481% on VDD at both loads. ``make ir-spread`` at the BIST load
 (``IR_SPREAD_RUN=build/signoff_bist_top IR_SPREAD_SLICE_RUN=build/signoff_bist_slice``,
 ir-spread-bist-13): 1.190% on VDD and 1.305% on VSS, within 1.8%, the same worst nodes as at
 the functional load.
+
+Flat probe of the hold cells (flat-probe-1)
+-------------------------------------------
+
+``make check-flat FLAT_MODES=func FLAT_EDIT=<probe>`` on the final layouts of top-route-8 and
+slice-route-8 (top-signoff-12's parasitics), with a probe, not committed, that read the worst
+hold path through each of the top's 2,138 ``hold<N>`` cells in the flat sessions at SS and FF.
+Grouping the cells by the startpoint of that path, each group keeping 10 ps of flat hold slack at
+both corners, 833 cells could go (608 on paths from inputs, 225 on paths from registers), about
+85 um2, which would leave the top's hold cells near 6.7% of its cell area; with 5 ps, 1,049. The
+probe timed the functional mode only; the shift and capture sessions, whose worst flat hold was
++1.1 ps at SS on the trial layout, were not probed. A trim timed so, in the flat sessions of every
+mode, is the next attempt at the 8%; it is not written.

@@ -104,8 +104,10 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   hold_trim stage that removed 693 of them against the top's own sign-off
   references (7.07%, top-signoff-11 passing) made flat timing miss hold on
   slice inputs by 14.9 ps at SS and 10.9 ps at FF (check-flat-12), and was
-  taken out (`runs/top-route-8.rst`). Cutting them needs the port and
-  scan-entry registers clocked earlier, or a trim timed flat; neither is built.
+  taken out (`runs/top-route-8.rst`). A probe of the flat functional sessions
+  (flat-probe-1) found 833 cells that could go with 10 ps of flat hold slack
+  kept at SS and FF, about 6.7%; a trim timed so in every mode, or port and
+  scan-entry registers clocked earlier, is not built.
 - Top global routing: every run with the clock stage of 1fd55de logs GRT-0304
   during the repairs on global routes (a guide that no longer covers a pin) and
   reads garbage slack there (-864 ps on `u_slice7/rst_n`); the next stage's
