@@ -544,12 +544,13 @@ taps, macros apart.
    * - `release-try-3 <top-route-8.rst>`_
      - 75419db, clean checkout, each stage on its recorded thread count (the release run of 1.0)
      - slice, then top
-     - running at the end of the session that started it
+     - top eco stage when the session that started it ended (slice: SIGNOFF PASS in a run outside
+       ``make signoff``, setup +7.8 ps, hold +2.9 ps)
      - not measured
      - not measured
      - not measured
-     - not measured
-     - 14,820 router markers after the slice's first pass
+     - 139 (top, CUGR), 247 (second)
+     - slice 0 router markers; top 0 after six passes
      - not measured
      - not measured
      - not measured

@@ -378,3 +378,28 @@ both corners, 833 cells could go (608 on paths from inputs, 225 on paths from re
 probe timed the functional mode only; the shift and capture sessions, whose worst flat hold was
 +1.1 ps at SS on the trial layout, were not probed. A trim timed so, in the flat sessions of every
 mode, is the next attempt at the 8%; it is not written.
+
+release-try-3, the release run of 1.0 (in progress)
+---------------------------------------------------
+
+``make signoff`` in a clean clone of 75419db (``build/`` a link to an empty folder), started at
+03:13 UTC. In the session that started it, it reached the top's eco stage and was stopped with
+the session; its saved stages stand in its own build folder.
+
+.. code-block:: text
+
+   slice:  synth 49 s, gplace 205 s (setup wns +13.5 ps, hold +9.8 ps), cts 41 s, repair 175 s,
+           groute 244 s, droute 4,979 s on 14 threads (markers 14,820, 2,455, 2,035, ..., 8, 8, 0),
+           eco 46 s (8 cells to SLVT for setup, 2 slowed for hold; worst slack max +7.82,
+           min +4.37 ps), abstract 105 s (mean register clock latency 292.5 ps)
+   top:    gplace 141 s (setup wns +6.7 ps, hold +12.4 ps), cts 148 s (63 leaf nets split),
+           repair 58 s, groute 280 s (CUGR overflow 139), reroute 47 s (overflow 247),
+           droute 2,756 s (markers 9,712, 838, 349, 110, 96, 0)
+
+Its slice differs from slice-route-8 from the repair stage on (repair-order-1). A sign-off run of
+that slice outside ``make signoff`` (``signoff run signoff/tlb_slice.toml -j 6 --out``, in the
+clone, release-slice-early) gave SIGNOFF PASS: setup +7.8 ps, hold +2.9 ps, 59.97 mW, IR 0.28%,
+cell area 4,458.8 um2, clock slew 39.2 ps, port skew 44.3 ps. Its lock check was not applicable
+there (the clone has no locked limits beside it), so that run is not the release's verdict. The
+top's CUGR overflow is higher than top-route-8's (139 and 247 against 50 and 89), and detailed
+routing still ended at zero markers.

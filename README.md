@@ -130,7 +130,10 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   hours at 14 threads (slice about 1.5 hours, top about 3, sign-off and the
   own checks about 2), so it must start at the beginning of a session. The
   top cannot reach SIGNOFF PASS while the IR `tool:` row stands, and its hold
-  cells miss 8%.
+  cells miss 8%. The release run (release-try-3, a clean clone of 75419db) was
+  started and had reached the top's eco stage when the session ended; its slice
+  passed a sign-off run made beside it. A rebuild does not repeat the recorded
+  layouts bit for bit (repair-order-1), so its verdicts will be its own.
 
 ## Documents
 
