@@ -51,7 +51,7 @@ inputs have changed.
      - Threads of every stage, passed to ORFS as ``NUM_CORES`` and to OpenROAD as
        ``-threads``. Left empty, each stage runs on the count of the recorded run
        (``FLOW_THREADS_<level>`` and ``FLOW_THREADS_<level>_<stage>`` in ``mk/flow.mk``: the
-       slice on 6 with its detailed routing on 14, the top on 14 with hold_fix, final and gds on
+       slice on 6 with its detailed routing on 14, the top on 14 with hold_trim, hold_fix, final and gds on
        8). The count is not part of a stage's hash. A rebuild does not repeat a recorded
        layout exactly at any count: the slice's repair stage writes its database in another
        internal order from run to run, even on one thread (repair-order-1), and the next
@@ -144,6 +144,10 @@ Stages
      - ``hold_swap.odb``
      - Vt swaps for hold against sign-off's input reference at each corner, and SLVT drivers for
        slow ``tck`` clock pins; no wire moves
+   * - hold_trim (top)
+     - ``hold_trim.odb``, ``hold_trim/``
+     - Removes the hold cells that flat timing of the unit, in every mode at SS and FF, leaves
+       with 10 ps to spare; the changed nets routed again
    * - hold_fix (top)
      - ``hold_fix.odb``
      - A delay cell ahead of each register pin still under 3 ps of hold slack, routed as the eco
@@ -519,7 +523,9 @@ negative-edge registers hang on one INVx1, and read 67.0 ps at TT against 60 (to
 ``hold_fix`` (``flow/bharal_tlb/hold_fix.tcl``) times the result the same way and puts a delay
 cell ahead of each register pin still under 3 ps of hold slack, for paths with no cell to slow
 (a scan input fed straight from the previous register's output, -7.9 ps at FF in
-top-signoff-9); its placement and routing are the eco stage's, copied. Only new and moved cells are placed; every other
+top-signoff-9); its placement and routing are the eco stage's, copied. When no register pin
+needs a cell it writes its input unchanged and routes nothing (the detailed router otherwise
+worked over the whole die for 70 minutes with nothing to do in release-try-3). Only new and moved cells are placed; every other
 cell is locked. Each net whose pins changed or whose cells moved loses its wires and is routed
 again, globally in incremental mode and then by the detailed router. The final stage places
 the platform's filler and decap cells, connects every supply pin, and writes ``final.odb``, the
@@ -528,12 +534,42 @@ ORFS's ``do-gds``, which streams the DEF with the cells' GDS (and, at the top, t
 ``final.gds``). The fakeram macros have no GDS in the kit and stay empty cells
 (``GDS_ALLOW_EMPTY = fakeram.*``).
 
-A third stage, ``hold_trim`` (6d112b8), removed hold cells on the core clock's input paths where
-the top's sign-off references left them unneeded, and took the top's hold cells from 8.95% to
-7.07% of its cell area with sign-off still passing (top-signoff-11). Flat timing of the unit
-then missed hold on slice inputs (-14.9 ps at SS), because the flat session's input reference is
-the mean of every register, the slices' included, and the slices' own clock trees carry their
-derates there; the stage is not in the flow (``runs/top-route-8.rst``).
+A third stage, ``hold_trim`` (``flow/bharal_tlb/hold_trim.tcl``), runs between ``hold_swap`` and
+``hold_fix`` and removes the top's hold cells that flat timing of the unit leaves surplus. A first
+form of it (6d112b8) timed the inputs against the top's sign-off references: it took the hold
+cells from 8.95% to 7.07% of the top's cell area with sign-off still passing (top-signoff-11),
+but flat timing then missed hold on slice inputs (-14.9 ps at SS, check-flat-12), because the flat
+session's input reference is the mean of every register, the slices' included, and the slices'
+own clock trees carry their derates there; it was taken out (``runs/top-route-8.rst``).
+
+The stage now times the trim flat, in the flat check's own sessions
+(``scripts/checks/flat_timing.tcl``, with ``flow/bharal_tlb/hold_trim_session.tcl`` as its edit):
+the top netlist of the stage's input with the slice's final netlist in each slice instance, the
+top's wires extracted in the stage and the slice's from its abstract stage, joined at the
+boundary as in the check, and the constraints of each of the five modes at the slow and fast
+corners, ten sessions in all, five side by side (about 4.3 GB each). The driver
+(``flow/bharal_tlb/hold_trim.py``) runs three rounds:
+
+#. probe: the worst hold slack through each hold cell (named ``hold<N>`` by the repair) and the
+   cell's delay; the cells with at least 10 ps to spare in every session are the candidates,
+   ordered most spare first;
+#. greedy: each session takes the candidates in that order and lets a cell go where every
+   endpoint that the cell reaches, with the cells taken before it already gone, keeps 10 ps of
+   hold slack once the cell's delay is gone too; a cell that goes has its delay set to zero.
+   The test reads the endpoints' slack, not the slack at the cell's output, because sta updates
+   arrivals at once after a delay changes but leaves the required times ahead of the change as
+   they were (a first version that read the cell's own slack took cells in series that together
+   left -2.8 ps once timed afresh). The cells that every session lets go are removed;
+#. verify: those cells go at once in each session, the design is timed afresh, and the least
+   hold slack through them must keep the 10 ps, with the session's worst hold slack no worse.
+
+Removing fewer cells only lengthens paths, so a cell set that each session's greedy round
+allows also keeps the margin in the others. Each removed cell's loads move to its input net, the
+cell and its output net go, and the changed nets are routed again, globally in incremental mode
+and then by the detailed router. The 10 ps cover the merged nets' new wires, the slew that the
+removed cell no longer restores, and sign-off's own extraction. The stage's sessions are the
+flat check's script and settings; the check itself runs on sign-off's parasitics after the final
+stage.
 
 Slice abstract
 --------------

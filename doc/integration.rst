@@ -637,12 +637,22 @@ passes every check in every mode but one, listed in ``signoff/pending``:
   cause in the sign-off command (a ``tool:`` row, tried again with signoff
   1.6d and unchanged); the spread figure meets 1.8%.
 
-Beside sign-off, the top's hold cells are 8.95% of its cell area against the
-plan's 8% (``make check-cell-mix``). They mostly delay the core clock's
-inputs, which flat timing of the unit needs: a trial that removed 693 of them
-against the top's own sign-off references passed sign-off (top-signoff-11) and
-missed hold on slice inputs by 14.9 ps at SS in flat timing (check-flat-12),
-and was not kept.
+Beside sign-off, the top's hold cells are 9.05% of its cell area against the
+plan's 8% (``make check-cell-mix`` on top-route-8, cell-mix-13, counting the
+flow's own delay cells too). They mostly delay the core clock's inputs, which
+flat timing of the unit needs: a trial that removed 693 of them against the
+top's own sign-off references passed sign-off (top-signoff-11) and missed hold
+on slice inputs by 14.9 ps at SS in flat timing (check-flat-12), and was not
+kept. The flow now has a hold_trim stage timed in the flat sessions of every
+mode; its first run (top-route-10) removes 508 cells and was not finished when
+this was written.
+
+Release 1.0 (commit 75419db, ``runs/release-1.0.rst``) was built from a clean
+checkout: its slice passes sign-off, and its top, a rebuild that does not repeat
+top-route-8, fails sign-off on setup (-96.6 ps on ``res_data`` outputs), the
+``tck`` clock-pin slew, port-register skew and one pin's slew besides the IR
+row. The figures in this guide are those of top-route-8 and slice-route-8, not
+of the release.
 
 Setup meets by 8.2 ps at SS and hold by 4.8 ps at FF. Routing, DRC, LVS, clock
 slew and skew, slew and capacitance and the macros check pass, and scan shift

@@ -5,13 +5,14 @@
 # places and nets in another internal order from run to run (22 bytes of its database differed
 # between two runs in one directory on one thread, run repair-order-1), and the next stage's
 # repairs then choose other cells (release-try-2). Each stage runs on the count of the recorded
-# run all the same: the slice of slice-route-8 on 6, the top of top-route-8 on 14 and its last
-# three stages (hold_fix, final and gds, run together) on 8. The detailed router gave the same
+# run all the same: the slice of slice-route-8 on 6, the top of top-route-8 on 14, and its
+# hold_trim (top-route-10), hold_fix, final and gds stages on 8. The detailed router gave the same
 # markers after its first two passes at 6 and 14 threads on one input (threads-1), so the
 # slice's droute runs on 14. FLOW_THREADS on the command line sets every stage.
 FLOW_THREADS_tlb_slice        ?= 6
 FLOW_THREADS_tlb_slice_droute ?= 14
 FLOW_THREADS_bharal_tlb       ?= 14
+FLOW_THREADS_bharal_tlb_hold_trim ?= 8
 FLOW_THREADS_bharal_tlb_hold_fix ?= 8
 FLOW_THREADS_bharal_tlb_final ?= 8
 FLOW_THREADS_bharal_tlb_gds ?= 8
@@ -106,9 +107,21 @@ route-top: place-top
 	$(call flow_stage,bharal_tlb,TOP,droute,reroute,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,eco,droute,$(TOP_SDC) $(SLICE_VIEWS) flow/common/clock_leaves.tcl flow/bharal_tlb/port_registers.tcl flow/bharal_tlb/input_hold.tcl)
 	$(call flow_stage,bharal_tlb,TOP,hold_swap,eco,$(TOP_SDC) $(SLICE_VIEWS))
-	$(call flow_stage,bharal_tlb,TOP,hold_fix,hold_swap,$(TOP_SDC) $(SLICE_VIEWS))
+	$(call flow_stage,bharal_tlb,TOP,hold_trim,hold_swap,$(TOP_SDC) $(SLICE_VIEWS) $(HOLD_TRIM_INPUTS))
+	$(call flow_stage,bharal_tlb,TOP,hold_fix,hold_trim,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,final,hold_fix,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,gds,final,$(TOP_SDC) $(SLICE_VIEWS) build/tlb_slice/final.gds)
+
+# The hold_trim stage times the top flat, in the flat check's sessions, with the slice's final
+# netlist and its extracted wires: HOLD_TRIM_JOBS sessions side by side (about 4.3 GB each; the
+# count does not change the result)
+HOLD_TRIM_JOBS      ?= 5
+HOLD_TRIM_INPUTS := flow/bharal_tlb/hold_trim.py flow/bharal_tlb/hold_trim_session.tcl \
+  scripts/checks/flat_timing.tcl scripts/checks/stitch_spef.py build/tlb_slice/final.v \
+  build/tlb_slice/abstract/tlb_slice_slow.spef build/tlb_slice/abstract/tlb_slice_fast.spef
+export HOLD_TRIM_JOBS
+export TRIM_LIBS_SLOW = $(FLAT_LIBS_SLOW)
+export TRIM_LIBS_FAST = $(FLAT_LIBS_FAST)
 
 place: place-slice place-top
 

@@ -541,16 +541,28 @@ taps, macros apart.
      - not measured
      - not measured
      - not measured
-   * - `release-try-3 <top-route-8.rst>`_
-     - 75419db, clean checkout, each stage on its recorded thread count (the release run of 1.0)
-     - slice, then top
-     - top eco stage when the session that started it ended (slice: SIGNOFF PASS in a run outside
-       ``make signoff``, setup +7.8 ps, hold +2.9 ps)
-     - not measured
-     - not measured
-     - not measured
+   * - `release-try-3 <release-1.0.rst>`_, the release run of 1.0
+     - 75419db, clean checkout, each stage on its recorded thread count; resumed in a second
+       session from its saved stages
+     - slice and top, GDS, ``make signoff`` and ``--release`` at both levels
+     - slice +7.8 (sign-off); top -96.6 (sign-off, output ``res_data[89]``; -18.7 on
+       ``l2_rsp_data``)
+     - top -1.23 (sign-off: -1.099 on 18 outputs, -0.134 on 17 register inputs)
+     - slice +2.9, top +6.7 (sign-off, FF)
      - 139 (top, CUGR), 247 (second)
-     - slice 0 router markers; top 0 after six passes
+     - 0 router markers at both levels; DRC and LVS pass
+     - not measured
+     - slice 4,458.8, top 3,565.9 (sign-off)
+     - not measured
+   * - `top-route-10 <top-route-10.rst>`_
+     - after 75419db: the flat-timed hold_trim stage between hold_swap and hold_fix, on
+       top-route-8's saved stages
+     - top, hold_trim stage (in progress)
      - not measured
      - not measured
+     - 10 ps kept in every flat session through the 508 removed cells (the stage's own check)
+     - not rerouted globally
+     - not measured
+     - 508 hold cells removed
+     - 51.8 um2 removed
      - not measured

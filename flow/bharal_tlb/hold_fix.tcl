@@ -87,8 +87,6 @@ foreach inst [$block getInsts] {
     [$inst getPlacementStatus]]
 }
 
-global_route -start_incremental
-
 set hold_cell HB2xp67_ASAP7_75t_R
 set delay_master [[ord::get_db] findMaster $hold_cell]
 if {$delay_master eq "NULL"} {
@@ -111,6 +109,14 @@ foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint
   }
   dict set endpoints [get_full_name $pin] [list $inst [$inst findITerm [get_property $pin lib_pin_name]]]
 }
+# With no pin to mend the database stays as it came: the detailed router otherwise works over the
+# whole die however small the change (70 minutes on 8 threads for no cell in release-try-3)
+if {[dict size $endpoints] == 0} {
+  puts "flow: no register pin under $margin ps of hold; nothing added, nothing routed"
+  save_stage
+  exit 0
+}
+global_route -start_incremental
 dict for {name item} $endpoints {
   lassign $item inst iterm
   set net [$iterm getNet]

@@ -53,8 +53,11 @@ foreach inst [$block getInsts] {
   dict set vt_area $vt [expr {[dict get $vt_area $vt] + $area}]
   dict incr vt_count $vt
 
-  # Hold repair names its buffers and delay cells hold<N>, under the instance's hierarchy if any
-  if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+  # Hold repair names its buffers and delay cells hold<N>, under the instance's hierarchy if any;
+  # the flow's own hold stages name theirs eco_hold_<N> and hold_fix_<N>. The HB delay cells serve
+  # only hold, whatever their name. (Until the hold_trim stage of top-route-10 the check counted
+  # hold<N> alone and left out the top's 47 eco_hold_ and 1 hold_fix_ cells of top-route-8.)
+  if {[regexp {(^|/)(hold|eco_hold_|hold_fix_)\d+$} [$inst getName]] || [string match HB* $name]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     dict incr hold_masters $name

@@ -9,6 +9,11 @@ for {set index 1} {$index <= 8000} {incr index} {
   odb::dbInst_create $block $buffer $name
 }
 
+# The flow's own hold stages' names, and a delay cell under another name, which must count
+odb::dbInst_create $block $buffer eco_hold_1
+odb::dbInst_create $block $buffer u_control/hold_fix_2
+odb::dbInst_create $block [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R] delay_1
+
 # Add names that only resemble hold repair's, which must not count
 odb::dbInst_create $block $buffer holder
 odb::dbInst_create $block $buffer u_control/hold_q

@@ -29,7 +29,16 @@ slice (its whole current at the centre of its pin shapes, a `tool:` row in
 `signoff/pending`); the project's own `make ir-spread`, which spreads the
 current over the slice's supply pins, reads 1.190% on VDD and 1.305% on VSS
 (top-signoff-8). The records are `runs/slice-route-8.rst` and
-`runs/top-route-8.rst`. Release 1.0 is not made (see Open items).
+`runs/top-route-8.rst`.
+
+Release 1.0 is commit 75419db, built by one `make signoff` from a clean
+checkout (release-try-3, `runs/release-1.0.rst`). Its slice gives SIGNOFF
+PASS, also with `--release`; its top, rebuilt on that slice, gives SIGNOFF FAIL:
+besides the IR row it misses setup by 96.6 ps on `res_data` outputs and by
+18.7 ps on `l2_rsp_data` registers, `tck` clock-pin slew (201.8 ps at TT), port-
+register skew and one pin's slew, and flat timing misses setup by 105.6 ps. A
+clean rebuild does not repeat top-route-8: it routed with 28% more wire. The
+release is not signed off.
 
 ## RTL freeze
 
@@ -66,7 +75,7 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 | Outline | slice at most 22,100 um2, unit at most 213,100 um2 | slice 21,675 um2 (255 x 85 um), unit 209,615 um2 (265 x 791 um) | `die_area_um2` goals in slice-signoff-6 and top-signoff-6 |
 | Slice utilization | 54% | 55.3% routed (cells with taps and macros over the core) | slice-signoff-7 |
 | SLVT share | at most 32% of cells at each level | slice 18.7% (15.1% of area), top 17.5% (12.3% of area) | `make check-cell-mix` on the final databases of slice-route-8 and top-route-8 (cell-mix-11) |
-| Hold buffers | under 8% of cell area | slice 3.63% (2,227 cells); top 8.95% (3,068 cells, 313.0 um2), missed; 7.07% on the hold_trim trial, which flat timing failed | cell-mix-11; cell-mix-12 on the trial's layout |
+| Hold buffers | under 8% of cell area | slice 3.63% (2,227 cells); top 9.05% (3,116 cells, 316.5 um2), missed (8.95% before the check counted the flow's own `eco_hold_` and `hold_fix_` delay cells); the flat-timed hold_trim stage removes 508 cells (51.8 um2), about 7.7% before hold_fix, on top-route-10 (in progress, see Open items) | cell-mix-13 on top-route-8; hold_trim stage log of top-route-10 |
 | Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.28% at both loads (the BIST load is the heavier, 60.1 mW against 59.98 mW; `make ir-bist-slice` on slice-route-8); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.190% on VDD and 1.305% on VSS with it spread over the pins (top-route-8); at the BIST load on top-route-8 the functional load stays the heavier (490.5 mW against 490.3 mW), sign-off 3.48% and ir-spread 1.190% and 1.305% | slice-signoff-7, top-signoff-10 and -12, ir-spread on top-signoff-8 and -10, ir-bist-top-13 and ir-spread-bist-13 |
 | Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-7, top-signoff-10 |
 | Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice` on slice-route-8, `make scan-shift-top` on top-route-8 |
@@ -97,17 +106,24 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   grid stopped 0.5 um from the slices, reads 1.189% on VDD and 1.305% on VSS
   on top-signoff-10 (top-route-6 read 2.863% on VSS at the top row of each
   channel).
-- Top hold cells: 8.95% of the top's cell area (3,068 cells, 313.0 um2,
-  cell-mix-11) against the plan's 8%. Most hold the core clock's inputs: the
-  flat session's input reference is the mean of every register, the slices'
-  included, and the top's tree is some 760 ps deep at SS with 5% derates. A
-  hold_trim stage that removed 693 of them against the top's own sign-off
-  references (7.07%, top-signoff-11 passing) made flat timing miss hold on
-  slice inputs by 14.9 ps at SS and 10.9 ps at FF (check-flat-12), and was
-  taken out (`runs/top-route-8.rst`). A probe of the flat functional sessions
-  (flat-probe-1) found 833 cells that could go with 10 ps of flat hold slack
-  kept at SS and FF, about 6.7%; a trim timed so in every mode, or port and
-  scan-entry registers clocked earlier, is not built.
+- Top hold cells: 9.05% of the top's cell area on top-route-8 (3,116 cells,
+  316.5 um2, cell-mix-13, with the flow's own `eco_hold_` and `hold_fix_`
+  delay cells now counted; 8.95% without them) against the plan's 8%. Most
+  hold the core clock's inputs: the flat session's input reference is the
+  mean of every register, the slices' included, and the top's tree is some
+  760 ps deep at SS with 5% derates. Three attempts: the clock tree and repair
+  stages of top-route-5 to -8 (11.2% on top-route-4, 6.9% on top-route-5 while
+  it still missed hold on `scan_in[3]` by 14 ps, 8.95% on top-route-8 once the
+  inputs were held for sign-off's references); a hold_trim
+  stage timed against the top's own sign-off references (6d112b8: 7.07%, sign-off
+  passing, but flat timing missed hold on slice inputs by 14.9 ps, check-flat-12,
+  so it was taken out); and the hold_trim stage now in the flow, timed in the
+  flat check's own sessions in all five modes at SS and FF with 10 ps kept
+  (`runs/top-route-10.rst`). Its first run, top-route-10, removed 508 cells
+  (51.8 um2) with every flat session keeping the margin through them; its
+  routing, hold_fix, sign-off and own checks had not finished when this was
+  written, so the recorded final top is still top-route-8's layout, which the
+  flow as committed would no longer rebuild unchanged.
 - Top global routing: every run with the clock stage of 1fd55de logs GRT-0304
   during the repairs on global routes (a guide that no longer covers a pin) and
   reads garbage slack there (-864 ps on `u_slice7/rst_n`); the next stage's
@@ -122,18 +138,21 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   +11.9 ps at SS and hold +3.7 ps at SS and +2.6 ps at FF in the functional
   modes. This is the project's own check, not sign-off's.
 - Top hold_fix stage: its detailed route of 36 nets worked over the whole die
-  (four passes, 62 minutes on 8 threads beside other runs).
+  (four passes, 62 minutes on 8 threads beside other runs), and 70 minutes for
+  no cell at all in the release run. It now adds nothing and routes nothing
+  when no register pin needs a delay cell; with one cell or more it still
+  routes over the whole die.
 - Views: `make views` and `views-check` pass at both levels: the slice's on
   slice-route-8 within 1.1 ps of slice-signoff-7 (views-slice-8), the top's on
   top-route-8 within 0.2 ps of top-signoff-10 (views-top-10).
-- Release 1.0 is not made. A clean-checkout `make signoff` takes about 6.5
-  hours at 14 threads (slice about 1.5 hours, top about 3, sign-off and the
-  own checks about 2), so it must start at the beginning of a session. The
-  top cannot reach SIGNOFF PASS while the IR `tool:` row stands, and its hold
-  cells miss 8%. The release run (release-try-3, a clean clone of 75419db) was
-  started and had reached the top's eco stage when the session ended; its slice
-  passed a sign-off run made beside it. A rebuild does not repeat the recorded
-  layouts bit for bit (repair-order-1), so its verdicts will be its own.
+- Release 1.0 (75419db, release-try-3) is made and not signed off: its top
+  fails sign-off on slack, clocks, electrical and the record besides the IR
+  row, and its own checks fail flat setup (-105.6 ps at SS) and the hold-cell
+  share (8.00%, by the count of 75419db); the rest is in `runs/release-1.0.rst`.
+  The flow closes the top only in the recorded run top-route-8; a rebuild gives a
+  layout of its own (repair-order-1), and this one routed worse (CUGR overflow
+  139 and 247, 28% more wire). Why the rebuilt placement routes worse is not
+  traced. The release has no hold_trim stage.
 
 ## Documents
 
