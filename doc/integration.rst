@@ -644,8 +644,8 @@ flat timing of the unit needs: a trial that removed 693 of them against the
 top's own sign-off references passed sign-off (top-signoff-11) and missed hold
 on slice inputs by 14.9 ps at SS in flat timing (check-flat-12), and was not
 kept. The flow now has a hold_trim stage timed in the flat sessions of every
-mode; its first run (top-route-10) removes 508 cells and was not finished when
-this was written.
+mode; its first run (top-route-10) removed 508 cells, and its route did not
+end clean (298 markers), so it is not the final layout.
 
 Release 1.0 (commit 75419db, ``runs/release-1.0.rst``) was built from a clean
 checkout: its slice passes sign-off, and its top, a rebuild that does not repeat

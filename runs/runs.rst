@@ -557,12 +557,12 @@ taps, macros apart.
    * - `top-route-10 <top-route-10.rst>`_
      - after 75419db: the flat-timed hold_trim stage between hold_swap and hold_fix, on
        top-route-8's saved stages
-     - top, hold_trim stage (in progress)
+     - top, hold_fix stage (stopped with the session); sign-off not run
      - not measured
      - not measured
      - 10 ps kept in every flat session through the 508 removed cells (the stage's own check)
      - not rerouted globally
-     - not measured
+     - 298 router markers after the hold_trim stage (clock nets against the rails)
      - 508 hold cells removed
      - 51.8 um2 removed
      - not measured

@@ -65,7 +65,12 @@ go through a table of the database's names without escapes. The third run gave:
    flow: 508 hold cells removed (51.8 um2)
    flow: 503 nets to route again
    droute: markers 475, 302, then DRT-1231 at u_broadcast/delay_q[3][42] D; that net's wires
-           destroyed and the router run again: 773, ...
+           destroyed and the router run again: 773, 600, 595, 298, 298, 298, 298 (the top's
+           DROUTE_END_ITER of 6), 9,031 s for the stage
+   hold_trim_drc.rpt: 298 markers: 295 Metal Spacing on M1 and M2, nearly all between clock
+           nets (clknet_0_u_arbiter/.../entry_clk, clock_region_2_y, u_control_port byte_clk)
+           and the VDD or VSS rails; 2 shorts on M2 (arbiter_mreq_addr[176] with
+           u_bus_stage2/net11125, two u_broadcast nets); 1 cut spacing
 
 The worst hold of -7.9 ps at FF before and after is the scan path that hold_fix mends
 (``u_arbiter/g_buffer[5]...g_entry[1].addr_q[23]`` into ``g_entry[3].addr_q[0]`` SI, on this
@@ -74,6 +79,19 @@ rounds of ten sessions, five side by side) and the first detailed route about 35
 beside the release run's stages.
 
 With 51.8 um2 gone the top's hold cells would be about 7.7% of its cell area before hold_fix
-((316.5 - 51.8) / (3,497.7 - 51.8), by the check's count of top-route-8). The hold_fix stage,
-sign-off, flat timing and the cell-mix check on the result had not run when this record was
-written; the recorded final top stays top-route-8.
+((316.5 - 51.8) / (3,497.7 - 51.8), by the check's count of top-route-8).
+
+The stage's database is not clean: its second detailed route, after the DRT-1231 retry, held at
+298 markers from its fourth pass to its last, where the first had reached 302 after two passes
+and the trim of 6d112b8 had ended at 0 (323, 296, 296, 0). The markers lie on wires that the
+trim did not touch (clock nets against the rails), so the router reworked the whole die again.
+hold_fix then timed the result against the top's sign-off references and put two delay cells
+ahead of the scan inputs ``u_arbiter/g_buffer[5].u_buffer/g_entry[3].addr_q[0]`` and
+``addr_q[29]`` SI; its detailed route over the whole die was still running when the session
+ended, and the run stopped there. Sign-off, flat timing and the cell-mix check did not run on
+this layout, and the recorded final top stays top-route-8.
+
+Next: keep the trim's route local (the wires of the cells beside each changed pin destroyed
+ahead of the route, as hold_fix does, so that DRT-1231 does not send the router over the whole
+die again), and route again while markers remain, before hold_fix; then sign-off, flat timing
+and the cell-mix check on the result.

@@ -75,7 +75,7 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 | Outline | slice at most 22,100 um2, unit at most 213,100 um2 | slice 21,675 um2 (255 x 85 um), unit 209,615 um2 (265 x 791 um) | `die_area_um2` goals in slice-signoff-6 and top-signoff-6 |
 | Slice utilization | 54% | 55.3% routed (cells with taps and macros over the core) | slice-signoff-7 |
 | SLVT share | at most 32% of cells at each level | slice 18.7% (15.1% of area), top 17.5% (12.3% of area) | `make check-cell-mix` on the final databases of slice-route-8 and top-route-8 (cell-mix-11) |
-| Hold buffers | under 8% of cell area | slice 3.63% (2,227 cells); top 9.05% (3,116 cells, 316.5 um2), missed (8.95% before the check counted the flow's own `eco_hold_` and `hold_fix_` delay cells); the flat-timed hold_trim stage removes 508 cells (51.8 um2), about 7.7% before hold_fix, on top-route-10 (in progress, see Open items) | cell-mix-13 on top-route-8; hold_trim stage log of top-route-10 |
+| Hold buffers | under 8% of cell area | slice 3.63% (2,227 cells); top 9.05% (3,116 cells, 316.5 um2), missed (8.95% before the check counted the flow's own `eco_hold_` and `hold_fix_` delay cells); the flat-timed hold_trim stage removed 508 cells (51.8 um2), about 7.7% before hold_fix, on top-route-10, whose route did not end clean (see Open items) | cell-mix-13 on top-route-8; hold_trim stage log of top-route-10 |
 | Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.28% at both loads (the BIST load is the heavier, 60.1 mW against 59.98 mW; `make ir-bist-slice` on slice-route-8); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.190% on VDD and 1.305% on VSS with it spread over the pins (top-route-8); at the BIST load on top-route-8 the functional load stays the heavier (490.5 mW against 490.3 mW), sign-off 3.48% and ir-spread 1.190% and 1.305% | slice-signoff-7, top-signoff-10 and -12, ir-spread on top-signoff-8 and -10, ir-bist-top-13 and ir-spread-bist-13 |
 | Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-7, top-signoff-10 |
 | Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice` on slice-route-8, `make scan-shift-top` on top-route-8 |
@@ -120,10 +120,13 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   so it was taken out); and the hold_trim stage now in the flow, timed in the
   flat check's own sessions in all five modes at SS and FF with 10 ps kept
   (`runs/top-route-10.rst`). Its first run, top-route-10, removed 508 cells
-  (51.8 um2) with every flat session keeping the margin through them; its
-  routing, hold_fix, sign-off and own checks had not finished when this was
-  written, so the recorded final top is still top-route-8's layout, which the
-  flow as committed would no longer rebuild unchanged.
+  (51.8 um2, about 7.7% before hold_fix) with every flat session keeping the
+  margin through them, but its detailed route, sent over the whole die again by
+  a DRT-1231 retry, ended with 298 markers (clock nets against the rails), and
+  the run stopped in hold_fix with the session. Sign-off and the own checks did
+  not run on it, so the recorded final top is still top-route-8's layout, which
+  the flow as committed would no longer rebuild unchanged. The miss stands in
+  `signoff/pending` as the project's own row `cell-mix:bharal_tlb:hold`.
 - Top global routing: every run with the clock stage of 1fd55de logs GRT-0304
   during the repairs on global routes (a guide that no longer covers a pin) and
   reads garbage slack there (-864 ps on `u_slice7/rst_n`); the next stage's
@@ -189,7 +192,7 @@ four-state reset check with its failing case. It ends with a line
 | `make ir-bist-slice`, `make ir-bist-top` | Power and IR drop at the BIST load beside the workload's, against the same limits |
 | `make ir-spread`, `make ir-spread-bad` | The top's static drop with each slice's current spread over its supply pins, from the sign-off runs of both levels; it stands in for sign-off's ir check at the top, which hands a slice's current to the centre of its pin shapes (a `tool:` row in `signoff/pending`); the bad case feeds the unit from one bump a net and must fail |
 | `make signoff` | Both levels to GDS, the sign-off command at both levels, then flat timing, cell mix, utilization, scan shift, BIST on the netlists, the four-state check, the floorplan checks and the spread IR check; ends with `N passed, M failed` |
-| `make checks`, `make checks-bad` | The own checks (flat timing in sta, SLVT share and hold cells, utilization), and their failing cases (all 8 failed as intended in checks-bad-11, on the current checks) |
+| `make checks`, `make checks-bad` | The own checks (flat timing in sta, SLVT share and hold cells, utilization), and their failing cases (all 8 failed as intended in checks-bad-11; after the hold-cell count changed, the hold case alone failed as intended with 8,003 cells, `runs/top-route-10.rst`) |
 | `make scan-shift-slice`, `make scan-shift-top`, `make bist-gate` | Gate-level scan shift of every chain and BIST runs on the netlists; each has a `-bad` case that must fail |
 | `make pictures` | The routed layouts' pictures in `runs/`, from each level's final database |
 | `make views`, `make views-check`, `make views-check-bad` | Hand-off views of both levels in `build/views/`, their check against the sign-off reports' slack, and its failing case |
