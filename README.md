@@ -22,8 +22,8 @@ built on that slice's abstract on a 265 x 791 um die with 10 um channels, the
 whole power grid before placement and an M8 and M9 mesh under a bump map taken
 from the die. Its sign-off (top-signoff-10) passes every check but one in every
 mode: setup +8.2 ps at SS, hold +4.8 ps at FF, clock slew and skew, routing,
-DRC, LVS, the macros and the electrical checks. Its hold cells are 8.95% of its
-cell area, over the plan's 8% (see Open items). The one item open in sign-off is its
+DRC, LVS, the macros and the electrical checks. Its hold cells are 9.05% of its
+cell area (cell-mix-13), over the plan's 8% (see Open items). The one item open in sign-off is its
 IR figure of 3.48% against 1.8%. It comes from how the sign-off command feeds a
 slice (its whole current at the centre of its pin shapes, a `tool:` row in
 `signoff/pending`); the project's own `make ir-spread`, which spreads the
