@@ -178,8 +178,19 @@ puts "flow: $fixed_total channel-stage registers held for global placement"
 remove_buffers
 buffer_ports
 
-# Place for timing
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+# Place for timing. The top's density and stopping point are its own, not the level's
+# PLACE_DENSITY. At 0.60, run to the placer's default overflow of 0.10, the last 27 iterations
+# took the half-perimeter wire from 387,000 to 485,000 um for overflow 0.18 to 0.10 (release-try-3,
+# whose top then routed 28% longer and missed setup by 96.6 ps); top-route-8 had the same climb
+# stopped by the placer's divergence check and kept its iteration at overflow 0.160 (386,830 um).
+# On release-try-3's own inputs (gplace-density-1): 0.60 stopped at 0.16 gave 397,036 um and a
+# CUGR overflow of 37; at 0.20, 386,803 um and 99; 0.70 to the default ended on a divergence
+# revert at 0.193 (378,484 um, overflow 6); 0.70 stopped at 0.20, 379,327 um and 13 (31 on
+# top-route-8's inputs). The fixed stop does not rest on the divergence check, and the detailed
+# placer legalizes what is left (HPWL within 0.4%).
+set top_density  0.70
+set top_overflow 0.20
+global_placement -timing_driven -density $top_density -overflow $top_overflow -pad_left 1 -pad_right 1
 
 # Set the channel registers free again
 foreach {module slice_index} $channel_stages {
