@@ -9,6 +9,7 @@
 # the ECO stage does (the placement and routing below are the ECO stage's).
 
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/eco_route.tcl
 set ::env(SIGNOFF_MODE) func
 open_stage both 1
 set block [ord::get_db_block]
@@ -190,102 +191,18 @@ foreach net [$block getNets] {
   }
 }
 # The signal nets of the cells beside each new or moved cell lose their wires too, so that the
-# router can reach their pins again: the first ECO on top-route-6 stopped with DRT-1231 on
-# u_broadcast/response_data_q[110]/SI, a pin beside the new hold cells
-set near 0
-set reach_x [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-set reach_y [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
+# router can reach their pins again (eco_route.tcl)
 set boxes {}
 foreach name [dict keys $moved] {
   set box [[$block findInst $name] getBBox]
-  lappend boxes [list [expr {[$box xMin] - $reach_x}] [expr {[$box yMin] - $reach_y}] \
-    [expr {[$box xMax] + $reach_x}] [expr {[$box yMax] + $reach_y}]]
+  lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set grid [dict create]
-set cell_um [expr {10 * [$block getDbUnitsPerMicron]}]
-foreach b $boxes {
-  lassign $b x0 y0 x1 y1
-  for {set gx [expr {$x0 / $cell_um}]} {$gx <= $x1 / $cell_um} {incr gx} {
-    for {set gy [expr {$y0 / $cell_um}]} {$gy <= $y1 / $cell_um} {incr gy} {
-      dict lappend grid "$gx,$gy" $b
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [dict exists $moved [$inst getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set key "[expr {[$box xMin] / $cell_um}],[expr {[$box yMin] / $cell_um}]"
-  if {![dict exists $grid $key]} {
-    continue
-  }
-  set hit 0
-  foreach b [dict get $grid $key] {
-    lassign $b x0 y0 x1 y1
-    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-      set hit 1
-      break
-    }
-  }
-  if {!$hit} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr near
-  }
-}
+set near [eco_destroy_near $block $boxes $moved]
 puts "flow: $added cells added, [dict size $moved] placed anew, $reroute nets to route again, and $near nets of the cells beside them"
 global_route -end_incremental
 
-# The detailed router can stop with DRT-1231 on a pin beside a new cell that has lost its access
-# point (u_broadcast/response_data_q[110]/SI beside the hold cells of the first ECO on
-# top-route-6). The net of that pin then loses its wires too, and the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(BUILD_DIR)/hold_fix_drc.rpt \
-      -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]} {
-    break
-  }
-  # The message may carry only the code: the pin is then read from the stage's log
-  set text $message
-  foreach log [list [file join [expr {[info exists ::env(LOG_DIR)] ? $::env(LOG_DIR) : "."}] hold_fix.log] \
-      $::env(BUILD_DIR)/logs/hold_fix.log] {
-    if {[file exists $log]} {
-      set handle [open $log]
-      append text "\n" [read $handle]
-      close $handle
-    }
-  }
-  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt >= 5 || [llength $found] == 0} {
-    error $message
-  }
-  set pin_name [lindex $found end]
-  set pin_name [string map {\\ {}} $pin_name]
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    foreach candidate [$block getInsts] {
-      if {[string map {\\ {}} [$candidate getName]] eq [string range $pin_name 0 [expr {$slash - 1}]]} {
-        set inst $candidate
-        break
-      }
-    }
-  }
-  if {$inst eq "NULL"} {
-    error "DRT-1231 on $pin_name, whose cell is not found: $message"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts "flow: DRT-1231 on $pin_name; net [$net getName] loses its wires, routing again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set markers [eco_detailed_route $block hold_fix $::env(BUILD_DIR)/hold_fix_drc.rpt]
+puts "flow: $markers router markers left"
 if {![design_is_routed]} {
   error "design has unrouted nets"
 }

@@ -19,6 +19,7 @@
 # then times the result against the top's sign-off references and adds delay where they need it.
 
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/eco_route.tcl
 set trim_margin 10.0
 open_stage slow 1
 set block [ord::get_db_block]
@@ -90,6 +91,7 @@ foreach inst [$block getInsts] {
 }
 set removed 0
 set removed_area 0.0
+set removed_boxes {}
 foreach name $trimmed {
   if {![dict exists $by_name $name]} {
     error "hold cell $name is not in the database"
@@ -117,6 +119,8 @@ foreach name $trimmed {
     odb::dbWire_destroy [$output getWire]
   }
   set master [$inst getMaster]
+  set box [$inst getBBox]
+  lappend removed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   set removed_area [expr {$removed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
@@ -138,45 +142,14 @@ foreach net [$block getNets] {
     incr reroute
   }
 }
-puts "flow: $reroute nets to route again"
+# The signal nets of the cells beside each removed cell lose their wires too (eco_route.tcl)
+set near [eco_destroy_near $block $removed_boxes [dict create]]
+puts "flow: $reroute nets to route again, and $near nets of the cells beside the removed ones"
 global_route -end_incremental
 
-# The detailed router can stop with DRT-1231 on a pin beside a changed net (see hold_fix). The
-# net of that pin then loses its wires too, and the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(BUILD_DIR)/hold_trim_drc.rpt \
-      -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]} {
-    break
-  }
-  set text $message
-  foreach log [list [file join [expr {[info exists ::env(LOG_DIR)] ? $::env(LOG_DIR) : "."}] hold_trim.log] \
-      $::env(BUILD_DIR)/logs/hold_trim.log] {
-    if {[file exists $log]} {
-      set handle [open $log]
-      append text "\n" [read $handle]
-      close $handle
-    }
-  }
-  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt >= 5 || [llength $found] == 0} {
-    error $message
-  }
-  set pin_name [string map {\\ {}} [lindex $found end]]
-  set slash [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-  # The log gives the name with its escapes, the database keeps them: look it up without them
-  # (top-route-10 first stopped here on u_broadcast/delay_q\[3\]\[42\]$_DFF_P_/D)
-  if {![dict exists $by_name $inst_name]} {
-    error "DRT-1231 on $pin_name, whose cell is not found: $message"
-  }
-  set inst [dict get $by_name $inst_name]
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts "flow: DRT-1231 on $pin_name; net [$net getName] loses its wires, routing again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set markers [eco_detailed_route $block hold_trim $::env(BUILD_DIR)/hold_trim_drc.rpt]
 if {![design_is_routed]} {
   error "design has unrouted nets"
 }
+puts "flow: $markers router markers left"
 save_stage
