@@ -378,7 +378,10 @@ Placement and reports
 
 Global placement removes the synthesis buffers, buffers every port, places for timing at the
 target density of 0.60 with one site of padding on each side of a cell, and repairs slew,
-capacitance and fanout. Detailed placement follows with mirroring. The report stage times the
+capacitance and fanout. The top places at a density of 0.70 and stops at an overflow of 0.20:
+run at 0.60 to the placer's default stop of 0.10, its last iterations added a quarter to the
+wire (485,000 against 387,000 um, release-try-3), and top-route-8 had escaped that only through
+the placer's divergence check (gplace-density-1 in the record of top-route-11). Detailed placement follows with mirroring. The report stage times the
 placed design at SS with the SDC's own derates and uncertainty, on parasitics estimated from
 placement, and writes ``timing.rpt``, ``utilization.rpt``, ``congestion.rpt`` and
 ``placement.png``. The congestion estimate comes from a global route that is not kept, with
@@ -566,7 +569,11 @@ corners, ten sessions in all, five side by side (about 4.3 GB each). The driver
 Removing fewer cells only lengthens paths, so a cell set that each session's greedy round
 allows also keeps the margin in the others. Each removed cell's loads move to its input net, the
 cell and its output net go, and the changed nets are routed again, globally in incremental mode
-and then by the detailed router. The 10 ps cover the merged nets' new wires, the slew that the
+and then by the detailed router. As in hold_fix, the signal nets of the cells beside each removed
+cell lose their wires ahead of the route, and the router goes round again, at most twice, while
+markers remain (``flow/bharal_tlb/eco_route.tcl``, shared by both stages): top-route-10's trim,
+without the first, stopped on DRT-1231 at a pin beside a removed cell, restarted over the whole
+die and held at 298 markers. The 10 ps cover the merged nets' new wires, the slew that the
 removed cell no longer restores, and sign-off's own extraction. The stage's sessions are the
 flat check's script and settings; the check itself runs on sign-off's parasitics after the final
 stage.

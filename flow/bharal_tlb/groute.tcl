@@ -35,21 +35,44 @@ repair_design -slew_margin 20 -cap_margin 10
 # UnbufferMove in the first setup repair). In trial top-stages-2 the routed clock trunk
 # and the column's nets moved hold from -42 ps after the placement-based repair to -218 ps, and
 # setup from -157 to -236 ps.
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
+# The repairs' incremental global route can lose the route of a net (GRT-0304, "fail to restore
+# routing segments from guides"; its cause is not found) and then stop on RSZ-0074 ("failed to
+# build tree from global routes"), as the first setup repair of top-route-11 did on a u_arbiter
+# net. The stage then goes on with parasitics estimated from placement for the rest of its
+# repairs; the eco stage repairs on the extracted detailed route in any case.
+set ::groute_parasitics global_routing
+proc groute_repair {args} {
+  if {![catch {{*}$args} message]} {
+    return
+  }
+  if {$::groute_parasitics ne "global_routing" || ![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  puts "flow: [lindex $args 0] [lindex $args 1] stopped on the global routes ($message); the stage's repairs go on with placement parasitics"
+  set ::groute_parasitics placement
+  estimate_parasitics -placement
+  {*}$args
+}
+groute_repair repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67*]
 hold_inputs_early
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
+if {[catch {groute_repair repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -max_buffer_percent 20} message]} {
   puts "flow: hold repair stopped: $message"
 }
 set_dont_use [get_lib_cells */HB*xp67*]
 hold_inputs_as_constrained
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
+groute_repair repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_buffer_removal
+puts "flow: the stage's repairs ended on [string map {_ { }} $::groute_parasitics] parasitics"
 detailed_placement
 check_placement -verbose
 save_stage
 
-# Report the worst of both corners
-estimate_parasitics -global_routing
+# Report the worst of both corners (on the global routes, which the repairs may have broken: see
+# above)
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "flow: no report on the global routes: $message"
+  estimate_parasitics -placement
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
