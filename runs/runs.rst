@@ -566,3 +566,15 @@ taps, macros apart.
      - 508 hold cells removed
      - 51.8 um2 removed
      - not measured
+   * - `gplace-density-1 <top-route-11.rst>`_
+     - 7feee82 with the top's gplace stage edited for each trial, on release-try-3's inputs (v4m on
+       top-route-8's)
+     - top, placement to the reroute stage
+     - within 0.5 of zero after each trial's placement repairs
+     - not measured
+     - not measured
+     - CUGR 6 to 139 (v4, density 0.70 stopped at overflow 0.20: 13)
+     - not run
+     - not measured
+     - not measured
+     - not measured

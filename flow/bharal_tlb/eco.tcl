@@ -8,6 +8,7 @@
 # only the nets that changed.
 
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/eco_route.tcl
 
 # Time the functional mode, as sign-off does: the flow's own mode also times the scan paths at
 # the core clock, where they miss setup and would bar every hold buffer on the scan inputs
@@ -331,49 +332,11 @@ foreach inst [$block getInsts] {
 puts "flow: $added cells added, [dict size $moved] placed anew, $reroute nets to route again, and $near nets of the cells beside them"
 global_route -end_incremental
 
-# The detailed router can stop with DRT-1231 on a pin beside a new cell that has lost its access
-# point (u_broadcast/response_data_q[110]/SI beside the hold cells of the first ECO on
-# top-route-6). The net of that pin then loses its wires too, and the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(BUILD_DIR)/eco_drc.rpt \
-      -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]} {
-    break
-  }
-  # The message may carry only the code: the pin is then read from the stage's log
-  set text $message
-  foreach log [list [file join [expr {[info exists ::env(LOG_DIR)] ? $::env(LOG_DIR) : "."}] eco.log] \
-      $::env(BUILD_DIR)/logs/eco.log] {
-    if {[file exists $log]} {
-      set handle [open $log]
-      append text "\n" [read $handle]
-      close $handle
-    }
-  }
-  set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt >= 5 || [llength $found] == 0} {
-    error $message
-  }
-  set pin_name [lindex $found end]
-  set pin_name [string map {\\ {}} $pin_name]
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    foreach candidate [$block getInsts] {
-      if {[string map {\\ {}} [$candidate getName]] eq [string range $pin_name 0 [expr {$slash - 1}]]} {
-        set inst $candidate
-        break
-      }
-    }
-  }
-  if {$inst eq "NULL"} {
-    error "DRT-1231 on $pin_name, whose cell is not found: $message"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  puts "flow: DRT-1231 on $pin_name; net [$net getName] loses its wires, routing again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Detailed route in rounds (eco_route.tcl): DRT-1231 on a pin beside a new cell (the first ECO on
+# top-route-6 stopped so on u_broadcast/response_data_q[110]/SI) takes that pin's net's wires too
+# and routes again, and markers left send the router round again
+set markers [eco_detailed_route $block eco $::env(BUILD_DIR)/eco_drc.rpt]
+puts "flow: $markers router markers left"
 if {![design_is_routed]} {
   error "design has unrouted nets"
 }

@@ -10,8 +10,14 @@
 #   top-route-10 it held at 298 markers from its fourth pass to its last, where routes that ran
 #   through without the error (the trim of 6d112b8: 323, 296, 296, 0) ended clean. Markers left
 #   after a route send the router round again, at most eco_route_rounds times.
+# - One pass of the top's first detailed route (top-route-11, the fifth, with 61 markers left)
+#   held one worker on one thread for over 45 minutes while the process grew from 12 to 34 GB;
+#   the same route's first four passes took 42 minutes in all. Each round therefore runs at most
+#   eco_route_passes passes (and never more than the level's DROUTE_END_ITER), and the next
+#   round starts from the saved wires with the router's first pass again.
 
 set eco_route_rounds 2
+set eco_route_passes 4
 
 # Destroy the wires of the signal nets of every cell within reach of one of the boxes (database
 # units: xMin yMin xMax yMax), except the cells named in skip. Returns the count of nets.
@@ -75,9 +81,9 @@ proc eco_markers {report} {
   return $count
 }
 
-# Detailed route of the changed nets. On DRT-1231 the pin's net loses its wires and the router
-# runs again; markers left after a route send it round again (eco_route_rounds). Returns the
-# markers left.
+# Detailed route, in rounds of at most eco_route_passes passes. On DRT-1231 the pin's net loses
+# its wires and the router runs again; markers left after a round send it round again
+# (eco_route_rounds more rounds). Returns the markers left.
 proc eco_detailed_route {block stage report} {
   set by_name [dict create]
   foreach inst [$block getInsts] {
@@ -86,7 +92,8 @@ proc eco_detailed_route {block stage report} {
   set round 0
   set attempt 0
   while {1} {
-    if {[catch {detailed_route -output_drc $report -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]} {
+    set passes [expr {min($::eco_route_passes, $::env(DROUTE_END_ITER))}]
+    if {[catch {detailed_route -output_drc $report -droute_end_iter $passes -verbose 1} message]} {
       incr attempt
       # The message may carry only the code: the pin is then read from the stage's log
       set text $message
