@@ -13,8 +13,8 @@
 # - One pass of the top's first detailed route (top-route-11, the fifth, with 61 markers left)
 #   held one worker on one thread for over 45 minutes while the process grew from 12 to 34 GB;
 #   the same route's first four passes took 42 minutes in all. Each round therefore runs at most
-#   eco_route_passes passes (and never more than the level's DROUTE_END_ITER), and the next
-#   round starts from the saved wires with the router's first pass again.
+#   eco_route_passes passes (and never more than the level's DROUTE_END_ITER allows), and the
+#   next round starts from the wires so far with the router's first pass again.
 
 set eco_route_rounds 2
 set eco_route_passes 4
@@ -92,8 +92,9 @@ proc eco_detailed_route {block stage report} {
   set round 0
   set attempt 0
   while {1} {
-    set passes [expr {min($::eco_route_passes, $::env(DROUTE_END_ITER))}]
-    if {[catch {detailed_route -output_drc $report -droute_end_iter $passes -verbose 1} message]} {
+    # The router's last pass is numbered: -droute_end_iter N runs N + 1 passes
+    set last_pass [expr {min($::eco_route_passes - 1, $::env(DROUTE_END_ITER))}]
+    if {[catch {detailed_route -output_drc $report -droute_end_iter $last_pass -verbose 1} message]} {
       incr attempt
       # The message may carry only the code: the pin is then read from the stage's log
       set text $message
