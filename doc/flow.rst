@@ -489,11 +489,17 @@ port-skew limit less 10 ps before the mean arrival at SS (``flow/bharal_tlb/port
 for ``u_bus_stage3/bc_vol_out[2]``, 69.8 ps early in top-signoff-7). The placement's estimate of
 the clock wires does not serve for it: on top-route-8a it put that register 79.0 ps after the
 mean. The global-route stage's setup repairs leave out buffer removal, whose move stopped
-top-route-8a with a segmentation fault.
+top-route-8a with a segmentation fault. When the repairs' incremental global route loses a net
+(GRT-0304) and a repair stops on RSZ-0074, as the first setup repair of top-route-11 did, the
+stage's remaining repairs run on parasitics estimated from placement.
 
 Detailed routing runs 64 iterations at most (``DROUTE_END_ITER`` in a level's settings lowers
 that; the top uses 6, so that a layout that does not route clean still reaches sign-off, which
-counts what is left) and fails on any unrouted net.
+counts what is left) and fails on any unrouted net. The top's detailed routes (its droute, eco,
+hold_trim and hold_fix stages, ``flow/bharal_tlb/eco_route.tcl``) run in rounds of at most four
+passes and start a new round, at most two more, while markers remain: the fifth pass of
+top-route-11's first route held one worker on one thread for 45 minutes while the process grew
+to 34 GB.
 
 The eco stage times the routed database on its extracted wires, in the functional mode, as
 sign-off does. The extraction runs in an OpenROAD session of its own, because

@@ -38,7 +38,14 @@ besides the IR row it misses setup by 96.6 ps on `res_data` outputs and by
 18.7 ps on `l2_rsp_data` registers, `tck` clock-pin slew (201.8 ps at TT), port-
 register skew and one pin's slew, and flat timing misses setup by 105.6 ps. A
 clean rebuild does not repeat top-route-8: it routed with 28% more wire. The
-release is not signed off.
+release is not signed off. The cause is now found: the top's global placement,
+run to the placer's default stop, added a quarter to its wire in its last
+iterations, and top-route-8 had escaped that only through the placer's
+divergence check. The flow now places the top at density 0.70 with a fixed
+stop at overflow 0.20 (CUGR overflow 13 on the release's own inputs, against
+139; gplace-density-1). The top is being built again on the release's slice
+with that flow (top-route-11, `runs/top-route-11.rst`); it has not reached
+sign-off.
 
 ## RTL freeze
 
@@ -131,8 +138,10 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   during the repairs on global routes (a guide that no longer covers a pin) and
   reads garbage slack there (-864 ps on `u_slice7/rst_n`); the next stage's
   fresh route reads -193 ps, as on top-route-6, and detailed routing ends
-  clean. The cause is not found. CUGR's wire overflow is 50 (89 in the second
-  route) on top-route-8.
+  clean. On top-route-11 it stopped the first setup repair (RSZ-0074), and the
+  stage now falls back to placement parasitics for its repairs. The cause is
+  not found. CUGR's wire overflow is 50 (89 in the second route) on
+  top-route-8, 13 (22) on top-route-11; not zero.
 - Top delay cells: the ECO's `HB2xp67` cells ahead of the `l2_rsp_data`
   registers took their setup slack at SS from 145.9 ps to 8.2 ps, far more
   than the 30 ps the ECO allows for one cell; setup still meets.
@@ -154,8 +163,16 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   share (8.00%, by the count of 75419db); the rest is in `runs/release-1.0.rst`.
   The flow closes the top only in the recorded run top-route-8; a rebuild gives a
   layout of its own (repair-order-1), and this one routed worse (CUGR overflow
-  139 and 247, 28% more wire). Why the rebuilt placement routes worse is not
-  traced. The release has no hold_trim stage.
+  139 and 247, 28% more wire). The release has no hold_trim stage.
+- Top placement: the cause of the release's longer wire is traced to the
+  placer's last iterations (HPWL 387,000 to 485,000 um for overflow 0.18 to
+  0.10); the flow's fixed stop is in dc02078 (`runs/top-route-11.rst`). The
+  top built with it on the release's slice, top-route-11, is still running:
+  its global route overflowed by 13 and 22, its first setup repair on global
+  routes stopped on RSZ-0074 after GRT-0304 (the stage now goes on with
+  placement parasitics), and its first detailed route held one worker on one
+  pass for 45 minutes at 34 GB, so the top's routes now run in rounds of at
+  most four passes. No sign-off figure exists for it yet.
 
 ## Documents
 
