@@ -578,3 +578,16 @@ taps, macros apart.
      - not measured
      - not measured
      - not measured
+   * - `top-route-11 <top-route-11.rst>`_
+     - dc02078 to 18936af (placement stop, groute fallback, routing rounds), on release-try-3's
+       slice and top stages to scan
+     - top, detailed routing (still running at the session's end)
+     - groute stage: placement estimate; reroute: -485.4 on global routes (+16.5 on placement
+       parasitics for that path)
+     - not measured
+     - not measured
+     - CUGR 13, 22
+     - 61 router markers after four passes, 122 after a second round
+     - 241 hold buffers in the groute stage
+     - not measured
+     - not measured
