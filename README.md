@@ -172,7 +172,11 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   routes stopped on RSZ-0074 after GRT-0304 (the stage now goes on with
   placement parasitics), and its first detailed route held one worker on one
   pass for 45 minutes at 34 GB, so the top's routes now run in rounds of at
-  most four passes. No sign-off figure exists for it yet.
+  most four passes. Its route then held at 122 markers, most at the channel
+  below `u_slice6` against the slice's shapes and the supply straps; the
+  rounds bound the stage's time but do not route this layout clean. No
+  sign-off figure exists for it, and the flow as committed has not yet given a
+  top that closes on a clean rebuild.
 
 ## Documents
 
