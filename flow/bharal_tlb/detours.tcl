@@ -140,3 +140,62 @@ proc straighten_detours {limit_um margin_um} {
   puts "flow: $count detoured nets given a corridor of $margin_um um over their pins"
   return $count
 }
+
+# Keep the router out of the gap between the two M7 straps of a pair. The grid sets them 0.16 um
+# apart, and an M7 wire there (0.032 um) would need 0.072 um to each strap: the track in the gap
+# cannot be used, yet both routers took it. On top-route-11 the detailed route held at 122 markers,
+# most of them bc_data nets to u_slice7 run over u_slice6 in that gap, shorted to each other and
+# too close to the straps (and clock_trunk_4_y on a VDD strap over u_slice3); on top-route-8 the
+# same nets had left it for the free tracks beside the pair only in the fifth pass. Each gap
+# narrower than a wire and its two spacings gets a routing obstruction on M7 over its length.
+proc block_strap_gaps {layer_name} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set width [$layer getWidth]
+  set straps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 $straps]
+  set widest [tcl::mathfunc::max {*}[lmap strap $straps {expr {[lindex $strap 2] - [lindex $strap 0]}}]]
+  set reach [expr {$width + 2 * [$layer getSpacing $widest 0]}]
+  set count 0
+  for {set i 0} {$i < [llength $straps]} {incr i} {
+    lassign [lindex $straps $i] ax0 ay0 ax1 ay1
+    # Each strap to the east that runs beside this one, closer than a wire and two spacings
+    for {set j [expr {$i + 1}]} {$j < [llength $straps]} {incr j} {
+      lassign [lindex $straps $j] bx0 by0 bx1 by1
+      if {$bx0 - $ax1 >= $reach} {
+        break
+      }
+      set y0 [expr {max($ay0, $by0)}]
+      set y1 [expr {min($ay1, $by1)}]
+      if {$bx0 <= $ax1 || $y1 <= $y0} {
+        continue
+      }
+      set run [expr {$y1 - $y0}]
+      set need [expr {$width + [$layer getSpacing [expr {$ax1 - $ax0}] $run] \
+                        + [$layer getSpacing [expr {$bx1 - $bx0}] $run]}]
+      if {$bx0 - $ax1 < $need} {
+        odb::dbObstruction_create $block $layer $ax1 $y0 $bx0 $y1
+        incr count
+      }
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts "flow: $count gaps between $layer_name straps obstructed ([llength $straps] straps;\
+    a wire beside two of the widest needs [expr {$reach / double($dbu)}] um)"
+  if {$count == 0} {
+    error "no gap between $layer_name straps found"
+  }
+  return $count
+}

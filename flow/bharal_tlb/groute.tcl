@@ -9,6 +9,9 @@ foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# No wire in the unusable gap between the straps of an M7 pair (detours.tcl)
+block_strap_gaps M7
+
 # Route with CUGR, which takes the column's through wires to M7
 global_route -use_cugr -verbose -allow_congestion
 guide_detours $::env(GRT_DETOUR_LIMIT_UM) 20
