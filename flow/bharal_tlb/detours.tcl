@@ -44,7 +44,12 @@ proc guide_detours {margin_um {show 10}} {
 # Replace the guides of each detoured net by a corridor over its pins' box, widened by a margin, on
 # every routing layer. Both global routers take nets whose pins lie under an M7 strap pair round
 # the column rather than step to a free track beside it (runs/top-grid-and-routing.rst); the
-# detailed router finds that step inside the corridor.
+# detailed router finds that step inside the corridor. The M7 guides leave out the straps'
+# columns: over a slice a wire can neither change layer (the slice holds M1 to M6) nor jog (M7
+# routes one way, on grid), and the detailed router's workers are shorter than a slice, so a wire
+# that track assignment puts beside or on a strap stays there. On top-route-12 the first four
+# passes left 77 markers, most of them bc_data nets to u_slice7 on one track at the edge of a
+# strap over the whole of u_slice6, shorted to the strap and to each other.
 proc straighten_detours {limit_um margin_um} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -64,6 +69,7 @@ proc straighten_detours {limit_um margin_um} {
       lappend slice_rows [expr {[[$inst getBBox] yMin] + $edge}] [expr {[[$inst getBBox] yMax] - $edge}]
     }
   }
+  set columns [strap_columns [lindex $layers end]]
   set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -97,7 +103,8 @@ proc straighten_detours {limit_um margin_um} {
     set y1 [expr {min([$die yMax], $py1 + $margin)}]
     $net clearGuides
 
-    # M7 runs the whole corridor; the layers below only where no slice stands, since their
+    # M7 runs the whole corridor but for the columns of its supply straps; the layers below only
+    # where no slice stands, since their
     # obstructions cover M1 to M6 (on top-route-5 the router left 77 shorts with the slices and
     # their M6 straps where the corridor reached into them)
     set spans [list [list $y0 $y1]]
@@ -119,9 +126,11 @@ proc straighten_detours {limit_um margin_um} {
       set spans $cut
     }
     set top [lindex $layers end]
-    set box [odb::Rect]
-    $box init $x0 $y0 $x1 $y1
-    odb::dbGuide_create $net $top $top $box 0
+    foreach {a b} [free_columns $columns $x0 $x1 [$top getPitch]] {
+      set box [odb::Rect]
+      $box init $a $y0 $b $y1
+      odb::dbGuide_create $net $top $top $box 0
+    }
     foreach span $spans {
       lassign $span a b
       set box [odb::Rect]
@@ -141,6 +150,74 @@ proc straighten_detours {limit_um margin_um} {
   return $count
 }
 
+# The supply straps on a layer, as {x0 y0 x1 y1} sorted by x0
+proc layer_straps {layer} {
+  set straps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq [$layer getName]} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  return [lsort -integer -index 0 $straps]
+}
+
+# The columns of a vertical layer that no wire's centre line may take: each supply strap widened
+# by its spacing and half a wire, merged where they meet (a strap pair and its gap make one)
+proc strap_columns {layer} {
+  set half [expr {[$layer getWidth] / 2}]
+  set spans {}
+  foreach strap [layer_straps $layer] {
+    lassign $strap x0 y0 x1 y1
+    set keep [expr {[$layer getSpacing [expr {$x1 - $x0}] [expr {$y1 - $y0}]] + $half}]
+    lappend spans [list [expr {$x0 - $keep}] [expr {$x1 + $keep}]]
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span a b
+    if {[llength $merged] && $a <= [lindex $merged end]} {
+      lset merged end [expr {max([lindex $merged end], $b)}]
+    } else {
+      lappend merged $a $b
+    }
+  }
+  if {[llength $merged] == 0} {
+    error "no supply strap on [$layer getName]"
+  }
+  return $merged
+}
+
+# The parts of x0..x1 outside the columns, as a flat list of ends, each at least one pitch wide
+proc free_columns {columns x0 x1 pitch} {
+  set free {}
+  set at $x0
+  foreach {a b} $columns {
+    if {$b <= $at} {
+      continue
+    }
+    if {$a >= $x1} {
+      break
+    }
+    if {$a - $at >= $pitch} {
+      lappend free $at $a
+    }
+    set at [expr {max($at, $b)}]
+  }
+  if {$x1 - $at >= $pitch} {
+    lappend free $at $x1
+  }
+  if {[llength $free] == 0} {
+    error "a corridor $x0..$x1 lies wholly under supply straps"
+  }
+  return $free
+}
+
 # Keep the router out of the gap between the two M7 straps of a pair. The grid sets them 0.16 um
 # apart, and an M7 wire there (0.032 um) would need 0.072 um to each strap: the track in the gap
 # cannot be used, yet both routers took it. On top-route-11 the detailed route held at 122 markers,
@@ -152,20 +229,7 @@ proc block_strap_gaps {layer_name} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set width [$layer getWidth]
-  set straps {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name} {
-          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
-  }
-  set straps [lsort -integer -index 0 $straps]
+  set straps [layer_straps $layer]
   set widest [tcl::mathfunc::max {*}[lmap strap $straps {expr {[lindex $strap 2] - [lindex $strap 0]}}]]
   set reach [expr {$width + 2 * [$layer getSpacing $widest 0]}]
   set count 0
