@@ -49,7 +49,9 @@ proc guide_detours {margin_um {show 10}} {
 # routes one way, on grid), and the detailed router's workers are shorter than a slice, so a wire
 # that track assignment puts beside or on a strap stays there. On top-route-12 the first four
 # passes left 77 markers, most of them bc_data nets to u_slice7 on one track at the edge of a
-# strap over the whole of u_slice6, shorted to the strap and to each other.
+# strap over the whole of u_slice6, shorted to the strap and to each other. With guides on both
+# sides of the straps' columns they left 6, pairs of nets shorted on the track at the columns'
+# edge: each corridor's M7 guide is one gcell column of its own choosing, at most two to a column.
 proc straighten_detours {limit_um margin_um} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -70,6 +72,11 @@ proc straighten_detours {limit_um margin_um} {
     }
   }
   set columns [strap_columns [lindex $layers end]]
+  set gcells [[$block getGCellGrid] getGridX]
+  if {[llength $gcells] < 2} {
+    error "the block has no gcell grid"
+  }
+  set load [dict create]
   set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -103,10 +110,11 @@ proc straighten_detours {limit_um margin_um} {
     set y1 [expr {min([$die yMax], $py1 + $margin)}]
     $net clearGuides
 
-    # M7 runs the whole corridor but for the columns of its supply straps; the layers below only
-    # where no slice stands, since their
-    # obstructions cover M1 to M6 (on top-route-5 the router left 77 shorts with the slices and
-    # their M6 straps where the corridor reached into them)
+    # M7 runs the corridor's height in one gcell column clear of the supply straps, the nearest
+    # to the pins that holds fewer than two corridors; the layers below the corridor's width,
+    # only where no slice stands, since their obstructions cover M1 to M6 (on top-route-5 the
+    # router left 77 shorts with the slices and their M6 straps where the corridor reached into
+    # them)
     set spans [list [list $y0 $y1]]
     foreach {low high} $slice_rows {
       set cut {}
@@ -126,11 +134,10 @@ proc straighten_detours {limit_um margin_um} {
       set spans $cut
     }
     set top [lindex $layers end]
-    foreach {a b} [free_columns $columns $x0 $x1 [$top getPitch]] {
-      set box [odb::Rect]
-      $box init $a $y0 $b $y1
-      odb::dbGuide_create $net $top $top $box 0
-    }
+    lassign [corridor_column $columns $gcells [expr {($px0 + $px1) / 2}] $x0 $x1 load] a b
+    set box [odb::Rect]
+    $box init $a $y0 $b $y1
+    odb::dbGuide_create $net $top $top $box 0
     foreach span $spans {
       lassign $span a b
       set box [odb::Rect]
@@ -191,6 +198,31 @@ proc strap_columns {layer} {
     error "no supply strap on [$layer getName]"
   }
   return $merged
+}
+
+# The gcell column for a corridor's M7 guide: of the columns between x0 and x1 clear of the
+# straps' columns, the nearest to x that holds fewer than two corridors (counted in the variable
+# named by load_name, a dict by column)
+proc corridor_column {columns gcells x x0 x1 load_name} {
+  upvar 1 $load_name load
+  set free [free_columns $columns $x0 $x1 1]
+  set candidates {}
+  foreach left [lrange $gcells 0 end-1] right [lrange $gcells 1 end] {
+    foreach {a b} $free {
+      if {$left >= $a && $right <= $b} {
+        lappend candidates [list [expr {abs(($left + $right) / 2 - $x)}] $left $right]
+        break
+      }
+    }
+  }
+  foreach candidate [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] {
+    lassign $candidate distance left right
+    if {![dict exists $load $left] || [dict get $load $left] < 2} {
+      dict incr load $left
+      return [list $left $right]
+    }
+  }
+  error "no free gcell column for a corridor between $x0 and $x1"
 }
 
 # The parts of x0..x1 outside the columns, as a flat list of ends, each at least one pitch wide
