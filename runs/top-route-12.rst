@@ -1,0 +1,73 @@
+Top routing over the slices: the straps' columns (top-route-12)
+================================================================
+
+top-route-11's detailed route held at 122 markers. This record reads them again, gives the two
+causes found, the fixes (eed5863, 6a5231f, f38e467) and the top built with them. The run is
+top-route-11's clone and build folder (release-try-3's slice, the top's stages from synthesis to
+scan seeded from release-try-3, gplace to repair of top-route-11, each read "up to date"), on
+the recorded thread counts; each fix reran the stages from groute.
+
+The markers read again
+----------------------
+
+top-route-11's record placed 62 of the 122 markers "between y = 600 and 610 um". That came from
+the lower corner of each marker's box only. Read whole (``route_drc.rpt``, by script), the M7
+markers are wires that run from y = 609.8 to 695.0 um, the whole height of ``u_slice6``: each
+is a ``bc_data`` net from a repair buffer in the channel below ``u_slice6`` to the pins of both
+``u_slice6`` and ``u_slice7`` (for example ``net10209``, ``bc_data[14]``, from ``place10211``),
+on the M7 track between the two straps of a pair (VSS at 142.668 to 143.212 um, VDD at 143.372
+to 143.916 um over x = 143 um), and two such nets on the same track. The other markers are their
+pin ends against ``u_slice6``'s M5 and M6 shapes, and a few others of the same kind over
+``u_slice2`` and ``u_slice3`` (``u_arbiter`` nets, ``clock_trunk_4_y`` on a VDD strap).
+
+The grid sets the two straps of a pair 0.16 um apart (``add_pdn_stripe -spacing 0.16``). An M7
+wire is 0.032 um wide and needs 0.072 um to a strap of that width on each side (the spacing table
+of the technology LEF), 0.176 um in all: the track in the gap cannot be used. On top-route-8 the
+same nets had left it for the tracks beside the pair only in the detailed route's fifth pass
+(47 markers to 0).
+
+The slices' ``bc_data`` pins stand 0.48 um apart on M5 at their south edge, so two or three of
+them lie under each strap pair. The global router's gcells are 0.57 um wide, and the pair with
+its spacings covers two of them whole, so both routers send those nets round the column (the
+detours that ``straighten_detours`` gives a corridor over the pins). Over a slice an M7 wire can
+neither change layer (the slice's obstructions cover M1 to M6) nor jog (M7 routes one way, on
+grid, ``RIGHTWAYONGRIDONLY``), and the detailed router's workers are a few gcells wide, so a wire
+that track assignment puts on a bad track there keeps it for the whole 85 um.
+
+Fixes and runs
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - groute, reroute
+     - Detailed route, markers after each pass
+   * - 771ac21 (top-route-11)
+     - none
+     - CUGR 13, 22; 51 detoured nets
+     - 9,726, 757, 286, 61; a second round 122 (the same 61, each counted twice), 122, 122, 122
+   * - eed5863
+     - a routing obstruction on M7 in each of the 25 gaps between the straps of a pair
+       (``block_strap_gaps``, in the groute stage)
+     - CUGR 13, 24; 40 detoured nets
+     - 23,053, 5,559, 301, 77; a second round 154 (stopped). Most of the 77: three ``bc_data``
+       nets on one track overlapping the edge of a strap, over the whole of ``u_slice6``
+   * - 6a5231f
+     - the corridor's M7 guide leaves out each strap's column (the strap widened by its
+       spacing and half a wire, the pair and its gap in one)
+     - CUGR 13, 24; 40 detoured nets
+     - 4,917, 476, 166, 6; a second round 12 (the same 6, twice) after its first pass (stopped).
+       The 6: three pairs of nets shorted on the last track before a strap's column
+       (``net10225`` and ``net10226``, ``net10208`` and ``net10209``, ``stage3_data[61]`` and
+       ``[62]``), a short and a spacing marker of ``u_arbiter`` nets on M7, one M3 short
+   * - f38e467
+     - each corridor's M7 guide is one gcell column of its own, clear of the straps' columns,
+       the nearest to the net's pins that holds fewer than two corridors
+     - running
+     - running
+
+Each round of the droute stage is a new ``detailed_route`` call on the saved wires; its first
+pass reports each marker left by the round before twice (61 to 122, 6 to 12), and no second
+round on these layouts removed any.
