@@ -470,7 +470,16 @@ nets sent them round the column. A second CUGR route in the same session stops w
 nets guides. Both routes detour some nets whose pins lie under an M7 strap pair
 (``runs/top-grid-and-routing.rst``). The reroute stage reports every net whose guides leave its
 pins' box by more than 20 um, and gives each of them a corridor 3 um wider than that box on
-every layer, in which the detailed router finds the step to a free M7 track.
+every layer below M7, where no slice stands, and on M7 one gcell column of its own, clear of the
+supply straps' columns (each strap widened by its spacing and half a wire), the nearest to its
+pins that holds fewer than two corridors. Over a slice an M7 wire can neither change layer nor
+jog, and the detailed router's workers are a few gcells wide, so a wire that track assignment
+puts beside or on a strap there stays on that track in every later pass: on top-route-12, guides
+over the whole corridor left 77 markers and guides on both sides of the straps 6, nets shorted
+to the straps and to each other over the whole height of ``u_slice6``
+(``runs/top-route-12.rst``). The groute stage also puts a routing obstruction on M7 in the
+0.16 um gap between the two straps of each pair, which holds a track that no wire can use (a
+0.032 um wire needs 0.072 um to each strap).
 
 At the top, the global-route stage repairs setup, then hold with the HB delay cells (up to 20%
 more cells, with the hold margin of the repair stage), then setup again, on the routed parasitics,
@@ -499,7 +508,9 @@ counts what is left) and fails on any unrouted net. The top's detailed routes (i
 hold_trim and hold_fix stages, ``flow/bharal_tlb/eco_route.tcl``) run in rounds of at most four
 passes and start a new round, at most two more, while markers remain: the fifth pass of
 top-route-11's first route held one worker on one thread for 45 minutes while the process grew
-to 34 GB.
+to 34 GB. A new round's first pass reports each marker left by the round before twice, and no
+later round on top-route-11 or -12 removed one; the eco stage therefore takes the wires (not the
+guides) of the signal nets in the droute stage's markers ahead of its own route.
 
 The eco stage times the routed database on its extracted wires, in the functional mode, as
 sign-off does. The extraction runs in an OpenROAD session of its own, because
