@@ -65,9 +65,17 @@ Fixes and runs
    * - f38e467
      - each corridor's M7 guide is one gcell column of its own, clear of the straps' columns,
        the nearest to the net's pins that holds fewer than two corridors
-     - running
-     - running
+     - CUGR 13, 24; 40 detoured nets
+     - 4,783, 570, 195, 2; rounds 2 and 3: 4 (the same 2, twice), then 2 and 2 (94 minutes on
+       14 threads in all; 425,241 um of wire, 242,162 vias). Left: ``u_arbiter/net10035`` and
+       the clock net ``clknet_0_u_arbiter/g_buffer[5].u_buffer/g_entry[1].entry_clk`` shorted on
+       one M7 track over ``u_slice3`` (neither is a corridor net), and ``u_broadcast/_1189_``
+       shorted to VDD on M3 in the south strip
 
 Each round of the droute stage is a new ``detailed_route`` call on the saved wires; its first
 pass reports each marker left by the round before twice (61 to 122, 6 to 12), and no second
 round on these layouts removed any.
+
+The eco stage (e569d00) takes the wires of the signal nets named in the droute stage's markers,
+keeping their guides, ahead of its own route, so that a wire stuck on a track over a slice is
+routed again from its guides with the rest in place.

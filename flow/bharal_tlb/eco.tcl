@@ -9,6 +9,7 @@
 
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
 source $::env(PROJECT_ROOT)/flow/bharal_tlb/eco_route.tcl
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/route_markers.tcl
 
 # Time the functional mode, as sign-off does: the flow's own mode also times the scan paths at
 # the core clock, where they miss setup and would bar every hold buffer on the scan inputs
@@ -333,54 +334,15 @@ puts "flow: $added cells added, [dict size $moved] placed anew, $reroute nets to
 global_route -end_incremental
 
 # The signal nets in the markers that the droute stage left lose their wires and keep their
-# guides (so that a net with a corridor keeps it). A wire over a slice stays on its M7 track in
-# every later pass and round, since it can neither jog nor change layer there: top-route-12's
-# droute ended with u_arbiter/net10035 and a clock net on one track over u_slice3.
-proc marker_nets {block report} {
-  if {![file exists $report]} {
-    error "no detailed-route report $report"
-  }
-  set by_name [dict create]
-  foreach net [$block getNets] {
-    dict set by_name [string map {\\ {}} [$net getName]] $net
-  }
-  set handle [open $report]
-  set text [read $handle]
-  close $handle
-  set nets [dict create]
-  foreach line [split $text "\n"] {
-    if {![regexp {^\s*srcs:} $line]} {
-      continue
-    }
-    foreach source [lrange [regexp -all -inline {\S+} $line] 1 end] {
-      if {![regexp {^net:(.+)$} $source -> name]} {
-        continue
-      }
-      set name [string map {\\ {}} $name]
-      if {![dict exists $by_name $name]} {
-        error "a marker names net $name, which is not found"
-      }
-      set net [dict get $by_name $name]
-      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-        dict set nets $name $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
-set left 0
-foreach net [marker_nets $block $::env(BUILD_DIR)/route_drc.rpt] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr left
-  }
-}
+# guides, so that a net with a corridor keeps it (route_markers.tcl)
+set left [drop_marker_wires $block $::env(BUILD_DIR)/route_drc.rpt]
 puts "flow: $left nets in the droute stage's markers lose their wires"
 
 # Detailed route in rounds (eco_route.tcl): DRT-1231 on a pin beside a new cell (the first ECO on
 # top-route-6 stopped so on u_broadcast/response_data_q[110]/SI) takes that pin's net's wires too
-# and routes again, and markers left send the router round again
-set markers [eco_detailed_route $block eco $::env(BUILD_DIR)/eco_drc.rpt]
+# and routes again, and markers left take their nets' wires and send the router round again
+# (route_markers.tcl)
+set markers [route_clean $block eco $::env(BUILD_DIR)/eco_drc.rpt 2]
 puts "flow: $markers router markers left"
 if {![design_is_routed]} {
   error "design has unrouted nets"

@@ -10,6 +10,7 @@
 
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
 source $::env(PROJECT_ROOT)/flow/bharal_tlb/eco_route.tcl
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/route_markers.tcl
 set ::env(SIGNOFF_MODE) func
 open_stage both 1
 set block [ord::get_db_block]
@@ -201,7 +202,7 @@ set near [eco_destroy_near $block $boxes $moved]
 puts "flow: $added cells added, [dict size $moved] placed anew, $reroute nets to route again, and $near nets of the cells beside them"
 global_route -end_incremental
 
-set markers [eco_detailed_route $block hold_fix $::env(BUILD_DIR)/hold_fix_drc.rpt]
+set markers [route_clean $block hold_fix $::env(BUILD_DIR)/hold_fix_drc.rpt 2]
 puts "flow: $markers router markers left"
 if {![design_is_routed]} {
   error "design has unrouted nets"

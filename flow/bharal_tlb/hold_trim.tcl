@@ -20,6 +20,7 @@
 
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
 source $::env(PROJECT_ROOT)/flow/bharal_tlb/eco_route.tcl
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/route_markers.tcl
 set trim_margin 10.0
 open_stage slow 1
 set block [ord::get_db_block]
@@ -147,7 +148,7 @@ set near [eco_destroy_near $block $removed_boxes [dict create]]
 puts "flow: $reroute nets to route again, and $near nets of the cells beside the removed ones"
 global_route -end_incremental
 
-set markers [eco_detailed_route $block hold_trim $::env(BUILD_DIR)/hold_trim_drc.rpt]
+set markers [route_clean $block hold_trim $::env(BUILD_DIR)/hold_trim_drc.rpt 2]
 if {![design_is_routed]} {
   error "design has unrouted nets"
 }
