@@ -544,7 +544,8 @@ taps, macros apart.
    * - `release-try-3 <release-1.0.rst>`_, the release run of 1.0
      - 75419db, clean checkout, each stage on its recorded thread count; resumed in a second
        session from its saved stages
-     - slice and top, GDS, ``make signoff`` and ``--release`` at both levels
+     - slice and top
+     - GDS, ``make signoff`` and ``--release`` at both levels
      - slice +7.8 (sign-off); top -96.6 (sign-off, output ``res_data[89]``; -18.7 on
        ``l2_rsp_data``)
      - top -1.23 (sign-off: -1.099 on 18 outputs, -0.134 on 17 register inputs)
@@ -557,7 +558,8 @@ taps, macros apart.
    * - `top-route-10 <top-route-10.rst>`_
      - after 75419db: the flat-timed hold_trim stage between hold_swap and hold_fix, on
        top-route-8's saved stages
-     - top, hold_fix stage (stopped with the session); sign-off not run
+     - top
+     - hold_fix stage (stopped with the session); sign-off not run
      - not measured
      - not measured
      - 10 ps kept in every flat session through the 508 removed cells (the stage's own check)
@@ -569,7 +571,8 @@ taps, macros apart.
    * - `gplace-density-1 <top-route-11.rst>`_
      - 7feee82 with the top's gplace stage edited for each trial, on release-try-3's inputs (v4m on
        top-route-8's)
-     - top, placement to the reroute stage
+     - top
+     - placement to the reroute stage
      - within 0.5 of zero after each trial's placement repairs
      - not measured
      - not measured
@@ -581,7 +584,8 @@ taps, macros apart.
    * - `top-route-11 <top-route-11.rst>`_
      - dc02078 to 18936af (placement stop, groute fallback, routing rounds), on release-try-3's
        slice and top stages to scan
-     - top, detailed routing (still running at the session's end)
+     - top
+     - detailed routing (still running at the session's end)
      - groute stage: placement estimate; reroute: -485.4 on global routes (+16.5 on placement
        parasitics for that path)
      - not measured
@@ -589,5 +593,30 @@ taps, macros apart.
      - CUGR 13, 22
      - 61 router markers after four passes, 122 after a second round
      - 241 hold buffers in the groute stage
+     - not measured
+     - not measured
+   * - `top-route-12 <top-route-12.rst>`_
+     - eed5863, 6a5231f, f38e467 (strap gaps, the corridors' M7 columns), e569d00 and aa20840
+       (eco), on top-route-11's stages to repair
+     - top
+     - eco stage (running at the session's end)
+     - eco stage, extracted, before its repairs: -82.07
+     - not measured
+     - eco stage, before its repairs: -34.28; +0.14 after its 252 delay cells
+     - CUGR 13, 24
+     - droute 2 markers (4,783, 570, 195, 2), eco round 1 12 markers
+     - 683 cells added by the eco stage
+     - not measured
+     - not measured
+   * - `ir-retry-2 <top-route-12.rst>`_
+     - the layout of top-route-8, signoff 1.6d
+     - top
+     - sign-off's ir check alone: 3.4814% (VDD), 3.4591% (VSS), as ir-retry-1
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
      - not measured
      - not measured

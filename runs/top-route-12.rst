@@ -76,6 +76,57 @@ Each round of the droute stage is a new ``detailed_route`` call on the saved wir
 pass reports each marker left by the round before twice (61 to 122, 6 to 12), and no second
 round on these layouts removed any.
 
+The eco stage
+-------------
+
 The eco stage (e569d00) takes the wires of the signal nets named in the droute stage's markers,
 keeping their guides, ahead of its own route, so that a wire stuck on a track over a slice is
-routed again from its guides with the rest in place.
+routed again from its guides with the rest in place. Its first run on the droute stage above:
+
+.. code-block:: text
+
+   before the ECO (extracted wires, slow and fast corners in one session, functional mode):
+     setup -82.07 ps, hold -34.28 ps
+   561 cells to SLVT for setup; 155 cells of the test control register's fan-out to SLVT
+   clock leaves: 9 leaf buffers moved among their sinks, 11 branch registers on leaves of their own
+   port registers: mean arrival 772.1 ps at SS; 1 early register delayed, 76 registers
+     (u_broadcast/response_data_q) left 37 to 39 ps after the mean
+   hold: 252 delay cells (worst hold after them +0.14 ps in the stage's session)
+   683 cells added, 1,366 nets to route again and 2,831 nets of the cells beside them;
+     2 nets of the droute markers lose their wires
+   detailed route, round 1: 3,979, 507, 411, 12 markers (about 14 minutes a pass on 14 threads)
+
+Of the 12: ``net12301`` and ``net12302``, two nets of the ECO, shorted on one M7 track over
+``u_slice3`` (x = 128.5 um, y = 324.7 to 410.1 um); the clock net
+``clknet_0_u_arbiter/g_buffer[5].u_buffer/g_entry[1].entry_clk`` (the droute marker's net, routed
+again) too close to another new net, ``net12359``, on M7 there; spacing markers of clock nets
+against VSS on M2; a new net's five Recheck markers and one spacing marker on M1 to M3; and
+``l2_rsp_data[132]`` shorted to VSS on M4 at the south edge. Plain rounds would keep the M7 pair
+as they kept the droute stage's, so the stage was stopped at the start of its second round, and
+the eco, hold_trim and hold_fix stages now take the wires of the signal nets in the markers
+between rounds (``flow/bharal_tlb/route_markers.tcl``, aa20840; at most two such rounds). The
+eco stage then started again on the same droute database.
+
+ir-retry-2
+----------
+
+The top's ``tool:`` row for IR was tried again, as the sign-off notes ask of every such row:
+``signoff run signoff/bharal_tlb.toml --only ir`` with signoff 1.6d on top-route-8's final layout
+(the recorded top). It read 3.4814% on VDD at ``u_slice3`` (132.534, 367.497 um) and 3.4591% on
+VSS at ``u_slice2`` (132.534, 272.121 um), each slice again one node at the centre of its pin
+shapes, as in ir-retry-1. The row stays open.
+
+Left open by this record
+------------------------
+
+- The cause of the detours themselves: the slices' ``bc_data`` and miss pins stand at 0.48 um on
+  M5 with no regard to the top's M7 strap pairs (10.8 um apart), so two or three pins lie under
+  each pair. Pins placed clear of the pairs' columns would leave the global router nothing to
+  detour; that is a change to the slice's pin placement, and so a new slice, its sign-off and a
+  new top. Not tried.
+- The droute stage's rounds: its second and third rounds (about 35 minutes) left the same two
+  markers. The eco, hold_trim and hold_fix stages take the markers' nets' wires between rounds
+  (aa20840); the droute stage does not yet, since that changes the stage's inputs and so its
+  whole 94-minute route.
+- 76 port registers of ``u_broadcast/response_data_q`` clocked 37 to 39 ps after the mean at SS
+  in the eco stage, where the limit on port-register skew is 47 ps; sign-off has not read them.

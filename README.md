@@ -43,9 +43,16 @@ run to the placer's default stop, added a quarter to its wire in its last
 iterations, and top-route-8 had escaped that only through the placer's
 divergence check. The flow now places the top at density 0.70 with a fixed
 stop at overflow 0.20 (CUGR overflow 13 on the release's own inputs, against
-139; gplace-density-1). The top is being built again on the release's slice
-with that flow (top-route-11, `runs/top-route-11.rst`); it has not reached
-sign-off.
+139; gplace-density-1). The top built again on the release's slice with that
+flow (top-route-11, `runs/top-route-11.rst`) held at 122 router markers: nets
+to a slice's pins under an M7 strap pair, run over the slice below on the
+unusable track between the pair's straps or on one track beside them. The
+groute stage now obstructs those gaps and the corridors of detoured nets put
+their M7 guide in a gcell column of its own clear of the straps; the eco,
+hold_trim and hold_fix stages take the wires of the nets in the markers
+between routing rounds. With that the droute stage ends at 2 markers
+(top-route-12, `runs/top-route-12.rst`); its eco stage was running at the
+session's end, and it has not reached sign-off.
 
 ## RTL freeze
 
@@ -108,7 +115,8 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 
 - Top IR drop: sign-off reads 3.48% on VDD and 3.46% on VSS against 1.8%,
   because it hands each slice's current to the centre of its pin shapes
-  (`tool:` row; tried again with signoff 1.6d in ir-retry-1, unchanged).
+  (`tool:` row; tried again with signoff 1.6d in ir-retry-1 and ir-retry-2,
+  unchanged).
   `make ir-spread`, with the current spread over the slice's pins and the core
   grid stopped 0.5 um from the slices, reads 1.189% on VDD and 1.305% on VSS
   on top-signoff-10 (top-route-6 read 2.863% on VSS at the top row of each
@@ -172,11 +180,17 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   routes stopped on RSZ-0074 after GRT-0304 (the stage now goes on with
   placement parasitics), and its first detailed route held one worker on one
   pass for 45 minutes at 34 GB, so the top's routes now run in rounds of at
-  most four passes. Its route then held at 122 markers, most at the channel
-  below `u_slice6` against the slice's shapes and the supply straps; the
-  rounds bound the stage's time but do not route this layout clean. No
-  sign-off figure exists for it, and the flow as committed has not yet given a
-  top that closes on a clean rebuild.
+  most four passes. Its route then held at 122 markers: `bc_data` nets to
+  `u_slice7` run over the whole of `u_slice6` on the M7 track between the two
+  straps of a pair, which no wire may use. top-route-12 built it again with
+  those gaps obstructed and each detoured net's M7 guide in a gcell column of
+  its own clear of the straps: 2 markers after the droute stage (4,783, 570,
+  195, 2; two nets on one M7 track over `u_slice3`, one M3 short), 12 after
+  the eco stage's first round, whose stage now takes the markers' nets' wires
+  between rounds. Its eco stage was running at the session's end; no sign-off
+  figure exists for it, and the flow as committed has not yet given a top that
+  closes on a clean rebuild. The pins' placement under the straps, the cause
+  of the detours, is not changed (`runs/top-route-12.rst`).
 
 ## Documents
 
