@@ -105,7 +105,12 @@ against VSS on M2; a new net's five Recheck markers and one spacing marker on M1
 as they kept the droute stage's, so the stage was stopped at the start of its second round, and
 the eco, hold_trim and hold_fix stages now take the wires of the signal nets in the markers
 between rounds (``flow/bharal_tlb/route_markers.tcl``, aa20840; at most two such rounds). The
-eco stage then started again on the same droute database.
+eco stage then started again on the same droute database (aa20840). It repeated the first run
+to the figure (the same 683 cells, 1,366 and 2,831 nets, 2 droute nets, and 3,979, 507, 411, 12
+markers in round 1); the 12 markers' signal nets, 8 of them, lost their wires, and round 2's
+first pass reported 87 markers. Round 2 was still running at 23:50 UTC, when this record was
+written; hold_swap, hold_trim, hold_fix, final and gds had not run, and sign-off, flat timing
+and the cell-mix check have not run on top-route-12.
 
 ir-retry-2
 ----------

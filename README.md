@@ -52,7 +52,7 @@ their M7 guide in a gcell column of its own clear of the straps; the eco,
 hold_trim and hold_fix stages take the wires of the nets in the markers
 between routing rounds. With that the droute stage ends at 2 markers
 (top-route-12, `runs/top-route-12.rst`); its eco stage was running at the
-session's end, and it has not reached sign-off.
+session's end (its second routing round), and it has not reached sign-off.
 
 ## RTL freeze
 
@@ -187,7 +187,8 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   its own clear of the straps: 2 markers after the droute stage (4,783, 570,
   195, 2; two nets on one M7 track over `u_slice3`, one M3 short), 12 after
   the eco stage's first round, whose stage now takes the markers' nets' wires
-  between rounds. Its eco stage was running at the session's end; no sign-off
+  between rounds (8 nets; its second round's first pass read 87). Its eco
+  stage was still routing at the session's end; no sign-off
   figure exists for it, and the flow as committed has not yet given a top that
   closes on a clean rebuild. The pins' placement under the straps, the cause
   of the detours, is not changed (`runs/top-route-12.rst`).
