@@ -604,8 +604,8 @@ taps, macros apart.
      - not measured
      - eco stage, before its repairs: -34.28; +0.14 after its 252 delay cells
      - CUGR 13, 24
-     - droute 2 markers (4,783, 570, 195, 2); eco round 1 12 markers, round 2 87 after its
-       first pass (running)
+     - droute 2 markers (4,783, 570, 195, 2); eco round 1 12 markers, round 2 (the
+       markers' nets routed again) the same 12
      - 683 cells added by the eco stage
      - not measured
      - not measured

@@ -108,9 +108,15 @@ between rounds (``flow/bharal_tlb/route_markers.tcl``, aa20840; at most two such
 eco stage then started again on the same droute database (aa20840). It repeated the first run
 to the figure (the same 683 cells, 1,366 and 2,831 nets, 2 droute nets, and 3,979, 507, 411, 12
 markers in round 1); the 12 markers' signal nets, 8 of them, lost their wires, and round 2's
-first pass reported 87 markers. Round 2 was still running at 23:50 UTC, when this record was
-written; hold_swap, hold_trim, hold_fix, final and gds had not run, and sign-off, flat timing
-and the cell-mix check have not run on top-route-12.
+first pass reported 87 markers, and the round ended with the same 12 (87, then 15 and 12 in
+its last two passes; the report read again by script). Routed again from their own guides, the
+nets went back to the same tracks: ``net12301`` and ``net12302`` share one gcell column of M7
+over ``u_slice3``, which the global route gave them, and the router puts both on its one free
+track. Taking the wires alone does not serve; such nets need guides of their own, as the
+corridors of the detoured nets have (one gcell column each, clear of the straps). Not yet
+written. The third round (the same step again) was running at 00:10 UTC; hold_swap, hold_trim,
+hold_fix, final and gds had not run, and sign-off, flat timing and the cell-mix check have not
+run on top-route-12.
 
 ir-retry-2
 ----------

@@ -187,8 +187,10 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   its own clear of the straps: 2 markers after the droute stage (4,783, 570,
   195, 2; two nets on one M7 track over `u_slice3`, one M3 short), 12 after
   the eco stage's first round, whose stage now takes the markers' nets' wires
-  between rounds (8 nets; its second round's first pass read 87). Its eco
-  stage was still routing at the session's end; no sign-off
+  between rounds (8 nets), and its second round ended with the same 12: the
+  nets went back to the tracks that their own guides allow (two nets in one
+  gcell column over `u_slice3`). Its eco stage was still routing at the
+  session's end; no sign-off
   figure exists for it, and the flow as committed has not yet given a top that
   closes on a clean rebuild. The pins' placement under the straps, the cause
   of the detours, is not changed (`runs/top-route-12.rst`).
