@@ -334,7 +334,10 @@ puts "flow: $added cells added, [dict size $moved] placed anew, $reroute nets to
 global_route -end_incremental
 
 # The signal nets in the markers that the droute stage left lose their wires and keep their
-# guides, so that a net with a corridor keeps it (route_markers.tcl)
+# guides, so that a net with a corridor keeps it; one on M7 over a slice moves to an M7 column of
+# its own first (route_markers.tcl)
+set moved [reguide_marker_nets $block $::env(BUILD_DIR)/route_drc.rpt]
+puts "flow: $moved nets in the droute stage's markers given an M7 column of their own"
 set left [drop_marker_wires $block $::env(BUILD_DIR)/route_drc.rpt]
 puts "flow: $left nets in the droute stage's markers lose their wires"
 

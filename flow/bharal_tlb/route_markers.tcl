@@ -8,6 +8,18 @@
 # over u_slice3 through three rounds, and its eco stage's first round with two new nets on one
 # track there. Between rounds, the signal nets in the markers lose their wires and keep their
 # guides, and the next round routes them again with the rest in place.
+#
+# Wires alone were not enough: top-route-12's eco stage ended its second round with the same 12
+# markers, since the global router had given two nets one gcell column over u_slice3 (net12301
+# and net12302, shorted on one track over the whole slice) and their own guides put them back on
+# it. A marker net on the top layer over a slice therefore also moves its run on that layer to a
+# gcell column of its own (reguide_marker_nets).
+
+source [file join [file dirname [info script]] detours.tcl]
+
+# Tracks that a marker net's new column keeps free beyond the nets that the guides put there: a
+# gcell column (0.57 um) holds 8 or 9 M7 tracks
+set ::reguide_spare_tracks 3
 
 # The signal nets named in a report's markers; a missing report or an unknown net is an error
 proc marker_nets {block report} {
@@ -43,6 +55,277 @@ proc marker_nets {block report} {
   return [dict values $nets]
 }
 
+# A report's markers, as {type names layer x0 y0 x1 y1} in database units; names are the nets'
+# names without escapes. A line that is not understood is an error.
+proc report_markers {block report} {
+  if {![file exists $report]} {
+    error "no detailed-route report $report"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set markers {}
+  set type ""
+  set names {}
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^violation type:\s*(.*)$} $line -> type]} {
+      set names {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set names {}
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend names [string map {\\ {}} $name]
+        }
+      }
+    } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                 $line -> x0 y0 x1 y1 layer]} {
+      if {$type eq ""} {
+        error "a marker's box without its type in $report: $line"
+      }
+      lappend markers [list $type $names $layer {*}[lmap v [list $x0 $y0 $x1 $y1] {expr {round($v * $dbu)}}]]
+      set type ""
+    } else {
+      error "a line of $report is not understood: $line"
+    }
+  }
+  return $markers
+}
+
+# A clock net: a clock type, a non-default rule (the tree's), or a clock pin among its loads
+proc is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Each signal net (clock nets stay) in a marker on the top routing layer over a slice moves its
+# run on that layer, over the marker, to the nearest gcell column clear of the straps' columns
+# whose free tracks exceed the nets that the guides put there over the run by at least
+# reguide_spare_tracks. Guides on the layer below join the new column to the old one in the run's
+# end rows and wherever the net meets the old column on that layer. A run that ends inside a slice
+# (at a slice pin) cannot move, since M6 is the slice's there. Returns the count of runs moved.
+proc reguide_marker_nets {block report} {
+  set tech [ord::get_db_tech]
+  set top [$tech findLayer $::env(MAX_ROUTING_LAYER)]
+  set below [$tech findLayer M[expr {[string range [$top getName] 1 end] - 1}]]
+  if {$top eq "NULL" || $below eq "NULL" || [$top getDirection] ne "VERTICAL"} {
+    error "the top routing layer $::env(MAX_ROUTING_LAYER) is not a vertical layer above another"
+  }
+  set spare $::reguide_spare_tracks
+  set dbu [$block getDbUnitsPerMicron]
+  set edge [expr {round($::env(MACRO_HALO) * $dbu)}]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend slices [list [$box xMin] [expr {[$box yMin] + $edge}] [$box xMax] [expr {[$box yMax] - $edge}]]
+    }
+  }
+  set by_name [dict create]
+  foreach net [$block getNets] {
+    dict set by_name [string map {\\ {}} [$net getName]] $net
+  }
+  # The run of each marker net to move, as net -> {column x0 x1, run y0 y1}
+  set runs [dict create]
+  foreach marker [report_markers $block $report] {
+    lassign $marker type names layer mx0 my0 mx1 my1
+    if {$layer ne [$top getName]} {
+      continue
+    }
+    set over 0
+    foreach slice $slices {
+      lassign $slice sx0 sy0 sx1 sy1
+      if {$mx0 < $sx1 && $mx1 > $sx0 && $my0 < $sy1 && $my1 > $sy0} {
+        set over 1
+      }
+    }
+    if {!$over} {
+      continue
+    }
+    foreach name $names {
+      if {![dict exists $by_name $name]} {
+        error "a marker names net $name, which is not found"
+      }
+      set net [dict get $by_name $name]
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [is_clock_net $net]} {
+        continue
+      }
+      # The net's top-layer guide over the marker's centre line, and the guides above and below
+      # it in the same column
+      set mx [expr {($mx0 + $mx1) / 2}]
+      set column {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$guide getLayer] eq $top && [$guide getViaLayer] eq $top &&
+            [$box xMin] <= $mx && [$box xMax] >= $mx && [$box yMin] < $my1 && [$box yMax] > $my0} {
+          set column [list [$box xMin] [$box xMax]]
+          break
+        }
+      }
+      if {$column eq ""} {
+        puts "flow: marker net $name has no $::env(MAX_ROUTING_LAYER) guide over its marker"
+        continue
+      }
+      lassign $column cx0 cx1
+      set spans {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        if {[$guide getLayer] eq $top && [$guide getViaLayer] eq $top && [$box xMin] == $cx0 && [$box xMax] == $cx1} {
+          lappend spans [list [$box yMin] [$box yMax]]
+        }
+      }
+      set ry0 $my0
+      set ry1 $my1
+      # Guides that touch the run join it, until none is left
+      set grown 1
+      while {$grown} {
+        set grown 0
+        foreach span $spans {
+          lassign $span a b
+          if {$a <= $ry1 && $b >= $ry0 && ($a < $ry0 || $b > $ry1)} {
+            set ry0 [expr {min($ry0, $a)}]
+            set ry1 [expr {max($ry1, $b)}]
+            set grown 1
+          }
+        }
+      }
+      dict set runs $name [list $net $cx0 $cx1 $ry0 $ry1]
+    }
+  }
+  if {[dict size $runs] == 0} {
+    return 0
+  }
+
+  # Nets on each top-layer column, and free tracks per column
+  set gcells [[$block getGCellGrid] getGridX]
+  set columns [strap_columns $top]
+  set tracks [[$block findTrackGrid $top] getGridX]
+  set guides_by_column [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] eq $top && [$guide getViaLayer] eq $top} {
+        set box [$guide getBox]
+        dict lappend guides_by_column [$box xMin] [list $net [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set moved 0
+  dict for {name run} $runs {
+    lassign $run net cx0 cx1 ry0 ry1
+    set ends_free 1
+    foreach y [list $ry0 $ry1] {
+      foreach slice $slices {
+        lassign $slice sx0 sy0 sx1 sy1
+        if {$cx0 < $sx1 && $cx1 > $sx0 && $y > $sy0 && $y < $sy1} {
+          set ends_free 0
+        }
+      }
+    }
+    if {!$ends_free} {
+      puts "flow: marker net $name ends its run inside a slice; it keeps its column"
+      continue
+    }
+    set chosen {}
+    set candidates {}
+    foreach left [lrange $gcells 0 end-1] right [lrange $gcells 1 end] {
+      if {$left != $cx0} {
+        lappend candidates [list [expr {abs($left - $cx0)}] $left $right]
+      }
+    }
+    foreach candidate [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] {
+      lassign $candidate distance left right
+      set free 0
+      foreach x $tracks {
+        if {$x < $left || $x >= $right} {
+          continue
+        }
+        set clear 1
+        foreach {a b} $columns {
+          if {$x > $a && $x < $b} {
+            set clear 0
+            break
+          }
+        }
+        incr free $clear
+      }
+      set users [dict create]
+      if {[dict exists $guides_by_column $left]} {
+        foreach item [dict get $guides_by_column $left] {
+          lassign $item other y0 y1
+          if {$y0 < $ry1 && $y1 > $ry0} {
+            dict set users [$other getId] 1
+          }
+        }
+      }
+      if {$free - [dict size $users] >= $spare + 1} {
+        set chosen [list $left $right]
+        break
+      }
+    }
+    if {$chosen eq ""} {
+      error "no gcell column with $spare spare tracks for marker net $name"
+    }
+    lassign $chosen nx0 nx1
+    # Keep every guide but the run's top-layer ones, then the run in its new column and the end
+    # rows' joins on the layer below
+    set keep {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$guide getLayer] eq $top && [$box xMin] == $cx0 && [$box xMax] == $cx1 &&
+          [$box yMin] >= $ry0 && [$box yMax] <= $ry1} {
+        continue
+      }
+      lappend keep [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested]]
+    }
+    set rows [[$block getGCellGrid] getGridY]
+    set row_low [lindex $rows [expr {[lsearch -sorted -integer -bisect $rows $ry0]}]]
+    set row_high [lindex $rows [expr {[lsearch -sorted -integer -bisect $rows [expr {$ry1 - 1}]]}]]
+    set pitch_y [expr {[lindex $rows 1] - [lindex $rows 0]}]
+    # Joins in the end rows and in every row where a guide on the layer below meets the old column
+    set join_rows [list $row_low $row_high]
+    foreach item $keep {
+      lassign $item layer via x0 y0 x1 y1
+      if {$layer eq $below && $x0 <= $cx1 && $x1 >= $cx0 && $y0 >= $ry0 && $y1 <= $ry1} {
+        lappend join_rows [lindex $rows [lsearch -sorted -integer -bisect $rows $y0]]
+      }
+    }
+    lappend keep [list $top $top $nx0 $ry0 $nx1 $ry1 0]
+    foreach row [lsort -unique -integer $join_rows] {
+      set y1 [expr {$row + $pitch_y}]
+      lappend keep [list $below $below [expr {min($cx0, $nx0)}] $row [expr {max($cx1, $nx1)}] $y1 0]
+      lappend keep [list $below $top $nx0 $row $nx1 $y1 0]
+      lappend keep [list $top $top $nx0 $row $nx1 $y1 0]
+      lappend keep [list $below $top $cx0 $row $cx1 $y1 0]
+    }
+    $net clearGuides
+    foreach item $keep {
+      lassign $item layer via x0 y0 x1 y1 congested
+      set box [odb::Rect]
+      $box init $x0 $y0 $x1 $y1
+      odb::dbGuide_create $net $layer $via $box $congested
+    }
+    dict lappend guides_by_column $nx0 [list $net $ry0 $ry1]
+    puts [format "flow: marker net %s moves its %s run %.2f..%.2f from column %.2f to %.2f" $name \
+      [$top getName] [expr {$ry0 / double($dbu)}] [expr {$ry1 / double($dbu)}] \
+      [expr {$cx0 / double($dbu)}] [expr {$nx0 / double($dbu)}]]
+    incr moved
+  }
+  return $moved
+}
+
 # Take the wires of the signal nets in a report's markers; returns their count
 proc drop_marker_wires {block report} {
   set count 0
@@ -65,7 +348,9 @@ proc route_clean {block stage report rounds} {
     if {$markers == 0 || $round >= $rounds} {
       return $markers
     }
+    set moved [reguide_marker_nets $block $report]
     set dropped [drop_marker_wires $block $report]
+    puts "flow: $moved marker nets given a column of their own"
     puts "flow: $dropped nets in the $markers markers lose their wires, routing again"
     if {$dropped == 0} {
       return $markers
