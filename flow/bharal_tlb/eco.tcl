@@ -339,7 +339,7 @@ global_route -end_incremental
 set moved [reguide_marker_nets $block $::env(BUILD_DIR)/route_drc.rpt]
 puts "flow: $moved nets in the droute stage's markers given an M7 column of their own"
 set left [drop_marker_wires $block $::env(BUILD_DIR)/route_drc.rpt]
-puts "flow: $left nets in the droute stage's markers lose their wires"
+puts "flow: $left nets in and beside the droute stage's markers lose their wires"
 
 # Detailed route in rounds (eco_route.tcl): DRT-1231 on a pin beside a new cell (the first ECO on
 # top-route-6 stopped so on u_broadcast/response_data_q[110]/SI) takes that pin's net's wires too

@@ -326,7 +326,12 @@ proc reguide_marker_nets {block report} {
   return $moved
 }
 
-# Take the wires of the signal nets in a report's markers; returns their count
+# Take the wires of the signal nets in a report's markers, and of the signal nets of the cells
+# within marker_reach_um of each marker (eco_destroy_near, eco_route.tcl); returns their count.
+# The router is deterministic: a net routed again among the same wires takes the same path, and
+# top-route-12's eco round 2 kept its markers under the M7 layer (net9926 on M1 to M3, clock nets
+# against VSS rails on M2, l2_rsp_data[132] against a VSS via on M4) as they were.
+set ::marker_reach_um 1.0
 proc drop_marker_wires {block report} {
   set count 0
   foreach net [marker_nets $block $report] {
@@ -335,7 +340,15 @@ proc drop_marker_wires {block report} {
       incr count
     }
   }
-  return $count
+  set reach [expr {round($::marker_reach_um * [$block getDbUnitsPerMicron])}]
+  set boxes {}
+  foreach marker [report_markers $block $report] {
+    lassign $marker type names layer x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  }
+  set near [eco_destroy_near $block $boxes [dict create]]
+  puts "flow: $count nets in the markers and $near nets of the cells beside them lose their wires"
+  return [expr {$count + $near}]
 }
 
 # Detailed route in rounds of one eco_detailed_route round each (eco_route.tcl); while markers
