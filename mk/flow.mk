@@ -6,14 +6,14 @@
 # between two runs in one directory on one thread, run repair-order-1), and the next stage's
 # repairs then choose other cells (release-try-2). Each stage runs on the count of the recorded
 # run all the same: the slice of slice-route-8 on 6, the top of top-route-8 on 14, and its
-# hold_trim (top-route-10), hold_fix, final and gds stages on 8. The detailed router gave the same
-# markers after its first two passes at 6 and 14 threads on one input (threads-1), so the
-# slice's droute runs on 14. FLOW_THREADS on the command line sets every stage.
+# final and gds stages on 8. The detailed router gave the same markers after its first two passes
+# at 6 and 14 threads on one input (threads-1), so the slice's droute runs on 14, and so do the
+# top's hold_trim and hold_fix stages from top-route-13 on (on 8, as in top-route-10, a pass of
+# hold_trim's route over the whole die took about 30 minutes on top-route-13's first attempt).
+# FLOW_THREADS on the command line sets every stage.
 FLOW_THREADS_tlb_slice        ?= 6
 FLOW_THREADS_tlb_slice_droute ?= 14
 FLOW_THREADS_bharal_tlb       ?= 14
-FLOW_THREADS_bharal_tlb_hold_trim ?= 8
-FLOW_THREADS_bharal_tlb_hold_fix ?= 8
 FLOW_THREADS_bharal_tlb_final ?= 8
 FLOW_THREADS_bharal_tlb_gds ?= 8
 flow_threads = $(or $(FLOW_THREADS),$(FLOW_THREADS_$(1)_$(2)),$(FLOW_THREADS_$(1)))
@@ -105,10 +105,10 @@ route-top: place-top
 	$(call flow_stage,bharal_tlb,TOP,groute,repair,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/detours.tcl flow/bharal_tlb/input_hold.tcl)
 	$(call flow_stage,bharal_tlb,TOP,reroute,groute,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/detours.tcl)
 	$(call flow_stage,bharal_tlb,TOP,droute,reroute,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/eco_route.tcl)
-	$(call flow_stage,bharal_tlb,TOP,eco,droute,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/eco_route.tcl flow/bharal_tlb/route_markers.tcl flow/bharal_tlb/detours.tcl flow/common/clock_leaves.tcl flow/bharal_tlb/port_registers.tcl flow/bharal_tlb/input_hold.tcl)
+	$(call flow_stage,bharal_tlb,TOP,eco,droute,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/eco_route.tcl flow/bharal_tlb/route_markers.tcl flow/bharal_tlb/route_round.tcl flow/bharal_tlb/detours.tcl flow/common/clock_leaves.tcl flow/bharal_tlb/port_registers.tcl flow/bharal_tlb/input_hold.tcl)
 	$(call flow_stage,bharal_tlb,TOP,hold_swap,eco,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,hold_trim,hold_swap,$(TOP_SDC) $(SLICE_VIEWS) $(HOLD_TRIM_INPUTS))
-	$(call flow_stage,bharal_tlb,TOP,hold_fix,hold_trim,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/eco_route.tcl flow/bharal_tlb/route_markers.tcl flow/bharal_tlb/detours.tcl)
+	$(call flow_stage,bharal_tlb,TOP,hold_fix,hold_trim,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/eco_route.tcl flow/bharal_tlb/route_markers.tcl flow/bharal_tlb/route_round.tcl flow/bharal_tlb/detours.tcl)
 	$(call flow_stage,bharal_tlb,TOP,final,hold_fix,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,gds,final,$(TOP_SDC) $(SLICE_VIEWS) build/tlb_slice/final.gds)
 
@@ -116,7 +116,7 @@ route-top: place-top
 # netlist and its extracted wires: HOLD_TRIM_JOBS sessions side by side (about 4.3 GB each; the
 # count does not change the result)
 HOLD_TRIM_JOBS      ?= 5
-HOLD_TRIM_INPUTS := flow/bharal_tlb/hold_trim.py flow/bharal_tlb/hold_trim_session.tcl flow/bharal_tlb/eco_route.tcl flow/bharal_tlb/route_markers.tcl flow/bharal_tlb/detours.tcl \
+HOLD_TRIM_INPUTS := flow/bharal_tlb/hold_trim.py flow/bharal_tlb/hold_trim_session.tcl flow/bharal_tlb/eco_route.tcl flow/bharal_tlb/route_markers.tcl flow/bharal_tlb/route_round.tcl flow/bharal_tlb/detours.tcl \
   scripts/checks/flat_timing.tcl scripts/checks/stitch_spef.py build/tlb_slice/final.v \
   build/tlb_slice/abstract/tlb_slice_slow.spef build/tlb_slice/abstract/tlb_slice_fast.spef
 export HOLD_TRIM_JOBS

@@ -347,7 +347,5 @@ puts "flow: $left nets in and beside the droute stage's markers lose their wires
 # (route_markers.tcl)
 set markers [route_clean $block eco $::env(BUILD_DIR)/eco_drc.rpt 2]
 puts "flow: $markers router markers left"
-if {![design_is_routed]} {
-  error "design has unrouted nets"
-}
-save_stage
+# The stage's output, or the last routing round's (route_markers.tcl)
+finish_routed_stage

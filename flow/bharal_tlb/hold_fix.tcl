@@ -204,10 +204,10 @@ global_route -end_incremental
 
 set markers [route_clean $block hold_fix $::env(BUILD_DIR)/hold_fix_drc.rpt 2]
 puts "flow: $markers router markers left"
-if {![design_is_routed]} {
-  error "design has unrouted nets"
-}
-save_stage
+# The stage's output, or the last routing round's (route_markers.tcl)
+finish_routed_stage
 
+# After a later routing round this session holds the cells as written but its own wires: the
+# figure below is the placement's, with estimated parasitics
 puts "flow: after the hold fix, inputs held [format %.1f $offset] ps earlier (parasitics of the new nets estimated)"
 report_worst_slack -min

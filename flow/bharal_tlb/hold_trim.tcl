@@ -149,8 +149,6 @@ puts "flow: $reroute nets to route again, and $near nets of the cells beside the
 global_route -end_incremental
 
 set markers [route_clean $block hold_trim $::env(BUILD_DIR)/hold_trim_drc.rpt 2]
-if {![design_is_routed]} {
-  error "design has unrouted nets"
-}
 puts "flow: $markers router markers left"
-save_stage
+# The stage's output, or the last routing round's (route_markers.tcl)
+finish_routed_stage

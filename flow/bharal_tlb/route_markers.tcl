@@ -352,21 +352,58 @@ proc drop_marker_wires {block report} {
 }
 
 # Detailed route in rounds of one eco_detailed_route round each (eco_route.tcl); while markers
-# remain, at most rounds more times, their nets lose their wires and the router runs again.
+# remain, at most rounds more times, their nets get columns of their own (reguide_marker_nets)
+# and lose their wires with their neighbours' (drop_marker_wires), and the router runs again.
 # Returns the markers left.
+#
+# Each later round runs in an OpenROAD session of its own (route_round.tcl) on the database that
+# the round before wrote to the stage's output. Within one session the detailed router keeps the
+# design that its first call read, and does not see wires taken from the database afterwards: on
+# top-route-13 the eco stage's second and third rounds, in the stage's session, reported the same
+# 10 markers as its first, the M7 short of net12301 and net12302 at x = 128.528 um over u_slice3
+# among them, while the database that the stage then wrote held both nets on two tracks of their
+# new column (127.952 and 128.080 um) and no M7 wire at all at x = 128.4 to 128.7 um there; the
+# markers of l2_rsp_data[132] and net9926 named shapes that the written wires do not hold either.
+# Once a later round has run, the stage's output is the round's database, the stage's own session
+# no longer holds the layout, and the stage ends with finish_routed_stage.
 proc route_clean {block stage report rounds} {
   set ::eco_route_rounds 0
-  for {set round 0} {1} {incr round} {
-    set markers [eco_detailed_route $block $stage $report]
-    if {$markers == 0 || $round >= $rounds} {
-      return $markers
-    }
-    set moved [reguide_marker_nets $block $report]
-    set dropped [drop_marker_wires $block $report]
-    puts "flow: $moved marker nets given a column of their own"
-    puts "flow: $dropped nets in the $markers markers lose their wires, routing again"
-    if {$dropped == 0} {
-      return $markers
+  set ::route_rounds_run 0
+  set markers [eco_detailed_route $block $stage $report]
+  if {$markers == 0 || $rounds == 0} {
+    return $markers
+  }
+  write_db $::env(STAGE_OUT)
+  for {set round 1} {$round <= $rounds} {incr round} {
+    puts "flow: round [expr {$round + 1}] in a session of its own on $::env(STAGE_OUT)"
+    set ::env(ROUND_DB) $::env(STAGE_OUT)
+    set ::env(ROUND_REPORT) $report
+    set ::env(ROUND_STAGE) $stage
+    set ::env(ROUND_PASSES) $::eco_route_passes
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      $::env(PROJECT_ROOT)/flow/bharal_tlb/route_round.tcl >@ stdout 2>@ stderr
+    incr ::route_rounds_run
+    set markers [eco_markers $report]
+    puts "flow: routing round [expr {$round + 1}]: $markers markers"
+    if {$markers == 0} {
+      break
     }
   }
+  return $markers
+}
+
+# End a stage that routed with route_clean: write the stage's output, unless a later round's
+# session wrote it (the stage's own session then no longer holds the layout)
+proc finish_routed_stage {} {
+  if {[info exists ::route_rounds_run] && $::route_rounds_run > 0} {
+    if {![file exists $::env(STAGE_OUT)]} {
+      error "the last routing round wrote no $::env(STAGE_OUT)"
+    }
+    puts "flow: $::env(STAGE_OUT) is the last routing round's database"
+    return
+  }
+  if {![design_is_routed]} {
+    error "design has unrouted nets"
+  }
+  save_stage
 }
