@@ -51,8 +51,8 @@ inputs have changed.
      - Threads of every stage, passed to ORFS as ``NUM_CORES`` and to OpenROAD as
        ``-threads``. Left empty, each stage runs on the count of the recorded run
        (``FLOW_THREADS_<level>`` and ``FLOW_THREADS_<level>_<stage>`` in ``mk/flow.mk``: the
-       slice on 6 with its detailed routing on 14, the top on 14 with hold_trim, hold_fix, final and gds on
-       8). The count is not part of a stage's hash. A rebuild does not repeat a recorded
+       slice on 6 with its detailed routing on 14, the top on 14 with its final and gds
+       stages on 8). The count is not part of a stage's hash. A rebuild does not repeat a recorded
        layout exactly at any count: the slice's repair stage writes its database in another
        internal order from run to run, even on one thread (repair-order-1), and the next
        stage's repairs then choose other cells (release-try-2). The detailed router gave the
@@ -511,6 +511,20 @@ top-route-11's first route held one worker on one thread for 45 minutes while th
 to 34 GB. A new round's first pass reports each marker left by the round before twice, and no
 later round on top-route-11 or -12 removed one; the eco stage therefore takes the wires (not the
 guides) of the signal nets in the droute stage's markers ahead of its own route.
+
+In the eco, hold_trim and hold_fix stages (``route_clean``, ``flow/bharal_tlb/route_markers.tcl``)
+each round after the first runs in an OpenROAD session of its own (``route_round.tcl``) on the
+database that the round before wrote to the stage's output. Within one session the detailed router
+keeps the design that its first call read and does not see wires taken from the database
+afterwards: top-route-13's eco stage, with its later rounds in its own session, reported the same
+10 markers after each of its three rounds, while the database that it wrote held none of the
+shapes that the markers named. Ahead of each later round, a signal net in a marker on M7 over a
+slice moves its M7 run to the nearest gcell column clear of the straps with at least three free
+tracks beyond the nets that the guides put there, joined to the old column on M6 in the channels
+(over a slice M7 can neither jog nor change layer, so the track that track assignment gives is
+kept for the whole slice); the marker nets and the signal nets of the cells within 1 um of each
+marker lose their wires, since the router is deterministic and routes a net again among the same
+wires the same way. The droute stage's rounds still run in its one session.
 
 The eco stage times the routed database on its extracted wires, in the functional mode, as
 sign-off does. The extraction runs in an OpenROAD session of its own, because

@@ -609,10 +609,50 @@ taps, macros apart.
      - 683 cells added by the eco stage
      - not measured
      - not measured
+   * - `top-route-13 <top-route-13.rst>`_
+     - 8486d3b, d745cc6 (the markers' nets' own M7 columns, their neighbours' wires), on
+       top-route-12's droute stage
+     - top
+     - hold_trim stage (stopped in its route's first pass)
+     - eco stage, extracted, before its repairs: -82.07
+     - not measured
+     - eco stage, before its repairs: -34.28; +0.14 after its 252 delay cells; flat hold
+       after hold_trim's 712 removals 5.3 (FF), 14.2 (SS)
+     - CUGR 13, 24 (top-route-12's)
+     - eco rounds 1 to 3 reported 10 markers each (4,002, 508, 412, 10; 511, 39, 16, 10
+       twice); the written database does not hold the shapes of the later rounds' markers
+     - 683 cells added by the eco stage; 712 hold cells (72.6 um2) removed by hold_trim
+     - not measured
+     - not measured
+   * - `top-route-13b <top-route-13.rst>`_
+     - 8d17dcb (each later routing round in a session of its own), on top-route-12's droute
+       stage
+     - top
+     - eco stage (running at the session's end)
+     - not measured
+     - not measured
+     - not measured
+     - CUGR 13, 24 (top-route-12's)
+     - eco round 1 4,002 after its first pass
+     - not measured
+     - not measured
+     - not measured
    * - `ir-retry-2 <top-route-12.rst>`_
      - the layout of top-route-8, signoff 1.6d
      - top
      - sign-off's ir check alone: 3.4814% (VDD), 3.4591% (VSS), as ir-retry-1
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - `ir-retry-3 <top-route-13.rst>`_
+     - the layout of top-route-8, signoff 1.6d
+     - top
+     - sign-off's ir check alone: 3.4814% (VDD), 3.4591% (VSS), as ir-retry-2
      - not measured
      - not measured
      - not measured

@@ -51,8 +51,14 @@ groute stage now obstructs those gaps and the corridors of detoured nets put
 their M7 guide in a gcell column of its own clear of the straps; the eco,
 hold_trim and hold_fix stages take the wires of the nets in the markers
 between routing rounds. With that the droute stage ends at 2 markers
-(top-route-12, `runs/top-route-12.rst`); its eco stage was running at the
-session's end (its second routing round), and it has not reached sign-off.
+(top-route-12, `runs/top-route-12.rst`). Its eco stage's later rounds, with
+the markers' nets moved to M7 columns of their own, reported the same 10
+markers as the first, while the database that it wrote holds none of the
+shapes they name: within one OpenROAD session the detailed router keeps the
+design that its first call read (top-route-13, `runs/top-route-13.rst`). Each
+later round now runs in a session of its own; that run (top-route-13b) was in
+its eco stage at the session's end, and no top built by the current flow has
+reached sign-off.
 
 ## RTL freeze
 
@@ -189,11 +195,17 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   the eco stage's first round, whose stage now takes the markers' nets' wires
   between rounds (8 nets), and its second round ended with the same 12: the
   nets went back to the tracks that their own guides allow (two nets in one
-  gcell column over `u_slice3`). Its eco stage was still routing at the
-  session's end; no sign-off
-  figure exists for it, and the flow as committed has not yet given a top that
-  closes on a clean rebuild. The pins' placement under the straps, the cause
-  of the detours, is not changed (`runs/top-route-12.rst`).
+  gcell column over `u_slice3`). top-route-13 moved such nets to M7 columns
+  of their own between rounds and stripped their neighbours' wires too; its
+  rounds 2 and 3 reported the same 10 markers as round 1, but the written
+  database holds the two nets on two tracks of their new column and none of
+  the markers' shapes: the router, within one session, does not see wires
+  taken from the database after its first call. Each later round now runs in
+  a session of its own (8d17dcb); with it the eco stage was routing again at
+  the session's end (top-route-13b). No sign-off figure exists for either, and
+  the flow as committed has not yet given a top that closes on a clean
+  rebuild. The pins' placement under the straps, the cause of the detours, is
+  not changed (`runs/top-route-12.rst`, `runs/top-route-13.rst`).
 
 ## Documents
 
