@@ -72,7 +72,7 @@ top-route-12's eco stage, and the DRT-1231 restarts of top-route-10's hold_trim 
 markers), ran so too.
 
 A detailed-route pass in a session of its own on that database (``detailed_route
--droute_end_iter 0``, 8 threads, 28 minutes) reported 254 markers, all metal spacing on M1 (91)
+-droute_end_iter 0``, 8 threads, 28 minutes beside other runs) reported 254 markers, all metal spacing on M1 (91)
 and M2 (163) between clock nets and the VDD and VSS rails, and none of the 10. A first pass
 routes again what it reads, so this is no check of the database; the database's DRC is
 sign-off's. Not run on it.
@@ -92,7 +92,22 @@ round, and each later round reads it, moves and strips the markers' nets as abov
 the stage's passes per round and writes it back; the stage then ends on that database
 (``finish_routed_stage``). hold_trim and hold_fix now route on 14 threads. The plumbing was run
 once on the eco database above with one pass in the later round (the first round stood in by
-round 1's report).
+round 1's report): the round read the database, moved no net (the two nets had no M7 guide over
+the marker any more), took 346 nets' wires, routed, and wrote the database, which the stage then
+kept; that one pass left 742 markers.
+
+top-route-13b
+-------------
+
+The eco stage at 8d17dcb on the same droute database repeated round 1 to the figure (4,002, 508,
+412, 10 markers). Round 2, in a session of its own, moved ``net12301`` and ``net12302`` to the
+column at 127.68 um, took the wires of the 5 marker nets and 341 nets beside them, and left 742
+markers after its first pass (25 minutes, as the plumbing run) and 270 after its second (M1 and
+M2 metal spacing, 85 and 156, most of them clock nets against the rails; 18 minutes). In its third
+pass it stopped on DRT-1231 at ``u_sequencer/commit_data[181]$_DFF_P_/SE``; the net of that pin
+(``net9877``) lost its wires and the route started again in the same session, as
+``eco_detailed_route`` does. That restart is of the kind above, within one session, and is not
+yet moved to a session of its own. The round was running at 05:40 UTC.
 
 ir-retry-3
 ----------
@@ -101,3 +116,15 @@ The top's ``tool:`` row for IR was tried again with signoff 1.6d (``signoff run
 signoff/bharal_tlb.toml --only ir`` on top-route-8's final layout, the recorded top): 3.4814% on
 VDD at ``u_slice3`` (132.534, 367.497 um) and 3.4591% on VSS at ``u_slice2`` (132.534,
 272.121 um), as in ir-retry-1 and -2. The row stays open.
+
+Left open by this record
+------------------------
+
+- The eco stage of top-route-13b had not ended; hold_swap, hold_trim, hold_fix, final and gds
+  have not run at 8d17dcb, and sign-off, flat timing and the cell-mix check have not run on
+  top-route-13 or -13b.
+- DRT-1231 restarts still run in the session where the router stopped
+  (``eco_detailed_route``, ``flow/bharal_tlb/eco_route.tcl``, which the droute stage shares).
+- The database's own DRC after the eco stage is not known: the router's report after a later
+  round in one session is not a report on it, and a first pass in a new session routes again.
+- The cause of the detours, the slices' pins under the top's strap pairs, is not changed.
