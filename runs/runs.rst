@@ -633,7 +633,8 @@ taps, macros apart.
      - not measured
      - not measured
      - CUGR 13, 24 (top-route-12's)
-     - eco round 1 4,002 after its first pass
+     - eco round 1 10 markers (4,002, 508, 412, 10); round 2, in a session of its own,
+       742, 270, then DRT-1231 and a restart in that session
      - not measured
      - not measured
      - not measured
