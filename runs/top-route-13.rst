@@ -107,7 +107,7 @@ M2 metal spacing, 85 and 156, most of them clock nets against the rails; 18 minu
 pass it stopped on DRT-1231 at ``u_sequencer/commit_data[181]$_DFF_P_/SE``; the net of that pin
 (``net9877``) lost its wires and the route started again in the same session, as
 ``eco_detailed_route`` does. That restart is of the kind above, within one session, and is not
-yet moved to a session of its own. The round was running at 05:40 UTC.
+yet moved to a session of its own. The round was running at 05:35 UTC.
 
 ir-retry-3
 ----------
