@@ -524,7 +524,10 @@ tracks beyond the nets that the guides put there, joined to the old column on M6
 (over a slice M7 can neither jog nor change layer, so the track that track assignment gives is
 kept for the whole slice); the marker nets and the signal nets of the cells within 1 um of each
 marker lose their wires, since the router is deterministic and routes a net again among the same
-wires the same way. The droute stage's rounds still run in its one session.
+wires the same way. A route that stops on DRT-1231 (a pin without an access point) goes on in a
+session of its own as well, from the database as it was before that route, with the pin's net's
+wires taken: top-route-13b's restart in the same session began at 1,030 markers where the route
+had begun at 742. The droute stage's rounds still run in its one session.
 
 The eco stage times the routed database on its extracted wires, in the functional mode, as
 sign-off does. The extraction runs in an OpenROAD session of its own, because

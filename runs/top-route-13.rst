@@ -106,8 +106,19 @@ markers after its first pass (25 minutes, as the plumbing run) and 270 after its
 M2 metal spacing, 85 and 156, most of them clock nets against the rails; 18 minutes). In its third
 pass it stopped on DRT-1231 at ``u_sequencer/commit_data[181]$_DFF_P_/SE``; the net of that pin
 (``net9877``) lost its wires and the route started again in the same session, as
-``eco_detailed_route`` does. That restart is of the kind above, within one session, and is not
-yet moved to a session of its own. The round was running at 05:35 UTC.
+``eco_detailed_route`` does. That restart, within one session, began at 1,030 markers after its
+first pass, where the round had begun at 742. The run was stopped there.
+
+A restart after DRT-1231 in a session of its own (a later commit)
+-----------------------------------------------------------------
+
+The stages' routes (``route_once`` and ``route_clean``, ``flow/bharal_tlb/route_markers.tcl``)
+no longer restart within a session: after DRT-1231 the pin's net loses its wires, the database
+as it was before that route (the router writes nothing when it stops) goes to the stage's output,
+and the route starts again in a session of its own, at most five times. The pin is read from the
+error or, when that gives only the code, from the stage's log; seen by script to take the net of
+``u_sequencer/commit_data[181]$_DFF_P_/SE`` on a DRT-1231 error and to stop on any other error.
+The droute stage keeps ``eco_detailed_route``, whose change would run its 94-minute route again.
 
 ir-retry-3
 ----------
@@ -120,11 +131,11 @@ VDD at ``u_slice3`` (132.534, 367.497 um) and 3.4591% on VSS at ``u_slice2`` (13
 Left open by this record
 ------------------------
 
-- The eco stage of top-route-13b had not ended; hold_swap, hold_trim, hold_fix, final and gds
-  have not run at 8d17dcb, and sign-off, flat timing and the cell-mix check have not run on
+- The eco stage has not ended on the current flow; hold_swap, hold_trim, hold_fix, final and
+  gds have not run on it, and sign-off, flat timing and the cell-mix check have not run on
   top-route-13 or -13b.
-- DRT-1231 restarts still run in the session where the router stopped
-  (``eco_detailed_route``, ``flow/bharal_tlb/eco_route.tcl``, which the droute stage shares).
+- DRT-1231 restarts of the droute stage still run in the session where the router stopped
+  (``eco_detailed_route``, ``flow/bharal_tlb/eco_route.tcl``).
 - The database's own DRC after the eco stage is not known: the router's report after a later
   round in one session is not a report on it, and a first pass in a new session routes again.
 - The cause of the detours, the slices' pins under the top's strap pairs, is not changed.

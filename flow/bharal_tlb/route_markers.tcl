@@ -351,45 +351,121 @@ proc drop_marker_wires {block report} {
   return [expr {$count + $near}]
 }
 
-# Detailed route in rounds of one eco_detailed_route round each (eco_route.tcl); while markers
-# remain, at most rounds more times, their nets get columns of their own (reguide_marker_nets)
-# and lose their wires with their neighbours' (drop_marker_wires), and the router runs again.
-# Returns the markers left.
+# One detailed route in this session, of at most eco_route_passes passes (and never more than
+# the level's DROUTE_END_ITER allows). Returns its markers, or -1 when the router stopped on
+# DRT-1231 (a pin without an access point), after the pin's net has lost its wires; the database
+# then holds the wires from before the route.
+proc route_once {block stage report} {
+  set last_pass [expr {min($::eco_route_passes - 1, $::env(DROUTE_END_ITER))}]
+  if {![catch {detailed_route -output_drc $report -droute_end_iter $last_pass -verbose 1} message]} {
+    return [eco_markers $report]
+  }
+  if {![regexp {DRT-1231|does not have access point} $message]} {
+    error $message
+  }
+  # The message may carry only the code: the pin is then read from the stage's log, the last
+  # one named there
+  set text $message
+  foreach log [list [file join [expr {[info exists ::env(LOG_DIR)] ? $::env(LOG_DIR) : "."}] $stage.log] \
+      $::env(BUILD_DIR)/logs/$stage.log] {
+    if {[file exists $log]} {
+      set handle [open $log]
+      append text "\n" [read $handle]
+      close $handle
+    }
+  }
+  set found [regexp -all -inline {Pin (\S+) does not have access point} $message]
+  if {[llength $found] == 0} {
+    set found [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  }
+  if {[llength $found] == 0} {
+    error $message
+  }
+  set pin_name [string map {\\ {}} [lindex $found end]]
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst NULL
+  foreach candidate [$block getInsts] {
+    if {[string map {\\ {}} [$candidate getName]] eq $inst_name} {
+      set inst $candidate
+      break
+    }
+  }
+  if {$inst eq "NULL"} {
+    error "DRT-1231 on $pin_name, whose cell is not found: $message"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  puts "flow: DRT-1231 on $pin_name; net [$net getName] loses its wires"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return -1
+}
+
+# Detailed route in rounds; while markers remain, at most rounds more times, their nets get
+# columns of their own (reguide_marker_nets) and lose their wires with their neighbours'
+# (drop_marker_wires), and the router runs again. Returns the markers left.
 #
-# Each later round runs in an OpenROAD session of its own (route_round.tcl) on the database that
-# the round before wrote to the stage's output. Within one session the detailed router keeps the
-# design that its first call read, and does not see wires taken from the database afterwards: on
-# top-route-13 the eco stage's second and third rounds, in the stage's session, reported the same
-# 10 markers as its first, the M7 short of net12301 and net12302 at x = 128.528 um over u_slice3
-# among them, while the database that the stage then wrote held both nets on two tracks of their
-# new column (127.952 and 128.080 um) and no M7 wire at all at x = 128.4 to 128.7 um there; the
-# markers of l2_rsp_data[132] and net9926 named shapes that the written wires do not hold either.
-# Once a later round has run, the stage's output is the round's database, the stage's own session
-# no longer holds the layout, and the stage ends with finish_routed_stage.
+# Every route after the first runs in an OpenROAD session of its own (route_round.tcl) on the
+# database that the route before wrote to the stage's output. Within one session the detailed
+# router keeps the design that its first call read, and does not see wires taken from the database
+# afterwards: on top-route-13 the eco stage's second and third rounds, in the stage's session,
+# reported the same 10 markers as its first, the M7 short of net12301 and net12302 at
+# x = 128.528 um over u_slice3 among them, while the database that the stage then wrote held both
+# nets on two tracks of their new column (127.952 and 128.080 um) and no M7 wire at all at
+# x = 128.4 to 128.7 um there; the markers of l2_rsp_data[132] and net9926 named shapes that the
+# written wires do not hold either. A route that stops on DRT-1231 goes on in a new session too,
+# from the database as it was before that route, with the pin's net's wires taken: on top-route-13b
+# a restart in the same session began at 1,030 markers where the route had begun at 742. Once a
+# later route has run, the stage's output is its database, the stage's own session no longer holds
+# the layout, and the stage ends with finish_routed_stage.
 proc route_clean {block stage report rounds} {
-  set ::eco_route_rounds 0
   set ::route_rounds_run 0
-  set markers [eco_detailed_route $block $stage $report]
-  if {$markers == 0 || $rounds == 0} {
+  set markers [route_once $block $stage $report]
+  if {$markers == 0 || ($markers > 0 && $rounds == 0)} {
     return $markers
   }
   write_db $::env(STAGE_OUT)
-  for {set round 1} {$round <= $rounds} {incr round} {
-    puts "flow: round [expr {$round + 1}] in a session of its own on $::env(STAGE_OUT)"
+  set round 1
+  set restarts 0
+  while {1} {
+    if {$markers < 0} {
+      incr restarts
+      if {$restarts > 5} {
+        error "DRT-1231 stopped the router $restarts times"
+      }
+      set ::env(ROUND_RESTART) 1
+      puts "flow: the route starts again in a session of its own on $::env(STAGE_OUT)"
+    } else {
+      if {$markers == 0 || $round > $rounds} {
+        return $markers
+      }
+      incr round
+      set ::env(ROUND_RESTART) 0
+      puts "flow: round $round in a session of its own on $::env(STAGE_OUT)"
+    }
     set ::env(ROUND_DB) $::env(STAGE_OUT)
     set ::env(ROUND_REPORT) $report
     set ::env(ROUND_STAGE) $stage
     set ::env(ROUND_PASSES) $::eco_route_passes
+    set result $::env(STAGE_OUT).markers
+    file delete $result
     exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
       $::env(PROJECT_ROOT)/flow/bharal_tlb/route_round.tcl >@ stdout 2>@ stderr
     incr ::route_rounds_run
-    set markers [eco_markers $report]
-    puts "flow: routing round [expr {$round + 1}]: $markers markers"
-    if {$markers == 0} {
-      break
+    if {![file exists $result]} {
+      error "the routing session wrote no $result"
+    }
+    set handle [open $result]
+    set markers [string trim [read $handle]]
+    close $handle
+    if {![string is integer -strict $markers]} {
+      error "the routing session's result $result is not a count: $markers"
+    }
+    if {$markers >= 0} {
+      puts "flow: routing round $round: $markers markers"
     }
   }
-  return $markers
 }
 
 # End a stage that routed with route_clean: write the stage's output, unless a later round's
