@@ -628,13 +628,25 @@ taps, macros apart.
      - 8d17dcb (each later routing round in a session of its own), on top-route-12's droute
        stage
      - top
-     - eco stage (running at the session's end)
+     - eco stage (stopped in its second round)
      - not measured
      - not measured
      - not measured
      - CUGR 13, 24 (top-route-12's)
      - eco round 1 10 markers (4,002, 508, 412, 10); round 2, in a session of its own,
-       742, 270, then DRT-1231 and a restart in that session
+       742, 270, then DRT-1231 and a restart in that session: 1,030
+     - not measured
+     - not measured
+     - not measured
+   * - `top-route-13c <top-route-13.rst>`_
+     - 337d423 (a DRT-1231 restart in a session of its own), on top-route-12's droute stage
+     - top
+     - eco stage (running at the session's end)
+     - not measured
+     - not measured
+     - not measured
+     - CUGR 13, 24 (top-route-12's)
+     - not measured
      - not measured
      - not measured
      - not measured

@@ -56,9 +56,9 @@ the markers' nets moved to M7 columns of their own, reported the same 10
 markers as the first, while the database that it wrote holds none of the
 shapes they name: within one OpenROAD session the detailed router keeps the
 design that its first call read (top-route-13, `runs/top-route-13.rst`). Each
-later round now runs in a session of its own; that run (top-route-13b) was in
-its eco stage at the session's end, and no top built by the current flow has
-reached sign-off.
+later round, and a route's restart after DRT-1231, now runs in a session of
+its own; that run (top-route-13c) was in its eco stage at the session's end,
+and no top built by the current flow has reached sign-off.
 
 ## RTL freeze
 
@@ -201,8 +201,11 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   database holds the two nets on two tracks of their new column and none of
   the markers' shapes: the router, within one session, does not see wires
   taken from the database after its first call. Each later round now runs in
-  a session of its own (8d17dcb); with it the eco stage was routing again at
-  the session's end (top-route-13b). No sign-off figure exists for either, and
+  a session of its own (8d17dcb), and so does a restart after DRT-1231
+  (337d423; top-route-13b's restart in one session began at 1,030 markers
+  where its round had begun at 742); with both the eco stage was routing
+  again at the session's end (top-route-13c). No sign-off figure exists for
+  any of them, and
   the flow as committed has not yet given a top that closes on a clean
   rebuild. The pins' placement under the straps, the cause of the detours, is
   not changed (`runs/top-route-12.rst`, `runs/top-route-13.rst`).
