@@ -646,7 +646,8 @@ taps, macros apart.
      - not measured
      - not measured
      - CUGR 13, 24 (top-route-12's)
-     - not measured
+     - eco round 1 10 markers (4,002, 508, 412, 10), as top-route-13; round 2 in a session of
+       its own running
      - not measured
      - not measured
      - not measured

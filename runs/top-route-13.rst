@@ -119,8 +119,10 @@ and the route starts again in a session of its own, at most five times. The pin 
 error or, when that gives only the code, from the stage's log; seen by script to take the net of
 ``u_sequencer/commit_data[181]$_DFF_P_/SE`` on a DRT-1231 error and to stop on any other error.
 The droute stage keeps ``eco_detailed_route``, whose change would run its 94-minute route again.
-top-route-13c, the eco stage at 337d423 on the same droute database, began at 05:55 UTC and was
-running at the session's end.
+top-route-13c, the eco stage at 337d423 on the same droute database, began at 05:55 UTC; its
+round 1 repeated top-route-13's (4,002, 508, 412, 10 markers), round 2 moved ``net12301`` and
+``net12302`` to the column at 127.68 um and took 346 nets' wires as before, and it was running at
+the session's end.
 
 ir-retry-3
 ----------
