@@ -351,12 +351,24 @@ proc drop_marker_wires {block report} {
   return [expr {$count + $near}]
 }
 
-# One detailed route in this session, of at most eco_route_passes passes (and never more than
+# Passes of each route of route_clean: all that the level's DROUTE_END_ITER allows (the router
+# stops early once no marker is left), where the droute stage's rounds stop at eco_route_passes.
+# A route in a session of its own reroutes the whole die in its first passes, whatever the
+# database already holds: top-route-13c's eco stage left 10 markers after its first route's four
+# passes (20, 21, 6 and 4.5 minutes on 14 threads), and its second round, in a new session,
+# began at 742 after its first pass (25 minutes); a route of the first round's database in a new
+# session with nothing taken stood at 227 markers 70% into its first pass (diagnostic run of the
+# fourteenth pass, 8 threads). The passes after the fourth, in the first session, work only
+# round the markers left. The fifth pass of top-route-11's droute held one worker for 45 minutes
+# with 61 markers left; a stage that stalls so is stopped by hand and recorded.
+set ::route_clean_passes [expr {$::env(DROUTE_END_ITER) + 1}]
+
+# One detailed route in this session, of at most route_clean_passes passes (and never more than
 # the level's DROUTE_END_ITER allows). Returns its markers, or -1 when the router stopped on
 # DRT-1231 (a pin without an access point), after the pin's net has lost its wires; the database
 # then holds the wires from before the route.
 proc route_once {block stage report} {
-  set last_pass [expr {min($::eco_route_passes - 1, $::env(DROUTE_END_ITER))}]
+  set last_pass [expr {min($::route_clean_passes - 1, $::env(DROUTE_END_ITER))}]
   if {![catch {detailed_route -output_drc $report -droute_end_iter $last_pass -verbose 1} message]} {
     return [eco_markers $report]
   }
@@ -447,7 +459,7 @@ proc route_clean {block stage report rounds} {
     set ::env(ROUND_DB) $::env(STAGE_OUT)
     set ::env(ROUND_REPORT) $report
     set ::env(ROUND_STAGE) $stage
-    set ::env(ROUND_PASSES) $::eco_route_passes
+    set ::env(ROUND_PASSES) $::route_clean_passes
     set result $::env(STAGE_OUT).markers
     file delete $result
     exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \

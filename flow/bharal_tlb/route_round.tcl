@@ -22,7 +22,7 @@ if {!$::env(ROUND_RESTART)} {
   set dropped [drop_marker_wires $block $::env(ROUND_REPORT)]
   puts "flow: $dropped nets in and beside the markers lose their wires"
 }
-set ::eco_route_passes $::env(ROUND_PASSES)
+set ::route_clean_passes $::env(ROUND_PASSES)
 set markers [route_once $block $::env(ROUND_STAGE) $::env(ROUND_REPORT)]
 if {$markers >= 0 && ![design_is_routed]} {
   error "design has unrouted nets"
