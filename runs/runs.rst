@@ -641,13 +641,13 @@ taps, macros apart.
    * - `top-route-13c <top-route-13.rst>`_
      - 337d423 (a DRT-1231 restart in a session of its own), on top-route-12's droute stage
      - top
-     - eco stage (running at the session's end)
+     - eco stage (stopped by the session's end in its round 2; no stage output kept)
      - not measured
      - not measured
      - not measured
      - CUGR 13, 24 (top-route-12's)
      - eco round 1 10 markers (4,002, 508, 412, 10), as top-route-13; round 2 in a session of
-       its own running
+       its own not finished
      - not measured
      - not measured
      - not measured
@@ -672,6 +672,30 @@ taps, macros apart.
      - not measured
      - not measured
      - not measured
+     - not measured
+     - not measured
+     - not measured
+   * - `check-drc-14 <top-route-14.rst>`_
+     - the layouts of top-route-8 (final) and top-route-13c (droute, eco round 1)
+     - top
+     - the detailed router's own DRC alone (diagnostic)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - 262 markers, 0 shorts (top-route-8); 302, 0 (droute); 308, 4 (eco round 1)
+     - not measured
+     - not measured
+     - not measured
+   * - `top-route-14 <top-route-14.rst>`_
+     - 1088486 (up to seven passes in the first session), on top-route-12's droute stage
+     - top
+     - hold_trim (running)
+     - not measured
+     - not measured
+     - not measured
+     - CUGR 13, 24 (top-route-12's)
+     - eco 0 markers (4,002, 508, 412, 10, 4, 2, 0)
      - not measured
      - not measured
      - not measured
