@@ -676,14 +676,16 @@ taps, macros apart.
      - not measured
      - not measured
    * - `check-drc-14 <top-route-14.rst>`_
-     - the layouts of top-route-8 (final) and top-route-13c (droute, eco round 1)
+     - the layouts of top-route-8 (final), top-route-13c (droute, eco round 1) and top-route-14
+       (eco)
      - top
      - the detailed router's own DRC alone (diagnostic)
      - not measured
      - not measured
      - not measured
      - not measured
-     - 262 markers, 0 shorts (top-route-8); 302, 0 (droute); 308, 4 (eco round 1)
+     - 262 markers, 0 shorts (top-route-8); 302, 0 (droute); 308, 4 (eco round 1); 303, 0
+       (top-route-14's eco)
      - not measured
      - not measured
      - not measured

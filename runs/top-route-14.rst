@@ -42,12 +42,18 @@ that reads the database with the stage's setup, 3 threads; diagnostic runs, not 
      - 45
      - 221, 28
      - 148 s (8 threads)
+   * - top-route-14 ``eco.odb`` (the router's report: 0 markers)
+     - 303
+     - 0
+     - 44
+     - 221, 28
+     - 377 s (2 threads, beside other runs)
 
 On a layout that passed sign-off's drc check this checker reads some 260 markers, nearly all
 end-of-line rules and metal spacing between signal nets, so its total is no pass mark for the
 deck. Its shorts are: the round-1 database holds the two that the router reported
 (``net12301`` with ``net12302`` on M7 over ``u_slice3`` at x = 128.51 um, three boxes, and
-``l2_rsp_data[132]`` with VSS on M4 at x = 119.59 um), and the other two databases none.
+``l2_rsp_data[132]`` with VSS on M4 at x = 119.59 um), and the other three databases none.
 
 A first pass in a new session
 -----------------------------
