@@ -112,6 +112,92 @@ global_route -start_incremental
 source $::env(PROJECT_ROOT)/flow/common/clock_leaves.tcl
 split_clock_leaves $::env(CTS_LEAF_SPAN_UM)
 
+# Clock leaves that the tree builder did not make, which split_clock_leaves leaves alone: the
+# resizer's wire buffers on tck, and the netlist's own inverter for the falling-edge TAP registers.
+# On top-route-14 (top-signoff-14, TT) 21 u_tap/status_shift_q clock pins read 74.7 to 104.5 ps
+# of slew against 60: u_tap/wire12522 and wire12523 (BUFx16f) stood in the channel under
+# u_slice3 (y = 323.5 um) and drove 9 and 7 registers in the channel above it (y = 411 to 415 um)
+# over 124 and 128 um, and wire12521 stood at x = 110.9 um, 70 to 108 um from its 5 registers; and
+# 9 pins behind u_tap/_0713_ (INVx1, 9 registers within 28 um) read 61.1 to 61.7 ps. A buffer
+# whose farthest register lies more than half the leaf span from it moves to its registers' mean
+# (the placer then legalises it) where that at least halves the distance to the farthest one
+# (u_tap/wire12519, whose registers lie on both sides of u_slice3 at 50.5 ps at most, stays),
+# and an inverter of strength 1 or 2 that drives more than 4 clock pins takes strength 3 of its
+# flavour.
+proc mend_other_clock_leaves {span_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {$span_um * $dbu}]
+  set moved 0
+  set sized 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set driver ""
+    set points {}
+    set clock_leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+        set clock_leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] - x y
+      lappend points [list $x $y]
+    }
+    if {!$clock_leaf || $driver eq "" || [llength $points] < 2 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set cell [$driver getInst]
+    set master [$cell getMaster]
+    if {[string match clkbuf_* [$cell getName]]} {
+      continue
+    }
+    if {[regexp {^INVx([12])_(ASAP7_75t_[A-Z]+)$} [$master getName]] && [llength $points] > 4} {
+      regexp {^INVx[12]_(ASAP7_75t_[A-Z]+)$} [$master getName] - flavour
+      set bigger [[ord::get_db] findMaster INVx3_$flavour]
+      if {$bigger eq "NULL"} {
+        error "no INVx3_$flavour for [$cell getName]"
+      }
+      puts "flow: clock leaf [$net getName]: [$cell getName] [$master getName] to INVx3_$flavour ([llength $points] registers)"
+      $cell swapMaster $bigger
+      incr sized
+      continue
+    }
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] bx by
+    set mx [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / [llength $points]}]
+    set my [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / [llength $points]}]
+    set from_buffer 0
+    set from_mean 0
+    foreach p $points {
+      lassign $p x y
+      set from_buffer [expr {max($from_buffer, abs($x - $bx) + abs($y - $by))}]
+      set from_mean [expr {max($from_mean, abs($x - $mx) + abs($y - $my))}]
+    }
+    if {$from_buffer <= $span / 2 || $from_mean > $from_buffer / 2} {
+      continue
+    }
+    set x [expr {int($mx) - [$master getWidth] / 2}]
+    set y [expr {int($my) - [$master getHeight] / 2}]
+    puts [format "flow: clock leaf %s: %s moves from (%.1f, %.1f) to (%.1f, %.1f), farthest register %.1f um then %.1f" \
+      [$net getName] [$cell getName] [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}] \
+      [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$from_buffer / $dbu}] [expr {$from_mean / $dbu}]]
+    $cell setLocation $x $y
+    incr moved
+  }
+  puts "flow: $moved clock leaf buffers moved among their registers, $sized clock leaf inverters sized up"
+  return [expr {$moved + $sized}]
+}
+mend_other_clock_leaves $::env(CTS_LEAF_SPAN_UM)
+
 # Port registers whose clock comes early by more than the port-skew limit less a margin get delay
 # buffers ahead of their clock pin (flow/bharal_tlb/port_registers.tcl). On top-route-6
 # u_bus_stage3/bc_vol_out[2] was clocked 69.8 ps before the mean arrival of the port registers at
@@ -254,6 +340,13 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [$inst getLocation]} {
     dict set moved $name 1
+    continue
+  }
+  # A cell of another size, not only another Vt, has other pins
+  regsub {_ASAP7_75t_[A-Z]+$} [lindex [dict get $cells_before $name] 1] {} size_before
+  regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} size_now
+  if {$size_before ne $size_now} {
+    dict set moved $name 1
   }
 }
 set reroute 0
@@ -332,6 +425,8 @@ foreach inst [$block getInsts] {
 }
 puts "flow: $added cells added, [dict size $moved] placed anew, $reroute nets to route again, and $near nets of the cells beside them"
 global_route -end_incremental
+# Nets that the incremental route sent round the column get corridors (route_markers.tcl)
+straighten_incremental_detours
 
 # The signal nets in the markers that the droute stage left lose their wires and keep their
 # guides, so that a net with a corridor keeps it; one on M7 over a slice moves to an M7 column of

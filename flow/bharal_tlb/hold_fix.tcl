@@ -201,6 +201,8 @@ foreach name [dict keys $moved] {
 set near [eco_destroy_near $block $boxes $moved]
 puts "flow: $added cells added, [dict size $moved] placed anew, $reroute nets to route again, and $near nets of the cells beside them"
 global_route -end_incremental
+# Nets that the incremental route sent round the column get corridors (route_markers.tcl)
+straighten_incremental_detours
 
 set markers [route_clean $block hold_fix $::env(BUILD_DIR)/hold_fix_drc.rpt 2]
 puts "flow: $markers router markers left"

@@ -147,6 +147,8 @@ foreach net [$block getNets] {
 set near [eco_destroy_near $block $removed_boxes [dict create]]
 puts "flow: $reroute nets to route again, and $near nets of the cells beside the removed ones"
 global_route -end_incremental
+# Nets that the incremental route sent round the column get corridors (route_markers.tcl)
+straighten_incremental_detours
 
 set markers [route_clean $block hold_trim $::env(BUILD_DIR)/hold_trim_drc.rpt 2]
 puts "flow: $markers router markers left"

@@ -17,6 +17,25 @@
 
 source [file join [file dirname [info script]] detours.tcl]
 
+# After an incremental global route (eco, hold_trim, hold_fix): the stock router sends new nets
+# that cross a slice round the column on M2 and M3, as it did in top-trial-5 and as the groute
+# and reroute stages prevent with corridors (detours.tcl). On top-route-14 the eco stage's route
+# took u_arbiter/net16035 (a new hold cell's output to u_arbiter/_1481_, over u_slice2) to 328 um
+# on M1 to M3 for a pin box 1.3 x 88 um, and u_arbiter/net10026 from 88.6 um over u_slice1 on M7
+# to 337.5 um; hold_trim's took slice_mreq_addr[127], [128] and [132] (u_slice3 to
+# u_return_stage1) from about 103 um to 293 to 309 um. Sign-off then read setup -175.1 ps at SS
+# (l2_req_ready through u_arbiter/net10026) and 1.06 ns of slew on u_arbiter/_1481_/A. Each such
+# net gets a corridor over its pins as in the reroute stage, and none may be left.
+proc straighten_incremental_detours {} {
+  guide_detours $::env(GRT_DETOUR_LIMIT_UM) 20
+  set count [straighten_detours $::env(GRT_DETOUR_LIMIT_UM) $::env(GRT_CORRIDOR_UM)]
+  set left [guide_detours $::env(GRT_DETOUR_LIMIT_UM) 5]
+  if {$left > 0} {
+    error "$left nets still leave their pins' box by more than $::env(GRT_DETOUR_LIMIT_UM) um"
+  }
+  return $count
+}
+
 # Tracks that a marker net's new column keeps free beyond the nets that the guides put there: a
 # gcell column (0.57 um) holds 8 or 9 M7 tracks
 set ::reguide_spare_tracks 3
