@@ -692,12 +692,25 @@ taps, macros apart.
    * - `top-route-14 <top-route-14.rst>`_
      - 1088486 (up to seven passes in the first session), on top-route-12's droute stage
      - top
-     - hold_trim (running)
+     - gds; sign-off top-signoff-14: FAIL (slack, clocks, electrical; ir open)
+     - -175.1 (SS, detoured nets)
+     - 1.463 (SS)
+     - +7.8 (FF)
+     - CUGR 13, 24 (top-route-12's)
+     - eco 0 markers (4,002, 508, 412, 10, 4, 2, 0); hold_trim 0 (2,812, 309, 230, 1, 0);
+       sign-off drc passed
+     - 23,466
+     - 3,466.5 (hold cells 7.80%, cell-mix-14)
+     - 85.0%
+   * - `top-route-15 <top-route-14.rst>`_
+     - 4f01867 (corridors after incremental routes, tck leaves), on top-route-12's droute stage
+     - top
+     - eco (running)
      - not measured
      - not measured
      - not measured
      - CUGR 13, 24 (top-route-12's)
-     - eco 0 markers (4,002, 508, 412, 10, 4, 2, 0)
+     - not measured
      - not measured
      - not measured
      - not measured

@@ -85,3 +85,71 @@ passes (4,002, 508, 412, 10 markers). The fifth to seventh passes, in the same s
 8 s and 59 s and left 4, 2 and 0 markers: the stage ended at 09:00 UTC with no marker and no
 later round. hold_swap followed (45 s: 1 ``tck`` driver to SLVT, inputs held 10.2 ps earlier, then
 as constrained).
+
+hold_trim (68 minutes) removed 736 of the top's hold cells (75.1 um2) with every flat session
+keeping 10 ps through them (worst flat hold 5.3 ps at FF and 10.7 to 14.2 ps at SS, as before);
+its route on 14 threads left 2,812, 309, 230, 1 and 0 markers. hold_fix found no register pin
+under 3 ps of hold and routed nothing; final and gds followed. Every stage up to gds reads "up to
+date" against 1088486 (a stage-by-stage comparison of the input hashes, slice included, with
+the stage runner stopped before it runs anything).
+
+Sign-off of top-route-14 (top-signoff-14)
+-----------------------------------------
+
+``signoff run signoff/bharal_tlb.toml -j 12 --record`` (signoff 1.6d, 10:01 to 11:04 UTC, the
+eco stage of top-route-15 beside it from 10:39): SIGNOFF FAIL, 25 checks passed; failed slack,
+clocks and electrical; ir open (its ``tool:`` row, 3.4814% and 3.4587%). DRC (3 of 3 items,
+3,102 s), LVS, routing, the macros, power (490.4 mW, an estimate) and the rest passed; hold
++7.8 ps at FF, +14.2 ps at TT, +15.8 ps at SS in every mode. The own checks on the same layout:
+cell-mix (cell-mix-14) 7.80% hold cells at the top (2,721 cells, 270.4 um2) and 3.61% in the
+slice, SLVT 13.3% of area and 18.9% of cells at the top; utilization, both floorplan checks, the
+bump map, scan shift at both levels, bist-gate (both final netlists) and xcheck passed.
+check-flat was not run.
+
+The misses, read from the reports and the databases (scripts in a diagnostic folder, not
+committed):
+
+- Setup -175.1 ps at SS (92 endpoints, 1.463 ns in all; -50.9 ps at TT), ``l2_req_ready``
+  through ``u_arbiter/place10028`` (25.4 fF) and the hold cell ``u_arbiter/hold16065`` (295 ps)
+  into ``u_arbiter/slot_valid_q[0]``. The net ``u_arbiter/net10026`` from place10028 (channel
+  below ``u_slice1``) to hold16065 (channel above it) had 88.6 um of wire on M7 over the slice in
+  the droute database and 337.5 um in the eco database: its new guides ran on M1 to M3 only, out
+  to x = 4 um and round the slice.
+- Slew up to 1.062 ns at SS on ``u_arbiter/_1481_/A`` and 36.4 fF on ``u_arbiter/hold16037/Y``
+  against 23.04: hold16037, a hold cell of the eco stage, drives ``u_arbiter/net16035`` over
+  ``u_slice2``, 328.3 um on M1 to M3 for a pin box 1.3 x 88 um.
+- Slew 0.70 ns at TT on ``u_return_stage1/mreq_addr_out[57]/D``: hold_trim's removals left
+  ``slice_mreq_addr[127]``, ``[128]`` and ``[132]`` (``u_slice3`` to ``u_return_stage1``) with
+  guides round the column, 293 to 309 um of wire where the droute database had about 103 um.
+  The incremental global route of the eco and hold_trim stages is the stock router's, which
+  sends a net that crosses a slice round the column, as it did in top-trial-5; only the groute
+  and reroute stages gave such nets corridors.
+- Clock-pin slew at TT up to 104.5 ps against 60 on 30 ``u_tap`` pins: 21 ``status_shift_q``
+  registers behind the resizer's wire buffers ``u_tap/wire12521``, ``wire12522`` and
+  ``wire12523`` (BUFx16f), which stood 70 to 116 um from their registers (two in the channel under
+  ``u_slice3`` for registers in the channel above it), and 9 falling-edge TAP registers behind
+  ``u_tap/_0713_`` (INVx1) at 61.1 to 61.7 ps. These buffers come from the top's repair stage
+  (the same in top-route-12 and -13); top-route-8's tree passed.
+
+Changes for top-route-15 (4f01867)
+----------------------------------
+
+- After the incremental global route of the eco, hold_trim and hold_fix stages, nets that leave
+  their pins' box by more than 20 um get the reroute stage's corridors
+  (``straighten_incremental_detours``, ``flow/bharal_tlb/route_markers.tcl``), and a net left
+  so is an error. On top-route-14's final database it found exactly the five nets above and left
+  none; with the straightening stubbed out and one net's guide sent round the column, it failed
+  as it must (diagnostic run).
+- In the eco stage, a clock leaf behind a buffer that is not the tree builder's moves its buffer
+  to its registers' mean where that at least halves the distance to the farthest one, and an
+  inverter of strength 1 or 2 that drives more than 4 clock pins takes strength 3 of its flavour
+  (``mend_other_clock_leaves``, ``flow/bharal_tlb/eco.tcl``). On top-route-14's final database
+  it moved the five wire buffers of ``u_tap``'s status and TAP leaves and sized ``u_tap/_0713_``;
+  ``u_tap/wire12519`` (registers on both sides of ``u_slice3``, 50.5 ps at most) stays.
+- A cell whose size, not only its Vt, changed in the eco stage has its nets routed again.
+
+top-route-15 (the eco stage at 4f01867 on the same droute database) began at 10:39 UTC. Its eco
+stage moved the five buffers and sized the inverter as above, and after its incremental route
+gave 9 nets corridors (``u_arbiter/net10026``, ``u_arbiter/net16035``, three nets to
+``u_slice3``'s ``mreq_addr`` pins and four ``tck`` leaf nets to the moved buffers), leaving none.
+
