@@ -151,5 +151,23 @@ Changes for top-route-15 (4f01867)
 top-route-15 (the eco stage at 4f01867 on the same droute database) began at 10:39 UTC. Its eco
 stage moved the five buffers and sized the inverter as above, and after its incremental route
 gave 9 nets corridors (``u_arbiter/net10026``, ``u_arbiter/net16035``, three nets to
-``u_slice3``'s ``mreq_addr`` pins and four ``tck`` leaf nets to the moved buffers), leaving none.
+``u_slice3``'s ``mreq_addr`` pins and four ``tck`` leaf nets to the moved buffers), leaving none. Its route's passes left 4,078, 544,
+444, 17, 4, 2 and 0 markers; the fifth pass held one worker for 22.8 minutes (23 minutes of CPU
+in all, the process at 21.3 GB at its peak), the others took minutes, and the stage ended with
+no marker at 12:10 UTC. hold_swap (68 s) then read -84.2 ps of setup and +5.0 ps of hold in its
+own session.
+
+The port registers' delay cells
+-------------------------------
+
+Diagnostic timing of top-route-14's final database (OpenROAD's timer with sign-off's extracted
+wires, the SDC in functional mode, one corner a session; not a sign-off run) over the 256
+``u_broadcast/response_data_q`` D pins: the eco stage had put an HB2xp67 ahead of 243 of them,
+each behind the two HB4xp67 of the repair stage on the ``l2_rsp_data`` inputs. It adds about
+74 ps at SS and 27 ps at FF. 59 of those pins missed setup at SS (down to -51.8 ps here, -50.0 ps
+in sign-off); with the cell charged its 74 ps, 119 of the 243 cells would not have gone in, and
+20 of those pins would then miss hold at FF by up to 3.4 ps. The eco stage (and hold_fix) had
+charged each cell 30 ps. On top-route-15's eco database the same timing read -75.3 ps at SS on
+``u_broadcast/response_data_q[152]`` (``l2_rsp_data[152]`` through both HB4xp67, a BUFx4 and
+the eco's HB2xp67).
 

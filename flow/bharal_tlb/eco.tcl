@@ -268,10 +268,18 @@ set_dont_use [get_lib_cells */HB*xp67*]
 # (RSZ-0064, 113 cells for 331 endpoints) with the l2_rsp_data inputs into
 # u_broadcast/response_data_q unrepaired, whose setup slack at SS was 145.9 ps, and sign-off read
 # them at -5.4 ps (SS) to -8.2 ps (FF) (top-signoff-8).
-set hold_cell HB2xp67_ASAP7_75t_R
-set delay_master [[ord::get_db] findMaster $hold_cell]
-if {$delay_master eq "NULL"} {
-  error "no cell $hold_cell"
+#
+# Each delay cell is charged its delay at SS against the setup slack: HB2xp67 added 73.6 to 74.1 ps
+# ahead of the response_data_q registers (top-signoff-14), where 30 ps had been allowed, and left
+# 59 of them under zero setup slack, down to -50.0 ps (u_broadcast/response_data_q[152]); at FF it
+# added about 27 ps, and 20 of those endpoints would have missed hold by up to 3.4 ps without it
+# (diagnostic timing of top-route-14's final database with sign-off's extracted wires). Where
+# setup leaves less room than HB2xp67 takes, a BUFx2 serves (about 45 ps at SS and 10 ps at FF).
+set delay_cells {HB2xp67_ASAP7_75t_R 80 BUFx2_ASAP7_75t_R 50}
+foreach {cell_name allowance} $delay_cells {
+  if {[[ord::get_db] findMaster $cell_name] eq "NULL"} {
+    error "no cell $cell_name"
+  }
 }
 set hold_cells 0
 for {set round 0} {$round < 3} {incr round} {
@@ -283,17 +291,27 @@ for {set round 0} {$round < 3} {incr round} {
     if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
       continue
     }
-    # The delay cell adds up to about 30 ps at SS
-    if {[get_property $pin slack_max] < $::env(ECO_MARGIN_PS) + 30} {
+    set room [expr {[get_property $pin slack_max] - $::env(ECO_MARGIN_PS)}]
+    set chosen ""
+    foreach {cell_name allowance} $delay_cells {
+      if {$room >= $allowance} {
+        set chosen $cell_name
+        break
+      }
+    }
+    if {$chosen eq ""} {
       continue
     }
-    dict set endpoints [get_full_name $pin] [list $inst [$inst findITerm [get_property $pin lib_pin_name]]]
+    dict set endpoints [get_full_name $pin] [list $inst [$inst findITerm [get_property $pin lib_pin_name]] $chosen]
   }
   if {[dict size $endpoints] == 0} {
     break
   }
+  set kinds [dict create]
   dict for {name item} $endpoints {
-    lassign $item inst iterm
+    lassign $item inst iterm chosen
+    dict incr kinds $chosen
+    set delay_master [[ord::get_db] findMaster $chosen]
     set net [$iterm getNet]
     lassign [$inst getLocation] x y
     set cell [odb::dbInst_create $block $delay_master eco_hold_$hold_cells]
@@ -306,7 +324,7 @@ for {set round 0} {$round < 3} {incr round} {
     $cell setPlacementStatus PLACED
     incr hold_cells
   }
-  puts "flow: round $round, [dict size $endpoints] endpoints under zero hold slack given a delay cell"
+  puts "flow: round $round, [dict size $endpoints] endpoints under zero hold slack given a delay cell ($kinds)"
 }
 global_connect
 puts "flow: $hold_cells delay cells ahead of endpoints"

@@ -89,10 +89,13 @@ foreach inst [$block getInsts] {
     [$inst getPlacementStatus]]
 }
 
-set hold_cell HB2xp67_ASAP7_75t_R
-set delay_master [[ord::get_db] findMaster $hold_cell]
-if {$delay_master eq "NULL"} {
-  error "no cell $hold_cell"
+# Each delay cell is charged its delay at SS against the setup slack, as in the eco stage
+# (flow/bharal_tlb/eco.tcl): HB2xp67 about 74 ps, BUFx2 about 45 ps
+set delay_cells {HB2xp67_ASAP7_75t_R 80 BUFx2_ASAP7_75t_R 50}
+foreach {cell_name allowance} $delay_cells {
+  if {[[ord::get_db] findMaster $cell_name] eq "NULL"} {
+    error "no cell $cell_name"
+  }
 }
 set margin 3.0
 set hold_cells 0
@@ -104,12 +107,19 @@ foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint
   if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
     continue
   }
-  # The delay cell adds up to about 30 ps at SS
-  if {[get_property $pin slack_max] < $::env(ECO_MARGIN_PS) + 30} {
+  set room [expr {[get_property $pin slack_max] - $::env(ECO_MARGIN_PS)}]
+  set chosen ""
+  foreach {cell_name allowance} $delay_cells {
+    if {$room >= $allowance} {
+      set chosen $cell_name
+      break
+    }
+  }
+  if {$chosen eq ""} {
     puts "flow: [get_full_name $pin] under $margin ps of hold, but setup leaves no room"
     continue
   }
-  dict set endpoints [get_full_name $pin] [list $inst [$inst findITerm [get_property $pin lib_pin_name]]]
+  dict set endpoints [get_full_name $pin] [list $inst [$inst findITerm [get_property $pin lib_pin_name]] $chosen]
 }
 # With no pin to mend the database stays as it came: the detailed router otherwise works over the
 # whole die however small the change (70 minutes on 8 threads for no cell in release-try-3)
@@ -120,7 +130,8 @@ if {[dict size $endpoints] == 0} {
 }
 global_route -start_incremental
 dict for {name item} $endpoints {
-  lassign $item inst iterm
+  lassign $item inst iterm hold_cell
+  set delay_master [[ord::get_db] findMaster $hold_cell]
   set net [$iterm getNet]
   lassign [$inst getLocation] x y
   set cell [odb::dbInst_create $block $delay_master hold_fix_$hold_cells]
