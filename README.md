@@ -51,14 +51,22 @@ groute stage now obstructs those gaps and the corridors of detoured nets put
 their M7 guide in a gcell column of its own clear of the straps; the eco,
 hold_trim and hold_fix stages take the wires of the nets in the markers
 between routing rounds. With that the droute stage ends at 2 markers
-(top-route-12, `runs/top-route-12.rst`). Its eco stage's later rounds, with
-the markers' nets moved to M7 columns of their own, reported the same 10
-markers as the first, while the database that it wrote holds none of the
-shapes they name: within one OpenROAD session the detailed router keeps the
-design that its first call read (top-route-13, `runs/top-route-13.rst`). Each
-later round, and a route's restart after DRT-1231, now runs in a session of
-its own; that run (top-route-13c) was in its eco stage at the session's end,
-and no top built by the current flow has reached sign-off.
+(top-route-12, `runs/top-route-12.rst`). Its eco stage's later rounds reported the
+same markers as the first while the database that it wrote held none of
+them: within one OpenROAD session the detailed router keeps the design that
+its first call read (top-route-13, `runs/top-route-13.rst`), and a route in a
+new session starts again over the whole die. The eco, hold_trim and hold_fix
+stages now run up to seven passes in their first session, which ended
+top-route-14's eco stage and its hold_trim stage with no marker. top-route-14
+is the first top that the committed flow (1088486) has built to GDS since the
+release: sign-off (top-signoff-14) passes DRC, LVS, routing and the rest, and
+its hold cells are 7.80% of the top's cell area (cell-mix-14), but it fails
+setup (-175.1 ps at SS), electrical and clock-pin slew: the stock incremental
+global route of the late stages sent five new or changed nets round the
+column (293 to 338 um of wire each), and three resizer wire buffers on `tck`
+stood far from their registers (`runs/top-route-14.rst`). Those nets now get
+corridors and those leaves are mended (4f01867); top-route-15, built so, is
+described in the same record.
 
 ## RTL freeze
 
@@ -121,8 +129,8 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 
 - Top IR drop: sign-off reads 3.48% on VDD and 3.46% on VSS against 1.8%,
   because it hands each slice's current to the centre of its pin shapes
-  (`tool:` row; tried again with signoff 1.6d in ir-retry-1 and ir-retry-2,
-  unchanged).
+  (`tool:` row; tried again with signoff 1.6d in ir-retry-1 to -3 and on
+  top-route-14's layout in top-signoff-14, 3.4814% and 3.4587%, unchanged).
   `make ir-spread`, with the current spread over the slice's pins and the core
   grid stopped 0.5 um from the slices, reads 1.189% on VDD and 1.305% on VSS
   on top-signoff-10 (top-route-6 read 2.863% on VSS at the top row of each
@@ -145,9 +153,12 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   margin through them, but its detailed route, sent over the whole die again by
   a DRT-1231 retry, ended with 298 markers (clock nets against the rails), and
   the run stopped in hold_fix with the session. Sign-off and the own checks did
-  not run on it, so the recorded final top is still top-route-8's layout, which
-  the flow as committed would no longer rebuild unchanged. The miss stands in
-  `signoff/pending` as the project's own row `cell-mix:bharal_tlb:hold`.
+  not run on it. On top-route-14, built by the committed flow, the stage
+  removed 736 cells (75.1 um2) and its route ended clean: the check reads
+  7.80% (2,721 cells, 270.4 um2, cell-mix-14), within 8%, but that layout
+  fails sign-off on setup and slew (see above), so the recorded final top is
+  still top-route-8's layout and the miss stands in `signoff/pending` as the
+  project's own row `cell-mix:bharal_tlb:hold`.
 - Top global routing: every run with the clock stage of 1fd55de logs GRT-0304
   during the repairs on global routes (a guide that no longer covers a pin) and
   reads garbage slack there (-864 ps on `u_slice7/rst_n`); the next stage's
@@ -157,8 +168,13 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   not found. CUGR's wire overflow is 50 (89 in the second route) on
   top-route-8, 13 (22) on top-route-11; not zero.
 - Top delay cells: the ECO's `HB2xp67` cells ahead of the `l2_rsp_data`
-  registers took their setup slack at SS from 145.9 ps to 8.2 ps, far more
-  than the 30 ps the ECO allows for one cell; setup still meets.
+  registers add about 74 ps at SS where the ECO allowed 30: on top-route-8
+  setup there fell from 145.9 ps to 8.2 ps, and on top-route-14 59
+  `response_data_q` pins missed setup, down to -50.0 ps (top-signoff-14).
+  03ea666 charges each cell its delay (80 ps for HB2xp67, else a BUFx2 at
+  50 ps); on top-route-15's droute database the eco's session then put in 61
+  cells instead of 252, with setup +5.5 ps and hold -8.5 ps against inputs
+  held 30 ps early. Not yet built to GDS or signed off.
 - Flat timing of the unit (`make check-flat` on the final layouts of
   top-route-8 and slice-route-8, check-flat-10) passes all 10 sessions: setup
   +11.9 ps at SS and hold +3.7 ps at SS and +2.6 ps at FF in the functional
@@ -204,10 +220,10 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   a session of its own (8d17dcb), and so does a restart after DRT-1231
   (337d423; top-route-13b's restart in one session began at 1,030 markers
   where its round had begun at 742); with both the eco stage was routing
-  again at the session's end (top-route-13c). No sign-off figure exists for
-  any of them, and
-  the flow as committed has not yet given a top that closes on a clean
-  rebuild. The pins' placement under the straps, the cause of the detours, is
+  again at the session's end (top-route-13c). With up to seven passes in the
+  first session the eco stage of top-route-14 ended clean (10, 4, 2, 0 after
+  the fourth pass); that top reached sign-off and failed it as above. The flow
+  as committed has not yet given a top that closes on a clean rebuild. The pins' placement under the straps, the cause of the detours, is
   not changed (`runs/top-route-12.rst`, `runs/top-route-13.rst`).
 
 ## Documents
