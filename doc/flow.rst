@@ -529,6 +529,20 @@ session of its own as well, from the database as it was before that route, with 
 wires taken: top-route-13b's restart in the same session began at 1,030 markers where the route
 had begun at 742. The droute stage's rounds still run in its one session.
 
+A route in a session of its own starts again over the whole die whatever the database holds
+(742 markers after the first pass of top-route-13b's second round), so the eco, hold_trim and
+hold_fix stages run as many passes in their first session as ``DROUTE_END_ITER`` allows (seven;
+the router stops once none is left), where the passes after the fourth work only round the
+markers left: top-route-14's eco stage went 4,002, 508, 412, 10, 4, 2, 0. One such pass can still
+hold a worker for a long time (22.8 minutes on top-route-15's fifth pass).
+
+After the incremental global route of those three stages, nets that leave their pins' box by
+more than ``GRT_DETOUR_LIMIT_UM`` get the reroute stage's corridors
+(``straighten_incremental_detours``), and a net left so stops the stage: the stock incremental
+router sent five nets that cross a slice round the column on top-route-14 (293 to 338 um of wire
+where about 90 to 100 um serve), and sign-off read -175.1 ps of setup and 1.06 ns of slew on
+them (top-signoff-14).
+
 The eco stage times the routed database on its extracted wires, in the functional mode, as
 sign-off does. The extraction runs in an OpenROAD session of its own, because
 ``extract_parasitics`` drops the router's patches from the database that it runs on. At the
@@ -536,7 +550,10 @@ slice it only swaps Vt flavors, which share their layout: cells of paths under 6
 slack to SLVT, one cell of each path under 6 ps of hold slack one flavor slower while setup still
 holds, and leaf clock buffers whose registers see more than 80 ps of slew to SLVT. At the top
 (``flow/bharal_tlb/eco.tcl``) it also applies the clock stage's leaf rules to the built tree
-(a narrow leaf whose buffer stands apart moves among its registers), puts delay buffers ahead of
+(a narrow leaf whose buffer stands apart moves among its registers), moves a clock leaf's buffer
+that is not the tree builder's (the resizer's wire buffers on ``tck``) to its registers' mean where
+that at least halves the distance to the farthest one, gives the TAP's falling-edge inverter
+strength 3 where it drives more than four clock pins, puts delay buffers ahead of
 any port register clocked more than the port-skew limit less 10 ps before the mean, swaps the
 test control register's fan-out to SLVT, and repairs hold with the HB delay cells, with the
 inputs held ``INPUT_HOLD_PS`` earlier as before routing. Flat timing of the unit reads a further
@@ -547,8 +564,11 @@ that.
 The ECO's hold repair (``repair_timing -hold``) stopped at -20.2 ps in its own view on
 top-route-8 (RSZ-0064), with the ``l2_rsp_data`` inputs into ``u_broadcast/response_data_q``
 unrepaired although their setup slack was 145.9 ps; sign-off then read -5.4 to -8.2 ps on them
-(top-signoff-8). Up to three rounds now put an ``HB2xp67`` cell ahead of each register pin that
-the repair leaves under zero slack, where setup leaves 36 ps for it.
+(top-signoff-8). Up to three rounds now put a delay cell ahead of each register pin that the
+repair leaves under zero slack: an ``HB2xp67`` where setup leaves ``ECO_MARGIN_PS`` and 80 ps,
+else a ``BUFx2`` where it leaves that and 50 ps. The HB2xp67 adds about 74 ps at SS; with 30 ps
+allowed for it, top-route-14 missed setup on 59 ``response_data_q`` pins by up to 50.0 ps
+(top-signoff-14). ``hold_fix`` charges its cells the same way.
 
 Two short stages follow the top's eco stage. ``hold_swap`` (``flow/bharal_tlb/hold_swap.tcl``)
 finds each corner's reference register for the inputs as sign-off picks it, with that corner
