@@ -705,12 +705,12 @@ taps, macros apart.
    * - `top-route-15 <top-route-14.rst>`_
      - 4f01867 (corridors after incremental routes, tck leaves), on top-route-12's droute stage
      - top
-     - eco (running)
+     - hold_trim (running)
      - not measured
      - not measured
      - not measured
      - CUGR 13, 24 (top-route-12's)
-     - not measured
+     - eco 0 markers (4,078, 544, 444, 17, 4, 2, 0)
      - not measured
      - not measured
      - not measured
