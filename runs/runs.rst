@@ -705,12 +705,12 @@ taps, macros apart.
    * - `top-route-15 <top-route-14.rst>`_
      - 4f01867 (corridors after incremental routes, tck leaves), on top-route-12's droute stage
      - top
-     - hold_trim (running)
+     - gds; sign-off top-signoff-15 running
      - not measured
      - not measured
      - not measured
      - CUGR 13, 24 (top-route-12's)
-     - eco 0 markers (4,078, 544, 444, 17, 4, 2, 0)
+     - eco 0 markers (4,078, 544, 444, 17, 4, 2, 0); hold_trim 0 (2,594, 319, 243, 2, 0)
      - not measured
-     - not measured
+     - hold cells 7.86% (cell-mix-15)
      - not measured

@@ -171,3 +171,12 @@ charged each cell 30 ps. On top-route-15's eco database the same timing read -75
 ``u_broadcast/response_data_q[152]`` (``l2_rsp_data[152]`` through both HB4xp67, a BUFx4 and
 the eco's HB2xp67).
 
+top-route-15 after the eco stage
+--------------------------------
+
+hold_trim removed 712 hold cells (72.6 um2; worst flat hold 5.0 ps at FF and 10.7 to 13.9 ps at
+SS in every mode, 10.2 ps at least through the removed cells); its incremental route sent no net
+round the column, and its route left 2,594, 319, 243, 2 and 0 markers. hold_fix found no register
+pin under 3 ps of hold and routed nothing; final and gds followed at 13:38 UTC. cell-mix-15: top
+hold cells 7.86% (2,745 cells, 272.8 um2), SLVT 13.3% of area and 18.9% of cells; slice as before.
+
