@@ -705,12 +705,13 @@ taps, macros apart.
    * - `top-route-15 <top-route-14.rst>`_
      - 4f01867 (corridors after incremental routes, tck leaves), on top-route-12's droute stage
      - top
-     - gds; sign-off top-signoff-15 running
-     - not measured
-     - not measured
-     - not measured
+     - gds; sign-off top-signoff-15: FAIL (slack only; ir open)
+     - -52.0 (SS, l2_rsp_data port paths)
+     - 1.326 (SS)
+     - +5.1 (FF)
      - CUGR 13, 24 (top-route-12's)
-     - eco 0 markers (4,078, 544, 444, 17, 4, 2, 0); hold_trim 0 (2,594, 319, 243, 2, 0)
-     - not measured
-     - hold cells 7.86% (cell-mix-15)
-     - not measured
+     - eco 0 markers (4,078, 544, 444, 17, 4, 2, 0); hold_trim 0 (2,594, 319, 243, 2, 0);
+       sign-off drc passed
+     - 23,490
+     - 3,469.0 (hold cells 7.86%, cell-mix-15)
+     - 85.0%

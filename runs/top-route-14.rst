@@ -180,3 +180,29 @@ round the column, and its route left 2,594, 319, 243, 2 and 0 markers. hold_fix 
 pin under 3 ps of hold and routed nothing; final and gds followed at 13:38 UTC. cell-mix-15: top
 hold cells 7.86% (2,745 cells, 272.8 um2), SLVT 13.3% of area and 18.9% of cells; slice as before.
 
+Sign-off of top-route-15 (top-signoff-15)
+-----------------------------------------
+
+``signoff run signoff/bharal_tlb.toml -j 14 --record`` (signoff 1.6d, 13:39 to 14:27 UTC):
+SIGNOFF FAIL, 27 checks passed; failed slack; ir open (its ``tool:`` row, 3.4814% on VDD and
+3.4587% on VSS, unchanged). Electrical, clocks (clock-pin slew 50.3 ps at TT at most, port skew
+66.4 ps), DRC (3 of 3 items, 2,434 s), LVS, routing, the macros and the rest passed. Setup
+-52.0 ps at SS in the func, bist and jtag modes (98 endpoints, 1.326 ns in all), worst from
+``l2_rsp_data[148]`` into ``u_broadcast/response_data_q[148]``, then ``[150]``, ``[144]``,
+``[169]``, ``[139]``: the port paths that the eco's HB2xp67 cells took under zero, which 03ea666
+changes; setup +100.8 ps at TT and +176.5 ps at FF; hold +13.5 ps at SS, +12.4 ps at TT and
++5.1 ps at FF; 490.4 mW (an estimate). Own checks on the layout: cell-mix-15 7.86% hold cells,
+utilization, the top's floorplan, the bump map, scan shift at the top, bist-gate on both final
+netlists and xcheck passed; check-flat and scan shift of the slice (unchanged) were not run.
+The layout picture is ``runs/top-route-15.png``.
+
+Left open by this record
+------------------------
+
+- Setup on the ``l2_rsp_data`` port paths: 03ea666 is not yet built to GDS or signed off.
+- The IR ``tool:`` row.
+- check-flat on top-route-14 or -15.
+- A pass of the router that holds one worker for 20 minutes or more (top-route-15's fifth).
+- The droute stage's DRT-1231 restarts within one session, CUGR overflow, GRT-0304 and RSZ-0074,
+  and the slices' pins under the top's strap pairs.
+

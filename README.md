@@ -65,8 +65,13 @@ setup (-175.1 ps at SS), electrical and clock-pin slew: the stock incremental
 global route of the late stages sent five new or changed nets round the
 column (293 to 338 um of wire each), and three resizer wire buffers on `tck`
 stood far from their registers (`runs/top-route-14.rst`). Those nets now get
-corridors and those leaves are mended (4f01867); top-route-15, built so, is
-described in the same record.
+corridors and those leaves are mended (4f01867). top-route-15, built so
+(`runs/top-route-15.png`), fails sign-off (top-signoff-15) on setup alone
+besides the IR row: -52.0 ps at SS on the `l2_rsp_data` port paths into
+`u_broadcast/response_data_q` (98 endpoints), behind the eco stage's HB2xp67
+delay cells; electrical, clocks, DRC and LVS pass, hold is +5.1 ps at FF and
+the hold cells are 7.86% (cell-mix-15). 03ea666 charges those cells their
+delay; it is not yet built.
 
 ## RTL freeze
 
