@@ -108,7 +108,7 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 | Outline | slice at most 22,100 um2, unit at most 213,100 um2 | slice 21,675 um2 (255 x 85 um), unit 209,615 um2 (265 x 791 um) | `die_area_um2` goals in slice-signoff-6 and top-signoff-6 |
 | Slice utilization | 54% | 55.3% routed (cells with taps and macros over the core) | slice-signoff-7 |
 | SLVT share | at most 32% of cells at each level | slice 18.7% (15.1% of area), top 17.5% (12.3% of area) | `make check-cell-mix` on the final databases of slice-route-8 and top-route-8 (cell-mix-11) |
-| Hold buffers | under 8% of cell area | slice 3.63% (2,227 cells); top 9.05% (3,116 cells, 316.5 um2), missed (8.95% before the check counted the flow's own `eco_hold_` and `hold_fix_` delay cells); the flat-timed hold_trim stage removed 508 cells (51.8 um2), about 7.7% before hold_fix, on top-route-10, whose route did not end clean (see Open items) | cell-mix-13 on top-route-8; hold_trim stage log of top-route-10 |
+| Hold buffers | under 8% of cell area | slice 3.63% (2,227 cells); top 9.05% (3,116 cells, 316.5 um2), missed (8.95% before the check counted the flow's own `eco_hold_` and `hold_fix_` delay cells); the flat-timed hold_trim stage removed 508 cells (51.8 um2), about 7.7% before hold_fix, on top-route-10, whose route did not end clean (see Open items); 7.86% (2,745 cells, 272.8 um2) on top-route-15, which fails sign-off on setup | cell-mix-13 on top-route-8; hold_trim stage log of top-route-10; cell-mix-15 |
 | Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.28% at both loads (the BIST load is the heavier, 60.1 mW against 59.98 mW; `make ir-bist-slice` on slice-route-8); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.190% on VDD and 1.305% on VSS with it spread over the pins (top-route-8); at the BIST load on top-route-8 the functional load stays the heavier (490.5 mW against 490.3 mW), sign-off 3.48% and ir-spread 1.190% and 1.305% | slice-signoff-7, top-signoff-10 and -12, ir-spread on top-signoff-8 and -10, ir-bist-top-13 and ir-spread-bist-13 |
 | Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-7, top-signoff-10 |
 | Scan | 8 chains a slice, 4 at the top, within 5% | slice 658 and 659 flops, no lockup latch; top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice` on slice-route-8, `make scan-shift-top` on top-route-8 |
@@ -179,7 +179,8 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   03ea666 charges each cell its delay (80 ps for HB2xp67, else a BUFx2 at
   50 ps); on top-route-15's droute database the eco's session then put in 61
   cells instead of 252, with setup +5.5 ps and hold -8.5 ps against inputs
-  held 30 ps early. Not yet built to GDS or signed off.
+  held 30 ps early. Not yet built to GDS or signed off; top-route-15, built
+  before it, missed setup there by 52.0 ps (top-signoff-15).
 - Flat timing of the unit (`make check-flat` on the final layouts of
   top-route-8 and slice-route-8, check-flat-10) passes all 10 sessions: setup
   +11.9 ps at SS and hold +3.7 ps at SS and +2.6 ps at FF in the functional
