@@ -715,3 +715,15 @@ taps, macros apart.
      - 23,490
      - 3,469.0 (hold cells 7.86%, cell-mix-15)
      - 85.0%
+   * - `check-flat-15 <top-route-14.rst>`_
+     - the layouts of top-route-15 and slice-route-8 (top-signoff-15's and slice-signoff-7's wires)
+     - unit, flat
+     - the project's flat timing, 10 sessions: FAIL, 3 (setup at SS in func, bist, jtag)
+     - -40.6 (SS)
+     - 3.423 (SS, jtag)
+     - +4.8 (FF)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured

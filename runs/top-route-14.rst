@@ -193,15 +193,25 @@ SIGNOFF FAIL, 27 checks passed; failed slack; ir open (its ``tool:`` row, 3.4814
 changes; setup +100.8 ps at TT and +176.5 ps at FF; hold +13.5 ps at SS, +12.4 ps at TT and
 +5.1 ps at FF; 490.4 mW (an estimate). Own checks on the layout: cell-mix-15 7.86% hold cells,
 utilization, the top's floorplan, the bump map, scan shift at the top, bist-gate on both final
-netlists and xcheck passed; check-flat and scan shift of the slice (unchanged) were not run.
-The layout picture is ``runs/top-route-15.png``.
+netlists and xcheck passed; scan shift of the slice (unchanged) was not run. The layout picture
+is ``runs/top-route-15.png``.
+
+check-flat-15 (``make check-flat`` on top-signoff-15's layout and extracted wires, with the
+slice's of slice-signoff-7): FAIL, 3 of 10 sessions. Setup at SS -40.6 ps in func and bist (TNS
+-754.2 ps) and in jtag (-3,422.5 ps), worst on the same ``l2_rsp_data`` paths into
+``u_broadcast/response_data_q``; in jtag mode also the test control register's scan-enable tree
+into the slices, from ``u_tap/test_ctrl_q[1]`` (falling ``tck``) through ten top buffers and
+five in ``u_slice3`` to ``u_slice3/u_lookup/bank_low[17]/SE``, -36.1 ps against its 943 ps bound
+(``u_slice7`` -25.1 ps), a path that the slice views do not show. Hold passes in all ten (+9.3 ps
+at SS, +4.8 ps at FF); setup at FF +177.5 ps; shift and capture pass.
 
 Left open by this record
 ------------------------
 
 - Setup on the ``l2_rsp_data`` port paths: 03ea666 is not yet built to GDS or signed off.
 - The IR ``tool:`` row.
-- check-flat on top-route-14 or -15.
+- Flat setup in jtag mode on the test control register's scan-enable tree into the slices
+  (-36.1 ps, check-flat-15), besides the port paths.
 - A pass of the router that holds one worker for 20 minutes or more (top-route-15's fifth).
 - The droute stage's DRT-1231 restarts within one session, CUGR overflow, GRT-0304 and RSZ-0074,
   and the slices' pins under the top's strap pairs.

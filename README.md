@@ -70,8 +70,10 @@ corridors and those leaves are mended (4f01867). top-route-15, built so
 besides the IR row: -52.0 ps at SS on the `l2_rsp_data` port paths into
 `u_broadcast/response_data_q` (98 endpoints), behind the eco stage's HB2xp67
 delay cells; electrical, clocks, DRC and LVS pass, hold is +5.1 ps at FF and
-the hold cells are 7.86% (cell-mix-15). 03ea666 charges those cells their
-delay; it is not yet built.
+the hold cells are 7.86% (cell-mix-15). Flat timing of the unit on it
+(check-flat-15) misses setup at SS by 40.6 ps on the same paths, and in jtag
+mode by 36.1 ps on the test control register's scan-enable tree into
+`u_slice3`. 03ea666 charges those cells their delay; it is not yet built.
 
 ## RTL freeze
 
