@@ -1,5 +1,5 @@
 Top routing: the router's own DRC, and more passes in the first session (top-route-14)
-=====================================================================================
+======================================================================================
 
 top-route-13c's eco stage left 10 markers after its first route's four passes, and its second
 round, in a session of its own, began again at 742 markers. This record gives what the
