@@ -46,6 +46,7 @@
     "plusargs": [
       "+test=hits",
       "+test=misses",
+      "+test=request_order",
       "+test=latency_after_miss",
       "+test=control",
       "+test=reset",

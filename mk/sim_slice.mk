@@ -6,7 +6,7 @@ SIM_SLICE_THREADS ?= 3
 SIM_SLICE_DEPTHS  := 8 24
 
 # One run a word, plusargs joined by commas
-SIM_SLICE_RUNS       ?= hits misses latency_after_miss control reset bist reset,stride=1
+SIM_SLICE_RUNS       ?= hits misses request_order latency_after_miss control reset bist reset,stride=1
 SIM_SLICE_DEPTH_RUNS ?= misses
 
 # Packages first, then the slice RTL, the macro models and the bench

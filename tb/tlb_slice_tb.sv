@@ -216,6 +216,10 @@ module tlb_slice_tb #(
   fill_order_t fill_orders [$];
   longint order_sent_edge = 0;
 
+  // Directed credits: one on each listed edge and none on any other
+  bit credit_directed = 1'b0;
+  longint credit_edges [$];
+
   // Lines filled in a directed sequence stay resident. Requests are logged in order, with the edge of each
   // acceptance and of the first fill header.
   bit track_resident = 1'b0;
@@ -223,6 +227,15 @@ module tlb_slice_tb #(
   line_address_t request_log [$];
   longint accept_log [footprint_word_t];
   longint first_logged_fill = 0;
+
+  // Logged requests with their entry and the edge that loaded them
+  typedef struct {
+    longint edge_index;
+    int id;
+    line_address_t addr;
+  } request_t;
+
+  request_t request_trace [$];
 
   // Result edge after the fill that ends a footprint's wait (Misses and order)
   bit check_fill_edge = 1'b0;
@@ -566,6 +579,7 @@ module tlb_slice_tb #(
     end
     if (log_requests) begin
       request_log.push_back(addr);
+      request_trace.push_back('{edge_index: cycle - 1, id: id, addr: addr});
     end
     foreach (expected_addr[i]) begin
       if (expected_addr[i] == addr) begin
@@ -1063,8 +1077,20 @@ module tlb_slice_tb #(
       fp_valid = chance(tease_percent);
     end
 
-    // Credit for the oldest request at the arbiter
-    mreq_credit = rst_drive && relay.size() > 0 && relay[0].due <= next_edge;
+    // Credit for the oldest request at the arbiter, in a directed sequence only on a listed edge
+    mreq_credit = 1'b0;
+    if (!credit_directed) begin
+      mreq_credit = rst_drive && relay.size() > 0 && relay[0].due <= next_edge;
+    end else if (credit_edges.size() > 0 && credit_edges[0] <= next_edge) begin
+      if (credit_edges[0] != next_edge) begin
+        fail($sformatf("directed credit planned for edge %0d sent on edge %0d", credit_edges[0], next_edge));
+      end else if (relay.size() == 0) begin
+        fail($sformatf("directed credit on edge %0d with no request at the arbiter", next_edge));
+      end else begin
+        mreq_credit = rst_drive;
+      end
+      void'(credit_edges.pop_front());
+    end
 
     // Broadcast header, fills ahead of control operations
     bc_valid = 1'b0;
@@ -1914,6 +1940,178 @@ module tlb_slice_tb #(
     $display("[%0d] misses: %0d random footprints, %0d miss requests", cycle, count, requests - requests_before);
   endtask
 
+  // Footprint of the large volume at mip 0 inside one fresh slab, or across the x face of two
+  function automatic footprint_word_t fresh_word(bit across);
+    int x;
+    int y;
+    int z;
+    footprint_word_t word;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      x = across ? urange(1, 31) * 32 - 1 : urange(0, 31) * 32 + urange(0, 30);
+      y = urange(0, 31) * 32 + urange(0, 30);
+      z = urange(0, 7) * 64 + urange(0, 62);
+      if (fresh(VOL_BIG, 0, x, y, z)) begin
+        word = make_footprint(VOL_BIG, 0, x, y, z);
+        claim(word);
+        return word;
+      end
+    end
+    fail("no fresh slab left in the large volume");
+    return '0;
+  endfunction
+
+  // Wait until a directed sequence has logged a number of miss requests
+  task automatic wait_requests(int count, int timeout);
+    longint start;
+    start = cycle;
+    while (request_trace.size() < count) begin
+      if (cycle > start + timeout) begin
+        fail($sformatf("directed sequence: %0d of %0d miss requests after %0d cycles", request_trace.size(), count, timeout));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // Test: request_order
+  //
+  // Footprints that wait for a tracker entry are requested in the order in which they were accepted
+  // (Misses and order). Eight fresh slabs fill the tracker, and footprints X and Y on two more slabs wait
+  // behind it. Entry 3 frees first and goes to X, entry 0 frees forty edges later and goes to Y, and both
+  // requests wait for a credit, so the first credit must send X's slab although its entry number is higher.
+  // The queue holds eight footprints, so six footprints take the eight entries, the last two across the x
+  // face of two slabs each, and X and Y are the seventh and eighth.
+  task automatic test_request_order();
+    footprint_word_t words [$];
+    line_address_t lines [$];
+    int entry_owner [8];
+    line_address_t entry_line [8];
+    line_address_t x_line;
+    line_address_t y_line;
+    longint start;
+    longint fill_edge;
+    int results_before;
+    int errors_before;
+
+    $display("[%0d] request_order: committing volume", cycle);
+    commit(VOL_BIG, desc_big);
+    set_l2(10, 20);
+
+    // Pick the footprints and their slabs
+    for (int i = 0; i < 8; i++) begin
+      words.push_back(fresh_word(i == 4 || i == 5));
+      model.footprint_lines(model.descriptor[VOL_BIG], words[i], lines);
+      if (lines.size() != ((i == 4 || i == 5) ? 2 : 1)) begin
+        fail($sformatf("footprint %0d, %s, needs %0d slabs", i, footprint_text(words[i]), lines.size()));
+      end
+    end
+    for (int e = 0; e < 8; e++) begin
+      entry_owner[e] = (e < 4) ? e : 4 + (e - 4) / 2;
+    end
+    model.footprint_lines(model.descriptor[VOL_BIG], words[6], lines);
+    x_line = lines[0];
+    model.footprint_lines(model.descriptor[VOL_BIG], words[7], lines);
+    y_line = lines[0];
+
+    // Hold back every credit and fill, so that the sequence sets each edge
+    sequence_start(start);
+    credit_directed = 1'b1;
+    l2_directed = 1'b1;
+    request_trace.delete();
+    log_requests = 1'b1;
+    results_before = results;
+    errors_before = errors;
+
+    // Accept the eight footprints on consecutive edges
+    foreach (words[i]) begin
+      stream.push_back('{word: words[i], not_before: start + i, planned: start + i, edge_x: 1'b0, probe: 1'b0});
+    end
+    $display("[%0d] request_order: eight footprints planned for edges %0d to %0d, X on line %h, Y on line %h", cycle, start,
+             start + 7, x_line, y_line);
+
+    // Check that entries 0 to 3 go out on the credits held after reset
+    wait_requests(4, 100);
+    step(20);
+    if (request_trace.size() != 4) begin
+      fail($sformatf("%0d miss requests on the %0d credits held after reset", request_trace.size(), tlb_pkg::MISS_CREDITS));
+    end
+
+    // Return four credits ten edges apart, one for each of entries 4 to 7
+    for (int i = 0; i < 4; i++) begin
+      credit_edges.push_back(cycle + 2 + 10 * i);
+    end
+    $display("[%0d] request_order: entries 0 to 3 requested, credits on edges %0d to %0d", cycle, credit_edges[0],
+             credit_edges[3]);
+    wait_requests(8, 100);
+    step(10);
+
+    // Check that each entry holds a slab of the footprint that took it
+    for (int i = 0; i < 8; i++) begin
+      request_t r;
+      bit owned;
+      r = request_trace[i];
+      model.footprint_lines(model.descriptor[VOL_BIG], words[entry_owner[i]], lines);
+      owned = 1'b0;
+      foreach (lines[j]) begin
+        owned |= (lines[j] == r.addr);
+      end
+      if (r.id != i || !owned) begin
+        fail($sformatf("miss request %0d on edge %0d for line %h on entry %0d, expected a slab of footprint %0d on entry %0d",
+                       i, r.edge_index, r.addr, r.id, entry_owner[i], i));
+      end
+      entry_line[i] = r.addr;
+    end
+    if (request_trace.size() != 8) begin
+      fail($sformatf("%0d miss requests before the tracker had a free entry, expected 8", request_trace.size()));
+    end
+
+    // Free entry 3 for X, and entry 0 for Y forty edges later, then return one credit and another ten edges on
+    fill_edge = cycle + 2;
+    fill_orders.push_back('{addr: entry_line[3], on_edge: fill_edge});
+    fill_orders.push_back('{addr: entry_line[0], on_edge: fill_edge + 40});
+    credit_edges.push_back(fill_edge + 80);
+    credit_edges.push_back(fill_edge + 90);
+    $display("[%0d] request_order: entries 4 to 7 requested, fill headers for entry 3 on edge %0d and entry 0 on edge %0d, credits on edges %0d and %0d",
+             cycle, fill_edge, fill_edge + 40, fill_edge + 80, fill_edge + 90);
+    wait_orders();
+    wait_requests(10, 200);
+    if (request_trace.size() == 10 && request_trace[8].edge_index < fill_edge + 80) begin
+      fail($sformatf("miss request on edge %0d, before the credit of edge %0d", request_trace[8].edge_index, fill_edge + 80));
+    end
+
+    // Check that X's slab goes out first on entry 3, then Y's on entry 0
+    for (int i = 8; i < request_trace.size() && i < 10; i++) begin
+      request_t r;
+      string which;
+      string name;
+      line_address_t want_line;
+      int want_id;
+      r = request_trace[i];
+      which = (i == 8) ? "first" : "second";
+      name = (i == 8) ? "X" : "Y";
+      want_line = (i == 8) ? x_line : y_line;
+      want_id = (i == 8) ? 3 : 0;
+      if (r.addr != want_line || r.id != want_id) begin
+        fail($sformatf("%s request on the returned credits, edge %0d: line %h on entry %0d, expected %s's line %h on entry %0d",
+                       which, r.edge_index, r.addr, r.id, name, want_line, want_id));
+      end else begin
+        $display("[%0d] request_order: %s request on the returned credits, edge %0d: %s's line %h on entry %0d", cycle, which,
+                 r.edge_index, name, r.addr, r.id);
+      end
+    end
+
+    // Return the remaining credits and fills, then check that every footprint came back
+    log_requests = 1'b0;
+    credit_directed = 1'b0;
+    l2_directed = 1'b0;
+    wait_idle();
+    if (results - results_before != 8) begin
+      fail($sformatf("%0d of 8 results back", results - results_before));
+    end
+    $display("[%0d] request_order: %0d results back, X and Y last, %0d errors in the sequence", cycle,
+             results - results_before, errors - errors_before);
+  endtask
+
   // Hit on a random slab of a warm list, often across a tile boundary inside the slab
   function automatic void send_warm(footprint_word_t warm [$]);
     int slab;
@@ -2431,6 +2629,7 @@ module tlb_slice_tb #(
     case (test_name)
       "hits": test_hits();
       "misses": test_misses();
+      "request_order": test_request_order();
       "latency_after_miss": test_latency_after_miss();
       "control": test_control();
       "reset": test_reset();

@@ -118,8 +118,31 @@ module slice_tracker
     assign base[e] = base_q;
   end
 
-  // Pick the lowest entry still to request while a credit is held
+  // Keep the order in which the entries were granted
+  // Entries granted on one edge are ordered by number.
+  logic [ENTRIES-1:0] older [ENTRIES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        older[e] <= '0;
+      end
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int f = 0; f < ENTRIES; f++) begin
+          if (alloc[e]) begin
+            older[e][f] <= alloc[f] && e < f;
+          end else if (alloc[f]) begin
+            older[e][f] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Pick the oldest entry still to request while a credit is held
   logic [ENTRIES-1:0] pending;
+  logic [ENTRIES-1:0] oldest;
   logic [ID_BITS-1:0] pick;
   logic               send;
   logic [2:0]         credits;
@@ -128,10 +151,14 @@ module slice_tracker
 
   always_comb begin
     pick = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (pending[e]) begin
-        pick = ID_BITS'(e);
+    for (int e = 0; e < ENTRIES; e++) begin
+      oldest[e] = pending[e];
+      for (int f = 0; f < ENTRIES; f++) begin
+        if (pending[f] && older[f][e]) begin
+          oldest[e] = 1'b0;
+        end
       end
+      pick = pick | (oldest[e] ? ID_BITS'(e) : '0);
     end
   end
 
