@@ -86,7 +86,10 @@
       "+test=bist_trst",
       "+test=latency_after_miss",
       "+test=model_cases",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=axil_reset",
+      "+test=control_skew",
+      "+test=bist_status_reset"
     ]
   },
   "spec": "doc/interface.rst",

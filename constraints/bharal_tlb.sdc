@@ -33,22 +33,22 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Test control register
-# Find both bits of the TAP's test control register among the registers. The
-# value at a QN pin is the inverse of the bit, so it is flipped there.
+# Test controls
+# Find the TAP's test_mode and scan_en flops among the registers. The value at a
+# QN pin is the inverse of the bit, so it is flipped there.
 set registers [all_registers -cells]
 set control_registers {}
 set control_outputs {}
 set control_inverted {}
-foreach bit {0 1} {
+foreach control {test_mode_q scan_en_q} {
   set found {}
-  foreach cell [get_cells -hierarchical [format {*test_ctrl_q[%d]*} $bit]] {
+  foreach cell [get_cells -hierarchical *u_tap*${control}*] {
     if {[lsearch -exact $registers $cell] >= 0} {
       lappend found $cell
     }
   }
   if {[llength $found] != 1} {
-    error "bharal_tlb.sdc: expected one register for test_ctrl_q\[$bit\], found [llength $found]"
+    error "bharal_tlb.sdc: expected one register for $control, found [llength $found]"
   }
   set output [get_pins -of_objects $found -filter "direction == output"]
   lappend control_registers $found
@@ -56,18 +56,16 @@ foreach bit {0 1} {
   lappend control_inverted [string match *QN [get_full_name $output]]
 }
 
-# Mode encodings, bit 1 then bit 0
+# Mode values, test_mode then scan_en
 if {$sdc_mode ne "jtag"} {
-  set control_values [dict get {func {0 0} shift {0 1} capture {1 0} bist {1 1}} $sdc_mode]
+  set control_values [dict get {func {0 0} shift {1 1} capture {1 0} bist {0 0}} $sdc_mode]
   set expected_test_mode $scan_mode
   set expected_scan_en [expr {$sdc_mode eq "shift"}]
-  foreach bit {0 1} {
-    set value [lindex $control_values [expr {1 - $bit}]]
-    set output [lindex $control_outputs $bit]
-    set inverted [lindex $control_inverted $bit]
+  foreach value $control_values output $control_outputs inverted $control_inverted {
 
-    # The test control register changes only while clk and ctl_clk are stopped,
-    # so each mode holds it at that mode's value. jtag mode leaves it free.
+    # Scan modes are entered and left only while clk and ctl_clk are stopped,
+    # and a change between 00 and 11 in TEST_CTRL loads 0 into both flops again,
+    # so each mode holds them at its value. jtag mode leaves them free.
     set_case_analysis [expr {$value ^ $inverted}] $output
   }
 
@@ -75,7 +73,7 @@ if {$sdc_mode ne "jtag"} {
   foreach {port expected} [list test_mode $expected_test_mode scan_en $expected_scan_en] {
     set pins [get_pins -hierarchical */$port]
     if {![llength $pins]} {
-      error "bharal_tlb.sdc: no slice pin $port to check the test control register against"
+      error "bharal_tlb.sdc: no slice pin $port to check the test controls against"
     }
     foreach net [get_nets -of_objects $pins] {
       foreach driver [sta::net_driver_pins $net] {
@@ -156,12 +154,18 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 # The asynchronous resets have no hold relation to any clock.
 set_false_path -hold -from $reset_inputs
 
-# The test control register is static in every mode but jtag, where it can
-# change with clk running. Its outputs reach the clk and ctl_clk registers as
-# static controls and, for BIST mode, through a synchronizer.
+# axil_aresetn also gates the control port's outputs, so that they fall with it.
+# When it rises the registers behind the gates are already clear and the outputs
+# stay low, so the path carries no timed change. The unit bench checks every
+# output at each ctl_clk edge of the reset and after it.
+set_false_path -from [get_ports axil_aresetn] -to $axil_outputs
+
+# test_mode and scan_en are static in every mode but jtag, where they can
+# change with clk running. They reach the clk and ctl_clk registers as static
+# controls.
 set_max_delay $crossing_bound -ignore_clock_latency -from $control_registers -to [get_clocks {clk ctl_clk}]
 
-# The test control register has no hold relation to clk or ctl_clk.
+# test_mode and scan_en have no hold relation to clk or ctl_clk.
 set_false_path -hold -from $control_registers -to [get_clocks {clk ctl_clk}]
 
 # tck is asynchronous to clk. The BIST start toggle crosses into clk through a

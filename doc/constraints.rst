@@ -48,11 +48,13 @@ as their reference.
 Modes
 -----
 
-The test controls come from the TAP's test control register. Its outputs
-``test_mode`` and ``scan_en`` are static because the test program changes the
-register only while ``clk`` and ``ctl_clk`` are stopped. BIST runs with the
-clocks running, so the BIST request is synchronized into ``clk`` and reaches
-the slices as ``bist_mode``.
+The test controls come from the TAP's test control register. ``test_mode``
+and ``scan_en`` have flops of their own, loaded at Update-DR from the shifted
+value. They are static because the test program changes between functional,
+shift and capture only while ``clk`` and ``ctl_clk`` are stopped, and a change
+between functional and BIST loads 0 into both again. BIST runs with the clocks
+running, so the BIST request is synchronized into ``clk`` and reaches the
+slices as ``bist_mode``.
 
 .. list-table::
    :header-rows: 1
@@ -104,12 +106,12 @@ The slice's ``flow`` mode is ``func`` with ``test_mode``, ``scan_en`` and
 BIST paths at 943 ps in one pass, because hold does not depend on the period,
 and the slice's timing views keep the arcs of ``scan_in``, ``scan_en`` and the
 BIST ports for every mode of the top. At the top, ``jtag`` mode leaves the test
-control register free and serves the flow in the same way.
+controls free and serves the flow in the same way.
 
-At the top the two bits of the test control register (``test_ctrl_q`` in
-``jtag_tap``) are held at their output pins. The file finds them among the
-registers by name, so any name that synthesis gives them serves as long as it
-contains ``test_ctrl_q[0]`` or ``test_ctrl_q[1]``. An ASAP7 flop drives ``QN``,
+At the top the TAP's ``test_mode_q`` and ``scan_en_q`` flops (in ``jtag_tap``)
+are held at their output pins. The file finds them among the registers by
+name, so any name that synthesis gives them serves as long as it contains
+``u_tap`` and ``test_mode_q`` or ``scan_en_q``. An ASAP7 flop drives ``QN``,
 which carries the inverse of the stored bit, and the file sets the inverted
 value there. It then reads the value that drives ``test_mode`` and ``scan_en``
 at every slice and stops with an error if it differs from the table above, so
@@ -237,10 +239,10 @@ Exceptions
 ----------
 
 Each exception in the files has its reason in a comment right above it.
-Paths from the test control register and between ``tck`` and ``clk`` are
-crossings. They are bounded to one ``clk`` period, 943 ps, measured from the
-launching register or pin with clock latency left out, and have no hold check.
-No path is false for setup.
+Paths from the test controls and between ``tck`` and ``clk`` are crossings.
+They are bounded to one ``clk`` period, 943 ps, measured from the launching
+register or pin with clock latency left out, and have no hold check. One path
+is false for setup, from ``axil_aresetn`` to the control port's outputs.
 
 .. list-table::
    :header-rows: 1
@@ -255,19 +257,24 @@ No path is false for setup.
      - ``bist_mode`` held at 0 in func, shift and capture
      - BIST is off in those modes
    * - top
-     - test control register outputs held per mode except jtag
-     - the register changes only while the clocks are stopped, and jtag mode
-       times its changes with the clocks running
+     - ``test_mode`` and ``scan_en`` flops held per mode except jtag
+     - they change only while the clocks are stopped, and jtag mode times
+       their changes with the clocks running
    * - top
      - ``rst_n``, ``axil_aresetn`` and ``trst_n`` bounded at 943 ps, no hold
      - asynchronous resets. ``rst_n`` and ``axil_aresetn`` pass two-stage
        synchronizers, and ``trst_n`` clears the TAP directly as IEEE 1149.1
        allows, so only their wires are bounded.
    * - top
-     - test control register to ``clk`` and ``ctl_clk`` bounded at 943 ps,
-       no hold
-     - static controls to the scan and clock gate enables, and the BIST
-       request into its synchronizer
+     - ``axil_aresetn`` to the control port's outputs false
+     - the reset gates every output low at once, and when it rises the
+       registers behind the gates are already clear, so the outputs do not
+       change. The unit testbench checks every output at each ``ctl_clk`` edge
+       of the reset and after it.
+   * - top
+     - ``test_mode`` and ``scan_en`` to ``clk`` and ``ctl_clk`` bounded at
+       943 ps, no hold
+     - static controls to the scan and clock gate enables
    * - top
      - ``tck`` to ``clk`` bounded at 943 ps, no hold
      - the BIST start toggle into its synchronizer

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan added the cases SR-1 to SR-6. Each fault below was fixed in the
-specification, and the last column names what covers it. Bench runs are named
+specification, and the last column names what covers it. The cases DD-1 to
+DD-5 were found in the design after it had been laid out. DD-1 to DD-4 are
+fixed in the RTL, and DD-5 is a target that the layout misses. Bench runs are named
 ``top:RUN`` for the unit's testbench and ``slice:RUN`` for the slice's.
 
 .. list-table::
@@ -140,3 +142,42 @@ specification, and the last column names what covers it. Bench runs are named
      - serious
      - The commit sweep clears the volume's bank entries before the write.
      - ``slice:control``, ``top:control``
+   * - DD-1
+     - The tracker sent the lowest pending entry while a credit was held, so a
+       footprint re-injected into a high entry was requested after later
+       footprints that took lower entries.
+     - serious
+     - Requests leave in the order in which their entries were granted.
+     - ``slice:request_order``
+   * - DD-2
+     - ``axil_bvalid`` and ``axil_rvalid`` stayed high for up to four
+       ``ctl_clk`` edges after ``axil_aresetn`` fell, because the port's reset
+       came only through its synchronizer.
+     - serious
+     - ``axil_aresetn`` gates every output of the control port low.
+     - ``top:axil_reset``, the control port checks of every unit run
+   * - DD-3
+     - ``test_mode`` and ``scan_en`` were decoded from both bits of the test
+       control register, so a change between 00 and 11 with ``clk`` running
+       could pulse them into every clock gate and scan flop.
+     - serious
+     - Both have flops of their own, loaded at Update-DR from the shifted
+       value.
+     - ``top:control_skew``, and the check in every unit run that both stay
+       low at each ``clk`` edge
+   * - DD-4
+     - A core reset cleared done and the fail flags on one edge while the
+       TAP's synchronized done lagged by two ``tck`` edges, so BIST_STATUS
+       could read done with no fail flag for a failing unit.
+     - serious
+     - The fail flags are kept until the next BIST start, and a core reset
+       clears done alone.
+     - ``top:bist_status_reset``, ``top:bist_fault``
+   * - DD-5
+     - The top places ``scan_in`` and ``scan_out`` (128 of its 136 scan pins)
+       on the west edge at each slice's height, against test pins on the
+       south edge.
+     - minor
+     - Open. The top's floorplan check holds scan pins to the south edge and
+       fails on this layout (a row in ``signoff/pending``).
+     - ``make check-floorplan-top``

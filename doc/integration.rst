@@ -560,7 +560,10 @@ the footprints in flight.
        (``g_bank[b].u_bank``).
 
 The fail flags read 0 until done is set. They are sticky until the next
-BIST_START, and a core reset clears done and the flags. A fault injected in
+BIST_START. A core reset clears done, so BIST_STATUS then reads 0, while the
+BIST controller keeps the flags behind it until the next BIST_START. A capture
+within two ``tck`` cycles of the reset can still read the run's result, done
+with its flags. A fault injected in
 bank 5 of slice 3 is reported in flag 34 alone (unit testbench test
 ``bist_fault``). The tests ``bist``, ``bist_fault`` and ``bist_trst`` (a TAP
 reset during a March run and in BIST mode) passed on the final netlists of

@@ -58,9 +58,10 @@ Each reset acts on its own domain only:
   and only then raise ``fp_ready``. The same clear follows the end of BIST
   mode.
 * ``axil_aresetn`` resets the AXI4-Lite port and the descriptor staging
-  register. An operation that the port had started goes on in the core to its
-  end, and its write response is dropped. The port accepts no write until that
-  operation has ended.
+  register. Every output of the port is low from its fall to its rise. An
+  operation that the port had started goes on in the core to its end, and its
+  write response is dropped. The port accepts no write until that operation
+  has ended.
 * ``trst_n`` resets the TAP and sets the test control register to functional
   mode. If BIST was running, it stops at the end of the current March
   operation and the slices clear their macros as after reset.

@@ -125,7 +125,8 @@ that the footprint two ahead is being granted in ``order``, and in ``hit`` with
 the grants of the footprint one ahead, so a slab is never requested twice.
 Because a footprint has at most two slab coordinates per axis, the compare is
 made per axis and combined. New slabs are allocated in ``order`` while entries
-are free, and each new entry sends one request on the miss port. Allocation
+are free, and each new entry sends one request on the miss port, in the order
+in which the entries were granted. Allocation
 sat in ``hit`` in the first RTL, where the merge, the grant and the tracker
 write took 1,233 ps behind the bank read. An entry freed by a fill is not
 granted in the next cycle, because the fill's line reaches the replay queue
@@ -209,9 +210,12 @@ delayed alike.
 
 The TAP follows IEEE 1149.1 with IDCODE, BYPASS, TEST_CTRL, BIST_START and
 BIST_STATUS. The test control register selects functional, shift, capture or
-BIST mode. Its scan outputs are static, because the test program changes them
-only while ``clk`` is stopped. BIST runs with ``clk`` running, so BIST mode and
-the start request are synchronized into ``clk``. Each slice runs March C- on its
+BIST mode. ``test_mode`` and ``scan_en`` have flops of their own, loaded at
+Update-DR from the shifted value, so they are static: the test program changes
+between functional, shift and capture only while ``clk`` is stopped, and a
+change between functional and BIST loads 0 into both again. BIST runs with
+``clk`` running, so BIST mode and the start request are synchronized into
+``clk``. Each slice runs March C- on its
 nine macros in parallel, with a BIST multiplexer in front of each macro and a
 comparator and sticky fail flag behind it.
 
@@ -292,9 +296,12 @@ below each slice (the specification's limit) and a south strip of 30 um. Eight
 slices of 85 um, eight channels and the strip give 790 um, and the slice width
 plus strips of 5 um on the west and east edges gives 265 um, so the unit is
 265 x 791 um with 1 um above the last slice for the core margin. The south strip holds the arbiter, the control port, the
-TAP, the BIST controller, the reset synchronizers and the L2, control and test
-pins. The west and east strips hold a buffer for every footprint and result
-port. Slices route signals and power on M1 to M6, with power pins on their M6
+TAP, the BIST controller, the reset synchronizers and the L2, control and JTAG
+pins, with the scan pins of the top's own chains. The scan pins of the slice
+chains (``scan_in[63:0]`` and ``scan_out[63:0]``) are on the west edge at each
+slice's height, against the requirement's test pins on the south edge, a
+listed miss. The west and east strips hold a buffer for every footprint and
+result port. Slices route signals and power on M1 to M6, with power pins on their M6
 straps. The top routes signals on M1 to M7 and its power grid uses M7 straps
 down to the slices' M6 pins, and M8 and M9 straps.
 
@@ -409,8 +416,8 @@ Budgets
 Test
 ----
 
-Every functional flop is a scan flop. The TAP and the test control register
-are not scanned, because they hold the test configuration while the chains
+Every functional flop is a scan flop. The TAP and the test control flops are
+not scanned, because they hold the test configuration while the chains
 shift. Each slice has eight chains and the top has four, each ordered from
 placement and within 5% of the longest chain at its level. A slice chain runs
 from a top scan pin through top buffers into its slice and back out, with no

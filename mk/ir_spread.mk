@@ -33,10 +33,15 @@ define ir_spread_run
 	exit $$status
 endef
 
-.PHONY: ir-spread ir-spread-bad
+.PHONY: ir-spread ir-spread-bist ir-spread-bad
 
 ir-spread:
 	$(call ir_spread_run,$(IR_SPREAD_SOURCES),$(IR_SPREAD_OUT))
+
+# The BIST load, from the runs of ir-bist-slice and ir-bist-top
+ir-spread-bist:
+	@$(MAKE) --no-print-directory IR_SPREAD_RUN=$(IR_BIST_TOP_OUT) IR_SPREAD_SLICE_RUN=$(IR_BIST_SLICE_OUT) \
+	  IR_SPREAD_OUT=$(IR_SPREAD_OUT)_bist ir-spread
 
 # One bump a net must fail
 ir-spread-bad:

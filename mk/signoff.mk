@@ -5,9 +5,12 @@ SIGNOFF_OUT   := build/signoff_summary
 SIGNOFF_ARGS  ?=
 
 # Each step runs even after an earlier failure, and the summary counts them. The slice's run comes
-# first, because the top's 'levels' check needs it.
-SIGNOFF_STEPS := signoff-slice check-bump-map signoff-top check-flat check-cell-mix check-utilization \
-                 scan-shift-slice scan-shift-top bist-gate xcheck check-floorplan check-floorplan-top ir-spread
+# first, because the top's 'levels' check needs it. Power and IR drop are checked at both loads: the
+# sign-off runs take the workload, ir-bist-slice and ir-bist-top the BIST load, and ir-spread and
+# ir-spread-bist stand in for the top's ir check at each.
+SIGNOFF_STEPS := signoff-slice ir-bist-slice check-bump-map signoff-top ir-bist-top check-flat check-cell-mix \
+                 check-utilization scan-shift-slice scan-shift-top bist-gate xcheck check-floorplan \
+                 check-floorplan-top ir-spread ir-spread-bist
 
 .PHONY: signoff signoff-slice signoff-top $(addprefix signoff-step-,$(SIGNOFF_STEPS))
 

@@ -207,8 +207,8 @@ if {$level eq "bharal_tlb"} {
     fail column "[llength $wrong] problems"
   }
 
-  # Check pin sides: footprints west and results east beside the slice that each serves, scan
-  # west or south, everything else south
+  # Check pin sides: footprints west and results east beside the slice that each serves,
+  # everything else south
   set bits_per_slice {fp_valid 1 fp_ready 1 fp_data 64 res_valid 1 res_data 212}
   set misplaced {}
   set signal_pins 0
@@ -219,12 +219,6 @@ if {$level eq "bharal_tlb"} {
     incr signal_pins
     set name [$bterm getName]
     set side [pin_side $bterm $die]
-    if {[string match scan_* $name]} {
-      if {$side ni {west south}} {
-        lappend misplaced "$name on the $side side, expected west or south"
-      }
-      continue
-    }
     if {![string match fp_* $name] && ![string match res_* $name]} {
       if {$side ne "south"} {
         lappend misplaced "$name on the $side side, expected south"

@@ -604,6 +604,8 @@ module bharal_tlb_tb;
 
   int core_reset_edges = 0;
   int axil_reset_edges = 0;
+  bit [1:0] control_previous = 2'b00;
+  bit control_skewing = 1'b0;
   int core_reset_serial = 0;
   int axil_reset_serial = 0;
   int tap_reset_serial = 0;
@@ -633,10 +635,6 @@ module bharal_tlb_tb;
   // Edges after a reset's minimum length, seen only when it is held longer
   function automatic bit core_reset_in_force();
     return core_reset_edges > CORE_RESET_CYCLES;
-  endfunction
-
-  function automatic bit axil_reset_in_force();
-    return axil_reset_edges > AXIL_RESET_CYCLES;
   endfunction
 
   function automatic bit bist_in_force();
@@ -740,6 +738,7 @@ module bharal_tlb_tb;
         check_control_port();
       end
       check_clear();
+      check_test_controls();
     end
 
     if (measuring) begin
@@ -1033,10 +1032,13 @@ module bharal_tlb_tb;
   function automatic void check_control_port();
     bit write_accepted;
 
-    // Control port reset
-    if (axil_reset_in_force()) begin
+    // Control port reset, from the first edge that samples it low
+    if (axil_reset_edges > 0) begin
       if (axil_awready || axil_wready || axil_arready || axil_bvalid || axil_rvalid) begin
-        fail("control port ready or valid during its reset");
+        fail($sformatf("control port ready or valid at edge %0d of its reset", axil_reset_edges));
+      end
+      if (axil_bresp != '0 || axil_rresp != '0 || axil_rdata != '0) begin
+        fail($sformatf("control port response code or read data not 0 at edge %0d of its reset", axil_reset_edges));
       end
     end
 
@@ -1651,6 +1653,36 @@ module bharal_tlb_tb;
       note($sformatf("IDCODE after TAP reset %08h (%s)", captured[31:0], when));
     end
   endtask
+
+  // The bench writes only 00 and 11 into TEST_CTRL, so test_mode and scan_en must stay low at every clk edge
+  function automatic void check_test_controls();
+    if (dut.test_mode !== 1'b0 || dut.scan_en !== 1'b0) begin
+      fail($sformatf("test_mode %b and scan_en %b at a clk edge with TEST_CTRL at %02b", dut.test_mode, dut.scan_en, dut.u_tap.test_ctrl_q));
+    end
+  endfunction
+
+  // Skew between the two test control flops
+  // Both bits change on one tck edge, or at once on trst_n. The bench holds the value between them, bit 0
+  // already new, for one and a half clk periods, so that any decode of the register would pass a clk edge.
+  localparam real CONTROL_SKEW_PERIODS = 1.5;
+  int control_skews = 0;
+
+  always @(dut.u_tap.test_ctrl_q) begin
+    bit [1:0] settled;
+    settled = dut.u_tap.test_ctrl_q;
+    if (settled != control_previous && (settled ^ control_previous) == 2'b11 && !control_skewing) begin
+      control_skewing = 1'b1;
+      control_skews++;
+      force dut.u_tap.test_ctrl_q = {control_previous[1], settled[0]};
+      #(CONTROL_SKEW_PERIODS * period_ns);
+      force dut.u_tap.test_ctrl_q = settled;
+      release dut.u_tap.test_ctrl_q;
+      control_skewing = 1'b0;
+    end
+    if (!control_skewing) begin
+      control_previous = dut.u_tap.test_ctrl_q;
+    end
+  end
 
   // Test control value last written, and the TAP reset it was written after
   bit [1:0] test_ctrl_written = 2'b00;
@@ -3571,13 +3603,11 @@ module bharal_tlb_tb;
     wait_ready(CLEAR_CYCLES + 2 * READY_SLACK);
   endtask
 
-  // No flag beyond the faulty one
+  // With done the run's flags exactly, without it none
   function automatic void check_flags_in_reset(bit [STATUS_BITS-1:0] status, int faulty, string when);
-    if (status[0]) begin
-      for (int flag = 1; flag < STATUS_BITS; flag++) begin
-        if (status[flag] && flag != faulty) begin
-          fail($sformatf("BIST status %h %s shows fail flag %0d", status, when, flag));
-        end
+    for (int flag = 1; flag < STATUS_BITS; flag++) begin
+      if (status[flag] != (status[0] && flag == faulty)) begin
+        fail($sformatf("BIST status %h %s has fail flag %0d at %0b", status, when, flag, status[flag]));
       end
     end
     note($sformatf("BIST status %h %s", status, when));
@@ -3737,6 +3767,128 @@ module bharal_tlb_tb;
     end
   endfunction
 
+
+  // ------------------------------------------------------------------
+  // Run: control port reset with a response waiting
+
+  task automatic run_axil_reset();
+    bit [31:0] data;
+    for (int trial = 0; trial < 8; trial++) begin
+      bit read_trial;
+      bit [7:0] address;
+      string kind;
+      read_trial = trial[0];
+      address = 8'(4 * (trial / 2));
+      kind = "write";
+      if (read_trial) begin
+        kind = "read";
+      end
+
+      // Let the response wait, then reset the port for seven ctl_clk cycles
+      bready_percent = 0;
+      rready_percent = 0;
+      helpers += 1;
+      fork
+        begin
+          bit [31:0] read_word;
+          bit [1:0] response;
+          bit answered;
+          if (read_trial) begin
+            axil_read(address, read_word, response, answered);
+          end else begin
+            axil_write(address, random_word(), 4'hF, response, answered);
+          end
+          if (answered) begin
+            fail($sformatf("%s of %02h answered across the port reset", kind, address));
+          end
+          helpers--;
+        end
+      join_none
+      while (!(read_trial ? axil_rvalid : axil_bvalid)) begin
+        @(edge_done);
+      end
+      wait_cycles(2 + random_below(6));
+      note($sformatf("trial %0d: port reset with the %s response of %02h waiting", trial, kind, address));
+      pulse_axil_reset(1'b1, 7);
+      wait_helpers();
+      bready_percent = 100;
+      rready_percent = 100;
+      wait_cycles(8);
+    end
+
+    // The port works after the resets
+    write_expect(8'h00, 32'h5A5A_0000, 4'hF, OKAY);
+    read_status(data);
+    note($sformatf("STATUS %08h after the port resets", data));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: test control changes with clk running, every transition skewed
+
+  task automatic run_control_skew();
+    int used [$];
+    used = '{1};
+    commit_volumes(used);
+    traffic_check("traffic before the mode changes", 100, used);
+
+    // Update-DR into BIST and back
+    enter_bist();
+    leave_bist("after BIST by Update-DR", used);
+    commit_volumes(used);
+    traffic_check("traffic after BIST by Update-DR", 200, used);
+
+    // trst_n in BIST mode
+    enter_bist();
+    pulse_trst();
+    wait_ready(CLEAR_CYCLES + 2 * READY_SLACK + BIST_STOP_SLACK);
+    check_dropped(used, "after trst_n in BIST");
+    commit_volumes(used);
+    traffic_check("traffic after BIST by trst_n", 200, used);
+
+    // Test-Logic-Reset by TMS in BIST mode
+    enter_bist();
+    tap_logic_reset("Test-Logic-Reset by TMS in BIST mode");
+    wait_ready(CLEAR_CYCLES + 2 * READY_SLACK + BIST_STOP_SLACK);
+    check_dropped(used, "after Test-Logic-Reset in BIST");
+    commit_volumes(used);
+    traffic_check("traffic after BIST by Test-Logic-Reset", 200, used);
+
+    if (control_skews < 6) begin
+      fail($sformatf("only %0d skewed test control changes, expected 6", control_skews));
+    end
+    note($sformatf("%0d skewed test control changes", control_skews));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run: BIST status captured as a core reset takes effect
+
+  task automatic run_bist_status_reset();
+    bit [STATUS_BITS-1:0] status;
+    real offsets [$];
+    int flag;
+    offsets = '{10.0, 40.0, 70.0};
+    flag = 1 + 9 * 2 + 3;
+
+    // One faulty macro, bank 2 of slice 2, for each capture point
+    foreach (offsets[i]) begin
+      enter_bist();
+      tlb_fault_pkg::fault_macro = "u_slice2.g_bank[2]";
+      tlb_fault_pkg::fault_bit = 11;
+      tlb_fault_pkg::fault_serial++;
+      run_march(status);
+      check_bist_flags(status, flag);
+      tlb_fault_pkg::fault_macro = "";
+      tlb_fault_pkg::fault_serial++;
+      leave_bist("after BIST with a fault", '{});
+
+      // rst_n falls offsets[i] ns ahead of Capture-DR, within the TAP's two synchronizer edges
+      note($sformatf("phase: core reset %0.1f ns ahead of the capture", offsets[i]));
+      bist_status_in_reset(offsets[i], CORE_RESET_CYCLES, STATUS_BITS, status);
+      check_flags_in_reset(status, flag, $sformatf("captured with rst_n low for %0.1f ns", offsets[i]));
+      check_status_cleared("after the core reset");
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // Run: random
 
@@ -3808,6 +3960,9 @@ module bharal_tlb_tb;
       "bist_fault": watchdog_cycles = 80000;
       "bist_trst": watchdog_cycles = 120000;
       "model_cases": watchdog_cycles = 90000;
+      "axil_reset": watchdog_cycles = 20000;
+      "control_skew": watchdog_cycles = 40000;
+      "bist_status_reset": watchdog_cycles = 60000;
       default: watchdog_cycles = 80000;
     endcase
 
@@ -3823,6 +3978,9 @@ module bharal_tlb_tb;
       "bist_fault": run_bist_fault();
       "bist_trst": run_bist_trst();
       "random": run_random();
+      "axil_reset": run_axil_reset();
+      "control_skew": run_control_skew();
+      "bist_status_reset": run_bist_status_reset();
       "model_cases": begin
         run_merge_two_ahead();
         run_held_entry();

@@ -205,14 +205,14 @@ mend_other_clock_leaves $::env(CTS_LEAF_SPAN_UM)
 source $::env(PROJECT_ROOT)/flow/bharal_tlb/port_registers.tcl
 delay_early_port_registers clk eco_clock_delay
 
-# The test controls to SLVT: from the test control register to the slices' scan enable, flat timing
+# The test controls to SLVT: from the test control flops to the slices' scan enable, flat timing
 # of top-route-5 read 951.4 ps against the 886.1 ps that the 943 ps bound leaves (check-flat-5,
 # jtag mode at SS). The slice views count the slices' clock latency against it, so the flow does
-# not see the miss. The register's first gates and every buffer and inverter after them swap.
+# not see the miss. The flops' first gates and every buffer and inverter after them swap.
 set controls 0
 set pending {}
 foreach inst [$block getInsts] {
-  if {[string match {u_tap/test_ctrl_q*} [$inst getName]]} {
+  if {[string match {u_tap/test_mode_q*} [$inst getName]] || [string match {u_tap/scan_en_q*} [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         lappend pending [list [$iterm getNet] 0]

@@ -207,6 +207,7 @@ module bharal_tlb (
   control_port u_control_port (
     .ctl_clk           (ctl_clk),
     .rst_n             (control_reset_q),
+    .port_reset_n      (axil_aresetn),
     .test_mode         (test_mode),
     .axil_awvalid      (axil_awvalid),
     .axil_awready      (axil_awready),

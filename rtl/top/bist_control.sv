@@ -65,9 +65,18 @@ module bist_control (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_q <= 1'b0;
-      fail_q <= 72'h0;
     end else begin
       done_q <= &slice_done;
+    end
+  end
+
+  // Keep the flags of the last run until the next start
+  // A core reset clears done alone. The TAP sees done fall two tck edges late and captures
+  // the flags behind it, so they must not change before then.
+  always_ff @(posedge clk) begin
+    if (start_q) begin
+      fail_q <= 72'h0;
+    end else if (rst_n && &slice_done) begin
       fail_q <= slice_fail;
     end
   end

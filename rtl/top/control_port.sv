@@ -2,6 +2,7 @@
 module control_port (
   input  logic         ctl_clk,
   input  logic         rst_n,
+  input  logic         port_reset_n,
   input  logic         test_mode,
 
   input  logic         axil_awvalid,
@@ -200,14 +201,16 @@ module control_port (
     end
   end
 
-  assign axil_awready = write_ready_q;
-  assign axil_wready = write_ready_q;
-  assign axil_bvalid = bvalid_q;
-  assign axil_bresp = bresp_q;
-  assign axil_arready = read_ready_q;
-  assign axil_rvalid = rvalid_q;
-  assign axil_rdata = rdata_q;
-  assign axil_rresp = rresp_q;
+  // Hold every output low while the reset pin is low
+  // The registers clear through the reset synchronizer, up to four edges late.
+  assign axil_awready = write_ready_q && port_reset_n;
+  assign axil_wready = write_ready_q && port_reset_n;
+  assign axil_bvalid = bvalid_q && port_reset_n;
+  assign axil_bresp = bresp_q & {2{port_reset_n}};
+  assign axil_arready = read_ready_q && port_reset_n;
+  assign axil_rvalid = rvalid_q && port_reset_n;
+  assign axil_rdata = rdata_q & {32{port_reset_n}};
+  assign axil_rresp = rresp_q & {2{port_reset_n}};
   assign staged_descriptor = staging;
   assign command_request = request_q;
   assign command_commit = commit_q;

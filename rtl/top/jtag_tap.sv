@@ -36,6 +36,8 @@ module jtag_tap (
   localparam logic [3:0]  IR_BIST_START  = 4'b0011;
   localparam logic [3:0]  IR_BIST_STATUS = 4'b0100;
   localparam logic [31:0] DEVICE_ID      = 32'h1B71B001;
+  localparam logic [1:0]  MODE_SHIFT     = 2'b01;
+  localparam logic [1:0]  MODE_CAPTURE   = 2'b10;
   localparam logic [1:0]  MODE_BIST      = 2'b11;
 
   logic [3:0]  state_q;
@@ -49,6 +51,8 @@ module jtag_tap (
   logic [72:0] status_shift_q;
   logic        bypass_q;
   logic [1:0]  test_ctrl_q;
+  logic        test_mode_q;
+  logic        scan_en_q;
   logic        bist_mode_q;
   logic        start_toggle_q;
   logic        tdo_q;
@@ -143,17 +147,25 @@ module jtag_tap (
   end
 
   // Update the test control register and the start toggle on the falling edge
+  // The test controls have flops of their own, decoded from the shifted value. A decode of
+  // test_ctrl_q would pulse on a change between 00 and 11, which BIST makes with clk running.
   always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       test_ctrl_q <= 2'b00;
+      test_mode_q <= 1'b0;
+      scan_en_q <= 1'b0;
       bist_mode_q <= 1'b0;
       start_toggle_q <= 1'b0;
     end else if (state_q == TEST_LOGIC_RESET) begin
       test_ctrl_q <= 2'b00;
+      test_mode_q <= 1'b0;
+      scan_en_q <= 1'b0;
       bist_mode_q <= 1'b0;
     end else if (state_q == UPDATE_DR) begin
       if (ir_q == IR_TEST_CTRL) begin
         test_ctrl_q <= ctrl_shift_q;
+        test_mode_q <= (ctrl_shift_q == MODE_SHIFT) || (ctrl_shift_q == MODE_CAPTURE);
+        scan_en_q <= (ctrl_shift_q == MODE_SHIFT);
         bist_mode_q <= (ctrl_shift_q == MODE_BIST);
       end
       if (ir_q == IR_BIST_START && start_shift_q && test_ctrl_q == MODE_BIST) begin
@@ -186,9 +198,8 @@ module jtag_tap (
   end
 
   assign tdo = tdo_q;
-  assign test_mode = (test_ctrl_q == 2'b01) || (test_ctrl_q == 2'b10);
-  assign scan_en = (test_ctrl_q == 2'b01);
-  // Take BIST mode from its own flop, so that one signal enters the synchronizer
+  assign test_mode = test_mode_q;
+  assign scan_en = scan_en_q;
   assign bist_request = bist_mode_q;
   assign bist_start_toggle = start_toggle_q;
 

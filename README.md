@@ -118,6 +118,7 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 | Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI (passed again in slice-signoff-3 and top-signoff-4) |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220; passed again in slice-signoff-3); top passed in top-signoff-4 | sign-off's mutants check |
 | DRC, LVS, routing | clean | slice: DRC, LVS and routing pass (slice-signoff-7); top: routing, DRC (432 of 2,160 windows) and LVS pass (top-signoff-8 to -11) | slice-signoff-7, top-signoff-10 |
+| Pin sides | L2 port, control port and test pins on the south edge | L2, control and JTAG pins and `scan_in[67:64]`, `scan_out[67:64]` on the south edge; `scan_in[63:0]` and `scan_out[63:0]`, 128 of the 136 scan pins, on the west edge at each slice's height: missed, listed in `signoff/pending` | `make check-floorplan-top` |
 | Protocol models | ownership, data, order, deadlock | all properties hold | `make model`, `doc/models.rst` |
 
 Lockup latches: no chain joins registers of two partitions, since every slice
@@ -268,7 +269,7 @@ four-state reset check with its failing case. It ends with a line
 | `make bump-map`, `make check-bump-map` | Copy the bump sources that the top's power stage wrote into `signoff/bharal_tlb.toml`, or compare them (with `check-bump-map-bad`) |
 | `make ir-bist-slice`, `make ir-bist-top` | Power and IR drop at the BIST load beside the workload's, against the same limits |
 | `make ir-spread`, `make ir-spread-bad` | The top's static drop with each slice's current spread over its supply pins, from the sign-off runs of both levels; it stands in for sign-off's ir check at the top, which hands a slice's current to the centre of its pin shapes (a `tool:` row in `signoff/pending`); the bad case feeds the unit from one bump a net and must fail |
-| `make signoff` | Both levels to GDS, the sign-off command at both levels, then flat timing, cell mix, utilization, scan shift, BIST on the netlists, the four-state check, the floorplan checks and the spread IR check; ends with `N passed, M failed` |
+| `make signoff` | Both levels to GDS, the sign-off command at both levels, power and IR drop at the BIST load at both levels, then flat timing, cell mix, utilization, scan shift, BIST on the netlists, the four-state check, the floorplan checks and the spread IR check at both loads; ends with `N passed, M failed` |
 | `make checks`, `make checks-bad` | The own checks (flat timing in sta, SLVT share and hold cells, utilization), and their failing cases (all 8 failed as intended in checks-bad-11; after the hold-cell count changed, the hold case alone failed as intended with 8,003 cells, `runs/top-route-10.rst`) |
 | `make scan-shift-slice`, `make scan-shift-top`, `make bist-gate` | Gate-level scan shift of every chain and BIST runs on the netlists; each has a `-bad` case that must fail |
 | `make pictures` | The routed layouts' pictures in `runs/`, from each level's final database |
