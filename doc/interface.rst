@@ -56,7 +56,9 @@ Each reset acts on its own domain only:
   descriptor invalid and clear every bank set, which takes at most 300
   ``clk`` cycles from the first edge at which a slice's own ``rst_n`` is high,
   and only then raise ``fp_ready``. The same clear follows the end of BIST
-  mode.
+  mode. At the unit's pins every slice raises ``fp_ready`` within 300 ``clk``
+  cycles of the first edge that samples ``rst_n`` high, and of the Update-DR
+  that ends BIST mode with no March run in progress.
 * ``axil_aresetn`` resets the AXI4-Lite port and the descriptor staging
   register. Every output of the port is low from its fall to its rise. An
   operation that the port had started goes on in the core to its end, and its
@@ -124,8 +126,11 @@ The sender may change or withdraw a footprint that has not been accepted.
 mode, while a control operation holds input stopped, in a cycle that a fill
 header reserves, in a cycle that a re-injection takes, while the replay queue
 has no free credit, and while the replay queue holds entries none of which
-waits for a fill or a tracker entry (see Latency). ``fp_ready`` is high in every other cycle. A footprint accepted on the edge
-that first samples a slice's ``rst_n`` low is lost with the rest.
+waits for a fill or a tracker entry (see Latency). A footprint with all slots
+known that enters the queue on the edge on which the last older entry leaves
+passes straight through, as into an empty queue. ``fp_ready`` is high in every
+other cycle. A footprint accepted on the edge that first samples a slice's
+``rst_n`` low is lost with the rest.
 
 Result link
 -----------
@@ -234,8 +239,9 @@ For a footprint of volume ``v`` at mip ``m`` at (x, y, z), with descriptor D:
 
 A slot's result is thus a function of the footprint, the descriptor and the
 page-table line in memory. The slices cache lines in their banks, so a
-page-table entry that software changes in memory is seen only after the volume
-has been invalidated.
+page-table entry that software changes in memory is certain to be seen only
+after the volume has been invalidated. Until then a slot may show the old or
+the new entry.
 
 Latency and throughput
 ----------------------
@@ -252,7 +258,9 @@ already left the slice. A footprint behind a missing footprint leaves after
 it, in order.
 
 While the replay queue holds entries and none of them still waits for a fill
-or a tracker entry, ``fp_ready`` stays low until the queue is empty. A stream
+or a tracker entry, ``fp_ready`` stays low until the queue is empty. A
+footprint with all slots known that enters the queue on the edge on which the
+last older entry leaves passes straight through, as into an empty queue. A stream
 of hits therefore returns to a latency of 7 after each miss, and the result
 rate stays one per cycle while the queue drains.
 
@@ -271,7 +279,8 @@ are given for verification.
   input cycle, in which ``fp_ready`` is low.
 * Footprints that wait for a tracker entry are re-injected one at a time,
   oldest first, so their slabs are requested in the order in which the
-  footprints were accepted.
+  footprints were accepted. Otherwise the order in which a slice sends its
+  requests is free.
 * A footprint that was never re-injected, whose last waiting slab is filled by
   the header sampled on edge H, and that has no older footprint left in the
   slice, loads its result on edge H+8.
@@ -365,14 +374,15 @@ are ignored while ``bc_valid`` is low, and ``bc_data`` outside a data cycle.
      - invalidate
      - Stops input, waits until no footprint is in the pipeline, the replay
        queue or the tracker, clears every bank entry of volume ``bc_vol``, sets
-       ``bc_done`` to ``bc_seq`` and restarts input.
+       ``bc_done`` to ``bc_seq``, and ``fp_ready`` rises on the next edge.
    * - 2
      - commit sweep
      - As invalidate, but input stays stopped afterwards.
    * - 3
      - commit write
      - Writes ``bc_data`` into descriptor ``bc_vol``, sets ``bc_done`` to
-       ``bc_seq`` and restarts input. Sent only after a commit sweep.
+       ``bc_seq``, and ``fp_ready`` rises on the next edge. Sent only after a
+       commit sweep.
 
 Every header, fill or control, holds ``fp_ready`` low in the cycle after the
 header edge. The top sends a control operation to all eight slices at once.
@@ -387,7 +397,8 @@ Control port
 ------------
 
 AXI4-Lite, clocked by ``ctl_clk`` and reset by ``axil_aresetn``. Addresses are
-byte addresses of 32-bit registers.
+byte addresses of 32-bit registers. An address whose bits [1:0] are not 0 is
+unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -457,16 +468,17 @@ operation, including one that a control port reset cut off.
      - write
      - Bits ``[5:0]``: volume. Sweeps the volume's entries from the banks of
        all slices, then writes the staged descriptor into all slices. Reads
-       as 0.
+       as 0. Bits [31:6] are ignored.
    * - 0x24
      - INVALIDATE
      - write
      - Bits ``[5:0]``: volume. Clears the volume's entries from the banks of
-       all slices. Reads as 0.
+       all slices. Reads as 0. Bits [31:6] are ignored.
    * - 0x28
      - STATUS
      - read
      - Bit 0: core ready (out of reset, clear and BIST). Bit 1: operation busy.
+       Bits [31:2] read 0.
 
 COMMIT and INVALIDATE ignore the byte strobes. Their write response is sent
 when all eight slices have completed the operation. A write to STATUS or to an
@@ -541,6 +553,7 @@ captures ``0001``. There is no boundary register.
    * - 0011
      - BIST_START
      - 1 bit. Update-DR with a 1 starts a March run when the mode is BIST.
+       A start during a run restarts it.
    * - 0100
      - BIST_STATUS
      - 73 bits, captured in Capture-DR
@@ -607,7 +620,8 @@ Slice test ports
      - BIST mode, synchronized to ``clk`` at the top
    * - ``bist_start``
      - in
-     - One-cycle pulse that starts a March run
+     - One-cycle pulse that starts a March run. A start during a run
+       restarts it.
    * - ``bist_done``
      - out
      - The March run has ended, cleared by ``bist_start``

@@ -260,7 +260,8 @@ Slice pipeline:
    ``fp_ready`` is low in that cycle. It needs a queue entry with an
    unallocated slot (the oldest such entry is taken), a tracker entry that is
    free after the grants of edge t (an entry freed on edge t-1 counts, one
-   freed on edge t does not), no copy between ``in`` and ``hit``, and no fill
+   freed on edge t does not), no copy between ``in`` and ``hit`` before edge
+   t, so copies enter ``in`` at least 8 edges apart, and no fill
    header on edge t. It goes on while a control operation holds input stopped,
    because the drain needs the queue to empty.
 4. A re-injected copy looks up only the slots that were unallocated when it
@@ -269,7 +270,9 @@ Slice pipeline:
    no credit and produces no result.
 5. A footprint leaving ``hit`` goes straight to ``order`` only when the queue
    was empty before that edge and all its slots are known. Otherwise it joins
-   the queue. The queue head leaves on an edge only if all its slots were
+   the queue. A footprint with all slots known that enters the queue on the
+   edge on which the last older entry leaves passes straight through, as into
+   an empty queue. The queue head leaves on an edge only if all its slots were
    known before that edge, so the two never compete for ``out`` and the hit
    latency stays 7.
 6. A footprint takes a queue credit when it is accepted and returns it when it
@@ -284,8 +287,8 @@ Slice pipeline:
    A footprint accepted on the edge of the operation's header belongs to the
    drain.
 9. A commit write sampled on edge H writes the descriptor macro on edge H+5,
-   sets ``bc_done`` and restarts input on that edge, so the first new
-   footprint is accepted on edge H+6 or later.
+   sets ``bc_done`` on that edge and restarts input on edge H+6, so the first
+   new footprint is accepted on edge H+7 or later.
 
 Messages and control:
 

@@ -145,15 +145,17 @@ fill. A freed tracker entry is not reallocated while a footprint in the
 pipeline can still refer to it.
 
 Re-injection is a standing condition. In any cycle in which the oldest queue
-entry with unallocated slots exists, a tracker entry is free, no copy of that
-footprint is in the pipeline and the ``in`` slot is not reserved, that
+entry with unallocated slots exists, a tracker entry is free, no other copy is
+on its way from ``in`` to ``hit`` and the ``in`` slot is not reserved, that
 footprint is sent again through ``in`` ahead of new input, and its lookup
 updates its own queue entry.
 
 ``fp_ready`` is registered and follows a count of free queue entries that
 includes every footprint that a registered ``fp_ready`` may already have
 admitted, so the queue never overflows. It is also low while the queue holds
-entries none of which waits for a fill or a tracker entry. Without that rule,
+entries none of which waits for a fill or a tracker entry. A footprint with all
+slots known that enters the queue on the edge on which the last older entry
+leaves passes straight through, as into an empty queue. Without that rule,
 one miss at full rate would leave the queue holding about eight resolved
 entries for good, since input and output then run at the same rate, and every
 later hit would take about 14 cycles.
