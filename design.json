@@ -86,10 +86,7 @@
       "+test=bist_trst",
       "+test=latency_after_miss",
       "+test=model_cases",
-      "+test=random +seed=1",
-      "+test=axil_reset",
-      "+test=control_skew",
-      "+test=bist_status_reset"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -155,7 +155,7 @@ fixed in the RTL, and DD-5 is a target that the layout misses. Bench runs are na
        came only through its synchronizer.
      - serious
      - ``axil_aresetn`` gates every output of the control port low.
-     - ``top:axil_reset``, the control port checks of every unit run
+     - ``top:resets``, the control port checks of every unit run
    * - DD-3
      - ``test_mode`` and ``scan_en`` were decoded from both bits of the test
        control register, so a change between 00 and 11 with ``clk`` running
@@ -163,8 +163,7 @@ fixed in the RTL, and DD-5 is a target that the layout misses. Bench runs are na
      - serious
      - Both have flops of their own, loaded at Update-DR from the shifted
        value.
-     - ``top:control_skew``, and the check in every unit run that both stay
-       low at each ``clk`` edge
+     - ``make sim-tap``, with the register's two bits settling 1.4 ns apart
    * - DD-4
      - A core reset cleared done and the fail flags on one edge while the
        TAP's synchronized done lagged by two ``tck`` edges, so BIST_STATUS
@@ -172,7 +171,7 @@ fixed in the RTL, and DD-5 is a target that the layout misses. Bench runs are na
      - serious
      - The fail flags are kept until the next BIST start, and a core reset
        clears done alone.
-     - ``top:bist_status_reset``, ``top:bist_fault``
+     - ``top:bist_fault``
    * - DD-5
      - The top places ``scan_in`` and ``scan_out`` (128 of its 136 scan pins)
        on the west edge at each slice's height, against test pins on the

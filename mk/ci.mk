@@ -2,7 +2,8 @@
 
 CI_OUT := build/ci
 CI_CORES ?= 6
-CI_STEPS := ci-slice-function ci-top-function ci-slice-place ci-slice-early ci-top-early ci-floorplan ci-xcheck
+CI_STEPS := ci-slice-function ci-top-function ci-slice-place ci-slice-early ci-top-early ci-floorplan ci-xcheck \
+            ci-tap
 
 .PHONY: ci $(CI_STEPS)
 
@@ -49,3 +50,6 @@ ci-floorplan: place-slice
 
 ci-xcheck:
 	$(MAKE) --no-print-directory xcheck xcheck-bad
+
+ci-tap:
+	$(MAKE) --no-print-directory sim-tap

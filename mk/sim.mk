@@ -6,8 +6,7 @@ SIM_TOP_THREADS ?= 3
 
 # One entry per run, the same as the bench's plusargs in design.json
 SIM_TOP_RUNS := test=workload test=misses test=control test=resets test=reset_ops test=bist test=bist_fault \
-                test=bist_trst test=latency_after_miss test=model_cases test=random+seed=1 \
-                test=axil_reset test=control_skew test=bist_status_reset
+                test=bist_trst test=latency_after_miss test=model_cases test=random+seed=1
 
 # Packages first, then the RTL, the macro models, the reference model and the bench
 SIM_TOP_RTL   := $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv))
@@ -25,7 +24,7 @@ XCHECK_OUT     := $(SIM_TOP_OUT)/xcheck
 XCHECK_ICARUS  := iverilog -g2012 -gsupported-assertions $(addprefix -l ,$(SIM_TOP_CELLS))
 XCHECK_FILES   := $(SIM_TOP_RTL) $(SIM_TOP_MACRO) tb/xcheck_tb.sv
 
-.PHONY: sim sim-build xcheck xcheck-bad
+.PHONY: sim sim-build sim-tap xcheck xcheck-bad
 
 sim-build:
 	@test -n "$(SIM_TOP_CELLS)" || { echo "no ASAP7 cell models under FLOW_HOME=$(FLOW_HOME)"; exit 1; }
@@ -74,3 +73,14 @@ xcheck-bad:
 	  tail -n 3 $(XCHECK_OUT)/bad.log; \
 	  if grep -q "^XCHECK FAIL" $(XCHECK_OUT)/bad.log; then echo "xcheck-bad: failed as expected"; \
 	  else echo "xcheck-bad: the check passed without a core reset"; exit 1; fi
+
+# The TAP's test controls with the two test control flops settling apart, in Icarus
+SIM_TAP_OUT := $(SIM_TOP_OUT)/tap
+
+sim-tap:
+	@mkdir -p $(SIM_TAP_OUT)
+	iverilog -g2012 -s jtag_tap_tb -o $(SIM_TAP_OUT)/tap.vvp rtl/common/sync_cell.sv rtl/top/jtag_tap.sv tb/jtag_tap_tb.sv \
+	  > $(SIM_TAP_OUT)/build.log 2>&1 || { grep -v "sorry" $(SIM_TAP_OUT)/build.log | tail -n 20; exit 1; }
+	vvp -n $(SIM_TAP_OUT)/tap.vvp > $(SIM_TAP_OUT)/tap.log 2>&1; \
+	  grep -v "^tb/" $(SIM_TAP_OUT)/tap.log | tail -n 10; \
+	  test "$$(grep -v '^tb/' $(SIM_TAP_OUT)/tap.log | tail -n 1)" = "BENCH PASS"

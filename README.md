@@ -77,11 +77,15 @@ mode by 36.1 ps on the test control register's scan-enable tree into
 
 ## RTL freeze
 
-The RTL is frozen at commit f1a2220. One change came after it, with its reason
-from a report: each channel stage registers its own reset (0d219ee), because
-the column reset's buffer tree missed setup by 177 ps in placement trial
-top-stages-1 (`runs/top-stage-placement.rst`). A later RTL change needs a
-reason from a report, a review finding or a failing test.
+The RTL is frozen at commit f1a2220. Later changes came with their reasons.
+Each channel stage registers its own reset (0d219ee), because the column
+reset's buffer tree missed setup by 177 ps in placement trial top-stages-1
+(`runs/top-stage-placement.rst`). Four defects found after layout, DD-1 to DD-4
+in the design review table, were mended in 4c0c2d3 (the slice's request order)
+and 1f1e0b9 (the control port's outputs during its reset, the test control
+flops, and the BIST flags across a core reset), each with a bench run that
+fails on the RTL before it. A later RTL change needs a reason from a report, a
+review finding or a failing test.
 
 | Level | Standard cells | Macros | Outline | Outline goal |
 |---|---|---|---|---|
@@ -253,13 +257,14 @@ The test command is `make ci` (`.ci/run` installs what is missing and calls
 it). It runs the sign-off command's lock, design, bench and coverage checks at
 both levels and its mutant check on the slice, the flow of the slice through placement, the
 sign-off command's early constraint checks on the placed slice and the
-synthesized top, the floorplan check with its failing case, and the
-four-state reset check with its failing case. It ends with a line
+synthesized top, the floorplan check with its failing case, the
+four-state reset check with its failing case and the TAP bench. It ends with a line
 `N passed, M failed`.
 
 | Target | What it does |
 |---|---|
 | `make sim-slice`, `make sim` | Slice and unit testbenches in Verilator |
+| `make sim-tap` | The TAP alone in Icarus, with the test control register's two bits settling 1.4 ns apart: `test_mode` and `scan_en` must stay low at every `clk` edge while BIST is entered and left |
 | `make sim-depths` | Slice testbench at `REPLAY_DEPTH` 8 and 24 |
 | `make xcheck` | Four-state Icarus run: no control output unknown after each reset |
 | `make model` | Murphi models (about 5 minutes, outside CI) |
