@@ -34,15 +34,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test controls
-# Find the TAP's test_mode and scan_en flops among the registers. The value at a
-# QN pin is the inverse of the bit, so it is flipped there.
+# Find the TAP's test_mode and scan_en flops among the registers. Synthesis
+# names each after the TAP output that it drives. The value at a QN pin is the
+# inverse of the bit, so it is flipped there.
 set registers [all_registers -cells]
 set control_registers {}
 set control_outputs {}
 set control_inverted {}
-foreach control {test_mode_q scan_en_q} {
+foreach control {test_mode scan_en} {
   set found {}
-  foreach cell [get_cells -hierarchical *u_tap*${control}*] {
+  foreach cell [get_cells -hierarchical *${control}*] {
     if {[lsearch -exact $registers $cell] >= 0} {
       lappend found $cell
     }

@@ -110,8 +110,9 @@ controls free and serves the flow in the same way.
 
 At the top the TAP's ``test_mode_q`` and ``scan_en_q`` flops (in ``jtag_tap``)
 are held at their output pins. The file finds them among the registers by
-name, so any name that synthesis gives them serves as long as it contains
-``u_tap`` and ``test_mode_q`` or ``scan_en_q``. An ASAP7 flop drives ``QN``,
+name. Synthesis names them after the outputs that they drive, so any name
+serves as long as it contains ``test_mode`` or ``scan_en`` and no other
+register's name does. An ASAP7 flop drives ``QN``,
 which carries the inverse of the stored bit, and the file sets the inverted
 value there. It then reads the value that drives ``test_mode`` and ``scan_en``
 at every slice and stops with an error if it differs from the table above, so

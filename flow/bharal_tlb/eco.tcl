@@ -212,7 +212,7 @@ delay_early_port_registers clk eco_clock_delay
 set controls 0
 set pending {}
 foreach inst [$block getInsts] {
-  if {[string match {u_tap/test_mode_q*} [$inst getName]] || [string match {u_tap/scan_en_q*} [$inst getName]]} {
+  if {[string match {u_tap/test_mode*} [$inst getName]] || [string match {u_tap/scan_en*} [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         lappend pending [list [$iterm getNet] 0]
