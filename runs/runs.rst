@@ -727,3 +727,15 @@ taps, macros apart.
      - not measured
      - not measured
      - not measured
+   * - `defect-benches <defect-benches.rst>`_
+     - 3a820dd against 4c0c2d3 and 1f1e0b9 (DD-1 to DD-4)
+     - slice, unit and TAP benches
+     - bench runs before and after each mend: each test fails before and passes after
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
