@@ -118,6 +118,44 @@ for {set round 0} {$round < 20} {incr round} {
 }
 puts "flow: $slowed cells slowed a flavor for hold"
 
+# Hold still failing where every cell of the path is already RVT: the capturing flop's clock
+# leaf buffer to SLVT, so that its clock comes earlier, kept only if that flop's hold improves,
+# the worst hold does not fall and setup still meets everywhere. slice-route-9's eco left two
+# scan inputs at -1.02 and -0.91 ps behind RVT hold buffers.
+set early_leaves 0
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 50 -slack_max 0] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+foreach endpoint [lsort -unique $endpoints] {
+  set cell [get_cells -of_objects [get_pins $endpoint]]
+  set clock_pins [get_pins -of_objects $cell -filter "is_clock == 1"]
+  if {[llength $clock_pins] != 1} {
+    continue
+  }
+  set drivers [sta::net_driver_pins [get_nets -of_objects $clock_pins]]
+  if {[llength $drivers] != 1} {
+    continue
+  }
+  set leaf [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [lindex $drivers 0]]]]
+  if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set slack [get_property [get_pins $endpoint] slack_min]
+  set worst [sta::worst_slack -min]
+  set before [regsub {^.*_ASAP7_75t_} [[$leaf getMaster] getName] ""]
+  if {![flavor $leaf SL]} {
+    continue
+  }
+  if {[get_property [get_pins $endpoint] slack_min] <= $slack || [sta::worst_slack -min] < $worst
+      || [sta::worst_slack -max] < $margin} {
+    flavor $leaf $before
+    continue
+  }
+  incr early_leaves
+}
+puts "flow: $early_leaves clock leaf buffers swapped to SLVT for hold"
+
 # Clock leaves whose registers see slow edges: their buffers to SLVT
 set leaves 0
 foreach net [$block getNets] {
@@ -157,3 +195,4 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay min -corner fast -fields {input_pin} -digits 2
