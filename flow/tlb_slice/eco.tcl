@@ -187,6 +187,31 @@ foreach net [$block getNets] {
 }
 puts "flow: $leaves clock leaf buffers swapped to SLVT for slew"
 
+# Drivers of pins near the slew limit to SLVT. On slice-route-9 a BUFx10 (LVT) drove 163 pins in
+# a 6 x 9 um patch at 325 to 332 ps against sign-off's 320 ps. A 300 ps limit here leaves room
+# for sign-off's own extraction.
+set_max_transition 300 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_drivers 0
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] != 1} {
+    continue
+  }
+  foreach driver [sta::net_driver_pins [get_nets -of_objects $pins]] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst ne "NULL"} {
+      incr slew_drivers [flavor $inst SL]
+    }
+  }
+}
+puts "flow: $slew_drivers drivers swapped to SLVT for slew"
+
 save_stage
 
 # Report the worst of both corners on the extracted parasitics
