@@ -739,3 +739,27 @@ taps, macros apart.
      - not measured
      - not measured
      - not measured
+   * - `slice-route-9 <slice-route-9.rst>`_, slice-signoff-8
+     - 4c0c2d3 (tracker in grant order), eco of 35b8607
+     - slice
+     - abstract, sign-off in every mode (SIGNOFF FAIL, electrical: 328 ps pin slew at FF)
+     - +11.1 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 27,566 after synthesis
+     - 4,530.4 (sign-off)
+     - 55.5%
+   * - `top-route-16 <slice-route-9.rst>`_
+     - 1f1e0b9 and later, on slice-route-9's abstract
+     - top
+     - stopped in groute
+     - +2.7 (placement)
+     - 0 (placement)
+     - +11.0 (placement)
+     - CUGR 72 (first route)
+     - not run
+     - 14,394 after synthesis
+     - 3,679.9 (placement)
+     - 85.0%
