@@ -88,6 +88,10 @@ Sign-off
      - 0.37%
 
 DRC, LVS, routing, crossings, equivalence, gate-level simulation, coverage and the rest pass.
+
+``make ir-bist-slice`` on this layout (ir-bist-slice-9): the BIST load is the heavier, 60.17 mW
+against 60.02 mW (estimates), with a worst drop of 0.3726% against 0.3717%, within 0.6% on both
+rails.
 The SLVT driver took the worst pin from 332 to 328 ps at FF and cleared SS, where 325 ps had
 failed. The net (163 loads in a 6 x 9 um patch, driven from a BUFx10) needs a stronger driver
 or a split, which a Vt swap cannot give and the slice's eco stage, unlike the top's, cannot

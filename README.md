@@ -19,7 +19,8 @@ DD-4 in the design review table) were mended in 4c0c2d3 and 1f1e0b9, so the
 RTL has changed since the layouts that the rest of this page describes. The
 slice of the mended RTL is slice-route-9 (`runs/slice-route-9.rst`):
 sign-off (slice-signoff-8) passes 28 checks, among them setup (+11.1 ps),
-hold (+1.3 ps), clocks, DRC, LVS and IR drop (0.37%), and fails electrical
+hold (+1.3 ps), clocks, DRC, LVS and IR drop (0.37%; 0.3726% at the heavier
+BIST load of 60.17 mW against 60.02 mW, `make ir-bist-slice`), and fails electrical
 alone: 27 pins of one net (163 loads behind a BUFx10) at 328 ps of slew at FF
 against 320 ps. The slice is therefore not signed off. The top of the mended
 RTL has not been built to GDS: a build on slice-route-9's abstract
