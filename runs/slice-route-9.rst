@@ -103,4 +103,7 @@ and stopped in its global route to free the cores for sign-off: placement read s
 hold +11.0 ps on placement parasitics, the repair stage's report on global routes read -221.8 ps
 and -75.4 ps (the GRT-0304 reading that the README lists as open), and the groute stage's first
 global route ended with wire overflow 72 (1,009 nets after maze routing) before the stage was
-stopped. Nothing of it is signed off.
+stopped. Nothing of it is signed off. ``make check-floorplan-top`` on its placed database
+(check-floorplan-top-16): 5 passed, 1 failed, ``FAIL pin-side: 128 pins misplaced``, the scan
+pins ``scan_in[63:0]`` and ``scan_out[63:0]`` on the west side where the check now wants the
+south; utilization 85.0%, channels of 9.984 to 9.992 um, the column, layers and bumps pass.
