@@ -548,7 +548,13 @@ sign-off does. The extraction runs in an OpenROAD session of its own, because
 ``extract_parasitics`` drops the router's patches from the database that it runs on. At the
 slice it only swaps Vt flavors, which share their layout: cells of paths under 6 ps of setup
 slack to SLVT, one cell of each path under 6 ps of hold slack one flavor slower while setup still
-holds, and leaf clock buffers whose registers see more than 80 ps of slew to SLVT. At the top
+holds, leaf clock buffers whose registers see more than 80 ps of slew to SLVT, the drivers of
+pins over 300 ps of slew to SLVT, and then the load cells of a net still over 300 ps to RVT, whose
+input pins carry less capacitance, each while setup through it keeps 6 ps. On slice-route-9 an
+SLVT ``BUFx10`` drove the 163 select pins of the BIST write-data mux ahead of the descriptor
+macro, and sign-off read up to 328 ps at FF against 320 ps (slice-signoff-8); a split of that net
+with a second buffer needed an incremental detailed route, whose first pass on the routed slice
+ran at a fifth of the first route's speed (slice-eco-split-1, stopped at 20% after 18 minutes). At the top
 (``flow/bharal_tlb/eco.tcl``) it also applies the clock stage's leaf rules to the built tree
 (a narrow leaf whose buffer stands apart moves among its registers), moves a clock leaf's buffer
 that is not the tree builder's (the resizer's wire buffers on ``tck``) to its registers' mean where

@@ -212,6 +212,52 @@ foreach line [split $slew_report "\n"] {
 }
 puts "flow: $slew_drivers drivers swapped to SLVT for slew"
 
+# Nets still over the limit with their driver in SLVT: their load cells to RVT, whose input pins
+# carry less capacitance (AO21x2 pin B at FF: 0.64 fF in RVT, 0.69 fF in SLVT), each kept only
+# while setup through it keeps the ECO margin. On slice-route-9 the SLVT BUFx10 place4960 drove
+# 163 SLVT AO21 select pins of the BIST write-data mux ahead of the descriptor macro (108 to
+# 129 fF), with 160 ps of setup slack on those paths, and sign-off read up to 328 ps at FF
+# (slice-signoff-8). A split of the net with a second buffer needs a detailed route, which on
+# the routed slice ran at a fifth of the first route's speed and was stopped.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slow_nets {}
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 1} {
+      lappend slow_nets [get_full_name [get_nets -of_objects $pins]]
+    }
+  }
+}
+set slow_loads 0
+foreach net_name [lsort -unique $slow_nets] {
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    set before [regsub {^.*_ASAP7_75t_} [[$inst getMaster] getName] ""]
+    if {![flavor $inst R]} {
+      continue
+    }
+    set outputs [get_pins -of_objects [$pin instance] -filter "direction == output"]
+    set worst 1e9
+    foreach output $outputs {
+      set worst [expr {min($worst, [get_property $output slack_max])}]
+    }
+    if {$worst < $margin} {
+      flavor $inst $before
+      continue
+    }
+    incr slow_loads
+  }
+}
+puts "flow: $slow_loads load cells of [llength [lsort -unique $slow_nets]] nets still over the slew limit swapped to RVT"
+set_max_transition 320 [current_design]
+report_check_types -max_slew -violators
+
 save_stage
 
 # Report the worst of both corners on the extracted parasitics
