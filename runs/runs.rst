@@ -751,6 +751,18 @@ taps, macros apart.
      - 27,566 after synthesis
      - 4,530.4 (sign-off)
      - 55.5%
+   * - `slice-route-10 <slice-route-10.rst>`_, slice-signoff-9
+     - 4c0c2d3, eco of 8eb6267 on slice-route-9's droute database
+     - slice
+     - abstract (views identical to slice-route-9's), sign-off in every mode (SIGNOFF PASS)
+     - +11.1 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 27,566 after synthesis
+     - 4,530.4 (sign-off)
+     - 55.5%
    * - `top-route-16 <slice-route-9.rst>`_
      - 1f1e0b9 and later, on slice-route-9's abstract
      - top

@@ -25,15 +25,15 @@ tlb_slice,bench_bist_start_ns,2851.4
 tlb_slice,bench_cycles,4089
 tlb_slice,bench_run_end_ns,3859.54
 tlb_slice,bench_run_start_ns,0
-tlb_slice,cell_area_um2,4476.42
+tlb_slice,cell_area_um2,4530.37
 tlb_slice,core_area_um2,21252.1
 tlb_slice,die_area_um2,21675
 tlb_slice,excepted_endpoints,0
 tlb_slice,exceptions,3
-tlb_slice,hold_slack_ns,0.001349
+tlb_slice,hold_slack_ns,0.001264
 tlb_slice,period_ns,0.943
-tlb_slice,power_mw,59.9818
-tlb_slice,setup_slack_ns,0.011868
-tlb_slice,synth_cells,27163
-tlb_slice,timed_endpoints,46973
-tlb_slice,wire_length_um,303924
+tlb_slice,power_mw,60.0211
+tlb_slice,setup_slack_ns,0.01107
+tlb_slice,synth_cells,27566
+tlb_slice,timed_endpoints,47365
+tlb_slice,wire_length_um,303972

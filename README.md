@@ -16,16 +16,15 @@ The routed slice above; the routed top, with the eight slices as blocks, is
 
 The design is **not signed off**. Four defects found after layout (DD-1 to
 DD-4 in the design review table) were mended in 4c0c2d3 and 1f1e0b9, so the
-RTL has changed since the layouts that the rest of this page describes. The
-slice of the mended RTL is slice-route-9 (`runs/slice-route-9.rst`):
-sign-off (slice-signoff-8) passes 28 checks, among them setup (+11.1 ps),
-hold (+1.3 ps), clocks, DRC, LVS and IR drop (0.37%; 0.3726% at the heavier
-BIST load of 60.17 mW against 60.02 mW, `make ir-bist-slice`), and fails electrical
-alone: 27 pins of one net (163 loads behind a BUFx10) at 328 ps of slew at FF
-against 320 ps. The slice is therefore not signed off. The top of the mended
-RTL has not been built to GDS: a build on slice-route-9's abstract
-(top-route-16) was stopped in its global route to free the cores for the
-slice's sign-off. Everything below that names slice-route-8 or top-route-8 to
+RTL has changed since the top layouts that the rest of this page describes.
+The slice of the mended RTL, slice-route-10 (`runs/slice-route-10.rst`, the
+eco stage of 8eb6267 on slice-route-9's routed database), gives **SIGNOFF
+PASS** in every mode (slice-signoff-9): setup +11.1 ps, hold +1.3 ps,
+clock-pin slew 40.8 ps at TT, port-register skew 32.6 ps, worst pin slew
+301.6 ps at FF (limit 320 ps), IR drop 0.37%, 60.0 mW (an estimate, on
+typical-only SRAM views), DRC, LVS and the rest. The top of the mended RTL
+is being built on that slice's abstract (top-route-17) and has not reached
+GDS or sign-off. Everything below that names slice-route-8 or top-route-8 to
 -15 is of the RTL before those commits.
 
 Of that earlier RTL, slice-route-8 gives SIGNOFF
@@ -153,13 +152,11 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 
 ## Open items
 
-- The mended RTL (4c0c2d3, 1f1e0b9) is not yet laid out and signed off at
-  both levels. Its slice, slice-route-9, fails sign-off's pin slew at FF (328
-  ps on 27 loads of one BUFx10 against 320 ps, slice-signoff-8): the net needs
-  a stronger driver or a split, which the slice's eco stage, limited to Vt
-  swaps, cannot make. Its top (top-route-16) was stopped in global routing.
-  BIST on the final netlists, scan shift, flat timing and the own checks have
-  not run on these layouts.
+- The mended RTL (4c0c2d3, 1f1e0b9) is signed off at the slice alone
+  (slice-route-10, slice-signoff-9). Its top (top-route-17, on that slice's
+  abstract) has not reached GDS; the top's sign-off, flat timing, BIST on
+  the final netlists, scan shift at the top and the top's own checks have not
+  run on the mended RTL.
 - Scan pins: `scan_in[63:0]` and `scan_out[63:0]` are on the west edge, where
   the requirements put test pins on the south edge. `make check-floorplan-top`
   fails on them (DD-5, a row in `signoff/pending`).
