@@ -64,4 +64,18 @@ simulation, coverage, mutants and the rest pass. The power (60.02 mW) and IR fig
 typical-only SRAM views and are estimates. The figures are in ``runs/signoff.csv``.
 
 ``make scan-shift-slice`` on the final netlist (scan-shift-slice-10): SCAN SHIFT PASS, 8 chains,
-5,576 bits, 42 s. The picture ``runs/slice-routed.png`` is of this layout.
+5,576 bits, 42 s.
+
+``make ir-bist-slice`` on this layout (ir-bist-slice-10, signoff 1.6d, ``--only`` power and ir
+in the BIST run): the functional load is now the heavier, 60.02 mW against 59.92 mW (estimates),
+while the BIST load gives the larger drop, 0.3726% on VSS against 0.3717% (VDD 0.2706% against
+0.2697%), both within 0.6%. On slice-route-9 the BIST load read 60.17 mW (ir-bist-slice-9);
+this run's BIST macro power is 49.42 mW against 49.55 mW in the functional run. The cause of the
+change from slice-route-9 was not traced.
+
+Own checks on the final database (``CHECK_LEVELS=tlb_slice``): cell-mix-slice-10, SLVT 14.8%
+of standard-cell area and 18.3% of cells, hold cells 3.39% of the area (2,105 cells, 153.5 um2);
+utilization-slice-10, 55.5% (standard cells 4,627.9 um2 with taps, macros 7,174.0 um2, core
+21,252.1 um2). Both pass.
+
+The picture ``runs/slice-routed.png`` is of this layout.
