@@ -510,7 +510,10 @@ passes and start a new round, at most two more, while markers remain: the fifth 
 top-route-11's first route held one worker on one thread for 45 minutes while the process grew
 to 34 GB. A new round's first pass reports each marker left by the round before twice, and no
 later round on top-route-11 or -12 removed one; the eco stage therefore takes the wires (not the
-guides) of the signal nets in the droute stage's markers ahead of its own route.
+guides) of the signal nets in the droute stage's markers ahead of its own route. The droute stage
+runs its first round alone: on top-route-17 that round left 1 marker after 88 minutes on 14
+threads, and the second round's first two passes took 32 minutes each over the whole die and left
+2.
 
 In the eco, hold_trim and hold_fix stages (``route_clean``, ``flow/bharal_tlb/route_markers.tcl``)
 each round after the first runs in an OpenROAD session of its own (``route_round.tcl``) on the
