@@ -154,9 +154,13 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 
 - The mended RTL (4c0c2d3, 1f1e0b9) is signed off at the slice alone
   (slice-route-10, slice-signoff-9). Its top (top-route-17, on that slice's
-  abstract) has not reached GDS; the top's sign-off, flat timing, BIST on
-  the final netlists, scan shift at the top and the top's own checks have not
-  run on the mended RTL.
+  abstract, `runs/top-route-17.rst`) has not reached GDS; the top's sign-off,
+  flat timing, BIST on the final netlists, scan shift at the top and the
+  top's own checks have not run on the mended RTL.
+- Top global-route stage: on top-route-17 it took 6,724 s (244 to 926 s on
+  earlier tops), nearly all in its two setup repairs on the global routes,
+  which read -364.8 and -292.9 ps on scan-enable pins where 240 GRT-0304
+  lines show lost guides; the cause is not found.
 - Scan pins: `scan_in[63:0]` and `scan_out[63:0]` are on the west edge, where
   the requirements put test pins on the south edge. `make check-floorplan-top`
   fails on them (DD-5, a row in `signoff/pending`).
