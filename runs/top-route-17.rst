@@ -25,3 +25,23 @@ beside the slice's eco and sign-off and a CI run.
              (``u_tap/status_shift_q[51]`` D), pin slew up to 1,578.6 ps (``place7116/A``)
    droute:   first round 6,044, 501, 180 markers after its first three passes (pass 0 in about
              40 minutes on 14 threads)
+
+The droute stage's second round went over the whole die at 32 minutes a pass (pass 0 of round 2:
+2 markers; pass 1 was at 30% after 10 minutes) where the first round had left 1 marker, so the
+run was stopped at 07:56 UTC and the droute stage now runs its first round alone (108ba03); the
+stage was started again on the same reroute database at 07:58 UTC.
+
+Diagnostic timing of the reroute database (OpenROAD's timer, placement parasitics, jtag mode at
+SS, one thread; not a sign-off run), the test control paths bounded by 943 ps:
+
+.. code-block:: text
+
+   u_slice7/test_mode   -88.1 ps  u_tap/test_mode flop, INVx4 and 12 buffers; the last, a BUFx3
+                                  (LVT), drives 48.2 fF, 483.8 ps of slew at the slice pin
+   u_slice6/test_mode   -46.9 ps
+   u_slice7/scan_en     +87.4 ps
+   SE pins at the top   +25.3 ps at least (u_broadcast/delay_q[1][249], behind a chain of
+                                  BUFx5 with 30 to 51 loads each)
+
+The eco stage swaps the cells after the test control flops to SLVT on the extracted wires; the
+paths are to be read again there and in sign-off.
