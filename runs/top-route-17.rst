@@ -45,3 +45,14 @@ SS, one thread; not a sign-off run), the test control paths bounded by 943 ps:
 
 The eco stage swaps the cells after the test control flops to SLVT on the extracted wires; the
 paths are to be read again there and in sign-off.
+
+The restarted droute stage ended its round at 09:27 UTC with 6,044, 501, 180, 1 markers, the same
+as the first run's first round, and saved ``droute.odb`` (1 marker left). The eco stage then
+stopped with an abort inside OpenSTA (``sta::Properties::getProperty`` on a path end, a vector
+index out of range) in the second round of its delay-cell loop, after round 0 had given 245
+endpoints under zero hold slack a delay cell (228 HB2xp67, 17 BUFx2) and the hold repair had
+inserted 84 buffers. Nothing after droute has run. The cause is not yet found: the loop reads
+paths of a new ``find_timing_paths`` after cells were inserted in the round before.
+
+Left open by this record: the eco stage's abort; every stage after it; the top's sign-off and
+own checks; the test control paths above; the groute stage's time.
