@@ -775,3 +775,15 @@ taps, macros apart.
      - 14,394 after synthesis
      - 3,679.9 (placement)
      - 85.0%
+   * - `top-route-17 <top-route-17.rst>`_
+     - 1f1e0b9 and later, flow of 108ba03, on slice-route-9's abstract (identical to slice-route-10's)
+     - top
+     - droute (1 marker); eco stage aborted in OpenSTA
+     - -296.8 (reroute, global routes)
+     - -4.1 (reroute)
+     - -195.0 (reroute)
+     - CUGR 72, reroute 65
+     - not run
+     - 14,394 after synthesis
+     - not measured
+     - not measured

@@ -154,7 +154,9 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 
 - The mended RTL (4c0c2d3, 1f1e0b9) is signed off at the slice alone
   (slice-route-10, slice-signoff-9). Its top (top-route-17, on that slice's
-  abstract, `runs/top-route-17.rst`) has not reached GDS; the top's sign-off,
+  abstract, `runs/top-route-17.rst`) is routed to 1 marker, and its eco stage
+  aborts inside OpenSTA in the second round of its delay-cell loop (cause not
+  found), so it has not reached GDS; the top's sign-off,
   flat timing, BIST on the final netlists, scan shift at the top and the
   top's own checks have not run on the mended RTL.
 - Top global-route stage: on top-route-17 it took 6,724 s (244 to 926 s on
