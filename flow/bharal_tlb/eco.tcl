@@ -281,12 +281,23 @@ foreach {cell_name allowance} $delay_cells {
     error "no cell $cell_name"
   }
 }
+# The endpoints are read as register data pins and their slack, not as path ends: on
+# top-route-17, find_timing_paths after the first round's edits gave path ends whose properties
+# aborted OpenSTA (sta::Properties::getProperty, an edge index out of range).
+proc hold_failing_pins {} {
+  set failing {}
+  foreach pin [all_registers -data_pins] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack <= 0} {
+      lappend failing $pin
+    }
+  }
+  return $failing
+}
 set hold_cells 0
 for {set round 0} {$round < 3} {incr round} {
   set endpoints {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-      -unique_paths_to_endpoint -slack_max 0] {
-    set pin [get_property $path endpoint]
+  foreach pin [hold_failing_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} {
       continue
