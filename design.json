@@ -86,7 +86,8 @@
       "+test=bist_trst",
       "+test=latency_after_miss",
       "+test=model_cases",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=control_under_load"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,11 +5,11 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan added the cases SR-1 to SR-6. Each fault below was fixed in the
 specification, and the last column names what covers it. The cases DD-1 to
-DD-5 were found in the design after it had been laid out. DD-1 to DD-4 are
-fixed in the RTL, and DD-5 is a target that the layout misses. The slice that
-carries DD-1's fix is laid out and signed off (slice-route-10,
-slice-signoff-9); the top that carries DD-2 to DD-4 is not yet laid out to
-GDS or signed off. Bench runs are named
+DD-6 were found in the design after it had been laid out. DD-1 to DD-4 and
+DD-6 are fixed in the RTL, and DD-5 is a target that the layout misses. The
+slice that carries DD-1's fix is laid out and signed off (slice-route-10,
+slice-signoff-9); the top that carries DD-2 to DD-4 and DD-6 is not yet laid
+out to GDS or signed off. Bench runs are named
 ``top:RUN`` for the unit's testbench and ``slice:RUN`` for the slice's.
 
 .. list-table::
@@ -183,3 +183,12 @@ GDS or signed off. Bench runs are named
      - Open. The top's floorplan check holds scan pins to the south edge and
        fails on this layout (a row in ``signoff/pending``).
      - ``make check-floorplan-top``
+   * - DD-6
+     - The arbiter loaded a new request whenever an output slot was free, and
+       the bus sends a control header only in a cycle without an L2 response.
+       With every slice missing at full rate and L2 answering every cycle, an
+       INVALIDATE or COMMIT was never answered while the traffic went on.
+     - serious
+     - The arbiter loads no new request while the sequencer's header waits
+       for the bus.
+     - ``top:control_under_load``

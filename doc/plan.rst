@@ -206,7 +206,9 @@ sends the request on the L2 port with the ID {slice, tracker entry}. L2
 responses may return in any order and are always accepted. The broadcast bus
 carries fills, commit sweeps, commit writes and invalidations: a header with a
 strobe for each slice, and 256 data bits four cycles later. Fills take
-priority over control operations. The bus runs north over the column on M7 and
+priority over control operations. While the sequencer's header waits for the
+bus, the arbiter loads no new request, so the fills already asked for end and
+the header takes the first cycle without one; requests resume once it is sent. The bus runs north over the column on M7 and
 is registered in the channels where timing needs it, with header and data
 delayed alike.
 

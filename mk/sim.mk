@@ -6,7 +6,8 @@ SIM_TOP_THREADS ?= 3
 
 # One entry per run, the same as the bench's plusargs in design.json
 SIM_TOP_RUNS := test=workload test=misses test=control test=resets test=reset_ops test=bist test=bist_fault \
-                test=bist_trst test=latency_after_miss test=model_cases test=random+seed=1
+                test=bist_trst test=latency_after_miss test=model_cases test=random+seed=1 \
+                test=control_under_load
 
 # Packages first, then the RTL, the macro models, the reference model and the bench
 SIM_TOP_RTL   := $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/top/*.sv))

@@ -1878,6 +1878,7 @@ module bharal_tlb_tb;
 
   localparam int TRAFFIC_WARM = 0;
   localparam int TRAFFIC_MIXED = 1;
+  localparam int TRAFFIC_FRESH = 2;
 
   bit traffic_on = 1'b0;
   int traffic_mode = TRAFFIC_WARM;
@@ -1889,10 +1890,42 @@ module bharal_tlb_tb;
     return slab_inner_corner(warm_volume[s], 0, slab & 1, (slab >> 1) & 1, (slab >> 2) & 1);
   endfunction
 
+  // Next unused slab of each volume, and each slice's last fresh footprint
+  int unsigned fresh_slab [int];
+  footprint_t fresh_previous [SLICES];
+  bit fresh_started [SLICES] = '{default: 1'b0};
+
+  // One footprint in sixteen goes back to the slice's last slab, which then hits or merges with its miss
+  function automatic footprint_t fresh_footprint(int s);
+    descriptor_t d;
+    int volume;
+    int unsigned slab;
+    int unsigned across;
+    int unsigned down;
+    if (fresh_started[s] && random_below(16) == 0) begin
+      return fresh_previous[s];
+    end
+    volume = traffic_volumes[random_below(traffic_volumes.size())];
+    if (!fresh_slab.exists(volume)) begin
+      fresh_slab[volume] = 0;
+    end
+    slab = fresh_slab[volume];
+    fresh_slab[volume] = slab + 1;
+    d = volume_shape[volume];
+    across = (d.last_x + 1) >> (d.tile_w + 1);
+    down = (d.last_y + 1) >> (d.tile_h + 1);
+    fresh_previous[s] = slab_inner_corner(volume, 0, slab % across, (slab / across) % down, slab / (across * down));
+    fresh_started[s] = 1'b1;
+    return fresh_previous[s];
+  endfunction
+
   function automatic footprint_t traffic_footprint(int s);
     int choice;
     if (traffic_mode == TRAFFIC_WARM || traffic_volumes.size() == 0) begin
       return warm_footprint(s);
+    end
+    if (traffic_mode == TRAFFIC_FRESH) begin
+      return fresh_footprint(s);
     end
     choice = random_below(10);
     if (choice < 4) begin
@@ -3088,6 +3121,86 @@ module bharal_tlb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run: control_under_load
+  //
+  // Every slice misses on fresh slabs in every cycle and L2 answers each request on the next edge, so a
+  // fill reaches the bus head in every cycle. Each INVALIDATE header must still get its cycle on the bus.
+
+  // An INVALIDATE under this load drains at most eight held footprints per slice, one slab each, through L2 at
+  // one request a cycle (under 100 cycles), then sweeps 256 sets at two cycles a set (512 cycles). With the
+  // header's wait, the bus stages and the control port crossing it takes about 590 cycles, so the bound leaves
+  // margin while a header that never gets the bus still fails long before the watchdog.
+  localparam int LOADED_OPERATION_CYCLES = 1000;
+
+  int loaded_volumes [$] = '{11, 12, 13};
+
+  // A response on the L2 port at every edge of the window
+  task automatic check_full_load(int length);
+    int answered;
+    longint since;
+    answered = 0;
+    since = cycle;
+    repeat (length) begin
+      @(edge_done);
+      answered += l2_rsp_valid;
+    end
+    note($sformatf("L2 answered at %0d of the last %0d edges, %0d requests taken", answered, length, count_slice_requests(-1, since + 1)));
+    if (answered != length) begin
+      fail($sformatf("L2 idle at %0d of %0d edges, so the bus is not full of fills", length - answered, length));
+    end
+  endtask
+
+  task automatic invalidate_under_load(int volume);
+    int index;
+    longint accepted;
+    bit [1:0] response;
+    bit answered;
+    axil_write_issue(ADDR_INVALIDATE, volume, 4'hF, index);
+    accepted = write_accept_cycle[index];
+    while (!write_response_cycle.exists(index)) begin
+      if (cycle - accepted >= LOADED_OPERATION_CYCLES) begin
+        fail($sformatf("INVALIDATE of volume %0d not answered %0d cycles after acceptance, with a fill at every edge",
+                       volume, LOADED_OPERATION_CYCLES));
+        finish_run();
+      end
+      @(edge_done);
+    end
+    note($sformatf("INVALIDATE of volume %0d answered %0d cycles after acceptance", volume, write_response_cycle[index] - accepted));
+    axil_write_finish(index, response, answered);
+    if (!answered || response != OKAY) begin
+      fail($sformatf("INVALIDATE of volume %0d under load answered %0d", volume, response));
+    end
+  endtask
+
+  task automatic run_control_under_load();
+    // Wide volumes of 16 x 16 x 16 tiles, 32,768 slabs each
+    foreach (loaded_volumes[i]) begin
+      commit_volume(loaded_volumes[i], make_volume(4, 4, 4, 16384, 256, 256, 35'h1_0000_0000 * (i + 1)));
+    end
+    note($sformatf("%0d volumes committed", loaded_volumes.size()));
+
+    // Full-rate misses, one-cycle L2
+    note("phase: every slice misses at full rate");
+    l2_configure(1, 1, 100, 1'b0);
+    traffic_volumes = loaded_volumes;
+    traffic_mode = TRAFFIC_FRESH;
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    check_full_load(1000);
+
+    // Operations while input goes on
+    foreach (loaded_volumes[i]) begin
+      if (i > 0) begin
+        wait_cycles(100);
+        check_full_load(200);
+      end
+      note($sformatf("phase: INVALIDATE of volume %0d under load", loaded_volumes[i]));
+      invalidate_under_load(loaded_volumes[i]);
+    end
+    stop_traffic("misses at full rate");
+  endtask
+
+  // ------------------------------------------------------------------
   // Run: resets, each reset alone in mid-traffic and all together
 
   task automatic start_operation(output int index);
@@ -3859,6 +3972,7 @@ module bharal_tlb_tb;
       "bist_fault": watchdog_cycles = 80000;
       "bist_trst": watchdog_cycles = 120000;
       "model_cases": watchdog_cycles = 90000;
+      "control_under_load": watchdog_cycles = 20000;
       default: watchdog_cycles = 80000;
     endcase
 
@@ -3874,6 +3988,7 @@ module bharal_tlb_tb;
       "bist_fault": run_bist_fault();
       "bist_trst": run_bist_trst();
       "random": run_random();
+      "control_under_load": run_control_under_load();
       "model_cases": begin
         run_merge_two_ahead();
         run_held_entry();

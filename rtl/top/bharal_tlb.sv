@@ -288,6 +288,7 @@ module bharal_tlb (
     .mreq_addr         (arbiter_mreq_addr),
     .mreq_id           (arbiter_mreq_id),
     .mreq_credit       (credit),
+    .hold_requests     (header_valid),
     .l2_req_valid      (l2_req_valid),
     .l2_req_ready      (l2_req_ready),
     .l2_req_addr       (l2_req_addr),

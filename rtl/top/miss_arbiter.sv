@@ -9,6 +9,9 @@ module miss_arbiter (
   input  logic [23:0]  mreq_id,
   output logic [7:0]   mreq_credit,
 
+  // The sequencer's control header waits for the bus
+  input  logic         hold_requests,
+
   output logic         l2_req_valid,
   input  logic         l2_req_ready,
   output logic [34:0]  l2_req_addr,
@@ -67,8 +70,11 @@ module miss_arbiter (
   end
 
   // Queue requests in two output slots. l2_req_ready arrives late from the L2
-  // fabric, so it reaches only the slot valid bits and the read pointer.
-  assign load = !slot_valid_q[write_slot_q];
+  // fabric, so it reaches only the slot valid bits and the read pointer. While
+  // a control header waits, no new request is loaded: the fills already asked
+  // for end, the header takes the first cycle without one, and requests resume
+  // once it is sent.
+  assign load = !slot_valid_q[write_slot_q] && !hold_requests;
 
   always_comb begin
     pop = 8'h00;
