@@ -778,7 +778,7 @@ taps, macros apart.
    * - `top-route-17 <top-route-17.rst>`_
      - 1f1e0b9 and later, flow of 108ba03, on slice-route-9's abstract (identical to slice-route-10's)
      - top
-     - droute (1 marker); eco stage aborted in OpenSTA
+     - droute (1 marker); eco aborted in OpenSTA, then past its hold loop with bf94c5f; stopped for DD-6
      - -296.8 (reroute, global routes)
      - -4.1 (reroute)
      - -195.0 (reroute)
@@ -787,3 +787,15 @@ taps, macros apart.
      - 14,394 after synthesis
      - not measured
      - not measured
+   * - `top-route-18 <top-route-18.rst>`_
+     - 6dae9e5 (DD-6), eco of bf94c5f, on slice-route-9's abstract (identical to slice-route-10's)
+     - top
+     - droute (in progress)
+     - -538.5 (reroute, global routes)
+     - -28.2 (reroute)
+     - -96.3 (reroute)
+     - CUGR 263, reroute 882
+     - not run
+     - 14,432 after synthesis
+     - not measured
+     - 85.0%

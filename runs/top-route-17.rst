@@ -54,5 +54,23 @@ endpoints under zero hold slack a delay cell (228 HB2xp67, 17 BUFx2) and the hol
 inserted 84 buffers. Nothing after droute has run. The cause is not yet found: the loop reads
 paths of a new ``find_timing_paths`` after cells were inserted in the round before.
 
-Left open by this record: the eco stage's abort; every stage after it; the top's sign-off and
-own checks; the test control paths above; the groute stage's time.
+The abort came from reading properties of path ends that ``find_timing_paths`` returned after the
+round before had inserted cells. The delay-cell loop now reads register data pins and their hold
+slack instead (bf94c5f). Started again on the same droute database, the eco stage gave 245
+endpoints a delay cell in round 0 and 13 (BUFx2) in round 1, with 84 buffers from the hold repair
+and worst hold -21.5 ps after the loop, placed 351 cells and went on to its incremental route.
+
+.. code-block:: text
+
+   flow: before the ECO            worst slack max -74.10, worst slack min -10.31
+   flow: 131 cells swapped to SLVT for setup
+   flow: 210 cells from the test control register swapped to SLVT
+   flow: round 0, 245 endpoints under zero hold slack given a delay cell (HB2xp67 228, BUFx2 17)
+   flow: round 1, 13 endpoints under zero hold slack given a delay cell (BUFx2 13)
+   flow: 344 cells added, 351 placed anew, 688 nets to route again, and 2374 nets of the cells beside them
+
+The run was stopped there at 16:16 UTC: the top's RTL changed again (DD-6, the arbiter holds new
+requests while a control header waits), so the top is built anew from synthesis as top-route-18.
+
+Left open by this record: every stage after eco's routing; the top's sign-off and own checks on
+this RTL; the test control paths above.
