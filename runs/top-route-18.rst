@@ -28,3 +28,28 @@ RSZ-0074 at once, so no repair ran on the global routes whose lost guides (GRT-0
 top-route-17's repairs chase scan-enable pins for nearly two hours. The CUGR route has nearly
 four times top-route-17's overflow from a placement of the same utilization; the cause is not
 traced.
+
+The droute stage ran its one round in 7,896 s (7,417, 617, 282, 17 markers) and left 17 markers
+to the eco stage, which started at 19:08 UTC. On the extracted detailed route it read, before
+its edits, worst setup -141.87 ps and worst hold -16.11 ps (both corners, functional mode). A
+diagnostic reading of the same database and SPEF (OpenROAD's timer, SS, functional mode, one
+thread; not a sign-off run) has the worst setup paths on input ports into ``u_slice7``, each
+behind hold cells that the earlier stages put on the port:
+
+.. code-block:: text
+
+   u_slice7/scan_in[6]    -141.9 ps  scan_in[62], hold13099, hold10598 (HB4xp67), input1048,
+                                     hold10599 (HB4xp67): 326 ps in the three hold cells
+   u_slice7/fp_data[49]   -136.5 ps
+   u_slice7/scan_in[7]    -125.5 ps
+   u_slice6/scan_in[7]    -112.2 ps
+   tns                    -15,401 ps
+
+The eco stage then swapped 817 cells to SLVT for setup and 190 after the test control flops, gave
+261 endpoints a delay cell in round 0 (180 HB2xp67, 81 BUFx2) and 47 in round 1 (BUFx2), leaving
+hold at -18.07 ps before routing, placed 507 cells anew and routed 964 changed nets, the 3,014
+nets beside them and 347 nets in and beside the droute markers again. Its first routing pass
+over the die ended at 5,922 markers after about 50 minutes.
+
+Left open by this record: the rest of the eco stage and every stage after it (hold_swap,
+hold_trim, hold_fix, final, gds); the top's sign-off and own checks; the input paths above.

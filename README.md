@@ -14,17 +14,18 @@ with memory BIST. It is built in ASAP7 for 943 ps (1.06 GHz) at SS.
 The routed slice above; the routed top, with the eight slices as blocks, is
 `runs/top-routed.png`.
 
-The design is **not signed off**. Four defects found after layout (DD-1 to
-DD-4 in the design review table) were mended in 4c0c2d3 and 1f1e0b9, so the
-RTL has changed since the top layouts that the rest of this page describes.
+The design is **not signed off**. Five defects found after layout (DD-1 to
+DD-4 and DD-6 in the design review table) were mended in 4c0c2d3, 1f1e0b9
+and 6dae9e5, so the RTL has changed since the top layouts that the rest of
+this page describes.
 The slice of the mended RTL, slice-route-10 (`runs/slice-route-10.rst`, the
 eco stage of 8eb6267 on slice-route-9's routed database), gives **SIGNOFF
 PASS** in every mode (slice-signoff-9): setup +11.1 ps, hold +1.3 ps,
 clock-pin slew 40.8 ps at TT, port-register skew 32.6 ps, worst pin slew
 301.6 ps at FF (limit 320 ps), IR drop 0.37%, 60.0 mW (an estimate, on
 typical-only SRAM views), DRC, LVS and the rest. The top of the mended RTL
-is being built on that slice's abstract (top-route-17) and has not reached
-GDS or sign-off. Everything below that names slice-route-8 or top-route-8 to
+is being built on that slice's abstract (top-route-18, `runs/top-route-18.rst`)
+and has not reached GDS or sign-off. Everything below that names slice-route-8 or top-route-8 to
 -15 is of the RTL before those commits.
 
 Of that earlier RTL, slice-route-8 gives SIGNOFF
@@ -93,11 +94,12 @@ mode by 36.1 ps on the test control register's scan-enable tree into
 The RTL is frozen at commit f1a2220. Later changes came with their reasons.
 Each channel stage registers its own reset (0d219ee), because the column
 reset's buffer tree missed setup by 177 ps in placement trial top-stages-1
-(`runs/top-stage-placement.rst`). Four defects found after layout, DD-1 to DD-4
-in the design review table, were mended in 4c0c2d3 (the slice's request order)
-and 1f1e0b9 (the control port's outputs during its reset, the test control
-flops, and the BIST flags across a core reset), each with a bench run that
-fails on the RTL before it. A later RTL change needs a reason from a report, a
+(`runs/top-stage-placement.rst`). Five defects found after layout, DD-1 to DD-4
+and DD-6 in the design review table, were mended in 4c0c2d3 (the slice's
+request order), 1f1e0b9 (the control port's outputs during its reset, the test
+control flops, and the BIST flags across a core reset) and 6dae9e5 (the
+arbiter holds new requests while a control header waits), each with a bench
+run that fails on the RTL before it. A later RTL change needs a reason from a report, a
 review finding or a failing test.
 
 | Level | Standard cells | Macros | Outline | Outline goal |
@@ -152,17 +154,23 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 
 ## Open items
 
-- The mended RTL (4c0c2d3, 1f1e0b9) is signed off at the slice alone
-  (slice-route-10, slice-signoff-9). Its top (top-route-17, on that slice's
-  abstract, `runs/top-route-17.rst`) is routed to 1 marker, and its eco stage
-  aborts inside OpenSTA in the second round of its delay-cell loop (cause not
-  found), so it has not reached GDS; the top's sign-off,
-  flat timing, BIST on the final netlists, scan shift at the top and the
-  top's own checks have not run on the mended RTL.
+- The mended RTL (4c0c2d3, 1f1e0b9, 6dae9e5) is signed off at the slice
+  alone (slice-route-10, slice-signoff-9). Its top (top-route-18, on that
+  slice's abstract, `runs/top-route-18.rst`) is routed to 17 markers and was
+  in its eco stage when this page was written, so it has not reached GDS; the
+  top's sign-off, flat timing, BIST on the final netlists, scan shift at the
+  top and the top's own checks have not run on the mended RTL. On the
+  extracted detailed route, before the eco stage, setup reads -141.9 ps at
+  SS in the functional mode on input ports into `u_slice7` behind three
+  HB4xp67 hold cells each (`scan_in[62]` to `u_slice7/scan_in[6]`,
+  `fp_data` into `u_slice7`).
 - Top global-route stage: on top-route-17 it took 6,724 s (244 to 926 s on
   earlier tops), nearly all in its two setup repairs on the global routes,
   which read -364.8 and -292.9 ps on scan-enable pins where 240 GRT-0304
-  lines show lost guides; the cause is not found.
+  lines show lost guides. On top-route-18 it took 552 s, because its first
+  setup repair stopped on RSZ-0074 at once and the rest ran on placement
+  parasitics; its CUGR route had 263 of overflow (72 on top-route-17), and
+  the reroute stage 882. The causes are not found.
 - Scan pins: `scan_in[63:0]` and `scan_out[63:0]` are on the west edge, where
   the requirements put test pins on the south edge. `make check-floorplan-top`
   fails on them (DD-5, a row in `signoff/pending`).
