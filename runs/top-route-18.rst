@@ -49,7 +49,7 @@ The eco stage then swapped 817 cells to SLVT for setup and 190 after the test co
 261 endpoints a delay cell in round 0 (180 HB2xp67, 81 BUFx2) and 47 in round 1 (BUFx2), leaving
 hold at -18.07 ps before routing, placed 507 cells anew and routed 964 changed nets, the 3,014
 nets beside them and 347 nets in and beside the droute markers again. Its first routing round
-went 5,922, 594, 426, 34, 13, 4 markers over its passes (about 50 minutes for the first, whole-die
+went 5,922, 594, 426, 34, 13, 13, 4 markers over its passes (about 50 minutes for the first, whole-die
 pass) and ended at 21:35 UTC with 4 markers, whose 2 nets lost their wires for a second round in
 a session of its own, which was running when this record was written.
 
