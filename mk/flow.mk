@@ -108,7 +108,7 @@ route-top: place-top
 	$(call flow_stage,bharal_tlb,TOP,eco,droute,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/eco_route.tcl flow/bharal_tlb/route_markers.tcl flow/bharal_tlb/route_round.tcl flow/bharal_tlb/detours.tcl flow/common/clock_leaves.tcl flow/bharal_tlb/port_registers.tcl flow/bharal_tlb/input_hold.tcl)
 	$(call flow_stage,bharal_tlb,TOP,hold_swap,eco,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,hold_trim,hold_swap,$(TOP_SDC) $(SLICE_VIEWS) $(HOLD_TRIM_INPUTS))
-	$(call flow_stage,bharal_tlb,TOP,hold_fix,hold_trim,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/eco_route.tcl flow/bharal_tlb/route_markers.tcl flow/bharal_tlb/route_round.tcl flow/bharal_tlb/detours.tcl)
+	$(call flow_stage,bharal_tlb,TOP,hold_fix,hold_trim,$(TOP_SDC) $(SLICE_VIEWS) flow/bharal_tlb/eco_route.tcl flow/bharal_tlb/route_markers.tcl flow/bharal_tlb/marker_corridors.tcl flow/bharal_tlb/route_round.tcl flow/bharal_tlb/detours.tcl)
 	$(call flow_stage,bharal_tlb,TOP,final,hold_fix,$(TOP_SDC) $(SLICE_VIEWS))
 	$(call flow_stage,bharal_tlb,TOP,gds,final,$(TOP_SDC) $(SLICE_VIEWS) build/tlb_slice/final.gds)
 
@@ -116,7 +116,7 @@ route-top: place-top
 # netlist and its extracted wires: HOLD_TRIM_JOBS sessions side by side (about 4.3 GB each; the
 # count does not change the result)
 HOLD_TRIM_JOBS      ?= 5
-HOLD_TRIM_INPUTS := flow/bharal_tlb/hold_trim.py flow/bharal_tlb/hold_trim_session.tcl flow/bharal_tlb/eco_route.tcl flow/bharal_tlb/route_markers.tcl flow/bharal_tlb/route_round.tcl flow/bharal_tlb/detours.tcl \
+HOLD_TRIM_INPUTS := flow/bharal_tlb/hold_trim.py flow/bharal_tlb/hold_trim_session.tcl flow/bharal_tlb/eco_route.tcl flow/bharal_tlb/route_markers.tcl flow/bharal_tlb/marker_corridors.tcl flow/bharal_tlb/route_round.tcl flow/bharal_tlb/detours.tcl \
   scripts/checks/flat_timing.tcl scripts/checks/stitch_spef.py build/tlb_slice/final.v \
   build/tlb_slice/abstract/tlb_slice_slow.spef build/tlb_slice/abstract/tlb_slice_fast.spef
 export HOLD_TRIM_JOBS

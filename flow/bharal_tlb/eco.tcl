@@ -468,8 +468,13 @@ puts "flow: $left nets in and beside the droute stage's markers lose their wires
 # Detailed route in rounds (eco_route.tcl): DRT-1231 on a pin beside a new cell (the first ECO on
 # top-route-6 stopped so on u_broadcast/response_data_q[110]/SI) takes that pin's net's wires too
 # and routes again, and markers left take their nets' wires and send the router round again
-# (route_markers.tcl)
-set markers [route_clean $block eco $::env(BUILD_DIR)/eco_drc.rpt 2]
+# (route_markers.tcl). One round in a session of its own follows the stage's own route, no more:
+# top-route-18's eco stage ended its first round at 4 markers 2 h 26 min after it began, and its
+# second, in a session of its own, 3 h 22 min later at 4 markers again, all on one net (net6849,
+# which its corridor had left without a guide below M7 at its driver); its third began again at
+# 248 markers after its first pass. Markers left go to the hold_trim stage, which gives their nets
+# corridors (marker_corridors.tcl) and routes them with its own changes.
+set markers [route_clean $block eco $::env(BUILD_DIR)/eco_drc.rpt 1]
 puts "flow: $markers router markers left"
 # The stage's output, or the last routing round's (route_markers.tcl)
 finish_routed_stage

@@ -11,6 +11,7 @@
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
 source $::env(PROJECT_ROOT)/flow/bharal_tlb/eco_route.tcl
 source $::env(PROJECT_ROOT)/flow/bharal_tlb/route_markers.tcl
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/marker_corridors.tcl
 set ::env(SIGNOFF_MODE) func
 open_stage both 1
 set block [ord::get_db_block]
@@ -214,6 +215,13 @@ puts "flow: $added cells added, [dict size $moved] placed anew, $reroute nets to
 global_route -end_incremental
 # Nets that the incremental route sent round the column get corridors (route_markers.tcl)
 straighten_incremental_detours
+# The nets in the hold_trim stage's markers get corridors that keep a guide below M7 at a pin beside a
+# slice and lose their wires, and the nets of the cells beside the markers lose theirs
+# (marker_corridors.tcl, route_markers.tcl)
+set corridors [marker_corridors $block $::env(BUILD_DIR)/hold_trim_drc.rpt]
+puts "flow: $corridors nets in the hold_trim stage's markers given a corridor"
+set left [drop_marker_wires $block $::env(BUILD_DIR)/hold_trim_drc.rpt]
+puts "flow: $left nets in and beside the hold_trim stage's markers lose their wires"
 
 set markers [route_clean $block hold_fix $::env(BUILD_DIR)/hold_fix_drc.rpt 2]
 puts "flow: $markers router markers left"

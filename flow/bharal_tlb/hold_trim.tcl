@@ -21,6 +21,7 @@
 source $::env(PROJECT_ROOT)/flow/common/procs.tcl
 source $::env(PROJECT_ROOT)/flow/bharal_tlb/eco_route.tcl
 source $::env(PROJECT_ROOT)/flow/bharal_tlb/route_markers.tcl
+source $::env(PROJECT_ROOT)/flow/bharal_tlb/marker_corridors.tcl
 set trim_margin 10.0
 open_stage slow 1
 set block [ord::get_db_block]
@@ -149,6 +150,13 @@ puts "flow: $reroute nets to route again, and $near nets of the cells beside the
 global_route -end_incremental
 # Nets that the incremental route sent round the column get corridors (route_markers.tcl)
 straighten_incremental_detours
+# The nets in the eco stage's markers get corridors that keep a guide below M7 at a pin beside a
+# slice and lose their wires, and the nets of the cells beside the markers lose theirs
+# (marker_corridors.tcl, route_markers.tcl)
+set corridors [marker_corridors $block $::env(BUILD_DIR)/eco_drc.rpt]
+puts "flow: $corridors nets in the eco stage's markers given a corridor"
+set left [drop_marker_wires $block $::env(BUILD_DIR)/eco_drc.rpt]
+puts "flow: $left nets in and beside the eco stage's markers lose their wires"
 
 set markers [route_clean $block hold_trim $::env(BUILD_DIR)/hold_trim_drc.rpt 2]
 puts "flow: $markers router markers left"
