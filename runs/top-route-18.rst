@@ -51,7 +51,39 @@ hold at -18.07 ps before routing, placed 507 cells anew and routed 964 changed n
 nets beside them and 347 nets in and beside the droute markers again. Its first routing round
 went 5,922, 594, 426, 34, 13, 13, 4 markers over its passes (about 50 minutes for the first, whole-die
 pass) and ended at 21:35 UTC with 4 markers, whose 2 nets lost their wires for a second round in
-a session of its own, which was running when this record was written.
+a session of its own.
 
-Left open by this record: the rest of the eco stage and every stage after it (hold_swap,
-hold_trim, hold_fix, final, gds); the top's sign-off and own checks; the input paths above.
+The second round (its route stopped once on DRT-1231 at
+``u_arbiter/g_buffer[4].u_buffer/g_entry[2].addr_q[31]$_DFF_P_/SE`` and began again) wrote
+``eco.odb`` at 00:56 UTC with 4 markers, all on one net, and a third round began; it stood at 248
+markers after its first pass and was stopped with the session. The 4 markers:
+
+.. code-block:: text
+
+   Short  net6849 with u_slice4 (its pin res_data[77])   M4  259.62..260.04, 451.15
+   Short  net6849 with net2756 (res_data[77])              M4  259.84..260.17, 451.15
+   Short  net6849 with u_slice4                            M5  259.63..259.66, 451.13
+   Short  net6849 with u_slice4                            M6  259.57..259.67, 451.14
+
+net6849 is ``bc_vol[3]`` to ``u_slice4`` and ``u_slice5`` (their pins on the slices' south
+edges at x 257.9 um), driven by ``place6851`` 1.2 um east of ``u_slice4`` at y 452.8 um. Its
+guides (diagnostic read of ``eco.odb``) were the corridor that the eco stage gave it after the
+incremental global route: M7 in the gcell column 259.35..259.92 um, over the slice's east edge,
+and the layers below only in the rows outside the slices, over the corridor's width. At the
+driver no guide below M7 was left, and the router took the net from the driver on M2 and M3 to
+M4 at y 451.16 um, across the pin ``res_data[77]``, and up to M7 at x 259.6 um inside the
+slice's edge. The corridor rule (``detours.tcl``) cuts the lower layers by the slices' rows
+alone; the fix (ae05e6a, ``marker_corridors.tcl``) gives the nets in an earlier stage's markers a
+corridor whose lower layers leave out the slices' boxes only, with the M7 column clear of the
+slices beside it (for net6849: 260.49..261.06 um). The hold_trim stage applies it to the eco
+stage's markers ahead of its route.
+
+The eco stage's script now stops after one round in a session of its own (ae05e6a), which is
+where ``eco.odb`` was taken: its stamp was written by hand, with the stage runner's hash of the
+inputs of ae05e6a, on the database of the run above. A build from empty runs the stage of
+ae05e6a in full, whose corridors are those of ``detours.tcl`` as before. The stages from
+hold_swap on ran from ae05e6a at 03:04 UTC.
+
+Left open by this record: the stages after the eco stage (hold_swap, hold_trim, hold_fix, final,
+gds); the top's sign-off and own checks; the input paths above; the corridor rule of the reroute
+and eco stages, to be changed in the next run from the reroute stage.
