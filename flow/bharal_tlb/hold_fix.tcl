@@ -122,9 +122,13 @@ foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint
   }
   dict set endpoints [get_full_name $pin] [list $inst [$inst findITerm [get_property $pin lib_pin_name]] $chosen]
 }
-# With no pin to mend the database stays as it came: the detailed router otherwise works over the
-# whole die however small the change (70 minutes on 8 threads for no cell in release-try-3)
-if {[dict size $endpoints] == 0} {
+# With no pin to mend and no marker left by the hold_trim stage the database stays as it came: the
+# detailed router otherwise works over the whole die however small the change (70 minutes on 8
+# threads for no cell in release-try-3). Markers left (the hold_trim stage routes once) are routed
+# below with no cell added.
+set trim_markers [eco_markers $::env(BUILD_DIR)/hold_trim_drc.rpt]
+puts "flow: the hold_trim stage left $trim_markers router markers"
+if {[dict size $endpoints] == 0 && $trim_markers == 0} {
   puts "flow: no register pin under $margin ps of hold; nothing added, nothing routed"
   save_stage
   exit 0

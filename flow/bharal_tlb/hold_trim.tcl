@@ -158,7 +158,11 @@ puts "flow: $corridors nets in the eco stage's markers given a corridor"
 set left [drop_marker_wires $block $::env(BUILD_DIR)/eco_drc.rpt]
 puts "flow: $left nets in and beside the eco stage's markers lose their wires"
 
-set markers [route_clean $block hold_trim $::env(BUILD_DIR)/hold_trim_drc.rpt 2]
+# One route in this session and no round after it: markers left go to the hold_fix stage, which
+# gives their nets corridors and routes them. On top-route-18 this stage's analysis and route took
+# 2 h 32 min (the route 1 h 50 min, ending at 5 markers), and a round in a session of its own
+# begins again over the whole die (route_markers.tcl).
+set markers [route_clean $block hold_trim $::env(BUILD_DIR)/hold_trim_drc.rpt 0]
 puts "flow: $markers router markers left"
 # The stage's output, or the last routing round's (route_markers.tcl)
 finish_routed_stage

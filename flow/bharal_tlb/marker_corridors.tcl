@@ -12,10 +12,16 @@
 # Here each signal net in the markers of an earlier stage's report loses its wires and guides and
 # gets a corridor over its pins, widened by GRT_CORRIDOR_UM: M7 in one gcell column chosen as in
 # detours.tcl but clear of the slices beside the corridor where the corridor has room, and the
-# layers below over the corridor less each slice's box, shrunk by MACRO_HALO
-# on every side to keep the slice's edge pins inside. A pin beside a slice keeps its guides on
-# every layer. The corridors of the reroute and eco stages keep their rule (their databases are
-# the ones recorded), which the next run from the reroute stage is to change.
+# layers below over the corridor less each slice's box, shrunk by MACRO_HALO at its north and
+# south edges only (to keep the pins there inside, as detours.tcl does). A pin beside a slice
+# keeps its guides on every layer. The sides are not shrunk: the router takes a guide's whole
+# gcells, and a via guide of the layer below M7 lets it use M7 over the same box, so a corridor
+# that reached MACRO_HALO into a slice's side let the first version of this rule (ae05e6a) take
+# net6849 to M7 at x 259.09 um, 0.95 um inside u_slice4, through M4 to M6 in the slice's edge
+# again (top-route-18's first hold_trim route: 5 markers, 4 on net6849 at y 453.9 um and one
+# with VSS). The gcell over a side's edge still holds the slice's side pins. The corridors of the
+# reroute and eco stages keep their rule (their databases are the ones recorded), which the next
+# run from the reroute stage is to change.
 
 # The parts of box {x0 y0 x1 y1} outside every box of holes, as a list of boxes
 proc box_minus {box holes} {
@@ -66,8 +72,8 @@ proc marker_corridors {block report} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend holes [list [expr {[$box xMin] + $edge}] [expr {[$box yMin] + $edge}] \
-                          [expr {[$box xMax] - $edge}] [expr {[$box yMax] - $edge}]]
+      lappend holes [list [$box xMin] [expr {[$box yMin] + $edge}] \
+                          [$box xMax] [expr {[$box yMax] - $edge}]]
     }
   }
   set columns [strap_columns $top]
