@@ -84,6 +84,31 @@ inputs of ae05e6a, on the database of the run above. A build from empty runs the
 ae05e6a in full, whose corridors are those of ``detours.tcl`` as before. The stages from
 hold_swap on ran from ae05e6a at 03:04 UTC.
 
-Left open by this record: the stages after the eco stage (hold_swap, hold_trim, hold_fix, final,
-gds); the top's sign-off and own checks; the input paths above; the corridor rule of the reroute
-and eco stages, to be changed in the next run from the reroute stage.
+The hold_swap stage ran in 87 s. The hold_trim stage of ae05e6a (timed flat in every mode at SS
+and FF) removed 574 hold cells (58.5 um2) and routed 514 changed nets and the 2,583 nets beside
+the removed cells again; ``marker_corridors.tcl`` gave net6849 and net2756 their corridors (M7
+column 260.49..261.06 um). Its route, from about 03:46 to 05:37 UTC, went 2,851, 305, 239, 5, 5
+and 5 markers over its passes, and the 5 left were net6849 again, one row higher:
+
+.. code-block:: text
+
+   Short  net6849 with u_slice4                    M4  259.48..260.04, 453.89
+   Short  net6849 with net2764                     M4  259.84..260.31, 453.89
+   Short  net6849 with u_slice4                    M5  259.49..259.51, 453.88
+   Short  net6849 with u_slice4                    M6  259.06..259.52, 453.89
+   Short  net6849 with VSS                         M6  259.06..259.49, 453.89
+
+The net's new wire (diagnostic read of the stage's database) runs on M7 at x 259.09 um over
+``u_slice4`` from y 419.6 to 505.0 um, dropping to M6 in the channels below and above the slice,
+which is clean, and reaches the driver through M4 to M6 in the slice's east edge. That M7 track
+lies outside the corridor's M7 column but inside its lower-layer box, which reached MACRO_HALO
+(1 um) into the slice's side: the router takes a guide's whole gcells and takes M7 over the via
+guides from M6. 6951fdd cuts the corridors' lower layers by each slice's full width; the slice's
+side pins stay inside the gcell over its edge. The stage's second round, in a session of its
+own, was stopped at 05:50 UTC, 20% into its first pass at 135 markers, and the stage was run
+again from the start on 6951fdd at 05:53 UTC: it now routes once and leaves any markers to the
+hold_fix stage, which routes them even with no delay cell to add.
+
+Left open by this record: the stages from hold_trim on (hold_trim, hold_fix, final, gds); the
+top's sign-off and own checks; the input paths above; the corridor rule of the reroute and eco
+stages, to be changed in the next run from the reroute stage.
