@@ -24,8 +24,8 @@ PASS** in every mode (slice-signoff-9): setup +11.1 ps, hold +1.3 ps,
 clock-pin slew 40.8 ps at TT, port-register skew 32.6 ps, worst pin slew
 301.6 ps at FF (limit 320 ps), IR drop 0.37%, 60.0 mW (an estimate, on
 typical-only SRAM views), DRC, LVS and the rest. The top of the mended RTL
-is being built on that slice's abstract (top-route-18, `runs/top-route-18.rst`)
-and has not reached GDS or sign-off. Everything below that names slice-route-8 or top-route-8 to
+is being built on that slice's abstract (top-route-18, `runs/top-route-18.rst`):
+it is routed through its eco stage and has not reached GDS or sign-off. Everything below that names slice-route-8 or top-route-8 to
 -15 is of the RTL before those commits.
 
 Of that earlier RTL, slice-route-8 gives SIGNOFF
@@ -156,14 +156,25 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 
 - The mended RTL (4c0c2d3, 1f1e0b9, 6dae9e5) is signed off at the slice
   alone (slice-route-10, slice-signoff-9). Its top (top-route-18, on that
-  slice's abstract, `runs/top-route-18.rst`) is routed to 17 markers and was
-  in its eco stage when this page was written, so it has not reached GDS; the
-  top's sign-off, flat timing, BIST on the final netlists, scan shift at the
-  top and the top's own checks have not run on the mended RTL. On the
-  extracted detailed route, before the eco stage, setup reads -141.9 ps at
-  SS in the functional mode on input ports into `u_slice7` behind three
-  HB4xp67 hold cells each (`scan_in[62]` to `u_slice7/scan_in[6]`,
-  `fp_data` into `u_slice7`).
+  slice's abstract, `runs/top-route-18.rst`) is routed through its eco stage
+  and was in its hold_trim stage when this page was written, so it has not
+  reached GDS; the top's sign-off, flat timing, BIST on the final netlists,
+  scan shift at the top and the top's own checks have not run on the mended
+  RTL. On the extracted detailed route, before the eco stage, setup reads
+  -141.9 ps at SS in the functional mode on input ports into `u_slice7`
+  behind three HB4xp67 hold cells each (`scan_in[62]` to
+  `u_slice7/scan_in[6]`, `fp_data` into `u_slice7`).
+- The eco stage of top-route-18 was ended by hand after its second routing
+  round (4 markers on one net): its stamp was written with the stage runner's
+  hash of the inputs of ae05e6a, whose script stops there; a build from empty
+  runs that script in full. The markers came from the corridors that the
+  reroute and eco stages give detoured nets (`flow/bharal_tlb/detours.tcl`):
+  their layers below M7 leave out the slices' rows over the corridor's whole
+  width, so a cell beside a slice within its rows gets no guide below M7, and
+  the router took net6849 from such a driver through `u_slice4`'s edge. The
+  later stages give the nets in the markers they inherit corridors cut by the
+  slices' boxes alone (`flow/bharal_tlb/marker_corridors.tcl`); the reroute
+  and eco stages keep the old rule until the next run from the reroute stage.
 - Top global-route stage: on top-route-17 it took 6,724 s (244 to 926 s on
   earlier tops), nearly all in its two setup repairs on the global routes,
   which read -364.8 and -292.9 ps on scan-enable pins where 240 GRT-0304
