@@ -790,7 +790,7 @@ taps, macros apart.
    * - `top-route-18 <top-route-18.rst>`_
      - 6dae9e5 (DD-6), eco of bf94c5f, on slice-route-9's abstract (identical to slice-route-10's)
      - top
-     - hold_trim, second attempt (eco ended after its second routing round at 4 markers on one net, stamp written by hand; first hold_trim route 5 markers on the same net; see record)
+     - hold_trim, second attempt, stopped in its route's second pass at the session's end (eco ended after its second routing round at 4 markers on one net, stamp written by hand; first hold_trim route 5 markers on the same net; see record)
      - -538.5 (reroute, global routes)
      - -28.2 (reroute)
      - -96.3 (reroute)

@@ -109,6 +109,14 @@ own, was stopped at 05:50 UTC, 20% into its first pass at 135 markers, and the s
 again from the start on 6951fdd at 05:53 UTC: it now routes once and leaves any markers to the
 hold_fix stage, which routes them even with no delay cell to add.
 
+The second attempt of the hold_trim stage (6951fdd, from 05:53 UTC) removed the same 574 cells
+and gave net6849 and net2756 the same corridors as the first (the eco stage's markers; the
+change of 6951fdd touches only the boxes below M7 beside a slice, M7 column again 260.49..261.06
+um). Its route began at about 06:46 UTC; the first pass ended at 2,496 markers after about 51
+minutes (2,851 in the first attempt), and the second stood at 723 markers 80% through, 39
+minutes in, at 08:16 UTC, when the session had to land. The stage did not end and left no
+stamp: the next session runs it again from its start (about 2 h 40 min on 14 threads).
+
 Left open by this record: the stages from hold_trim on (hold_trim, hold_fix, final, gds); the
 top's sign-off and own checks; the input paths above; the corridor rule of the reroute and eco
 stages, to be changed in the next run from the reroute stage.

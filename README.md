@@ -157,8 +157,8 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 - The mended RTL (4c0c2d3, 1f1e0b9, 6dae9e5) is signed off at the slice
   alone (slice-route-10, slice-signoff-9). Its top (top-route-18, on that
   slice's abstract, `runs/top-route-18.rst`) is routed through its eco stage
-  and was in its hold_trim stage when this page was written, so it has not
-  reached GDS; the top's sign-off, flat timing, BIST on the final netlists,
+  and was in its hold_trim stage's route (second pass, 723 markers 80%
+  through) when the session ended, so it has not reached GDS; the top's sign-off, flat timing, BIST on the final netlists,
   scan shift at the top and the top's own checks have not run on the mended
   RTL. On the extracted detailed route, before the eco stage, setup reads
   -141.9 ps at SS in the functional mode on input ports into `u_slice7`
