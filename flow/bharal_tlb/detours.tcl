@@ -63,14 +63,7 @@ proc straighten_detours {limit_um margin_um} {
   for {set level 1} {$level <= 7} {incr level} {
     lappend layers [$tech findLayer M$level]
   }
-  set slice_rows {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      # Leave the slice's edge pins inside the corridor's lower layers
-      set edge [expr {round($::env(MACRO_HALO) * $dbu)}]
-      lappend slice_rows [expr {[[$inst getBBox] yMin] + $edge}] [expr {[[$inst getBBox] yMax] - $edge}]
-    }
-  }
+  set holes [slice_holes $block]
   set columns [strap_columns [lindex $layers end]]
   set gcells [[$block getGCellGrid] getGridX]
   if {[llength $gcells] < 2} {
@@ -111,37 +104,16 @@ proc straighten_detours {limit_um margin_um} {
     $net clearGuides
 
     # M7 runs the corridor's height in one gcell column clear of the supply straps, the nearest
-    # to the pins that holds fewer than two corridors; the layers below the corridor's width,
-    # only where no slice stands, since their obstructions cover M1 to M6 (on top-route-5 the
-    # router left 77 shorts with the slices and their M6 straps where the corridor reached into
-    # them)
-    set spans [list [list $y0 $y1]]
-    foreach {low high} $slice_rows {
-      set cut {}
-      foreach span $spans {
-        lassign $span a b
-        if {$b <= $low || $a >= $high} {
-          lappend cut $span
-          continue
-        }
-        if {$a < $low} {
-          lappend cut [list $a $low]
-        }
-        if {$b > $high} {
-          lappend cut [list $high $b]
-        }
-      }
-      set spans $cut
-    }
+    # to the pins that holds fewer than two corridors; the layers below over the corridor less
+    # the slices' boxes (corridor_boxes), since the slices' obstructions cover M1 to M6
     set top [lindex $layers end]
     lassign [corridor_column $columns $gcells [expr {($px0 + $px1) / 2}] $x0 $x1 load] a b
     set box [odb::Rect]
     $box init $a $y0 $b $y1
     odb::dbGuide_create $net $top $top $box 0
-    foreach span $spans {
-      lassign $span a b
+    foreach part [corridor_boxes $net $boxes [list $x0 $y0 $x1 $y1] $holes] {
       set box [odb::Rect]
-      $box init $x0 $a $x1 $b
+      $box init {*}$part
       foreach layer $layers upper [concat [lrange $layers 1 end] [list ""]] {
         if {$layer ne $top} {
           odb::dbGuide_create $net $layer $layer $box 0
@@ -155,6 +127,89 @@ proc straighten_detours {limit_um margin_um} {
   }
   puts "flow: $count detoured nets given a corridor of $margin_um um over their pins"
   return $count
+}
+
+# The slices' boxes that a corridor's layers below M7 leave out, as {x0 y0 x1 y1}: each slice's
+# box over its full width, shrunk by MACRO_HALO at its north and south edges only, so that the
+# pins on those edges stay inside the corridor. The sides are not shrunk: the router takes a
+# guide's whole gcells, and a via guide of the layer below M7 lets it use M7 over the same box.
+# On top-route-18 a corridor that reached MACRO_HALO into a slice's side let the router take
+# net6849 to M7 0.95 um inside u_slice4 through M4 to M6 in the slice's edge (5 markers after the
+# hold_trim stage's first route). The gcell over a side's edge still holds the slice's side pins.
+# An earlier rule cut the lower layers by the slices' rows over the corridor's whole width, which
+# left a pin beside a slice, within its rows, without a guide below M7: on top-route-18 the eco
+# stage's corridor for net6849 (u_slice4 and u_slice5 bc_vol[3], driven by place6851 1.2 um east
+# of u_slice4) had nothing below M7 at the driver, and two routing rounds left the same 4 shorts
+# with the slice's edge and its pin res_data[77].
+proc slice_holes {block} {
+  set edge [expr {round($::env(MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+  set holes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend holes [list [$box xMin] [expr {[$box yMin] + $edge}] \
+                          [$box xMax] [expr {[$box yMax] - $edge}]]
+    }
+  }
+  if {[llength $holes] == 0} {
+    error "the block holds no slice"
+  }
+  return $holes
+}
+
+# The parts of box {x0 y0 x1 y1} outside every box of holes, as a list of boxes
+proc box_minus {box holes} {
+  set parts [list $box]
+  foreach hole $holes {
+    lassign $hole hx0 hy0 hx1 hy1
+    set next {}
+    foreach part $parts {
+      lassign $part x0 y0 x1 y1
+      if {$hx1 <= $x0 || $hx0 >= $x1 || $hy1 <= $y0 || $hy0 >= $y1} {
+        lappend next $part
+        continue
+      }
+      set oy0 [expr {max($y0, $hy0)}]
+      set oy1 [expr {min($y1, $hy1)}]
+      if {$y0 < $oy0} {
+        lappend next [list $x0 $y0 $x1 $oy0]
+      }
+      if {$oy1 < $y1} {
+        lappend next [list $x0 $oy1 $x1 $y1]
+      }
+      if {$x0 < $hx0} {
+        lappend next [list $x0 $oy0 $hx0 $oy1]
+      }
+      if {$hx1 < $x1} {
+        lappend next [list $hx1 $oy0 $x1 $oy1]
+      }
+    }
+    set parts $next
+  }
+  return $parts
+}
+
+# A corridor's boxes below M7: the corridor less the holes (slice_holes). Every pin's box (pins,
+# a list of odb::Rect) must meet one of them, else the net would have no guide at a pin: that is
+# an error.
+proc corridor_boxes {net pins corridor holes} {
+  set parts [box_minus $corridor $holes]
+  foreach pin $pins {
+    set met 0
+    foreach part $parts {
+      lassign $part a0 b0 a1 b1
+      if {[$pin xMin] <= $a1 && [$pin xMax] >= $a0 && [$pin yMin] <= $b1 && [$pin yMax] >= $b0} {
+        set met 1
+        break
+      }
+    }
+    if {!$met} {
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      error [format "net %s: a pin at %.2f,%.2f meets no corridor box below M7" \
+        [$net getName] [expr {[$pin xMin] / double($dbu)}] [expr {[$pin yMin] / double($dbu)}]]
+    }
+  }
+  return $parts
 }
 
 # The supply straps on a layer, as {x0 y0 x1 y1} sorted by x0
