@@ -3,7 +3,7 @@
 CI_OUT := build/ci
 CI_CORES ?= 6
 CI_STEPS := ci-slice-function ci-top-function ci-slice-place ci-slice-early ci-top-early ci-floorplan ci-xcheck \
-            ci-tap
+            ci-tap ci-corridors
 
 .PHONY: ci $(CI_STEPS)
 
@@ -53,3 +53,8 @@ ci-xcheck:
 
 ci-tap:
 	$(MAKE) --no-print-directory sim-tap
+
+# The top's routing corridors below M7 (flow/bharal_tlb/detours.tcl) on stand-in pins, with a pin
+# inside a slice that must stop the flow
+ci-corridors:
+	tclsh tests/cases/corridors/corridors.tcl

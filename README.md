@@ -304,7 +304,8 @@ it). It runs the sign-off command's lock, design, bench and coverage checks at
 both levels and its mutant check on the slice, the flow of the slice through placement, the
 sign-off command's early constraint checks on the placed slice and the
 synthesized top, the floorplan check with its failing case, the
-four-state reset check with its failing case and the TAP bench. It ends with a line
+four-state reset check with its failing case, the TAP bench and the test of the top's routing
+corridors below M7 (with a pin inside a slice that must stop the flow). It ends with a line
 `N passed, M failed`.
 
 | Target | What it does |
