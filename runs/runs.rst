@@ -790,7 +790,7 @@ taps, macros apart.
    * - `top-route-18 <top-route-18.rst>`_
      - 6dae9e5 (DD-6), eco of bf94c5f, on slice-route-9's abstract (identical to slice-route-10's)
      - top
-     - hold_trim, second attempt, stopped in its route's second pass at the session's end (eco ended after its second routing round at 4 markers on one net, stamp written by hand; first hold_trim route 5 markers on the same net; see record)
+     - hold_trim, second attempt, stopped in its route's second pass at the session's end (eco ended after its second routing round at 4 markers on one net, stamp written by hand; first hold_trim route 5 markers on the same net; see record); its databases were lost with the build folder, and the top was built again from empty as top-route-19
      - -538.5 (reroute, global routes)
      - -28.2 (reroute)
      - -96.3 (reroute)
@@ -798,4 +798,28 @@ taps, macros apart.
      - not run
      - 14,432 after synthesis
      - not measured
+     - 85.0%
+   * - `slice-route-11 <slice-route-11.rst>`_, slice-signoff-10
+     - 4c0c2d3, flow of 1561a65, built from empty
+     - slice
+     - abstract, sign-off in every mode (SIGNOFF PASS)
+     - +10.7 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 27,566 after synthesis
+     - 4,530.4 (sign-off)
+     - 53.6% (placement)
+   * - `top-route-19 <top-route-19.rst>`_
+     - 6dae9e5 (DD-2, DD-3, DD-4, DD-6), flow of fabb432, on slice-route-11's abstract, built from empty
+     - top
+     - droute, running when this row was written
+     - -428.2 (reroute, global routes)
+     - -4.7 (reroute)
+     - -140.5 (reroute)
+     - CUGR 247, reroute 606
+     - not run
+     - 14,432 after synthesis
+     - 3,664.7 (placement)
      - 85.0%

@@ -120,3 +120,8 @@ stamp: the next session runs it again from its start (about 2 h 40 min on 14 thr
 Left open by this record: the stages from hold_trim on (hold_trim, hold_fix, final, gds); the
 top's sign-off and own checks; the input paths above; the corridor rule of the reroute and eco
 stages, to be changed in the next run from the reroute stage.
+
+The build folder that held this run's databases was gone at the start of the next session, so
+the run ended here. The top of the same RTL was built again from empty on a slice built again
+from empty (top-route-19 on slice-route-11), with the corridor rule of the reroute and eco stages
+changed as described above (fabb432).

@@ -17,16 +17,22 @@ The routed slice above; the routed top, with the eight slices as blocks, is
 The design is **not signed off**. Five defects found after layout (DD-1 to
 DD-4 and DD-6 in the design review table) were mended in 4c0c2d3, 1f1e0b9
 and 6dae9e5, so the RTL has changed since the top layouts that the rest of
-this page describes.
-The slice of the mended RTL, slice-route-10 (`runs/slice-route-10.rst`, the
-eco stage of 8eb6267 on slice-route-9's routed database), gives **SIGNOFF
-PASS** in every mode (slice-signoff-9): setup +11.1 ps, hold +1.3 ps,
-clock-pin slew 40.8 ps at TT, port-register skew 32.6 ps, worst pin slew
-301.6 ps at FF (limit 320 ps), IR drop 0.37%, 60.0 mW (an estimate, on
+this page describes. No top of the mended RTL has reached GDS: the last tops
+that did are top-route-8 (GDS at c1d645b's flow, top-signoff-10 open on the IR
+`tool:` row alone) and top-route-15 (4f01867, failed sign-off on setup), both
+of the RTL before the mends, with all four of the top's defects.
+
+The slice of the mended RTL was built again from an empty build folder,
+slice-route-11 (`runs/slice-route-11.rst`, the flow of 1561a65), and gives
+**SIGNOFF PASS** in every mode (slice-signoff-10): setup +10.7 ps, hold
++1.3 ps, clock-pin slew 40.8 ps at TT, port-register skew 32.9 ps, worst pin
+slew 301.6 ps at FF (limit 320 ps), IR drop 0.37%, 60.0 mW (an estimate, on
 typical-only SRAM views), DRC, LVS and the rest. The top of the mended RTL
-is being built on that slice's abstract (top-route-18, `runs/top-route-18.rst`):
-it is routed through its eco stage and has not reached GDS or sign-off. Everything below that names slice-route-8 or top-route-8 to
--15 is of the RTL before those commits.
+is being built from empty on that slice's abstract (top-route-19,
+`runs/top-route-19.rst`, the flow of fabb432): it was in its detailed route
+when this page was written, and has not reached GDS or sign-off.
+Everything below that names slice-route-8 or top-route-8 to -15 is of the
+RTL before those commits.
 
 Of that earlier RTL, slice-route-8 gives SIGNOFF
 PASS in every mode (slice-signoff-7), with setup +11.9 ps, hold +1.3 ps,
@@ -155,33 +161,28 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 ## Open items
 
 - The mended RTL (4c0c2d3, 1f1e0b9, 6dae9e5) is signed off at the slice
-  alone (slice-route-10, slice-signoff-9). Its top (top-route-18, on that
-  slice's abstract, `runs/top-route-18.rst`) is routed through its eco stage
-  and was in its hold_trim stage's route (second pass, 723 markers 80%
-  through) when the session ended, so it has not reached GDS; the top's sign-off, flat timing, BIST on the final netlists,
-  scan shift at the top and the top's own checks have not run on the mended
-  RTL. On the extracted detailed route, before the eco stage, setup reads
-  -141.9 ps at SS in the functional mode on input ports into `u_slice7`
-  behind three HB4xp67 hold cells each (`scan_in[62]` to
-  `u_slice7/scan_in[6]`, `fp_data` into `u_slice7`).
-- The eco stage of top-route-18 was ended by hand after its second routing
-  round (4 markers on one net): its stamp was written with the stage runner's
-  hash of the inputs of ae05e6a, whose script stops there; a build from empty
-  runs that script in full. The markers came from the corridors that the
-  reroute and eco stages give detoured nets (`flow/bharal_tlb/detours.tcl`):
-  their layers below M7 leave out the slices' rows over the corridor's whole
-  width, so a cell beside a slice within its rows gets no guide below M7, and
-  the router took net6849 from such a driver through `u_slice4`'s edge. The
-  later stages give the nets in the markers they inherit corridors cut by the
-  slices' boxes alone (`flow/bharal_tlb/marker_corridors.tcl`); the reroute
-  and eco stages keep the old rule until the next run from the reroute stage.
+  alone (slice-route-11, slice-signoff-10). Its top, top-route-19, was in its
+  droute stage when this page was written; its eco, hold_swap, hold_trim,
+  hold_fix, final and gds stages, the top's sign-off, flat timing, BIST on the
+  final netlists, scan shift at the top and the top's own checks have not run
+  on the mended RTL. A build from empty takes about 4 h for the slice (its
+  detailed route alone 13,094 s on slice-route-11) and, from the records of
+  top-route-14 and -18, 5 to 10 h for the top, so it does not end within one
+  working session; each stage's database stays under `build/` for the next.
+- The earlier top of the mended RTL, top-route-18 (`runs/top-route-18.rst`),
+  read -141.9 ps of setup at SS before its eco stage on input ports into
+  `u_slice7` behind three HB4xp67 hold cells each (`scan_in[62]` to
+  `u_slice7/scan_in[6]`, `fp_data` into `u_slice7`). Its databases were lost
+  with the build folder; whether top-route-19 shows the same is not yet known.
 - Top global-route stage: on top-route-17 it took 6,724 s (244 to 926 s on
   earlier tops), nearly all in its two setup repairs on the global routes,
   which read -364.8 and -292.9 ps on scan-enable pins where 240 GRT-0304
   lines show lost guides. On top-route-18 it took 552 s, because its first
   setup repair stopped on RSZ-0074 at once and the rest ran on placement
   parasitics; its CUGR route had 263 of overflow (72 on top-route-17), and
-  the reroute stage 882. The causes are not found.
+  the reroute stage 882. top-route-19's groute stage (781 s) stopped the same
+  way (RSZ-0074) after 66 GRT-0304 lines, with CUGR overflow 247 and 606 in
+  the reroute stage. The causes are not found.
 - Scan pins: `scan_in[63:0]` and `scan_out[63:0]` are on the west edge, where
   the requirements put test pins on the south edge. `make check-floorplan-top`
   fails on them (DD-5, a row in `signoff/pending`).
