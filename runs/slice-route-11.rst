@@ -54,3 +54,13 @@ top's stages from placement to global routing):
 
 Slack through the fakeram macros and the power rest on their typical-only views and are
 estimates. The top of this record (top-route-19) is built on this slice's abstract.
+
+Own checks on the final database (20:00 to 20:24 UTC, beside the top's droute stage):
+
+.. code-block:: text
+
+   ir-bist-slice-11:     the functional load is heavier, 60.03 mW against 59.92 mW; worst drop
+                         0.3717% against 0.3726% in BIST (limit 0.6%)
+   scan-shift-slice-11:  SCAN SHIFT PASS: 8 chains, 5576 bits
+   cell-mix-slice-11:    SLVT 14.9% of area, 18.3% of cells; hold 2,105 cells, 153.5 um2, 3.39%
+   utilization-slice-11: 55.5% (cells 4,627.9 um2, macros 7,174.0 um2, core 21,252.1 um2)
