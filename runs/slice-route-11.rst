@@ -32,8 +32,11 @@ final 17, gds 12, abstract 162.
 The figures up to the groute stage equal slice-route-9's; the detailed route differs (15,518 markers
 after its first pass there) and took 13,094 s against 12,485 s. The eco stage's log also prints
 ``worst slack max -865.50`` from ``report_worst_slack -max`` beside the clk group's +10.69 ps; the
-path behind that line was not traced. Sign-off's slack check, below, passes in every mode and
-corner.
+path behind that line was not traced. A diagnostic session on the final database and the eco
+stage's SPEF, with the flow's constraints (both corners, ``scan_en`` left free, one thread; not a
+sign-off run), read a worst setup of -25.88 ps at SS on ``scan_en`` into
+``u_fill/queue_fill_line[81]/SE`` through seven buffers, a path that sign-off's modes hold
+constant by case analysis. Sign-off's slack check, below, passes in every mode and corner.
 
 Sign-off (slice-signoff-10)
 ---------------------------
