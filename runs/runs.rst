@@ -814,7 +814,7 @@ taps, macros apart.
    * - `top-route-19 <top-route-19.rst>`_
      - 6dae9e5 (DD-2, DD-3, DD-4, DD-6), flow of fabb432, on slice-route-11's abstract, built from empty
      - top
-     - droute, running when this row was written
+     - droute (20 markers left to the eco stage); eco ended with the session before writing a database
      - -428.2 (reroute, global routes)
      - -4.7 (reroute)
      - -140.5 (reroute)

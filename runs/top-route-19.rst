@@ -22,10 +22,12 @@ hand. Stages on 14 threads, final and gds on 8, from 19:14 UTC on 2026-12-29.
              -396.31 ps, hold -1.82 ps
    reroute:  97 s; overflow 606 (882 on top-route-18); 95 detoured nets given corridors, 0 left;
              on the fresh global routes setup -428.21 ps, hold -140.49 ps
-   droute:   from about 20:00 UTC
+   droute:   7,301 s on 14 threads, one round of four passes: 7,012, 788, 262, 20 markers
+             (top-route-18: 7,417, 617, 282, 17); the 20 go to the eco stage
 
 Stage times (s): synth 54, gplace 329, dplace 27, report 99, cts 343, stitch 38, repair 353,
-groute 781, reroute 97.
+groute 781, reroute 97, droute 7,301.
 
-This record is written while the droute stage runs; the stages after it (eco, hold_swap,
-hold_trim, hold_fix, final, gds), the top's sign-off and its own checks have not run.
+The eco stage began at 22:00 UTC and was ended with the session before it wrote a database; it
+runs again from its start on the droute database. The stages after it (hold_swap, hold_trim,
+hold_fix, final, gds), the top's sign-off and its own checks have not run.

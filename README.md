@@ -29,8 +29,9 @@ slice-route-11 (`runs/slice-route-11.rst`, the flow of 1561a65), and gives
 slew 301.6 ps at FF (limit 320 ps), IR drop 0.37%, 60.0 mW (an estimate, on
 typical-only SRAM views), DRC, LVS and the rest. The top of the mended RTL
 is being built from empty on that slice's abstract (top-route-19,
-`runs/top-route-19.rst`, the flow of fabb432): it was in its detailed route
-when this page was written, and has not reached GDS or sign-off.
+`runs/top-route-19.rst`, the flow of fabb432): it is routed through its
+droute stage (20 markers left to the eco stage) and has not reached GDS or
+sign-off.
 Everything below that names slice-route-8 or top-route-8 to -15 is of the
 RTL before those commits.
 
@@ -161,8 +162,8 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 ## Open items
 
 - The mended RTL (4c0c2d3, 1f1e0b9, 6dae9e5) is signed off at the slice
-  alone (slice-route-11, slice-signoff-10). Its top, top-route-19, was in its
-  droute stage when this page was written; its eco, hold_swap, hold_trim,
+  alone (slice-route-11, slice-signoff-10). Its top, top-route-19, is routed
+  through its droute stage (20 markers); its eco, hold_swap, hold_trim,
   hold_fix, final and gds stages, the top's sign-off, flat timing, BIST on the
   final netlists, scan shift at the top and the top's own checks have not run
   on the mended RTL. A build from empty takes about 4 h for the slice (its
