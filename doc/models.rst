@@ -585,3 +585,15 @@ tracker entry behind a full tracker must be requested in acceptance order. In
 ``latency_after_miss``, every missing footprint with no older footprint left
 must load its result on the eighth edge after the fill header that ended its
 wait.
+
+Both benches check in ``misses`` that each re-injection takes one input cycle
+and that waiting footprints are re-injected one at a time. A corner footprint
+takes all eight tracker entries and two footprints on fresh slabs wait for an
+entry, with L2 held back. The fill of one entry, or of two entries two edges
+apart, frees one or two entries. From the first fill header's edge on,
+``fp_ready`` must be low in the cycle after each header and in as many other
+cycles as entries were freed, and two such cycles must lie at least 8 edges
+apart (rule 3 of the slice pipeline above). The unit bench runs the case in
+every slice through the unit's ports. A slice that re-injects the oldest
+waiting footprint again while its copy is still in the pipeline holds
+``fp_ready`` low for seven cycles after one fill and fails both benches.

@@ -2350,6 +2350,8 @@ module bharal_tlb_tb;
     fill_forwarding();
     note("phase: re-injection order behind a full tracker");
     reinjection_order();
+    note("phase: one input cycle for each re-injection");
+    reinjection_cycles();
 
     // Out-of-order responses and L2 back-pressure
     note("phase: out-of-order L2 responses and back-pressure");
@@ -2649,6 +2651,105 @@ module bharal_tlb_tb;
         end
       end
       note($sformatf("round %0d: %0d waiting slabs requested in acceptance order in every slice", round, expected.size()));
+    end
+  endtask
+
+  // One input cycle for each re-injection (Misses and order): a corner footprint takes all eight tracker
+  // entries and two footprints on a ninth and a tenth slab wait for an entry, with L2 held. The fills of
+  // entry 0, or of entries 0 and 1 two edges apart, free one or two entries. Each freed entry re-injects one
+  // waiting footprint, oldest first and one at a time, and each re-injection takes one input cycle. With one
+  // entry freed the younger footprint finds the tracker full again. From the first fill header's edge on,
+  // fp_ready is then low in the cycle after each header and in one cycle for each re-injection, and with
+  // input idle in no other cycle. The second copy enters in at least 8 edges after the first (Protocol
+  // models, Rules that the models forced, slice pipeline rule 3), and fp_ready falls with each.
+  localparam int REINJECTION_WINDOW = 48;
+
+  task automatic reinjection_cycles();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int fills = 1; fills <= 2; fills++) begin
+        footprint_t group [$];
+        line_address_t address [2];
+        longint start;
+        longint header [2];
+        string pattern;
+        int lows [$];
+        bit bad;
+        int sx;
+        int sy;
+        int sz;
+        for (int attempt = 0; attempt < 20000; attempt++) begin
+          next_block(sx, sy, sz);
+          group.delete();
+          group.push_back(slab_outer_corner(6, 0, sx, sy, sz));
+          group.push_back(slab_inner_corner(6, 0, sx + 2, sy, sz));
+          group.push_back(slab_inner_corner(6, 0, sx + 3, sy, sz));
+          if (claim_group(group)) begin
+            break;
+          end
+          group.delete();
+        end
+        if (group.size() == 0) begin
+          fail("no fresh block left for the re-injection cycles");
+          return;
+        end
+
+        // The corner, the two waiting footprints, then the planned fills alone
+        l2_configure(10, 20, 100, 1'b0);
+        l2_hold = 1'b1;
+        wait_ready(100);
+        start = cycle + 2;
+        foreach (group[i]) begin
+          push_planned(s, group[i], start + i);
+        end
+        for (int f = 0; f < fills; f++) begin
+          wait_request(s, f, start, address[f]);
+        end
+        header[0] = cycle + 8;
+        header[1] = header[0] + 2;
+        for (int f = 0; f < fills; f++) begin
+          plan_fill(s, address[f], header[f]);
+        end
+        while (cycle < header[0]) begin
+          @(edge_done);
+        end
+        pattern = "";
+        for (int i = 0; i < REINJECTION_WINDOW; i++) begin
+          if (i > 0) begin
+            @(edge_done);
+          end
+          pattern = {pattern, traced_ready[s] ? "1" : "0"};
+        end
+
+        // Low cycles other than the ones after the headers
+        bad = (pattern.substr(0, 1) != "10");
+        for (int i = 0; i < REINJECTION_WINDOW; i++) begin
+          bit after_header;
+          after_header = 1'b0;
+          for (int f = 0; f < fills; f++) begin
+            after_header |= (i == header[f] - header[0] + 1);
+          end
+          if (after_header) begin
+            bad |= (pattern[i] != "0");
+          end else if (pattern[i] == "0") begin
+            lows.push_back(i);
+          end
+        end
+        bad |= (lows.size() != fills);
+        if (lows.size() == 2) begin
+          bad |= (lows[1] - lows[0] < 8);
+        end
+        if (bad) begin
+          fail($sformatf("slice %0d: fp_ready %s from the first fill header's edge on, with %0d fills: low at %p besides the headers, expected %0d re-injections at least 8 edges apart",
+                         s, pattern, fills, lows, fills));
+        end else begin
+          note($sformatf("slice %0d: fp_ready %s from the first fill header's edge on, with %0d fills", s, pattern, fills));
+        end
+
+        // Release the other fills
+        l2_hold = 1'b0;
+        wait_idle($sformatf("slice %0d: re-injection cycles with %0d fills", s, fills), 1000);
+        check_requested_once(s, group, start, "the corner footprint and two waiting footprints");
+      end
     end
   endtask
 

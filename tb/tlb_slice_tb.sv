@@ -1704,6 +1704,76 @@ module tlb_slice_tb #(
              test_name, gap);
   endtask
 
+  // One input cycle for each re-injection (interface specification, Misses and order): the corner footprint
+  // takes all eight tracker entries, and a footprint inside z and one on a second fresh slab wait for an entry.
+  // The fills of c0, or of c0 and c1 two edges apart, free one or two entries. Each freed entry re-injects one
+  // waiting footprint, oldest first and one at a time, and each re-injection takes one input cycle. With one
+  // entry freed the younger footprint finds the tracker full again. From the first fill header's edge on,
+  // fp_ready is then low in the cycle after each header and in one cycle for each re-injection, and with input
+  // idle in no other cycle. The second copy enters in at least 8 edges after the first (Protocol models, Rules
+  // that the models forced, slice pipeline rule 3), and fp_ready falls with each.
+  localparam int REINJECTION_WINDOW = 48;
+
+  task automatic replay_one_cycle_each(int fills);
+    block_t b;
+    longint start;
+    longint header;
+    string pattern;
+    int lows [$];
+    bit bad;
+    b = fresh_block();
+    sequence_start(start);
+    l2_directed = 1'b1;
+    send_eight(b, start);
+    send_inside_fresh(b, start + 1, 0);
+    send_at(start + 2, b.x * 32 + 5, b.y * 32 + 5, b.z * 32 + 37);
+    for (int f = 0; f < fills; f++) begin
+      wait_at_l2(corner_line(b, f));
+    end
+    header = cycle + 6;
+    for (int f = 0; f < fills; f++) begin
+      fill_orders.push_back('{addr: corner_line(b, f), on_edge: header + 2 * f});
+    end
+    while (cycle < header) begin
+      step();
+    end
+    pattern = "";
+    for (int i = 0; i < REINJECTION_WINDOW; i++) begin
+      if (i > 0) begin
+        step();
+      end
+      pattern = {pattern, (fp_ready === 1'b1) ? "1" : "0"};
+    end
+
+    // Low cycles other than the ones after the headers
+    bad = (pattern.substr(0, 1) != "10");
+    for (int i = 0; i < REINJECTION_WINDOW; i++) begin
+      bit after_header;
+      after_header = 1'b0;
+      for (int f = 0; f < fills; f++) begin
+        after_header |= (i == 2 * f + 1);
+      end
+      if (after_header) begin
+        bad |= (pattern[i] != "0");
+      end else if (pattern[i] == "0") begin
+        lows.push_back(i);
+      end
+    end
+    bad |= (lows.size() != fills);
+    if (lows.size() == 2) begin
+      bad |= (lows[1] - lows[0] < 8);
+    end
+    if (bad) begin
+      fail($sformatf("fp_ready %s from the first fill header's edge on, with %0d fills: low at %p besides the headers, expected %0d re-injections at least 8 edges apart",
+                     pattern, fills, lows, fills));
+    end
+    wait_orders();
+    l2_directed = 1'b0;
+    wait_idle();
+    $display("[%0d] %s: one input cycle for each re-injection, %0d fills, fp_ready %s from the first fill header's edge on", cycle,
+             test_name, fills, pattern);
+  endtask
+
   // Test: misses
   task automatic test_misses();
     line_address_t lines [$];
@@ -1919,6 +1989,9 @@ module tlb_slice_tb #(
     end
     for (int gap = 1; gap <= 2; gap++) begin
       replay_standing_reinjection(gap);
+    end
+    for (int fills = 1; fills <= 2; fills++) begin
+      replay_one_cycle_each(fills);
     end
 
     // Random traffic with out-of-order responses
