@@ -739,19 +739,6 @@ taps, macros apart.
      - not measured
      - not measured
      - not measured
-   * - `reinjection-bench <reinjection-bench.rst>`_
-     - 812270c, and 812270c with ``copy_busy`` never set in ``slice_replay.sv``
-     - slice and unit benches
-     - ``misses`` in both benches: FAIL with the fault (seven low ``fp_ready`` cycles after one fill),
-       pass without it; CI ci-run10 9 of 9
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
    * - `slice-route-9 <slice-route-9.rst>`_, slice-signoff-8
      - 4c0c2d3 (tracker in grant order), eco of 35b8607
      - slice
@@ -836,3 +823,16 @@ taps, macros apart.
      - 14,432 after synthesis
      - 3,664.7 (placement)
      - 85.0%
+   * - `reinjection-bench <reinjection-bench.rst>`_
+     - 812270c, and 812270c with ``copy_busy`` never set in ``slice_replay.sv``
+     - slice and unit benches
+     - ``misses`` in both benches: FAIL with the fault (seven low ``fp_ready`` cycles after one fill),
+       pass without it; CI ci-run10 9 of 9
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
