@@ -1,5 +1,5 @@
 Bench runs of a re-injection fault (reinjection-bench)
-=====================================================
+======================================================
 
 A one-line fault in the slice's replay queue passed every CI test on fdd68ab: the register that
 marks a re-injected copy in flight (``copy_busy`` in ``rtl/slice/slice_replay.sv``) is never
