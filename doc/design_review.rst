@@ -7,8 +7,8 @@ plan added the cases SR-1 to SR-6. Each fault below was fixed in the
 specification, and the last column names what covers it. The cases DD-1 to
 DD-6 were found in the design after it had been laid out. DD-1 to DD-4 and
 DD-6 are fixed in the RTL, and DD-5 is a target that the layout misses. The
-slice that carries DD-1's fix is laid out and signed off (slice-route-11,
-slice-signoff-10); the top that carries DD-2 to DD-4 and DD-6 (top-route-19)
+slice that carries DD-1's fix is laid out and signed off (slice-route-12,
+slice-signoff-11); the top that carries DD-2 to DD-4 and DD-6 (top-route-20)
 is not yet laid out to GDS or signed off, so those four stay open in the
 layout. Bench runs are named
 ``top:RUN`` for the unit's testbench and ``slice:RUN`` for the slice's.

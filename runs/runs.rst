@@ -836,3 +836,27 @@ taps, macros apart.
      - not measured
      - not measured
      - not measured
+   * - `slice-route-12 <slice-route-12.rst>`_, slice-signoff-11
+     - 4c0c2d3, flow of 1561a65 (tree at 69a090f), built from empty
+     - slice
+     - abstract, sign-off in every mode (SIGNOFF PASS)
+     - +11.1 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 27,566 after synthesis
+     - 4,530.4 (sign-off)
+     - 53.6% (placement)
+   * - `top-route-20 <top-route-20.rst>`_
+     - 6dae9e5 (DD-2, DD-3, DD-4, DD-6), flow of fabb432 (tree at 69a090f), on slice-route-12's abstract, built from empty
+     - top
+     - droute, running (7,513 and 668 markers after its first two passes)
+     - -538.5 (reroute, global routes)
+     - -28.2 (reroute)
+     - -96.3 (reroute)
+     - CUGR 263, reroute 882
+     - not run
+     - 14,432 after synthesis
+     - 3,658.7 (placement)
+     - 85.0%

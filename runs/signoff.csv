@@ -30,10 +30,10 @@ tlb_slice,core_area_um2,21252.1
 tlb_slice,die_area_um2,21675
 tlb_slice,excepted_endpoints,0
 tlb_slice,exceptions,3
-tlb_slice,hold_slack_ns,0.001292
+tlb_slice,hold_slack_ns,0.001264
 tlb_slice,period_ns,0.943
-tlb_slice,power_mw,60.0274
-tlb_slice,setup_slack_ns,0.010691
+tlb_slice,power_mw,60.0211
+tlb_slice,setup_slack_ns,0.01107
 tlb_slice,synth_cells,27566
 tlb_slice,timed_endpoints,47365
-tlb_slice,wire_length_um,303973
+tlb_slice,wire_length_um,303972

@@ -1,0 +1,31 @@
+Top of the mended RTL built again from empty (top-route-20)
+===========================================================
+
+The top of 6dae9e5 (all four mends of the top: DD-2, DD-3, DD-4 and DD-6), built from synthesis
+by ``make route-top`` in the main tree at 69a090f (the flow of fabb432) on the abstract of
+slice-route-12 (``runs/slice-route-12.rst``). Stages on 14 threads, from 10:58 UTC on
+2026-12-31, beside the slice's sign-off and own checks up to global routing.
+
+.. code-block:: text
+
+   synth:    14,432 cells
+   scan:     4,872 flops to scan flops, 142 excluded; 4 chains of 1,218 flops, 1 lockup latch
+   place:    setup +0.3 ps, hold +11.2 ps, utilization 85.0% (placement parasitics)
+   repair:   worst slack max -202.72, min -85.90 on the stage's own report
+   groute:   488 s; CUGR wire overflow 263; 134 nets leave their pins' box by more than 20 um;
+             repair_design 228 buffers on 110 nets; the first setup repair stopped on the global
+             routes (RSZ-0074 on u_arbiter/net5705) and the stage's repairs went on with placement
+             parasitics; 40 hold buffers (RSZ-0064); 22 GRT-0304 lines; on its report setup
+             -358.08 ps, hold -3.61 ps
+   reroute:  115 s; overflow 882; 104 detoured nets given corridors; on the fresh global routes
+             setup -538.51 ps, hold -96.27 ps, tns -28.2 ns
+   droute:   markers after its first passes 7,513, 668 (running)
+
+Stage times (s): synth 69, gplace 371, dplace 29, report 99, cts 304, stitch 31, repair 356,
+groute 488, reroute 115.
+
+Up to the reroute stage every figure above equals top-route-18's, whose slice views were those of
+slice-route-9; this slice's detailed route also began as slice-route-9's did (15,518 markers
+after its first pass). The droute stage was still routing when this record was written; the
+stages after it (eco, hold_swap, hold_trim, hold_fix, final, gds), the top's sign-off and its own
+checks have not run.

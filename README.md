@@ -23,14 +23,14 @@ that did are top-route-8 (GDS at c1d645b's flow, top-signoff-10 open on the IR
 of the RTL before the mends, with all four of the top's defects.
 
 The slice of the mended RTL was built again from an empty build folder,
-slice-route-11 (`runs/slice-route-11.rst`, the flow of 1561a65), and gives
-**SIGNOFF PASS** in every mode (slice-signoff-10): setup +10.7 ps, hold
-+1.3 ps, clock-pin slew 40.8 ps at TT, port-register skew 32.9 ps, worst pin
-slew 301.6 ps at FF (limit 320 ps), IR drop 0.37%, 60.0 mW (an estimate, on
-typical-only SRAM views), DRC, LVS and the rest. The top of the mended RTL
-is being built from empty on that slice's abstract (top-route-19,
-`runs/top-route-19.rst`, the flow of fabb432): it is routed through its
-droute stage (20 markers left to the eco stage) and has not reached GDS or
+slice-route-12 (`runs/slice-route-12.rst`, built at 69a090f, the slice flow
+of 1561a65), and gives **SIGNOFF PASS** in every mode (slice-signoff-11):
+setup +11.1 ps, hold +1.3 ps, clock-pin slew 40.8 ps at TT, port-register
+skew 32.6 ps, worst pin slew 301.6 ps at FF (limit 320 ps), IR drop 0.37%,
+60.0 mW (an estimate, on typical-only SRAM views), DRC, LVS and the rest. The
+top of the mended RTL is being built from empty on that slice's abstract
+(top-route-20, `runs/top-route-20.rst`, the flow of fabb432): it has passed
+global routing and is in its droute stage; it has not reached GDS or
 sign-off.
 Everything below that names slice-route-8 or top-route-8 to -15 is of the
 RTL before those commits.
@@ -111,7 +111,7 @@ review finding or a failing test.
 
 | Level | Standard cells | Macros | Outline | Outline goal |
 |---|---|---|---|---|
-| Slice | 4,530.4 um2 (sign-off, slice-signoff-10), 27,566 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um (21,675 um2), core 253.92 x 83.70 um | at most 22,100 um2 |
+| Slice | 4,530.4 um2 (sign-off, slice-signoff-11), 27,566 cells after synthesis | 7,174 um2 (one 64x256, eight 256x64) | die 255 x 85 um (21,675 um2), core 253.92 x 83.70 um | at most 22,100 um2 |
 | Top | 3,497.7 um2 (sign-off, top-signoff-10); 14,124 cells after synthesis | eight slices, 173,400 um2 | die 265 x 791 um (209,615 um2), channels of 9.984 to 9.992 um | at most 213,100 um2 |
 
 The unit outline follows from the slice's: a 30 um south strip, a 10 um
@@ -128,22 +128,22 @@ estimate, as is the power, which adds 2.5 mW for each macro read every cycle.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock | 943 ps at SS, every mode, SS and FF | slice of the mended RTL: setup +10.7 ps, hold +1.3 ps (slice-signoff-10); earlier slice: setup +11.9 ps, hold +1.3 ps; top: setup +8.2 ps at SS, hold +29.7 ps at SS, +17.5 ps at TT and +4.8 ps at FF, in every mode; flat timing of the unit: see Open items | slice-signoff-10, slice-signoff-7, top-signoff-10 |
+| Clock | 943 ps at SS, every mode, SS and FF | slice of the mended RTL: setup +11.1 ps, hold +1.3 ps (slice-signoff-11); earlier slice: setup +11.9 ps, hold +1.3 ps; top: setup +8.2 ps at SS, hold +29.7 ps at SS, +17.5 ps at TT and +4.8 ps at FF, in every mode; flat timing of the unit: see Open items | slice-signoff-11, slice-signoff-7, top-signoff-10 |
 | Throughput | 64 tile translations a cycle | 64.00 | unit bench `workload`, sign-off bench check |
 | Hit latency | at most 8 cycles | 7 | unit bench `workload` |
-| Slice size | about 24,000 cells | 27,566 after synthesis (`REPLAY_DEPTH` 8; 27,163 before the tracker's age matrix) | slice-signoff-10, `runs/slice-replay-depth.rst` |
+| Slice size | about 24,000 cells | 27,566 after synthesis (`REPLAY_DEPTH` 8; 27,163 before the tracker's age matrix) | slice-signoff-11, `runs/slice-replay-depth.rst` |
 | Top size | about 13,000 cells of its own | 14,124 after synthesis | `make synth-top`, top-route-4 |
 | Outline | slice at most 22,100 um2, unit at most 213,100 um2 | slice 21,675 um2 (255 x 85 um), unit 209,615 um2 (265 x 791 um) | `die_area_um2` goals in slice-signoff-6 and top-signoff-6 |
-| Slice utilization | 54% | 55.5% routed (cells with taps and macros over the core) | `make check-utilization` on slice-route-11 (utilization-slice-11) |
-| SLVT share | at most 32% of cells at each level | slice 18.3% (14.9% of area; cell-mix-slice-11 on slice-route-11), top 17.5% (12.3% of area) | `make check-cell-mix` on the final databases of slice-route-8 and top-route-8 (cell-mix-11) |
-| Hold buffers | under 8% of cell area | slice 3.39% (2,105 cells, cell-mix-slice-11 on slice-route-11); top 9.05% (3,116 cells, 316.5 um2), missed (8.95% before the check counted the flow's own `eco_hold_` and `hold_fix_` delay cells); the flat-timed hold_trim stage removed 508 cells (51.8 um2), about 7.7% before hold_fix, on top-route-10, whose route did not end clean (see Open items); 7.86% (2,745 cells, 272.8 um2) on top-route-15, which fails sign-off on setup | cell-mix-13 on top-route-8; hold_trim stage log of top-route-10; cell-mix-15 |
-| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.3717% on the workload and 0.3726% in BIST (the workload is the heavier, 60.03 mW against 59.92 mW; slice-signoff-10 and `make ir-bist-slice` on slice-route-11, ir-bist-slice-11); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.190% on VDD and 1.305% on VSS with it spread over the pins (top-route-8); at the BIST load on top-route-8 the functional load stays the heavier (490.5 mW against 490.3 mW), sign-off 3.48% and ir-spread 1.190% and 1.305% | slice-signoff-7, top-signoff-10 and -12, ir-spread on top-signoff-8 and -10, ir-bist-top-13 and ir-spread-bist-13 |
-| Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-10, top-signoff-10 |
-| Scan | 8 chains a slice, 4 at the top, within 5% | slice 664 and 665 flops, no lockup latch (slice-route-11; shift passes, scan-shift-slice-11); top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice` on slice-route-8, `make scan-shift-top` on top-route-8 |
+| Slice utilization | 54% | 55.5% routed (cells with taps and macros over the core) | `make check-utilization` on slice-route-12 (utilization-slice-12) |
+| SLVT share | at most 32% of cells at each level | slice 18.3% (14.8% of area; cell-mix-slice-12 on slice-route-12), top 17.5% (12.3% of area) | `make check-cell-mix` on the final databases of slice-route-8 and top-route-8 (cell-mix-11) |
+| Hold buffers | under 8% of cell area | slice 3.39% (2,105 cells, cell-mix-slice-12 on slice-route-12); top 9.05% (3,116 cells, 316.5 um2), missed (8.95% before the check counted the flow's own `eco_hold_` and `hold_fix_` delay cells); the flat-timed hold_trim stage removed 508 cells (51.8 um2), about 7.7% before hold_fix, on top-route-10, whose route did not end clean (see Open items); 7.86% (2,745 cells, 272.8 um2) on top-route-15, which fails sign-off on setup | cell-mix-13 on top-route-8; hold_trim stage log of top-route-10; cell-mix-15 |
+| Static IR drop | 0.6% in a slice, 1.8% at the top, at both loads | slice 0.3717% on the workload and 0.3726% in BIST (the workload is the heavier, 60.02 mW against 59.92 mW; slice-signoff-11 and `make ir-bist-slice` on slice-route-12, ir-bist-slice-12); top: sign-off 3.48% on VDD and 3.46% on VSS with each slice's current at the centre of its pins (a `tool:` row), `make ir-spread` 1.190% on VDD and 1.305% on VSS with it spread over the pins (top-route-8); at the BIST load on top-route-8 the functional load stays the heavier (490.5 mW against 490.3 mW), sign-off 3.48% and ir-spread 1.190% and 1.305% | slice-signoff-7, top-signoff-10 and -12, ir-spread on top-signoff-8 and -10, ir-bist-top-13 and ir-spread-bist-13 |
+| Power | | slice 60.0 mW, unit 490.5 mW on the workload (estimates) | slice-signoff-11, top-signoff-10 |
+| Scan | 8 chains a slice, 4 at the top, within 5% | slice 664 and 665 flops, no lockup latch (slice-route-12; shift passes, scan-shift-slice-12); top 1,218 flops on each chain, one lockup latch (`ctl_clk` to `clk`); shift simulation passes on both final netlists (68 chains, 85,000 bits) | `build/*/scan_chains.txt`, `make scan-shift-slice` on slice-route-8, `make scan-shift-top` on top-route-8 |
 | BIST | passes on the final netlist, injected fault reported alone | bist, bist_fault and bist_trst pass on the final netlists of both levels | `make bist-gate` on slice-route-8 and top-route-8 |
 | Coverage | 90% of lines and branches | slice 99.5% and 99.4%, top 98.6% and 94.6% | CI run of 6ed95db, sign-off coverage check in CI (passed again in slice-signoff-3 and top-signoff-4) |
 | Mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 20 of 20 (sign-off run of f1a2220; passed again in slice-signoff-3); top passed in top-signoff-4 | sign-off's mutants check |
-| DRC, LVS, routing | clean | slice: DRC (47 of 234 windows), LVS and routing pass (slice-signoff-10); top: routing, DRC (432 of 2,160 windows) and LVS pass (top-signoff-8 to -11) | slice-signoff-10, top-signoff-10 |
+| DRC, LVS, routing | clean | slice: DRC (47 of 234 windows), LVS and routing pass (slice-signoff-11); top: routing, DRC (432 of 2,160 windows) and LVS pass (top-signoff-8 to -11) | slice-signoff-11, top-signoff-10 |
 | Pin sides | L2 port, control port and test pins on the south edge | L2, control and JTAG pins and `scan_in[67:64]`, `scan_out[67:64]` on the south edge; `scan_in[63:0]` and `scan_out[63:0]`, 128 of the 136 scan pins, on the west edge at each slice's height: missed, listed in `signoff/pending` | `make check-floorplan-top` |
 | Protocol models | ownership, data, order, deadlock | all properties hold | `make model`, `doc/models.rst` |
 
@@ -162,19 +162,20 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 ## Open items
 
 - The mended RTL (4c0c2d3, 1f1e0b9, 6dae9e5) is signed off at the slice
-  alone (slice-route-11, slice-signoff-10). Its top, top-route-19, is routed
-  through its droute stage (20 markers); its eco, hold_swap, hold_trim,
+  alone (slice-route-12, slice-signoff-11). Its top, top-route-20, is in its
+  droute stage; its eco, hold_swap, hold_trim,
   hold_fix, final and gds stages, the top's sign-off, flat timing, BIST on the
   final netlists, scan shift at the top and the top's own checks have not run
   on the mended RTL. A build from empty takes about 4 h for the slice (its
-  detailed route alone 13,094 s on slice-route-11) and, from the records of
+  detailed route alone 12,577 s on slice-route-12) and, from the records of
   top-route-14 and -18, 5 to 10 h for the top, so it does not end within one
   working session; each stage's database stays under `build/` for the next.
 - The earlier top of the mended RTL, top-route-18 (`runs/top-route-18.rst`),
   read -141.9 ps of setup at SS before its eco stage on input ports into
   `u_slice7` behind three HB4xp67 hold cells each (`scan_in[62]` to
   `u_slice7/scan_in[6]`, `fp_data` into `u_slice7`). Its databases were lost
-  with the build folder; whether top-route-19 shows the same is not yet known.
+  with the build folder; top-route-20 repeats its figures up to global
+  routing, and whether its eco stage shows the same is not yet known.
 - Top global-route stage: on top-route-17 it took 6,724 s (244 to 926 s on
   earlier tops), nearly all in its two setup repairs on the global routes,
   which read -364.8 and -292.9 ps on scan-enable pins where 240 GRT-0304
