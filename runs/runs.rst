@@ -851,7 +851,7 @@ taps, macros apart.
    * - `top-route-20 <top-route-20.rst>`_
      - 6dae9e5 (DD-2, DD-3, DD-4, DD-6), flow of fabb432 (tree at 69a090f), on slice-route-12's abstract, built from empty
      - top
-     - droute, running (7,513 and 668 markers after its first two passes)
+     - droute (2 markers left to the eco stage); eco before its edits setup -141.25 ps, hold -15.97 ps; eco ends with the session
      - -538.5 (reroute, global routes)
      - -28.2 (reroute)
      - -96.3 (reroute)

@@ -19,13 +19,21 @@ slice-route-12 (``runs/slice-route-12.rst``). Stages on 14 threads, from 10:58 U
              -358.08 ps, hold -3.61 ps
    reroute:  115 s; overflow 882; 104 detoured nets given corridors; on the fresh global routes
              setup -538.51 ps, hold -96.27 ps, tns -28.2 ns
-   droute:   markers after its first passes 7,513, 668 (running)
+   droute:   7,172 s, one round of four passes: 7,513, 668, 259, 2 markers (top-route-18: 7,417,
+             617, 282, 17); the 2 go to the eco stage
+   eco:      before its edits, on the extracted detailed route, worst setup -141.25 ps and worst
+             hold -15.97 ps (both corners, functional mode; top-route-18 -141.87 and -16.11);
+             814 cells swapped to SLVT for setup and 190 after the test control flops; delay
+             cells at 261 endpoints in round 0 (178 HB2xp67, 83 BUFx2) and 49 in round 1
+             (BUFx2), hold -18.03 ps before routing; then routing (running)
 
 Stage times (s): synth 69, gplace 371, dplace 29, report 99, cts 304, stitch 31, repair 356,
-groute 488, reroute 115.
+groute 488, reroute 115, droute 7,172.
 
 Up to the reroute stage every figure above equals top-route-18's, whose slice views were those of
 slice-route-9; this slice's detailed route also began as slice-route-9's did (15,518 markers
-after its first pass). The droute stage was still routing when this record was written; the
-stages after it (eco, hold_swap, hold_trim, hold_fix, final, gds), the top's sign-off and its own
-checks have not run.
+after its first pass). The eco stage's worst setup before its edits is that of top-route-18 within 0.7 ps; its paths
+were not read on this run. The eco stage was routing when this record was written and ends with
+the session; it runs again from its start on the droute database. The stages after it
+(hold_swap, hold_trim, hold_fix, final, gds), the top's sign-off and its own checks have not
+run.

@@ -30,8 +30,8 @@ skew 32.6 ps, worst pin slew 301.6 ps at FF (limit 320 ps), IR drop 0.37%,
 60.0 mW (an estimate, on typical-only SRAM views), DRC, LVS and the rest. The
 top of the mended RTL is being built from empty on that slice's abstract
 (top-route-20, `runs/top-route-20.rst`, the flow of fabb432): it has passed
-global routing and is in its droute stage; it has not reached GDS or
-sign-off.
+detailed routing (2 markers left to its eco stage, which reads -141.3 ps of
+setup before its edits) and has not reached GDS or sign-off.
 Everything below that names slice-route-8 or top-route-8 to -15 is of the
 RTL before those commits.
 
@@ -162,8 +162,8 @@ project's own stands beside the sign-off command's check of clock-pin slew.
 ## Open items
 
 - The mended RTL (4c0c2d3, 1f1e0b9, 6dae9e5) is signed off at the slice
-  alone (slice-route-12, slice-signoff-11). Its top, top-route-20, is in its
-  droute stage; its eco, hold_swap, hold_trim,
+  alone (slice-route-12, slice-signoff-11). Its top, top-route-20, is routed
+  through its droute stage (2 markers); its eco, hold_swap, hold_trim,
   hold_fix, final and gds stages, the top's sign-off, flat timing, BIST on the
   final netlists, scan shift at the top and the top's own checks have not run
   on the mended RTL. A build from empty takes about 4 h for the slice (its
@@ -175,7 +175,8 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   `u_slice7` behind three HB4xp67 hold cells each (`scan_in[62]` to
   `u_slice7/scan_in[6]`, `fp_data` into `u_slice7`). Its databases were lost
   with the build folder; top-route-20 repeats its figures up to global
-  routing, and whether its eco stage shows the same is not yet known.
+  routing, and its eco stage read -141.25 ps of setup before its edits; its
+  paths were not read.
 - Top global-route stage: on top-route-17 it took 6,724 s (244 to 926 s on
   earlier tops), nearly all in its two setup repairs on the global routes,
   which read -364.8 and -292.9 ps on scan-enable pins where 240 GRT-0304
