@@ -32,8 +32,29 @@ groute 488, reroute 115, droute 7,172.
 
 Up to the reroute stage every figure above equals top-route-18's, whose slice views were those of
 slice-route-9; this slice's detailed route also began as slice-route-9's did (15,518 markers
-after its first pass). The eco stage's worst setup before its edits is that of top-route-18 within 0.7 ps; its paths
-were not read on this run. The eco stage was routing when this record was written and ends with
+after its first pass). The eco stage's worst setup before its edits is that of top-route-18 within 0.7 ps. A
+diagnostic reading of the droute database with the eco stage's SPEF (OpenROAD's timer, SS,
+functional mode, one thread; not a sign-off run) has the same paths as top-route-18: input ports
+into ``u_slice7``, tns -15.3 ns.
+
+.. code-block:: text
+
+   u_slice7/scan_in[6]    -141.3 ps  scan_in[62]
+   u_slice7/fp_data[49]   -135.9 ps  fp_data[497]
+   u_slice7/fp_data[56]   -129.8 ps  fp_data[504]
+   u_slice7/fp_data[59]   -125.8 ps  fp_data[507]
+   u_slice7/scan_in[7]    -124.9 ps  scan_in[63]
+
+   fp_data[497] to u_slice7/fp_data[49] at SS (ps):
+   launch: clock network 777.5, input external delay 380.0, arrival at the port 1159.0
+   cells:  hold13034 HB4xp67 105.5, hold10447 HB4xp67 109.8, input645 BUFx2 28.5,
+           hold10448 HB4xp67 119.8; arrival 1522.7
+   capture: u_slice7/clk at 389.8 (943.0 later), uncertainty -30.0, the slice view's
+            setup time 84.1; required 1386.8
+
+The three HB4xp67 hold cells on each of these ports take 335 ps at SS; without them the path
+would arrive at about 1188 ps against 1387 ps required. Why the hold repair of the groute stage
+puts three of them on the ports of ``u_slice7`` is not yet traced. The eco stage was routing when this record was written and ends with
 the session; it runs again from its start on the droute database. The stages after it
 (hold_swap, hold_trim, hold_fix, final, gds), the top's sign-off and its own checks have not
 run.

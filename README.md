@@ -175,8 +175,9 @@ project's own stands beside the sign-off command's check of clock-pin slew.
   `u_slice7` behind three HB4xp67 hold cells each (`scan_in[62]` to
   `u_slice7/scan_in[6]`, `fp_data` into `u_slice7`). Its databases were lost
   with the build folder; top-route-20 repeats its figures up to global
-  routing, and its eco stage read -141.25 ps of setup before its edits; its
-  paths were not read.
+  routing, and its eco stage read -141.25 ps of setup before its edits, on the
+  same input ports into `u_slice7` behind three HB4xp67 hold cells (335 ps at
+  SS on `fp_data[497]`; `runs/top-route-20.rst`).
 - Top global-route stage: on top-route-17 it took 6,724 s (244 to 926 s on
   earlier tops), nearly all in its two setup repairs on the global routes,
   which read -364.8 and -292.9 ps on scan-enable pins where 240 GRT-0304
