@@ -53,8 +53,15 @@ into ``u_slice7``, tns -15.3 ns.
             setup time 84.1; required 1386.8
 
 The three HB4xp67 hold cells on each of these ports take 335 ps at SS; without them the path
-would arrive at about 1188 ps against 1387 ps required. Why the hold repair of the groute stage
-puts three of them on the ports of ``u_slice7`` is not yet traced. The eco stage was routing when this record was written and ends with
+would arrive at about 1188 ps against 1387 ps required. The same reading with both corners has
+hold on that path at +140.5 ps at FF (``u_slice7/clk`` at 280.7 ps, the slice view's hold time
+96.4 ps, arrival 527.6 ps, of which 110.9 ps in the three hold cells), so on the detailed route
+those cells are surplus to hold. ``fp_data[49]`` into ``u_slice0`` has one such cell and reads
+setup +178.7 ps at SS and hold +37.7 ps at FF; ``u_slice0/clk`` is reached at 476.8 ps at SS and
+308.3 ps at FF, ``u_slice7/clk`` at 389.8 and 280.7 ps. The eco stage swaps cells to SLVT for
+setup and adds delay cells for hold, and removes none; the hold_trim stage after it removes hold
+cells that flat timing in every mode at SS and FF finds surplus (574 on top-route-18). Why the
+earlier stages' hold repair put three cells on these ports is not yet traced. The eco stage was routing when this record was written and ends with
 the session; it runs again from its start on the droute database. The stages after it
 (hold_swap, hold_trim, hold_fix, final, gds), the top's sign-off and its own checks have not
 run.
